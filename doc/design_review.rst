@@ -1,0 +1,170 @@
+Design review
+=============
+
+The plan was reviewed before design work by reading it against the
+requirements and the kit's SRAM, pad, cell and technology views, one pass for
+each kind of failure. A second set of cases came from a later reading of the
+plan. Each row gives the failing case, its severity, the fix that is now in
+the specification or the design, and the test or run that must show it. The
+column *State* says whether that test has run and passed; where it has not,
+the row stays open. The review eased no requirement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 28 17 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - State
+   * - DR-1
+     - ``rst_n`` rises while ``spi_cs_n`` is high and ``spi_sclk`` is stopped. A
+       reset synchronizer on ``spi_sclk`` gets no edge, so the first bits of
+       the next frame are sampled in reset.
+     - high
+     - SPI frame logic reset asynchronously by ``rst_n`` low or ``spi_cs_n``
+       high, released by ``spi_cs_n`` falling and timed as recovery. A flag
+       set by ``rst_n`` makes the port ignore a frame under way at release.
+       Request toggle and write holding register on ``rst_n`` only.
+     - bench ``spi`` and ``resets``; recovery check in func timing
+     - open
+   * - DR-2
+     - A full frame with the plateau above every bin has a clipped total of
+       327,680, which a 15-bit divisor reads as 0. A range table with entry 0
+       at 0 gives a weight sum of 0 on a flat scene.
+     - high
+     - The curve build shifts the cumulative count and the total right
+       together until the total fits 15 bits. A zero weight sum gives the
+       center pixel as base. Both in the model.
+     - bench ``histogram`` (total above 32,767) and ``borders`` (all-zero
+       range table); model tests
+     - open
+   * - DR-3
+     - At C = 3 the engine outpaces the output by one pixel in four, and the
+       flushed rows could run together with no line gap.
+     - medium
+     - A 16-entry output queue returns credits to the engine, which issues a
+       pixel only with a credit. Every output line is followed by at least one
+       ``vout_clk`` period with ``vout_lval`` low.
+     - bench ``frames`` (framing of flushed rows)
+     - open
+   * - DR-4
+     - A ten-line workload from reset reads no curve and keeps the engine busy
+       less than half the time, so power and drop sit below the real peak.
+     - high
+     - The workload opens with a short frame so a curve exists, then drives at
+       least 18 lines of the hot-cold texture. The power window is input rows
+       8 to 17, marked by ``FIGURE power_start_ns`` and ``power_end_ns``.
+     - bench ``workload``; sign-off power and ir on that window
+     - open
+   * - DR-5
+     - Facing SRAMs 90 um apart leave 45 um per pin edge, which failed global
+       route on this kit, and the west column's nets crowd the east column's
+       channel mouth.
+     - high
+     - Facing-pair channels of about 160 um. If the mouth is crowded, the
+       window logic moves between the two columns.
+     - global route of the first placement with no overflow, congestion map
+     - open
+   * - DR-6
+     - If the pipeline reset holds the SRAM output registers, BIST reads
+       compare against 0. One register write that both releases the pipeline
+       and ends BIST puts the histogram clear in the forbidden cycle.
+     - medium
+     - Output registers have no reset and load on every read. Two idle cycles
+       on both ports around each BIST enable edge, checked by an assertion in
+       the SRAM wrapper. The pipeline is released two cycles after the last
+       BIST enable falls.
+     - bench ``bist`` on RTL and on the final netlist
+     - open
+   * - DR-7
+     - A frame that ends mid-line leaves old rows in the buffers beyond the
+       cut, which the flush would use unflagged.
+     - medium
+     - A short or cut line is completed by repeating its last pixel up to the
+       frame width, so every buffer row is written in full.
+     - bench ``borders`` (frame ending mid-line), gate-level runs from random
+       starts
+     - open
+   * - DR-8
+     - March BIST on ten SRAMs in parallel draws 42 to 64 mW, above the grid's
+       budget, mostly in the west bank with no supply pad.
+     - medium
+     - BIST tests one SRAM at a time.
+     - bench ``bist``; BIST power in the plan
+     - open
+   * - DR-9
+     - SRAM inputs need 0.9 to 1.4 ns of hold at the slow corner, so about 900
+       pins would need delay cells in the channels.
+     - medium
+     - The SRAM clock pins are tapped from the tree about 0.7 ns ahead of the
+       registers.
+     - routed timing at slow and fast, hold cell count in the run record
+     - open
+   * - DR-10
+     - The technology LEF gives the vias a current limit of 0.4 with no unit.
+       Per square micron it would allow about 14 uA a cut.
+     - medium
+     - The kit's process specification (SG13G2 Process Specification, section
+       2.15) gives Via1 to Via4 0.4 mA per via, TopVia1 1.4 mA per via and
+       TopVia2 10 mA per via; metals in mA per um of width. The own check uses
+       70% of those at 1.25 times the peak power.
+     - own current-density check, seen to fail on a bad input
+     - open
+   * - DR-11
+     - A pixel-input reset in mid-frame clears the input buffer, and the core
+       never sees the frame end. A core reset in mid-frame leaves the input's
+       line tracker running.
+     - medium
+     - Both resets clear the input buffer on both sides. After either, the
+       input waits for a new frame start. An input reset ends the frame in
+       the core as if ``vin_fval`` had fallen.
+     - bench ``resets``
+     - open
+   * - DR-12
+     - MISO launched on the rising edge needs the read data one edge after the
+       last address bit, but the synchronized return takes several edges.
+     - medium
+     - A read frame has eight turnaround bits between address and data.
+     - bench ``spi``
+     - open
+   * - DR-13
+     - If ``vin_fval`` falls long after the last line, the flushed rows miss
+       the latency limit.
+     - medium
+     - The specification allows at most 16 ``vin_pclk`` cycles from the last
+       line's end to ``vin_fval`` falling, and the latency figure covers the
+       flushed rows.
+     - bench ``workload`` latency over all rows
+     - open
+   * - DR-14
+     - ``stat_irq`` is bounded to 8.5 ns, and the 4 mA output pad alone takes
+       8.6 ns into 10 pF at the slow corner.
+     - low
+     - Every output, ``stat_irq`` included, uses the 16 mA pad.
+     - func timing of the ``stat_irq`` bound
+     - open
+   * - DR-15
+     - A soft reset or BIST start resets the output stage. If it reaches the
+       output registers outside their load cycle, data and framing change
+       inside the encoder's setup window, and a reset of the clock divider
+       shortens a ``vout_clk`` pulse.
+     - medium
+     - The divider is reset by ``rst_n`` only. The soft resets clear the
+       output registers synchronously in their normal load cycle.
+     - bench ``resets`` (outputs change only in the load cycle,
+       ``vout_clk`` period unbroken); assertion in the output stage
+     - open
+   * - DR-16
+     - A short line needs the rest of its row computed before the next line
+       can be taken. With no limit on line spacing, the next line overruns
+       the input buffer and damages a good line.
+     - medium
+     - The specification sets a minimum line-start spacing of ``W`` + 16
+       pixel clocks. If the input buffer still overflows, the frame ends at
+       the last complete line, ``STATUS.OVFL`` is set and input is dropped
+       until the next frame start.
+     - bench ``overflow`` and ``borders``
+     - open

@@ -1,0 +1,546 @@
+Nacre-BDE interface specification
+=================================
+
+Nacre-BDE takes 14-bit video from a microbolometer readout IC, splits each
+pixel into a base (a bilateral filter over a 9x9 window) and a detail (pixel
+minus base), maps the base to 8 bits through a histogram-equalized tone curve,
+adds back the conditioned detail and sends 8-bit video to the encoder. This
+document specifies what is seen at the pins and in the registers. It is the
+reference for the testbench and the Python model in ``model/``.
+
+Throughout, a *core cycle* is one period of ``clk`` (8.51 ns at 117.5 MHz),
+*C* is the number of window columns evaluated per cycle (``COLUMNS``, 2 in
+this implementation) and *S* is the number of core cycles the engine spends on
+one pixel, ceil(9/C) = 5 cycles.
+
+Pins
+----
+
+All signal pins are 3.3 V pads. Inputs are sampled on rising clock edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Dir
+     - Clock
+     - Function
+   * - ``clk``
+     - in
+     - 
+     - core clock, 117.5 MHz (25 MHz in scan mode)
+   * - ``rst_n``
+     - in
+     - async
+     - chip reset, active low
+   * - ``stat_irq``
+     - out
+     - async
+     - interrupt, high while any enabled status bit is set
+   * - ``vin_pclk``
+     - in
+     - 
+     - pixel clock forwarded by the readout IC, 20 MHz, free running
+   * - ``vin_lval``
+     - in
+     - ``vin_pclk``
+     - line valid
+   * - ``vin_fval``
+     - in
+     - ``vin_pclk``
+     - frame valid
+   * - ``vin_data[13:0]``
+     - in
+     - ``vin_pclk``
+     - pixel; scan inputs 7:0 in scan mode
+   * - ``vout_clk``
+     - out
+     - 
+     - output clock, ``clk``/4, 50% duty
+   * - ``vout_de``
+     - out
+     - ``vout_clk``
+     - pixel valid
+   * - ``vout_lval``
+     - out
+     - ``vout_clk``
+     - line valid
+   * - ``vout_fval``
+     - out
+     - ``vout_clk``
+     - frame valid
+   * - ``vout_data[7:0]``
+     - out
+     - ``vout_clk``
+     - output pixel; scan outputs in scan mode
+   * - ``spi_sclk``
+     - in
+     - 
+     - SPI clock, at most 10 MHz, runs only while ``spi_cs_n`` is low
+   * - ``spi_cs_n``
+     - in
+     - ``spi_sclk``
+     - SPI chip select, active low
+   * - ``spi_mosi``
+     - in
+     - ``spi_sclk``
+     - SPI data in
+   * - ``spi_miso``
+     - out
+     - ``spi_sclk``
+     - SPI data out
+   * - ``scan_en``
+     - in
+     - 
+     - scan shift enable, held low in functional use
+   * - ``test_mode``
+     - in
+     - 
+     - scan test mode, held low in functional use
+
+``test_mode`` and ``scan_en`` must be tied low on the board. Their behaviour
+is given in the integration notes.
+
+Video input
+-----------
+
+The readout IC launches ``vin_lval``, ``vin_fval`` and ``vin_data`` from the
+rising edge of ``vin_pclk``, and the chip samples them on the next rising
+edge. A pixel is taken at every rising edge where ``vin_fval`` and
+``vin_lval`` are both high.
+
+* A frame starts when ``vin_fval`` is sampled high after having been sampled
+  low. A frame ends when ``vin_fval`` is sampled low.
+* A line is the run of pixels while ``vin_lval`` is high. Its pixel at
+  position ``x`` (from 0) is column ``x``. Its row ``y`` counts the lines of
+  the frame from 0.
+* The first line of a frame sets the frame width ``W``.
+
+Frame limits, which the readout IC must keep:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Min
+     - Max
+   * - width ``W`` (pixels in the first line)
+     - 16
+     - 640
+   * - lines ``H``
+     - 16
+     - 512
+   * - ``vin_fval`` high to first ``vin_lval`` high
+     - 2 ``vin_pclk`` cycles
+     - 
+   * - ``vin_lval`` low between lines
+     - 2 ``vin_pclk`` cycles
+     - 
+   * - line start to next line start
+     - ``W`` + 16 ``vin_pclk`` cycles
+     - 
+   * - last ``vin_lval`` fall to ``vin_fval`` fall
+     - 1 ``vin_pclk`` cycle
+     - 16 ``vin_pclk`` cycles
+   * - ``vin_fval`` fall to next ``vin_fval`` rise (vertical blanking)
+     - 150 us
+     - 
+
+The peak load is 640x512 at 50 Hz: 640 pixels at 20 MHz in a 38.4 us line
+and about 340 us of vertical blanking.
+
+Lines that differ from the first:
+
+* A line shorter than ``W`` is completed by repeating its last pixel up to
+  width ``W``. The output has ``W`` pixels in every line.
+* Pixels beyond ``W`` in a line are dropped, and ``STATUS.SIZE`` is set.
+* Lines beyond the 512th are dropped, and ``STATUS.SIZE`` is set.
+* A first line longer than 640 pixels sets ``W`` = 640 and ``STATUS.SIZE``.
+
+When the chip cannot keep up with the input, because a limit above was broken,
+its input buffer overflows. The frame then ends at the last complete
+line as if ``vin_fval`` had fallen (that line is completed as a short line if
+it was cut), ``STATUS.OVFL`` is set, and input is dropped until the next frame
+start. A frame that starts while the chip is still finishing the previous one
+(vertical blanking below the minimum) is dropped whole, and ``STATUS.DROP`` is
+set.
+
+Processing
+----------
+
+Every output pixel is computed from the frame as received, with the border
+pixels replicated. For a frame of ``W`` x ``H``, let ``P(x, y)`` be the pixel at
+column ``x`` and row ``y`` after short lines are completed, and let
+``Q(x, y) = P(clip(x, 0, W-1), clip(y, 0, H-1))``. All arithmetic below is on
+unsigned integers unless stated, and every division rounds down.
+
+Bilateral filter
+~~~~~~~~~~~~~~~~
+
+For the output pixel at ``(x, y)`` the center is ``c = P(x, y)``. For each of
+the 81 taps ``dx, dy`` in -4..4:
+
+* ``q = Q(x + dx, y + dy)``
+* ``d = |q - c|``
+* ``i = min(31, d >> RANGE_SHIFT)``, the range index
+* ``k = max(|dx|, |dy|)``, the distance class, 0 to 4
+* ``w = RANGE[i] >> SPATIAL[k]``, an 8-bit weight
+
+Then ``PS`` = sum of ``w * q`` over the taps (at most 29 bits), ``WS`` = sum of
+``w`` (at most 15 bits), and the base is::
+
+    base = c            if WS = 0
+    base = PS / WS      otherwise
+
+The base is at most 16383, since it is a weighted mean of 14-bit pixels.
+
+Tone curve
+~~~~~~~~~~
+
+Every output pixel of a frame adds one to the histogram bin ``base >> 5``
+(512 bins). At the end of the frame, after its last output pixel, the chip
+builds the curve for the next frame:
+
+* ``h[n] = min(count[n], PLATEAU)`` for n = 0..511
+* ``T`` = sum of ``h[n]``
+* ``s`` = the smallest shift with ``(T >> s) <= 32767``, and ``D = T >> s``
+* ``cum[n]`` = sum of ``h[m]`` for m < n, for n = 0..512
+* ``e[n] = ((cum[n] >> s) * 4095) / D``, a 12-bit curve with ``e[0] = 0`` and
+  ``e[512] = 4095``
+
+The histogram is then cleared. If ``T`` is 0 (``PLATEAU`` = 0), the curve is
+left as it was.
+
+The mapped base is, with ``n = base >> 5`` and ``f = base & 31``::
+
+    tone = (e[n] + (((e[n+1] - e[n]) * f) >> 5)) >> 4     once a curve exists
+    tone = base >> 6                                       otherwise
+
+No curve exists after ``rst_n``, a core reset or a memory BIST run, so the
+first frame after any of them is mapped linearly.
+
+Detail
+~~~~~~
+
+With ``d = c - base`` as a signed number, ``CORE``, ``GAIN`` and ``CLIP`` from
+the registers, and ``>>>`` an arithmetic shift (rounding toward minus
+infinity)::
+
+    dc  = 0                       if |d| <= CORE
+    dc  = d - CORE                if d > CORE
+    dc  = d + CORE                if d < -CORE
+    g   = (dc * GAIN) >>> 4
+    gc  = min(CLIP, max(-CLIP, g))
+    out = min(255, max(0, tone + gc))
+
+Video output
+------------
+
+``vout_clk`` is ``clk`` divided by four: high for two core cycles and low for
+two. The outputs change one core cycle after each rising edge of ``vout_clk``
+and hold for the rest of its period, so the encoder captures them on the
+next rising edge of ``vout_clk`` with about 25 ns of setup. ``vout_clk`` runs
+from about four core cycles after ``rst_n`` rises, and only ``rst_n`` stops it.
+
+* ``vout_de`` is high in each ``vout_clk`` period that carries a pixel, and
+  ``vout_data`` is then that pixel. ``vout_data`` is 0 while ``vout_de`` is
+  low.
+* ``vout_lval`` rises with the first pixel of a line and falls in the period
+  after its last pixel. Inside a line it stays high, and periods without a
+  pixel have ``vout_de`` low. It stays low for at least one period between
+  lines.
+* ``vout_fval`` rises with the first pixel of a frame and falls with the
+  ``vout_lval`` fall after its last line.
+* Lines and pixels leave in raster order. Each frame gives exactly ``W`` x ``H``
+  output pixels, rows ``H - 4`` to ``H - 1`` included, which the chip computes
+  after the input frame has ended.
+
+Latency and rate
+~~~~~~~~~~~~~~~~
+
+A pixel ``(x, y)`` leaves within 80 core cycles of the arrival of pixel
+``(x, y + 4)``. Arrival is the rising edge of ``vin_pclk`` that samples the
+pixel, and leaving is the rising edge of ``vout_clk`` at which the encoder
+captures it. For the last four rows, whose ``(x, y + 4)`` lies beyond the
+frame, the arrival is that of ``(x, H - 1)`` plus ``y + 5 - H`` line periods,
+where the line period is the time between the last two line starts.
+
+At the engine's rate of one pixel every ``S`` core cycles the chip produces
+23.5 Mpixel/s, so it keeps up with the 20 MHz input and every output line
+follows its input line. A line's output rate, its ``W`` pixels over the time
+from its first to its last output pixel, is at least 19.9 Mpixel/s at the
+peak load.
+
+SPI register port
+-----------------
+
+The port is an SPI slave in mode 0 (``spi_sclk`` low while idle). Data is
+most significant bit first. ``spi_mosi`` is sampled on rising edges of
+``spi_sclk``. ``spi_miso`` changes just after rising edges, and the master
+samples it on the next rising edge. Bit ``k`` of a frame is the one at the
+``k``-th rising edge after ``spi_cs_n`` falls, counting from 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Write frame
+     - Read frame
+   * - 0
+     - 0
+     - 1
+   * - 1 to 7
+     - address A[6:0]
+     - address A[6:0]
+   * - 8 to 15
+     - data D[15:8]
+     - turnaround, ``spi_mosi`` ignored
+   * - 16 to 23
+     - data D[7:0]
+     - ``spi_miso`` carries D[15:8], sampled at edges 16 to 23
+   * - 24 to 31
+     - ignored
+     - ``spi_miso`` carries D[7:0], sampled at edges 24 to 31
+
+A write takes effect when bit 23 has been received. A write frame that ends
+before bit 23 changes nothing. Bits after the last ones above are ignored.
+``spi_miso`` is low whenever it carries no data bit. The turnaround bits give
+the read request time to cross into the core clock and the data time to come
+back; the register is read 3 to 5 core cycles after bit 7.
+
+Timing the master must keep: ``spi_sclk`` period at least 100 ns with high and
+low times at least 40 ns, ``spi_cs_n`` fall to the first rising edge at least
+50 ns, the last rising edge to ``spi_cs_n`` rise at least 50 ns, and
+``spi_cs_n`` high for at least 200 ns between frames.
+
+Registers
+---------
+
+Registers are 16 bits. Unlisted addresses read 0 and ignore writes. Bits not
+listed read 0. RW registers read back what was written. W1C bits are cleared
+by writing 1. W1P bits start an action when written 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Addr
+     - Name
+     - Type
+     - Reset
+     - Bits
+   * - 0x00
+     - ``ID``
+     - RO
+     - 0x4E42
+     - chip identifier
+   * - 0x01
+     - ``CTRL``
+     - W1P
+     - 0
+     - 0 ``CORE_RST``, 1 ``INPUT_RST``; each reads 1 while its reset runs
+   * - 0x02
+     - ``STATUS``
+     - W1C
+     - 0
+     - 0 ``PAR``, 1 ``OVFL``, 2 ``DROP``, 3 ``SIZE``, 4 ``FRAME``, 5 ``BIST``
+   * - 0x03
+     - ``IRQ_EN``
+     - RW
+     - 0
+     - enables for the ``STATUS`` bits, same positions
+   * - 0x04
+     - ``RANGE_SHIFT``
+     - RW
+     - 4
+     - 3:0 range quantization shift
+   * - 0x05
+     - ``PLATEAU``
+     - RW
+     - 2048
+     - 15:0 histogram clip level
+   * - 0x06
+     - ``GAIN``
+     - RW
+     - 32
+     - 7:0 detail gain in sixteenths
+   * - 0x07
+     - ``CORE``
+     - RW
+     - 4
+     - 7:0 detail coring threshold
+   * - 0x08
+     - ``CLIP``
+     - RW
+     - 48
+     - 6:0 detail clip level
+   * - 0x09
+     - ``PAR_FLAGS``
+     - W1C
+     - 0
+     - 7:0 parity error seen in line buffer 0 to 7
+   * - 0x0A
+     - ``PAR_COUNT``
+     - RO
+     - 0
+     - 15:0 words with a parity error, saturating; any write clears it
+   * - 0x0B
+     - ``PAR_INJECT``
+     - RW
+     - 0
+     - 3 enable, 2:0 line buffer whose written parity bits are inverted
+   * - 0x0C
+     - ``BIST_CTRL``
+     - W1P
+     - 0
+     - write: 0 ``START``. read: 0 ``BUSY``, 1 ``DONE``, 2 ``PASS``
+   * - 0x0D
+     - ``BIST_FAIL``
+     - RO
+     - 0
+     - 9:0 memory failed: 0 to 7 line buffers, 8 histogram, 9 curve
+   * - 0x0E
+     - ``FRAME_COUNT``
+     - RO
+     - 0
+     - 15:0 output frames completed, wrapping
+   * - 0x0F
+     - ``FRAME_SIZE``
+     - RO
+     - 0
+     - 9:0 width ``W`` of the last frame started
+   * - 0x20 to 0x3F
+     - ``RANGE[0..31]``
+     - RW
+     - 255 - 8n
+     - 7:0 range weight for index n
+   * - 0x40 to 0x44
+     - ``SPATIAL[0..4]``
+     - RW
+     - 0, 0, 1, 1, 2
+     - 2:0 spatial shift for distance class n
+
+Status bits are set by events in the core clock domain and stay set until
+cleared. ``stat_irq`` is high while ``STATUS & IRQ_EN`` is not zero, from a
+register in the core clock domain.
+
+* ``PAR``: a line buffer word failed its parity check.
+* ``OVFL``: the input buffer overflowed.
+* ``DROP``: a frame was dropped because it started too early.
+* ``SIZE``: a line or frame exceeded the limits.
+* ``FRAME``: the last pixel of a frame left the chip.
+* ``BIST``: a memory BIST run finished.
+
+``BIST_CTRL.DONE`` and ``PASS`` are cleared when a run starts. ``PASS`` is set
+at the end of a run in which ``BIST_FAIL`` stayed 0.
+
+Requests that meet
+~~~~~~~~~~~~~~~~~~
+
+* A write to ``RANGE``, ``SPATIAL``, ``RANGE_SHIFT``, ``GAIN``, ``CORE`` or
+  ``CLIP`` during active video takes effect within a few pixels. A pixel
+  computed across the write may use old and new values, so the order is free.
+  Writes in vertical blanking take effect from the next frame's first pixel.
+* A ``PLATEAU`` write is used by the next curve build that starts after it.
+* A status event in the same cycle as a W1C write to its bit leaves the bit
+  set. A parity error in the cycle of a ``PAR_COUNT`` write is counted after
+  the clear.
+* Parity errors in several line buffers in one cycle set each buffer's flag
+  and add one to ``PAR_COUNT`` for each word.
+* Consecutive pixels in one histogram bin each add one. Each count is read,
+  incremented and written back within the pixel's ``S`` cycles, so the next
+  pixel always reads the updated count.
+* ``START`` while a BIST run is busy is ignored. ``CORE_RST`` or
+  ``INPUT_RST`` written during a BIST run takes effect as usual, and the video
+  pipeline stays held until the run ends.
+* A soft reset during an SPI access does not affect the access, because the
+  SPI port and the registers are not reset by it.
+
+Line buffer parity
+------------------
+
+Each line buffer word holds two pixels: bits 13:0 the pixel of the even
+column, bit 14 its parity bit, bits 28:15 the pixel of the odd column, bit 29
+its parity bit, bits 31:30 zero. When the width is odd, the second pixel of
+the last word repeats the first. The even pixel has odd parity (its 15 bits
+hold an odd number of ones) and the odd pixel has even parity, following the
+mixed odd and even parity of *Reliability and Diagnostics of Computer
+Systems: Written Exam Questions*, section 7.11, and the parity code of
+*Design of Combinational and Sequential Self-Checking Networks from VHDL
+Descriptions*, section 3.3.1. A word of all zeros or all ones is therefore
+not a code word.
+
+Each pixel is checked by a parity tree split into two halves whose outputs
+are complementary for a code word, and the two pixels' pairs are merged by a
+two-rail checker (the same thesis, section 3.5.1.2). A word that is not a
+code word sets the buffer's bit in ``PAR_FLAGS``, adds one to ``PAR_COUNT``
+and sets ``STATUS.PAR``. The pixels pass on unchanged.
+
+Only words written in the current frame are checked. Words of rows outside
+the frame are never used, because border rows are replicated from row 0 and
+row ``H - 1``.
+
+While ``PAR_INJECT`` is enabled, both parity bits of every word written to
+the chosen buffer are inverted, so that the check can be tested.
+
+Memory BIST
+-----------
+
+Writing ``BIST_CTRL.START`` runs a March C- test on each of the ten SRAMs in
+turn (line buffers 0 to 7, histogram, curve), through the SRAMs' BIST ports at
+core speed: write 0 to all words ascending; ascending read 0 and write all
+ones; ascending read all ones and write 0; descending read 0 and write all
+ones; descending read all ones and write 0; read 0 over all words. A
+mismatch sets the memory's bit in ``BIST_FAIL``. A run takes about 52,000 core
+cycles (0.44 ms).
+
+The video pipeline is held in reset from ``START`` until two cycles after the
+last SRAM's BIST enable falls, the way a core reset holds it. The frame in
+progress is lost, and video resumes at the next frame start. Only one SRAM
+is active at a time, so BIST draws far less power than the video peak load.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Clears
+     - Keeps
+   * - ``rst_n`` low
+     - 200 ns, with ``clk`` and ``vin_pclk`` running after it
+     - everything except SRAM contents
+     - 
+   * - ``CTRL.CORE_RST``
+     - fixed at 32 core cycles
+     - video pipeline, input buffer, histogram, curve, output framing
+     - registers, status, counters, ``vout_clk``
+   * - ``CTRL.INPUT_RST``
+     - fixed at 32 core cycles
+     - video input and input buffer
+     - everything else
+   * - ``spi_cs_n`` high
+     - 200 ns
+     - SPI frame logic
+     - everything else
+
+* ``rst_n`` is asserted asynchronously and released in step with each clock.
+  The histogram is cleared by the chip in the first 600 core cycles after a
+  reset, before any pixel can reach it.
+* After ``rst_n``, the core reset or the input reset, the input accepts
+  video from the first frame start it sees once the reset has ended.
+  ``vin_fval`` must be seen low after the end of the reset, so a frame that
+  was already running is dropped.
+* The input reset in the middle of a frame ends that frame in the core as if
+  ``vin_fval`` had fallen. The cut line is completed, and the last four rows
+  are computed and sent.
+* The core reset and BIST clear the output registers at their next load, one
+  core cycle after a rising edge of ``vout_clk``, so the encoder never sees a
+  shortened ``vout_clk`` pulse or an output change inside its setup time. The
+  frame being sent then ends without its remaining lines.
+* No pin accepts a transfer while the logic behind it is in reset. Pixels
+  arriving during any reset are dropped. An SPI frame is ignored if
+  ``spi_cs_n`` was low when ``rst_n`` rose, or if it falls less than 100 ns
+  after ``rst_n`` rises. SPI frames are served during the soft resets and
+  during BIST.
