@@ -1,0 +1,57 @@
+Integration notes
+=================
+
+These notes are for the board and the system around Nacre-BDE. The pin
+behaviour is specified in ``interface.rst``.
+
+Board
+-----
+
+* ``test_mode`` and ``scan_en`` must be tied low. With ``test_mode`` high the
+  chip is in scan test: ``vin_data[7:0]`` become scan inputs and
+  ``vout_data[7:0]`` scan outputs, and the pixel and SPI logic run on
+  ``clk``.
+* ``vin_pclk`` must run whenever ``rst_n`` is released, because the input's
+  reset is released in step with it.
+* Every output drives up to 10 pF through a 16 mA pad.
+* ``stat_irq`` is a level. Clear it by writing 1 to the ``STATUS`` bits that
+  are set, or by clearing their enables.
+* ``spi_miso`` is always driven. It is low outside the data bits of a read.
+
+Start-up
+--------
+
+1. Hold ``rst_n`` low for at least 200 ns with ``clk`` and ``vin_pclk``
+   running, then release it.
+2. Wait at least 100 ns before the first SPI frame.
+3. Optionally run memory BIST: write ``BIST_CTRL.START``, poll ``BIST_CTRL``
+   until ``DONE``, and read ``PASS`` and ``BIST_FAIL``.
+4. Write the range and spatial tables and the tone and detail settings.
+5. Start the video. The first frame is mapped linearly, and each later frame
+   uses the curve built from the frame before it.
+
+Video timing
+------------
+
+The readout IC must keep the frame limits of the specification: line starts
+at least ``W`` + 16 pixel clocks apart, ``vin_fval`` falling within 16 pixel
+clocks of the last line, and at least 150 us of vertical blanking. At
+640x512 and 50 Hz with a 20 MHz pixel clock, the lines are 38.4 us apart and
+the blanking is about 340 us, so the limits hold with margin.
+
+The encoder samples ``vout_*`` on the rising edge of ``vout_clk``. The output
+carries a pixel in at most one ``vout_clk`` period in four core cycles, and in
+practice one period in about 1.2 (the engine makes a pixel every five core
+cycles), so ``vout_de`` marks the valid periods.
+
+Errors
+------
+
+* ``STATUS.PAR`` with ``PAR_FLAGS`` names the line buffer that returned a
+  word with a parity error. The pixels pass on unchanged. A persistent error
+  in one buffer points to an SRAM fault, which BIST can confirm.
+* ``STATUS.OVFL`` means the input broke the line spacing limit. That frame
+  ends at its last complete line, and the chip resumes at the next frame.
+* ``STATUS.DROP`` means a frame started before the previous one was
+  finished, because the vertical blanking was too short. That frame is not
+  output.
