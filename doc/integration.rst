@@ -23,7 +23,8 @@ Start-up
 
 1. Hold ``rst_n`` low for at least 200 ns with ``clk`` and ``vin_pclk``
    running, then release it.
-2. Wait at least 100 ns before the first SPI frame.
+2. Keep ``spi_cs_n`` high while ``rst_n`` rises. A frame already under way
+   at that moment is ignored, and the next one is served.
 3. Optionally run memory BIST: write ``BIST_CTRL.START``, poll ``BIST_CTRL``
    until ``DONE``, and read ``PASS`` and ``BIST_FAIL``.
 4. Write the range and spatial tables and the tone and detail settings.

@@ -439,7 +439,11 @@ Requests that meet
 * A write to ``RANGE``, ``SPATIAL``, ``RANGE_SHIFT``, ``GAIN``, ``CORE`` or
   ``CLIP`` during active video takes effect within a few pixels. A pixel
   computed across the write may use old and new values, so the order is free.
-  Writes in vertical blanking take effect from the next frame's first pixel.
+  A write made after the last pixel of an output frame (``STATUS.FRAME``)
+  and before the next frame's first line takes effect from that frame's
+  first pixel. The last four rows of a frame are computed after
+  ``vin_fval`` falls, so a write made in the first part of the vertical
+  blanking can still change them.
 * A ``PLATEAU`` write is used by the next curve build that starts after it.
 * A status event in the same cycle as a W1C write to its bit leaves the bit
   set. A parity error in the cycle of a ``PAR_COUNT`` write is counted after
@@ -541,6 +545,5 @@ Resets
   frame being sent then ends without its remaining lines.
 * No pin accepts a transfer while the logic behind it is in reset. Pixels
   arriving during any reset are dropped. An SPI frame is ignored if
-  ``spi_cs_n`` was low when ``rst_n`` rose, or if it falls less than 100 ns
-  after ``rst_n`` rises. SPI frames are served during the soft resets and
-  during BIST.
+  ``spi_cs_n`` was low when ``rst_n`` rose. SPI frames are served during the
+  soft resets and during BIST.

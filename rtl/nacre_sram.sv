@@ -1,0 +1,79 @@
+// Single-port 512 x 32 SRAM macro with its output register.
+module nacre_sram (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        men,
+  input  logic        wen,
+  input  logic        ren,
+  input  logic [8:0]  addr,
+  input  logic [31:0] din,
+  input  logic        bist_en,
+  input  logic        bist_men,
+  input  logic        bist_wen,
+  input  logic        bist_ren,
+  input  logic [8:0]  bist_addr,
+  input  logic [31:0] bist_din,
+  output logic [31:0] dout
+);
+
+  logic [31:0] macro_dout;
+  logic        read_issued;
+  logic        read_pending;
+  logic        dout_clk;
+
+  // MACRO
+  RM_IHPSG13_1P_512x32_c2_bm_bist u_macro (
+    .A_CLK       (clk),
+    .A_MEN       (men),
+    .A_WEN       (wen),
+    .A_REN       (ren),
+    .A_ADDR      (addr),
+    .A_DIN       (din),
+    .A_DLY       (1'b1),
+    .A_DOUT      (macro_dout),
+    .A_BM        ({32{1'b1}}),
+    .A_BIST_CLK  (clk),
+    .A_BIST_EN   (bist_en),
+    .A_BIST_MEN  (bist_men),
+    .A_BIST_WEN  (bist_wen),
+    .A_BIST_REN  (bist_ren),
+    .A_BIST_ADDR (bist_addr),
+    .A_BIST_DIN  (bist_din),
+    .A_BIST_BM   ({32{1'b1}})
+  );
+
+  // OUTPUT REGISTER
+  assign read_issued = bist_en ? (bist_men & bist_ren) : (men & ren);
+
+  // No reset: the flag settles one cycle after its inputs leave reset.
+  always_ff @(posedge clk) begin
+    read_pending <= read_issued;
+  end
+
+  nacre_clock_gate u_dout_gate (
+    .clk     (clk),
+    .en      (read_pending),
+    .test_en (scan_en),
+    .gclk    (dout_clk)
+  );
+
+  always_ff @(posedge dout_clk) begin
+    dout <= macro_dout;
+  end
+
+  // PORT SWITCH CHECK
+  // Written as plain boolean properties because the synthesis front end takes no implication.
+  logic port_idle;
+
+  assign port_idle = !men && !bist_men;
+
+  bist_switch_idle_before: assert property (
+    @(posedge clk) disable iff (!rst_n) (bist_en == $past(bist_en)) || ($past(port_idle, 1) && $past(port_idle, 2))
+  );
+
+  bist_switch_idle_after: assert property (
+    @(posedge clk) disable iff (!rst_n) ((bist_en == $past(bist_en)) && ($past(bist_en, 1) == $past(bist_en, 2))) || port_idle
+  );
+
+endmodule
