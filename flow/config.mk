@@ -1,0 +1,77 @@
+export DESIGN_NAME = nacre_top
+export DESIGN_NICKNAME = nacre
+export PLATFORM = ihp-sg13g2
+
+NACRE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+FLOW_DIR = $(NACRE_ROOT)/flow
+
+export VERILOG_FILES ?= $(sort $(wildcard $(NACRE_ROOT)/rtl/*.sv))
+export SDC_FILE ?= $(NACRE_ROOT)/constraints/func.sdc
+
+# KIT VIEWS
+KIT_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SRAM = RM_IHPSG13_1P_512x32_c2_bm_bist
+export LOAD_ADDITIONAL_FILES = 0
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/sg13g2_io.lef \
+                         $(PLATFORM_DIR)/lef/bondpad_70x70.lef \
+                         $(KIT_REF)/sg13g2_sram/lef/$(SRAM).lef
+export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/sg13g2_io.gds \
+                        $(PLATFORM_DIR)/gds/bondpad_70x70.gds \
+                        $(KIT_REF)/sg13g2_sram/gds/$(SRAM).gds
+
+# CORNERS
+# The kit's SRAM has no fast view at -40 C: its -55 C view stands in.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(KIT_REF)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+                        $(KIT_REF)/sg13g2_sram/lib/$(SRAM)_slow_1p08V_125C.lib
+export FAST_LIB_FILES = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(KIT_REF)/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+                        $(KIT_REF)/sg13g2_sram/lib/$(SRAM)_fast_1p32V_m55C.lib
+export TYP_LIB_FILES = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                       $(KIT_REF)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+                       $(KIT_REF)/sg13g2_sram/lib/$(SRAM)_typ_1p20V_25C.lib
+
+# CELLS
+# Input pads would otherwise serve the repair steps as buffers.
+export DONT_USE_CELLS = sg13g2_IOPad*
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+# FLOORPLAN
+# Core 1,686.24 x 1,685.88 um (3,513 sites by 446 rows) for 53% utilization,
+# on the row grid of the die origin. The die, a whole number of microns so
+# that I/O fillers close the pad rows, leaves about 360 um a side for the seal
+# ring offset, bond pads, 180 um pad cells and the core ring.
+export DIE_AREA = 0 0 2407 2407
+export CORE_AREA = 360 362.88 2046.24 2048.76
+export FOOTPRINT_TCL = $(FLOW_DIR)/pads.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+# The macro script draws its own halos and channel limits.
+export MACRO_PLACE_HALO = 0 0
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
+export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
+export DONT_BUFFER_PORTS = 1
+
+# PLACEMENT
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/release_channels.tcl
+export SCAN_CHAINS_FILE = $(RESULTS_DIR)/scan_chains.txt
+
+# CLOCK TREE
+export CTS_CLUSTER_SIZE = 8
+
+# REPAIR
+export HOLD_SLACK_MARGIN = 0.1
+export TNS_END_PERCENT = 100
+
+# ROUTING
+export MIN_ROUTING_LAYER = Metal1
+export MAX_ROUTING_LAYER = Metal5
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_layers.tcl
+
+# RUN
+export NUM_CORES = 4
+export OR_SEED = 1
