@@ -158,7 +158,9 @@ Lines that differ from the first:
 * A first line longer than 640 pixels sets ``W`` = 640 and ``STATUS.SIZE``.
 
 When the chip cannot keep up with the input, because a limit above was broken,
-its input buffer overflows. The frame then ends at the last complete
+its input buffer overflows. The usual case is a line that starts sooner than
+the minimum spacing after a short line, whose completion keeps the chip busy
+for the rest of the row. The frame then ends at the last complete
 line as if ``vin_fval`` had fallen (that line is completed as a short line if
 it was cut), ``STATUS.OVFL`` is set, and input is dropped until the next frame
 start. A frame that starts while the chip is still finishing the previous one
