@@ -31,12 +31,6 @@ set video_inputs [get_ports {vin_data[*] vin_lval vin_fval}]
 set_input_delay -clock vin_pclk -max 20.0 $video_inputs
 set_input_delay -clock vin_pclk -min 0.0 $video_inputs
 
-# SCAN CHAIN HEADS
-# Chain i starts at vin_data[i]. Outside scan test scan_en is 0, so no scan data pin is ever captured, but the
-# kit's scan flops time their scan data pin whatever the enable, so the heads would fall under the pixel clock
-# crossing bound. The shift path from these pins is timed in the scan mode.
-set_false_path -from [get_ports {vin_data[0] vin_data[1] vin_data[2] vin_data[3] vin_data[4] vin_data[5] vin_data[6] vin_data[7]}] -to [get_pins -hierarchical */SCD]
-
 # VIDEO OUTPUT
 set video_outputs [get_ports {vout_data[*] vout_de vout_lval vout_fval}]
 set_output_delay -clock vout_clk -max 15.0 $video_outputs

@@ -278,6 +278,33 @@ proc scan_stitch {chain_count chain_file} {
     string compare [lindex $a 0] [lindex $b 0]
   }}} [dict keys $domains]]
 
+  # Chain heads come from the pixel clock domain. Chain i enters on the
+  # vin_data[i] pin, which is timed against the pixel clock, so a head in
+  # any other domain would make the scan input a crossing. Single flops only,
+  # so that no head is a synchronizer stage.
+  set head_domain {}
+  foreach domain $domain_order {
+    if {[string match *pixel_clock_mux* [lindex $domain 0]]} {
+      set head_domain $domain
+    }
+  }
+  if {$head_domain eq {}} {
+    error "scan: no flop is clocked from the pixel clock mux, so no chain head can be chosen"
+  }
+  set heads {}
+  set rest {}
+  foreach unit [dict get $domains $head_domain] {
+    if {[llength $heads] < $chain_count && [llength $unit] == 1} {
+      lappend heads $unit
+    } else {
+      lappend rest $unit
+    }
+  }
+  if {[llength $heads] < $chain_count} {
+    error "scan: [llength $heads] single pixel-domain flops for $chain_count chain heads"
+  }
+  dict set domains $head_domain $rest
+
   # Inside a domain, strips run west to east and back, bottom to top.
   set ordered {}
   foreach domain $domain_order {
@@ -294,7 +321,7 @@ proc scan_stitch {chain_count chain_file} {
   }
 
   # Balanced pieces, cut between units.
-  set total [llength $flops]
+  set total [expr {[llength $flops] - $chain_count}]
   set pieces {}
   set piece {}
   set count 0
@@ -310,6 +337,9 @@ proc scan_stitch {chain_count chain_file} {
     incr count [llength [lindex $item 1]]
   }
   lappend pieces $piece
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    lset pieces $chain [linsert [lindex $pieces $chain] 0 [list $head_domain [lindex $heads $chain]]]
+  }
 
   # STITCH
   set lockup_master [$db findMaster $::scan_lockup_master]
