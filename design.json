@@ -68,10 +68,23 @@
       "tb/nacre_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
-      "+test=smoke"
+      "+test=smoke",
+      "+test=workload",
+      "+test=frames",
+      "+test=spi",
+      "+test=bist",
+      "+test=parity",
+      "+test=resets",
+      "+test=histogram",
+      "+test=borders",
+      "+test=random +seed=1",
+      "+test=model",
+      "+test=overflow"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1,0 +1,1450 @@
+`timescale 1ns/1ps
+
+module nacre_tb;
+  import nacre_tb_pkg::*;
+
+  // PINS
+  logic        clk = 1'b0;
+  logic        rst_n = 1'b1;
+  logic        vin_pclk = 1'b0;
+  logic        vin_lval = 1'b0;
+  logic        vin_fval = 1'b0;
+  logic [13:0] vin_data = 14'd0;
+  logic        spi_sclk = 1'b0;
+  logic        spi_cs_n = 1'b0;
+  logic        spi_mosi = 1'b0;
+  logic        scan_en = 1'b0;
+  logic        test_mode = 1'b0;
+  wire         vout_clk;
+  wire         vout_de;
+  wire         vout_lval;
+  wire         vout_fval;
+  wire  [7:0]  vout_data;
+  wire         spi_miso;
+  wire         stat_irq;
+
+  nacre_top dut (
+    .vin_pclk  (vin_pclk),
+    .vin_lval  (vin_lval),
+    .vin_fval  (vin_fval),
+    .vin_data  (vin_data),
+    .vout_clk  (vout_clk),
+    .vout_de   (vout_de),
+    .vout_lval (vout_lval),
+    .vout_fval (vout_fval),
+    .vout_data (vout_data),
+    .spi_sclk  (spi_sclk),
+    .spi_cs_n  (spi_cs_n),
+    .spi_mosi  (spi_mosi),
+    .spi_miso  (spi_miso),
+    .scan_en   (scan_en),
+    .test_mode (test_mode),
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .stat_irq  (stat_irq)
+  );
+
+  nacre_tb_sink sink (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .vout_clk  (vout_clk),
+    .vout_de   (vout_de),
+    .vout_lval (vout_lval),
+    .vout_fval (vout_fval),
+    .vout_data (vout_data),
+    .stat_irq  (stat_irq)
+  );
+
+  // CLOCKS
+  localparam real PCLK_PHASE_NS = 3.77;
+  localparam real LAUNCH_NS = 2.0;
+
+  real half_period_ns = 4.255;
+
+  initial begin : core_clock
+    real period;
+    period = 8.51;
+    if ($value$plusargs("period_ns=%f", period)) begin
+      if (period <= 0.0) period = 8.51;
+    end
+    clock_period_ns = period;
+    half_period_ns = period / 2.0;
+    forever begin
+      #(half_period_ns) clk = 1'b1;
+      #(half_period_ns) clk = 1'b0;
+    end
+  end
+
+  initial begin : pixel_clock
+    #(PCLK_PHASE_NS);
+    forever begin
+      vin_pclk = 1'b1;
+      #(PCLK_PERIOD_NS / 2.0);
+      vin_pclk = 1'b0;
+      #(PCLK_PERIOD_NS / 2.0);
+    end
+  end
+
+  // WATCHDOG
+  real watchdog_ns = 20.0e6;
+
+  initial begin : watchdog
+    forever begin
+      #10000;
+      if ($realtime > watchdog_ns) fail($sformatf("watchdog: the run passed %0.0f us", watchdog_ns / 1000.0));
+    end
+  end
+
+  // VIDEO SOURCE
+  real        last_pclk_edge = 0.0;
+  real        last_fval_fall = -1.0e9;
+  int         rows_sent = 0;
+  bit         source_busy = 1'b0;
+  video_frame source_frame = null;
+
+  task automatic pclk_step();
+    @(posedge vin_pclk);
+    last_pclk_edge = $realtime;
+    #(LAUNCH_NS);
+  endtask
+
+  function automatic logic [13:0] junk(int cycle);
+    int unsigned mixed;
+    mixed = (cycle + 17) * 32'h9E37_79B1;
+    return mixed[31:18];
+  endfunction
+
+  function automatic logic [7:0] junk_byte(int seed);
+    int unsigned mixed;
+    mixed = (seed + 29) * 32'h85EB_CA77;
+    return mixed[31:24];
+  endfunction
+
+  // Drives one frame from vin_pclk rising edges. With accept set the frame is
+  // expected at the output, with the registers as they stand now.
+  bit source_accept = 1'b0;
+
+  task automatic send_frame(video_frame f, bit accept = 1'b1);
+    source_frame = f;
+    source_accept = accept;
+    rows_sent = 0;
+    source_busy = 1'b1;
+    wait (!source_busy);
+  endtask
+
+  initial begin : video_source
+    forever begin
+      wait (source_busy);
+      drive_frame(source_frame, source_accept);
+      source_busy = 1'b0;
+    end
+  end
+
+  task automatic drive_frame(video_frame f, bit accept);
+    int cycle;
+    int line_begin;
+    real first_arrival;
+    rows_sent = 0;
+
+    // line valid pulses in vertical blanking carry no pixels
+    if (f.blank_pulses > 0) begin
+      repeat (f.blank_pulses) begin
+        pclk_step();
+        vin_lval = 1'b1;
+        vin_data = junk(f.blank_pulses);
+        repeat (3) pclk_step();
+        vin_lval = 1'b0;
+        repeat (3) pclk_step();
+      end
+      repeat (4) pclk_step();
+    end
+
+    pclk_step();
+    vin_fval = 1'b1;
+    vin_lval = 1'b0;
+    if (accept) begin
+      f.take_registers();
+      expect_frame(f);
+    end
+    cycle = 0;
+    line_begin = f.fval_lead;
+    first_arrival = 0.0;
+    for (int y = 0; y < f.lines; y++) begin
+      while (cycle + 1 < line_begin) begin
+        pclk_step();
+        cycle++;
+        vin_data = junk(cycle);
+      end
+      for (int x = 0; x < f.length[y]; x++) begin
+        pclk_step();
+        cycle++;
+        vin_lval = 1'b1;
+        vin_data = 14'(f.raw_pixel(x, y));
+        if (x == 0) begin
+          first_arrival = last_pclk_edge + PCLK_PERIOD_NS;
+          if (y == f.power_first_row) $display("FIGURE power_start_ns %0d", int'(last_pclk_edge));
+        end
+      end
+      pclk_step();
+      cycle++;
+      vin_lval = 1'b0;
+      vin_data = junk(cycle);
+      f.receive_row(y, first_arrival, PCLK_PERIOD_NS);
+      rows_sent = y + 1;
+      if (y == f.power_last_row) $display("FIGURE power_end_ns %0d", int'(last_pclk_edge));
+      line_begin += f.spacing[y];
+    end
+    repeat (f.fval_tail) begin
+      pclk_step();
+      cycle++;
+      vin_data = junk(cycle);
+    end
+    vin_fval = 1'b0;
+    last_fval_fall = $realtime;
+    f.complete = 1'b1;
+  endtask
+
+  task automatic wait_rows(int rows);
+    while (rows_sent < rows) @(posedge vin_pclk);
+  endtask
+
+  task automatic wait_source_idle();
+    wait (!source_busy);
+  endtask
+
+  // vertical blanking at the specification's minimum, counted from vin_fval fall
+  task automatic wait_blanking(real extra_ns = 0.0);
+    real remaining;
+    remaining = last_fval_fall + BLANKING_MIN_NS + extra_ns - $realtime;
+    if (remaining > 0.0) #(remaining);
+  endtask
+
+  task automatic wait_output_idle(real timeout_ns = 3.0e6);
+    real limit;
+    limit = $realtime + timeout_ns;
+    while (pending_frames != 0) begin
+      #200;
+      if ($realtime > limit) fail($sformatf("timed out waiting for %0d output frame(s)", pending_frames));
+    end
+    #200;
+  endtask
+
+  function automatic video_frame make_frame(string name, int width, int lines);
+    video_frame f;
+    f = new(name, lines, width);
+    return f;
+  endfunction
+
+  // SPI MASTER
+  real spi_bit23_time = 0.0;
+
+  // One process owns the SPI pins; callers queue one frame at a time.
+  logic [31:0] spi_tx = 32'd0;
+  logic [31:0] spi_rx = 32'd0;
+  int          spi_bits = 0;
+  bit          spi_update = 1'b0;
+  int          spi_address = 0;
+  int          spi_data = 0;
+  bit          spi_busy = 1'b0;
+
+  task automatic spi_transfer(input logic [31:0] tx, input int bits, output logic [31:0] rx,
+                              input bit update, input int address, input int data);
+    if (spi_busy) fail("two SPI frames at once in the bench");
+    spi_tx = tx;
+    spi_bits = bits;
+    spi_update = update;
+    spi_address = address;
+    spi_data = data;
+    spi_busy = 1'b1;
+    wait (!spi_busy);
+    rx = spi_rx;
+  endtask
+
+  initial begin : spi_master
+    forever begin
+      wait (spi_busy);
+      spi_frame();
+      spi_busy = 1'b0;
+    end
+  end
+
+  task automatic spi_frame();
+    spi_rx = 32'd0;
+    spi_sclk = 1'b0;
+    spi_cs_n = 1'b0;
+    spi_mosi = spi_tx[31];
+    #60;
+    for (int k = 0; k < spi_bits; k++) begin
+      spi_rx[31 - k] = spi_miso;
+      spi_sclk = 1'b1;
+      if (k == 23) begin
+        spi_bit23_time = $realtime;
+        if (spi_update) shadow_write(spi_address, spi_data);
+      end
+      #50;
+      spi_sclk = 1'b0;
+      if (k < spi_bits - 1) begin
+        spi_mosi = spi_tx[30 - k];
+        #50;
+      end
+    end
+    #10;
+    spi_cs_n = 1'b1;
+    spi_mosi = 1'b0;
+    #100;
+    if (spi_miso !== 1'b0) fail("spi_miso not low after spi_cs_n rose");
+    #150;
+  endtask
+
+  // spi_miso may change only just after a rising spi_sclk edge, or as
+  // spi_cs_n ends a frame
+  real last_sclk_rise = -1.0;
+  real last_cs_edge = -1.0;
+
+  always @(posedge spi_sclk) last_sclk_rise = $realtime;
+
+  always @(spi_cs_n) last_cs_edge = $realtime;
+
+  always @(spi_miso) begin
+    if (monitor_on && rst_n === 1'b1 && $realtime != last_sclk_rise && $realtime != last_cs_edge)
+      fail($sformatf("spi_miso changed %0.3f ns after the last rising spi_sclk edge", $realtime - last_sclk_rise));
+  end
+
+  // a 24-bit frame with the spi_cs_n high time after it
+  localparam real SPI_WRITE_NS = 2670.0;
+
+  task automatic spi_write(int address, int data, int bits = 24);
+    logic [31:0] rx;
+    logic [31:0] tx;
+    tx = {1'b0, address[6:0], data[15:0], junk_byte(address + data)};
+    spi_transfer(tx, bits, rx, bits >= 24, address, data);
+    if (rx !== 32'd0) fail($sformatf("spi_miso carried %08h during a write frame to 0x%02h", rx, address));
+  endtask
+
+  task automatic spi_read(int address, output int data, input int bits = 32);
+    logic [31:0] rx;
+    logic [31:0] tx;
+    tx = {1'b1, address[6:0], junk_byte(address), 16'h0000};
+    spi_transfer(tx, bits, rx, 1'b0, 0, 0);
+    if (rx[31:16] !== 16'd0)
+      fail($sformatf("spi_miso not low before the data of a read of 0x%02h (bits 0 to 15 read %04h)", address,
+                     rx[31:16]));
+    if ($isunknown(rx)) fail($sformatf("spi_miso unknown in a read of 0x%02h", address));
+    data = int'(rx[15:0]);
+  endtask
+
+  task automatic spi_expect(int address, int expected, string what, int mask = 'hFFFF);
+    int data;
+    spi_read(address, data);
+    if ((data & mask) != (expected & mask))
+      fail($sformatf("%s: register 0x%02h reads 0x%04h, expected 0x%04h (mask 0x%04h)", what, address, data,
+                     expected, mask));
+  endtask
+
+  task automatic expect_status(int set_bits, int clear_bits, string what);
+    int data;
+    spi_read(ADDR_STATUS, data);
+    if ((data & set_bits) != set_bits || (data & clear_bits) != 0)
+      fail($sformatf("%s: STATUS is 0x%02h, expected bits 0x%02h set and 0x%02h clear", what, data, set_bits,
+                     clear_bits));
+  endtask
+
+  // Polls STATUS until FRAME is set. The read ends well after its sample,
+  // so the sink must hold the whole frame by then.
+  task automatic wait_status_frame(string what, real timeout_ns = 3.0e6);
+    int data;
+    real limit;
+    limit = $realtime + timeout_ns;
+    data = 0;
+    while ((data & STATUS_FRAME) == 0) begin
+      if ($realtime > limit) fail($sformatf("%s: STATUS.FRAME not set after %0.0f us", what, timeout_ns / 1000.0));
+      spi_read(ADDR_STATUS, data);
+    end
+    if (pending_frames != 0)
+      fail($sformatf("%s: STATUS.FRAME set while %0d frame(s) still had pixels to send", what, pending_frames));
+  endtask
+
+  // RESETS
+  task automatic apply_rst_n(real low_ns);
+    rst_n = 1'b0;
+    expect_curve_reset("rst_n");
+    shadow_reset();
+    #(low_ns);
+    rst_n = 1'b1;
+  endtask
+
+  // Both resets start with an edge, so that flip-flops with an asynchronous
+  // reset and no clock yet running still see it from a random start state.
+  task automatic start_up();
+    shadow_reset();
+    rst_n = 1'b0;
+    spi_cs_n = 1'b1;
+    #300;
+    rst_n = 1'b1;
+    monitor_on = 1'b1;
+    #500;
+  endtask
+
+  // release rst_n at phase_ns after a vin_pclk rising edge
+  task automatic pulse_rst_n_at_phase(real phase_ns);
+    @(posedge vin_pclk);
+    #(LAUNCH_NS + 1.0);
+    rst_n = 1'b0;
+    expect_curve_reset("rst_n");
+    shadow_reset();
+    repeat (5) @(posedge vin_pclk);
+    #(phase_ns);
+    rst_n = 1'b1;
+  endtask
+
+  // TESTS
+  // SMOKE
+  task automatic test_smoke();
+    video_frame f;
+    spi_expect(ADDR_ID, 'h4E42, "chip identifier");
+    f = make_frame("smoke-linear", 32, 16);
+    scene_hot_cold(f, 0);
+    send_frame(f);
+    wait_output_idle();
+    wait_blanking();
+    f = make_frame("smoke-curve", 32, 16);
+    scene_gradient(f, 0);
+    send_frame(f);
+    wait_output_idle();
+    spi_expect(ADDR_FRAME_COUNT, 2, "frame counter");
+    spi_expect(ADDR_FRAME_SIZE, 32, "frame width");
+    spi_expect(ADDR_STATUS, STATUS_FRAME, "status after two frames");
+  endtask
+
+  // WORKLOAD
+  // A short frame gives the curve, then the peak load runs at 20 MHz with a
+  // 38.4 us line period.
+  task automatic test_workload();
+    video_frame opening;
+    video_frame f;
+    opening = make_frame("workload-opening", 640, 16);
+    scene_hot_cold(opening, 0);
+    send_frame(opening);
+    wait_blanking();
+    f = make_frame("workload", 640, 18);
+    f.set_spacing_all(768);
+    scene_hot_cold(f, 16);
+    f.measure = 1'b1;
+    f.power_first_row = 8;
+    f.power_last_row = 17;
+    send_frame(f);
+    wait_output_idle();
+    expect_status(STATUS_FRAME, STATUS_OVFL | STATUS_DROP | STATUS_SIZE | STATUS_PAR, "after the workload");
+  endtask
+
+  // FRAMES
+  localparam real LATE_WRITE_NS = 10000.0;
+
+  task automatic test_frames();
+    video_frame f;
+    real last_write;
+    f = make_frame("frames-1", 640, 16);
+    scene_hot_cold(f, 0);
+    send_frame(f);
+
+    // blanking at exactly the minimum
+    wait_blanking();
+    f = make_frame("frames-2", 640, 16);
+    scene_hot_cold(f, 100);
+    send_frame(f);
+
+    // starts while frames-2 is still finishing, so it is dropped whole
+    #2000;
+    f = make_frame("frames-dropped", 64, 16);
+    scene_flat(f, 9000);
+    send_frame(f, 1'b0);
+    wait_output_idle();
+    expect_status(STATUS_FRAME | STATUS_DROP, STATUS_OVFL | STATUS_SIZE | STATUS_PAR, "after the dropped frame");
+    spi_write(ADDR_STATUS, STATUS_DROP);
+    expect_status(STATUS_FRAME, STATUS_DROP, "after clearing STATUS.DROP");
+    spi_expect(ADDR_FRAME_COUNT, 2, "frames completed before the drop");
+
+    wait_blanking();
+    f = make_frame("frames-3", 64, 16);
+    scene_spots(f);
+    send_frame(f);
+    wait_blanking();
+    f = make_frame("frames-4", 48, 20);
+    scene_gradient(f, 7);
+    send_frame(f);
+    wait_output_idle();
+    spi_expect(ADDR_FRAME_COUNT, 4, "frames completed");
+    spi_expect(ADDR_FRAME_SIZE, 48, "width of the last frame");
+    expect_status(STATUS_FRAME, STATUS_OVFL | STATUS_DROP | STATUS_SIZE | STATUS_PAR, "after the frames");
+
+    // Writes after STATUS.FRAME, the last ones just before the first line,
+    // apply from the first pixel of frames-6. The curve build after frames-5
+    // began with STATUS.FRAME, so PLATEAU first serves the one after frames-6.
+    spi_write(ADDR_STATUS, STATUS_FRAME);
+    wait_blanking();
+    f = make_frame("frames-5", 640, 16);
+    scene_hot_cold(f, 200);
+    send_frame(f);
+    wait_status_frame("frames-5");
+    spi_write(ADDR_PLATEAU, 6);
+    spi_write(ADDR_RANGE_SHIFT, 5);
+    spi_write(ADDR_RANGE + 3, 17);
+    spi_write(ADDR_SPATIAL + 1, 1);
+    wait_blanking(LATE_WRITE_NS - 3.0 * SPI_WRITE_NS);
+    spi_write(ADDR_GAIN, 80);
+    spi_write(ADDR_CORE, 10);
+    spi_write(ADDR_CLIP, 60);
+    last_write = spi_bit23_time;
+    wait_blanking(LATE_WRITE_NS);
+    f = make_frame("frames-6", 48, 16);
+    scene_gradient_spots(f, 300);
+    send_frame(f);
+    note($sformatf("last write %0.0f ns before the first line of frames-6", f.row_start[0] - last_write));
+    if (f.row_start[0] - last_write > 2.0 * SPI_WRITE_NS)
+      fail("the last write came too early before frames-6; the test lost its point");
+
+    // Writes right after vin_fval falls meet the last four rows of frames-7,
+    // whose values are then free. Its last eight input rows vary by less than
+    // 8, so with RANGE_SHIFT 5 or 3 every tap there has range index 0, and
+    // RANGE[0] and SPATIAL stay as they are. The bases of the last four rows,
+    // and so the curve of frames-8, are then the same with the old and the
+    // new registers, while their detail is not.
+    wait_blanking();
+    f = make_frame("frames-7", 160, 16);
+    scene_hot_cold(f, 400);
+    for (int y = 8; y < 16; y++)
+      for (int x = 0; x < 160; x++) f.set_pixel(x, y, 7000 + rng_range(0, 7));
+    f.free_rows = 4;
+    send_frame(f);
+    spi_write(ADDR_CORE, 0);
+    spi_write(ADDR_GAIN, 20);
+    spi_write(ADDR_PLATEAU, 40);
+    spi_write(ADDR_RANGE_SHIFT, 3);
+    spi_write(ADDR_RANGE + 1, 200);
+    spi_write(ADDR_CLIP, 100);
+    if (pending_frames == 0) fail("frames-7 ended before the writes in its blanking; the test lost its point");
+    wait_blanking();
+    f = make_frame("frames-8", 64, 16);
+    scene_gradient_spots(f, 500);
+    send_frame(f);
+    wait_output_idle();
+    spi_expect(ADDR_FRAME_COUNT, 8, "frames completed");
+    expect_status(STATUS_FRAME, STATUS_OVFL | STATUS_DROP | STATUS_SIZE | STATUS_PAR, "after the register writes");
+  endtask
+
+  // SPI
+  function automatic int pattern(int address, int pass);
+    int value;
+    value = ('hA5C3 ^ (address * 'h0123)) & 'hFFFF;
+    return pass == 0 ? value : value ^ 'hFFFF;
+  endfunction
+
+  task automatic spi_write_ignored(int address, int data);
+    logic [31:0] rx;
+    spi_transfer({1'b0, address[6:0], data[15:0], 8'h00}, 24, rx, 1'b0, 0, 0);
+  endtask
+
+  task automatic test_spi();
+    int data;
+    video_frame f;
+
+    // reset values, listed or not
+    for (int address = 0; address < 128; address++)
+      spi_expect(address, reset_value(address), "reset value");
+
+    // every RW register with two patterns, all written before any is read
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int address = 0; address < 128; address++)
+        if (rw_mask(address) != 0) spi_write(address, pattern(address, pass));
+      for (int address = 0; address < 128; address++)
+        if (rw_mask(address) != 0) spi_expect(address, pattern(address, pass) & rw_mask(address), "read back");
+    end
+    if (stat_irq !== 1'b0) fail("stat_irq high with STATUS clear");
+
+    // read-only and unlisted addresses ignore writes and alias nothing
+    for (int address = 0; address < 128; address++)
+      if (rw_mask(address) == 0 && address != ADDR_CTRL && address != ADDR_STATUS && address != ADDR_BIST_CTRL &&
+          address != ADDR_PAR_FLAGS)
+        spi_write(address, 'hFFFF);
+    for (int address = 0; address < 128; address++)
+      spi_expect(address, shadow[address], "after writes to read-only and unlisted addresses");
+
+    apply_rst_n(200.0);
+    #200;
+    spi_expect(ADDR_GAIN, 32, "GAIN after rst_n");
+    spi_expect(ADDR_RANGE + 31, 7, "RANGE[31] after rst_n");
+
+    // frame lengths: a write ends at bit 23, later bits are ignored
+    spi_write(ADDR_GAIN, 'h55, 23);
+    spi_expect(ADDR_GAIN, 32, "write frame cut before bit 23");
+    spi_write(ADDR_GAIN, 'h56, 32);
+    spi_expect(ADDR_GAIN, 'h56, "write frame with 32 bits");
+    spi_read(ADDR_ID, data, 24);
+    spi_expect(ADDR_ID, 'h4E42, "read after a short read frame");
+
+    // W1P with nothing set does nothing
+    spi_write(ADDR_CTRL, 0);
+    spi_expect(ADDR_CTRL, 0, "CTRL");
+    spi_expect(ADDR_BIST_CTRL, 0, "BIST_CTRL before any run");
+
+    // STATUS W1C and stat_irq
+    spi_write(ADDR_IRQ_EN, STATUS_FRAME);
+    if (stat_irq !== 1'b0) fail("stat_irq high before any frame");
+    f = make_frame("spi-frame", 16, 16);
+    scene_gradient(f, 0);
+    send_frame(f);
+    wait_output_idle();
+    #100;
+    if (stat_irq !== 1'b1) fail("stat_irq low with STATUS.FRAME set and enabled");
+    spi_write(ADDR_IRQ_EN, STATUS_DROP | STATUS_OVFL);
+    if (stat_irq !== 1'b0) fail("stat_irq high with STATUS.FRAME set but not enabled");
+    spi_write(ADDR_IRQ_EN, STATUS_FRAME);
+    if (stat_irq !== 1'b1) fail("stat_irq low after enabling STATUS.FRAME again");
+    spi_write(ADDR_STATUS, 0);
+    spi_write(ADDR_STATUS, 'h3F ^ STATUS_FRAME);
+    expect_status(STATUS_FRAME, 0, "W1C with other bits");
+    spi_write(ADDR_STATUS, STATUS_FRAME);
+    expect_status(0, 'h3F, "W1C of STATUS.FRAME");
+    if (stat_irq !== 1'b0) fail("stat_irq high after STATUS.FRAME was cleared");
+    spi_expect(ADDR_FRAME_COUNT, 1, "frame counter");
+    spi_expect(ADDR_FRAME_SIZE, 16, "frame width");
+
+    // spi_cs_n low while rst_n rises: write and read frames are ignored
+    fork
+      begin
+        rst_n = 1'b0;
+        expect_curve_reset("rst_n");
+        shadow_reset();
+        #250;
+        rst_n = 1'b1;
+      end
+      begin
+        #50;
+        spi_write_ignored(ADDR_GAIN, 'h11);
+      end
+    join
+    spi_expect(ADDR_GAIN, 32, "write frame begun during rst_n");
+    fork
+      begin
+        rst_n = 1'b0;
+        expect_curve_reset("rst_n");
+        shadow_reset();
+        #250;
+        rst_n = 1'b1;
+      end
+      begin
+        #50;
+        spi_read(ADDR_ID, data);
+        if (data != 0) fail($sformatf("read frame begun during rst_n returned 0x%04h, expected it ignored", data));
+      end
+    join
+    spi_expect(ADDR_ID, 'h4E42, "read after an ignored read frame");
+
+    // spi_cs_n high at the release and falling right after it: served
+    apply_rst_n(200.0);
+    #10;
+    spi_write(ADDR_GAIN, 'h33);
+    spi_expect(ADDR_GAIN, 'h33, "write frame 10 ns after rst_n");
+    apply_rst_n(200.0);
+    #5;
+    spi_expect(ADDR_ID, 'h4E42, "read frame 5 ns after rst_n");
+
+    // a video frame running while rst_n is released is dropped
+    wait_blanking();
+    f = make_frame("spi-running-at-release", 16, 16);
+    scene_flat(f, 5000);
+    fork
+      apply_rst_n(2000.0);
+      begin
+        #500;
+        send_frame(f, 1'b0);
+      end
+    join
+    wait_blanking();
+    f = make_frame("spi-after-release", 24, 16);
+    scene_hot_cold(f, 3);
+    send_frame(f);
+    wait_output_idle();
+    spi_expect(ADDR_FRAME_COUNT, 1, "frames completed after the release");
+  endtask
+
+  // BIST
+  task automatic bist_wait(output real finished);
+    int  data;
+    real limit;
+    limit = $realtime + 2.0e6;
+    data = BIST_BUSY;
+    while ((data & BIST_BUSY) != 0) begin
+      #10000;
+      spi_read(ADDR_BIST_CTRL, data);
+      if ($realtime > limit) fail("memory BIST still busy after 2 ms");
+    end
+    finished = $realtime;
+    if ((data & (BIST_DONE | BIST_PASS)) != (BIST_DONE | BIST_PASS))
+      fail($sformatf("BIST_CTRL reads 0x%0h after the run, expected DONE and PASS", data));
+    spi_expect(ADDR_BIST_FAIL, 0, "BIST_FAIL");
+  endtask
+
+  task automatic test_bist();
+    video_frame f;
+    int  data;
+    real started;
+    real finished;
+    real first_run;
+    real second_run;
+
+    f = make_frame("bist-before-1", 32, 16);
+    scene_hot_cold(f, 0);
+    send_frame(f);
+    wait_blanking();
+    f = make_frame("bist-before-2", 32, 16);
+    scene_gradient(f, 0);
+    send_frame(f);
+    wait_output_idle();
+
+    // a run in blanking
+    spi_write(ADDR_BIST_CTRL, 1);
+    started = spi_bit23_time;
+    expect_curve_reset("BIST");
+    spi_read(ADDR_BIST_CTRL, data);
+    if (data != BIST_BUSY) fail($sformatf("BIST_CTRL reads 0x%0h just after START, expected BUSY alone", data));
+    expect_status(0, STATUS_BIST, "while BIST runs");
+    bist_wait(finished);
+    first_run = finished - started;
+    note($sformatf("memory BIST took about %0.1f us (%0.0f core cycles)", first_run / 1000.0,
+                   first_run / clock_period_ns));
+    if (first_run / clock_period_ns < 52000.0 * 0.92 || first_run / clock_period_ns > 52000.0 * 1.08)
+      fail($sformatf("memory BIST took %0.0f core cycles, expected about 52000", first_run / clock_period_ns));
+    expect_status(STATUS_BIST, 0, "after BIST");
+    spi_write(ADDR_STATUS, STATUS_BIST);
+    expect_status(0, STATUS_BIST, "after clearing STATUS.BIST");
+
+    // video resumes with a linear frame
+    wait_blanking();
+    f = make_frame("bist-after-1", 32, 16);
+    scene_hot_cold(f, 40);
+    send_frame(f);
+    wait_blanking();
+    f = make_frame("bist-after-2", 32, 16);
+    scene_hot_cold(f, 80);
+    f.cut_ok = 1'b1;
+
+    // START in mid-frame, a second START and a core reset while busy
+    fork
+      send_frame(f);
+      begin
+        wait_rows(10);
+        spi_write(ADDR_BIST_CTRL, 1);
+        started = spi_bit23_time;
+        expect_curve_reset("BIST");
+        spi_read(ADDR_BIST_CTRL, data);
+        if (data != BIST_BUSY) fail($sformatf("BIST_CTRL reads 0x%0h just after the second START, expected BUSY alone", data));
+        #(first_run / 2.0);
+        spi_write(ADDR_BIST_CTRL, 1);
+        spi_write(ADDR_CTRL, 1);
+        expect_curve_reset("CORE_RST");
+      end
+    join
+    bist_wait(finished);
+    second_run = finished - started;
+    if (second_run > first_run * 1.08 || second_run < first_run * 0.92)
+      fail($sformatf("BIST run with a second START took %0.1f us, the first %0.1f us", second_run / 1000.0,
+                     first_run / 1000.0));
+    wait_blanking();
+    f = make_frame("bist-after-3", 40, 16);
+    scene_spots(f);
+    send_frame(f);
+    wait_output_idle();
+    expect_status(STATUS_BIST | STATUS_FRAME, STATUS_PAR | STATUS_OVFL | STATUS_SIZE, "after the second BIST run");
+  endtask
+
+  // PARITY
+  task automatic test_parity();
+    video_frame f;
+    int count;
+    spi_write(ADDR_IRQ_EN, STATUS_PAR);
+    for (int buffer = 0; buffer < 8; buffer++) begin
+      spi_write(ADDR_PAR_INJECT, 8 | buffer);
+      wait_blanking();
+      f = make_frame($sformatf("parity-%0d", buffer), 32, 16);
+      scene_hot_cold(f, buffer * 16);
+      send_frame(f);
+      wait_output_idle();
+      spi_write(ADDR_PAR_INJECT, 0);
+      spi_expect(ADDR_PAR_FLAGS, 1 << buffer, $sformatf("PAR_FLAGS after injecting into buffer %0d", buffer));
+      spi_read(ADDR_PAR_COUNT, count);
+      if (count < 16)
+        fail($sformatf("PAR_COUNT %0d after injecting into buffer %0d, expected at least one row of 16 words", count,
+                       buffer));
+      expect_status(STATUS_PAR, 0, "after a parity error");
+      if (stat_irq !== 1'b1) fail("stat_irq low with STATUS.PAR set and enabled");
+      spi_write(ADDR_PAR_FLAGS, 0);
+      spi_expect(ADDR_PAR_FLAGS, 1 << buffer, "PAR_FLAGS after writing 0");
+      spi_write(ADDR_PAR_FLAGS, 1 << buffer);
+      spi_expect(ADDR_PAR_FLAGS, 0, "PAR_FLAGS after W1C");
+      spi_write(ADDR_PAR_COUNT, buffer == 0 ? 0 : 'h1234);
+      spi_expect(ADDR_PAR_COUNT, 0, "PAR_COUNT after a write");
+      spi_write(ADDR_STATUS, STATUS_PAR);
+      expect_status(0, STATUS_PAR, "after clearing STATUS.PAR");
+      if (stat_irq !== 1'b0) fail("stat_irq high after STATUS.PAR was cleared");
+    end
+
+    // buffer chosen but injection off, and a narrower frame over old bad words
+    spi_write(ADDR_PAR_INJECT, 7);
+    wait_blanking();
+    f = make_frame("parity-none", 16, 16);
+    scene_gradient(f, 0);
+    send_frame(f);
+    wait_output_idle();
+    spi_expect(ADDR_PAR_FLAGS, 0, "PAR_FLAGS without injection");
+    spi_expect(ADDR_PAR_COUNT, 0, "PAR_COUNT without injection");
+    expect_status(STATUS_FRAME, STATUS_PAR, "without injection");
+    if (stat_irq !== 1'b0) fail("stat_irq high without a parity error");
+  endtask
+
+  // RESETS
+  // a frame start this long after a soft reset's bit 23, or after rst_n rises
+  localparam real SOFT_RESET_ACCESS_NS = 700.0;
+  localparam int  RST_N_ACCESS_EDGES = 5;
+
+  task automatic frame_right_after(video_frame f, real after_time);
+    real remaining;
+    remaining = after_time - $realtime;
+    if (remaining > 0.0) #(remaining);
+    send_frame(f);
+  endtask
+
+  task automatic test_resets();
+    video_frame f;
+    int rows_before;
+
+    f = make_frame("resets-curve", 32, 16);
+    scene_hot_cold(f, 0);
+    send_frame(f);
+
+    // rst_n in mid-frame, then the first SPI frame allowed
+    wait_blanking();
+    f = make_frame("resets-rst-cut", 32, 16);
+    scene_hot_cold(f, 20);
+    f.cut_ok = 1'b1;
+    fork
+      send_frame(f, 1'b1);
+      begin
+        wait_rows(10);
+        apply_rst_n(200.0);
+        #10;
+        spi_write(ADDR_GAIN, 40);
+        spi_expect(ADDR_GAIN, 40, "GAIN written right after rst_n");
+      end
+    join
+
+    // rst_n at the end of blanking, a frame right after it
+    wait_blanking();
+    apply_rst_n(200.0);
+    repeat (RST_N_ACCESS_EDGES) @(posedge vin_pclk);
+    f = make_frame("resets-rst-after", 32, 16);
+    scene_hot_cold(f, 40);
+    send_frame(f);
+    wait_output_idle();
+    spi_write(ADDR_GAIN, 40);
+
+    // core reset in mid-frame, SPI frames right after it
+    wait_blanking();
+    f = make_frame("resets-core-cut", 32, 16);
+    scene_gradient(f, 0);
+    f.cut_ok = 1'b1;
+    fork
+      send_frame(f);
+      begin
+        wait_rows(10);
+        spi_write(ADDR_CTRL, 1);
+        expect_curve_reset("CORE_RST");
+        spi_expect(ADDR_ID, 'h4E42, "ID read right after the core reset");
+        spi_expect(ADDR_CTRL, 0, "CTRL after the core reset");
+        spi_expect(ADDR_GAIN, 40, "GAIN kept by the core reset");
+      end
+    join
+
+    // core reset at the end of blanking, a frame right after it
+    wait_blanking(-2500.0);
+    spi_write(ADDR_CTRL, 1);
+    expect_curve_reset("CORE_RST");
+    f = make_frame("resets-core-after", 32, 16);
+    scene_hot_cold(f, 60);
+    frame_right_after(f, spi_bit23_time + SOFT_RESET_ACCESS_NS);
+    wait_output_idle();
+
+    // input reset in mid-frame ends the frame as if vin_fval fell
+    wait_blanking();
+    f = make_frame("resets-input-cut", 32, 16);
+    scene_spots(f);
+    f.search_cut = 1'b1;
+    f.timed = 1'b0;
+    fork
+      send_frame(f);
+      begin
+        wait_rows(10);
+        rows_before = rows_sent;
+        spi_write(ADDR_CTRL, 2);
+        #1000;
+        f.search_min_rows = rows_before;
+        f.search_max_rows = rows_sent + 1;
+        spi_expect(ADDR_CTRL, 0, "CTRL after the input reset");
+      end
+    join
+    wait_output_idle();
+
+    // input reset at the end of blanking keeps the curve
+    wait_blanking(-2500.0);
+    spi_write(ADDR_CTRL, 2);
+    f = make_frame("resets-input-after", 32, 16);
+    scene_hot_cold(f, 80);
+    frame_right_after(f, spi_bit23_time + SOFT_RESET_ACCESS_NS);
+    wait_output_idle();
+
+    // both soft resets together in mid-frame
+    wait_blanking();
+    f = make_frame("resets-both-cut", 32, 16);
+    scene_hot_cold(f, 100);
+    f.cut_ok = 1'b1;
+    fork
+      send_frame(f);
+      begin
+        wait_rows(10);
+        spi_write(ADDR_CTRL, 3);
+        expect_curve_reset("CORE_RST and INPUT_RST");
+      end
+    join
+
+    // rst_n while a core reset runs, a frame right after
+    wait_blanking();
+    fork
+      spi_write(ADDR_CTRL, 1);
+      begin
+        repeat (24) @(posedge spi_sclk);
+        expect_curve_reset("CORE_RST");
+        #30;
+        apply_rst_n(200.0);
+      end
+    join
+    repeat (RST_N_ACCESS_EDGES) @(posedge vin_pclk);
+    f = make_frame("resets-rst-in-core", 32, 16);
+    scene_gradient(f, 11);
+    send_frame(f);
+    wait_output_idle();
+    expect_status(STATUS_FRAME, STATUS_PAR | STATUS_OVFL | STATUS_SIZE, "after the resets");
+
+    // rst_n released across one vin_pclk period while pixels cross into the core
+    for (int step = 0; step < 8; step++) begin
+      real phase;
+      phase = 0.37 + step * (PCLK_PERIOD_NS / 8.0);
+      wait_blanking();
+      f = make_frame($sformatf("resets-sweep-%0d", step), 16, 16);
+      scene_hot_cold(f, step * 16);
+      f.cut_ok = 1'b1;
+      fork
+        send_frame(f);
+        begin
+          wait_rows(12);
+          #(step * 7.3);
+          pulse_rst_n_at_phase(phase);
+          #150;
+          spi_expect(ADDR_ID, 'h4E42, "ID after rst_n");
+        end
+      join
+    end
+    wait_blanking();
+    f = make_frame("resets-sweep-end", 16, 16);
+    scene_hot_cold(f, 200);
+    send_frame(f);
+    wait_output_idle();
+  endtask
+
+  // HISTOGRAM
+  // rows of one level, then two levels alternating every 1, 2 and 3 pixels
+  function automatic void scene_bins(video_frame f, int level_a, int level_b);
+    for (int y = 0; y < f.lines; y++)
+      for (int x = 0; x < f.length[y]; x++) begin
+        int period;
+        period = y / 4;
+        if (period == 0) f.set_pixel(x, y, level_a);
+        else f.set_pixel(x, y, ((x / period) % 2) == 0 ? level_a : level_b);
+      end
+  endfunction
+
+  task automatic test_histogram();
+    video_frame f;
+
+    f = make_frame("histogram-bins", 32, 16);
+    scene_bins(f, 5000, 12000);
+    send_frame(f);
+    wait_blanking();
+    f = make_frame("histogram-probe-1", 32, 16);
+    scene_ramp(f);
+    send_frame(f);
+    wait_output_idle();
+
+    // clipped counts
+    spi_write(ADDR_PLATEAU, 20);
+    wait_blanking();
+    f = make_frame("histogram-clipped", 32, 16);
+    scene_bins(f, 700, 15800);
+    send_frame(f);
+    wait_output_idle();
+
+    // PLATEAU 0: the curve of histogram-clipped stays
+    spi_write(ADDR_PLATEAU, 0);
+    wait_blanking();
+    f = make_frame("histogram-probe-2", 32, 16);
+    scene_ramp(f);
+    send_frame(f);
+    wait_output_idle();
+    spi_write(ADDR_PLATEAU, 65535);
+    wait_blanking();
+    f = make_frame("histogram-probe-3", 32, 16);
+    scene_ramp(f);
+    send_frame(f);
+    wait_output_idle();
+
+    // One bin passes 65535 and the clipped total passes 32767, so the curve
+    // build shifts. A full uniform 640x512 frame would take too long here.
+    wait_blanking();
+    f = make_frame("histogram-large", 640, 112);
+    scene_flat(f, 7000);
+    for (int y = 104; y < 112; y++)
+      for (int x = 0; x < 640; x++) f.set_pixel(x, y, (x * 25 + y * 5) % 16384);
+    send_frame(f);
+    wait_blanking();
+    f = make_frame("histogram-probe-4", 32, 16);
+    scene_ramp(f);
+    send_frame(f);
+    wait_output_idle();
+  endtask
+
+  // BORDERS
+  task automatic test_borders();
+    video_frame f;
+
+    f = make_frame("borders-smallest", 16, 16);
+    scene_hot_cold(f, 0);
+    send_frame(f);
+
+    // short lines, one of them a single pixel, a long line and a short last line
+    wait_blanking();
+    f = make_frame("borders-short-lines", 40, 18);
+    f.length[3] = 12;
+    f.length[6] = 1;
+    f.length[9] = 52;
+    f.spacing[9] = 56;
+    f.length[17] = 20;
+    scene_gradient(f, 0);
+    for (int x = 0; x < 52; x++) f.set_pixel(x, 9, texture_pixel(x, 9));
+    f.fval_tail = 16;
+    send_frame(f);
+    wait_output_idle();
+    expect_status(STATUS_SIZE, STATUS_OVFL | STATUS_DROP | STATUS_PAR, "after a long line");
+    spi_write(ADDR_STATUS, STATUS_SIZE);
+
+    // all-zero range table: every base is its center pixel
+    for (int n = 0; n < 32; n++) spi_write(ADDR_RANGE + n, 0);
+    wait_blanking();
+    f = make_frame("borders-zero-range", 24, 16);
+    scene_hot_cold(f, 5);
+    send_frame(f);
+    wait_output_idle();
+    for (int n = 0; n < 32; n++) spi_write(ADDR_RANGE + n, reset_value(ADDR_RANGE + n));
+    expect_status(STATUS_FRAME, STATUS_SIZE, "after the zero range table");
+
+    // first line above 640 pixels
+    wait_blanking();
+    f = make_frame("borders-wide", 640, 16);
+    f.length[0] = 660;
+    f.spacing[0] = 676;
+    f.length[5] = 650;
+    f.spacing[5] = 666;
+    scene_hot_cold(f, 0);
+    f.fval_lead = 5;
+    send_frame(f);
+    wait_output_idle();
+    expect_status(STATUS_SIZE, STATUS_OVFL | STATUS_DROP, "after a first line of 660 pixels");
+    spi_expect(ADDR_FRAME_SIZE, 640, "width after a first line of 660 pixels");
+    spi_write(ADDR_STATUS, STATUS_SIZE);
+
+    // lines beyond the 512th
+    wait_blanking();
+    f = make_frame("borders-tall", 16, 514);
+    scene_gradient(f, 0);
+    send_frame(f);
+    wait_output_idle();
+    expect_status(STATUS_SIZE, STATUS_OVFL | STATUS_DROP, "after 514 lines");
+  endtask
+
+  // RANDOM
+  task automatic test_random();
+    video_frame f;
+    bit long_line;
+    for (int index = 0; index < 4; index++) begin
+      int width;
+      int lines;
+
+      // registers in blanking
+      if (rng_range(0, 1) == 1) spi_write(ADDR_RANGE_SHIFT, rng_range(0, 15));
+      if (rng_range(0, 1) == 1) spi_write(ADDR_GAIN, rng_range(0, 255));
+      if (rng_range(0, 1) == 1) spi_write(ADDR_CORE, rng_range(0, 255) >> rng_range(0, 4));
+      if (rng_range(0, 1) == 1) spi_write(ADDR_CLIP, rng_range(0, 127));
+      if (rng_range(0, 1) == 1) spi_write(ADDR_PLATEAU, rng_range(0, 3) == 0 ? rng_range(0, 65535) : rng_range(0, 400));
+      for (int k = 0; k < 5; k++)
+        if (rng_range(0, 2) == 0) spi_write(ADDR_SPATIAL + k, rng_range(0, 7));
+      repeat (rng_range(0, 8)) spi_write(ADDR_RANGE + rng_range(0, 31), rng_range(0, 255));
+
+      width = rng_range(16, 160);
+      lines = rng_range(16, 36);
+      f = make_frame($sformatf("random-%0d", index), width, lines);
+      long_line = 1'b0;
+      for (int y = 0; y < lines; y++) begin
+        int choice;
+        choice = rng_range(0, 19);
+        if (y > 0 && choice == 0) f.length[y] = rng_range(1, width - 1);
+        if (y > 0 && choice == 1) begin
+          f.length[y] = width + rng_range(1, 20);
+          long_line = 1'b1;
+        end
+        f.spacing[y] = (f.length[y] > width ? f.length[y] + 2 : width + 16) + rng_range(0, 30);
+        if (f.spacing[y] < width + 16) f.spacing[y] = width + 16;
+      end
+      f.fval_lead = rng_range(2, 8);
+      f.fval_tail = rng_range(1, 16);
+      f.blank_pulses = rng_range(0, 2);
+      scene_random(f);
+      wait_blanking(rng_range(0, 20) * 1000.0);
+      send_frame(f);
+      wait_output_idle();
+      if (long_line) begin
+        expect_status(STATUS_SIZE, STATUS_OVFL | STATUS_DROP, "after a long line");
+        spi_write(ADDR_STATUS, STATUS_SIZE);
+      end
+      expect_status(STATUS_FRAME, STATUS_OVFL | STATUS_DROP | STATUS_SIZE | STATUS_PAR, "after a random frame");
+    end
+  endtask
+
+  // MODEL CASES
+  localparam string CASE_DIR = "tests/cases";
+
+  task automatic run_case(string name);
+    int          header;
+    int          pixels_in;
+    int          pixels_out;
+    int          frames;
+    string       line;
+    string       key;
+    int          values[3];
+    int          fields;
+    video_frame  case_frames[$];
+    video_frame  f;
+    int          widths[$];
+    int          heights[$];
+    int          input_file;
+    int          output_file;
+    int          value;
+
+    header = $fopen({CASE_DIR, "/", name, ".hdr"}, "r");
+    if (header == 0) fail($sformatf("model: %s/%s.hdr is missing", CASE_DIR, name));
+    frames = 0;
+    pixels_in = 0;
+    pixels_out = 0;
+    f = null;
+
+    // header: registers first, then each frame's size and line lengths
+    while (!$feof(header)) begin
+      line = "";
+      if ($fgets(line, header) == 0) break;
+      if (line.len() < 2 || line.substr(0, 1) == "//") continue;
+      key = "";
+      values[0] = 0;
+      values[1] = 0;
+      fields = $sscanf(line, "%s %d %d", key, values[0], values[1]);
+      if (key == "frames") frames = values[0];
+      else if (key == "pixels_in") pixels_in = values[0];
+      else if (key == "pixels_out") pixels_out = values[0];
+      else if (key == "write") begin
+        if ($sscanf(line, "%s %h %h", key, values[0], values[1]) != 3) fail({"model: bad line in ", name, ".hdr: ", line});
+        spi_write(values[0], values[1]);
+      end else if (key == "frame") begin
+        widths.push_back(0);
+        heights.push_back(0);
+      end else if (key == "width") widths[widths.size() - 1] = values[0];
+      else if (key == "height") begin
+        heights[heights.size() - 1] = values[0];
+        f = make_frame($sformatf("%s-%0d", name, case_frames.size()), widths[widths.size() - 1], values[0]);
+        case_frames.push_back(f);
+      end else if (key == "line") begin
+        if (f == null || fields != 3 || values[0] >= f.lines) fail({"model: bad line in ", name, ".hdr: ", line});
+        f.length[values[0]] = values[1];
+      end else fail({"model: unknown key in ", name, ".hdr: ", line});
+    end
+    $fclose(header);
+    if (frames == 0 || case_frames.size() != frames) fail($sformatf("model: %s.hdr names %0d frames", name, frames));
+
+    // pixels as received, then the expected output
+    input_file = $fopen({CASE_DIR, "/", name, "_in.hex"}, "r");
+    output_file = $fopen({CASE_DIR, "/", name, "_out.hex"}, "r");
+    if (input_file == 0 || output_file == 0) fail($sformatf("model: %s_in.hex or %s_out.hex is missing", name, name));
+    void'($fgets(line, input_file));
+    void'($fgets(line, output_file));
+    foreach (case_frames[i]) begin
+      f = case_frames[i];
+      for (int y = 0; y < f.lines; y++)
+        for (int x = 0; x < f.length[y]; x++) begin
+          if ($fscanf(input_file, "%h", value) != 1) fail({"model: ", name, "_in.hex ends early"});
+          f.set_pixel(x, y, value);
+          pixels_in--;
+        end
+      f.file_out = new[f.length[0] * f.lines];
+      for (int i2 = 0; i2 < f.file_out.size(); i2++) begin
+        if ($fscanf(output_file, "%h", value) != 1) fail({"model: ", name, "_out.hex ends early"});
+        f.file_out[i2] = value;
+        pixels_out--;
+      end
+    end
+    $fclose(input_file);
+    $fclose(output_file);
+    if (pixels_in != 0 || pixels_out != 0)
+      fail($sformatf("model: %s holds %0d input and %0d output pixels other than its header says", name,
+                     -pixels_in, -pixels_out));
+
+    foreach (case_frames[i]) begin
+      wait_blanking();
+      send_frame(case_frames[i]);
+    end
+    wait_output_idle();
+  endtask
+
+  task automatic test_model();
+    string names[3];
+    video_frame f;
+    int value;
+    int texture_file;
+    names[0] = "texture_default";
+    names[1] = "texture_registers";
+    names[2] = "short_line";
+
+    // the bench's copy of the texture against the generated one
+    texture_file = $fopen({CASE_DIR, "/texture_default_in.hex"}, "r");
+    if (texture_file == 0) fail("model: tests/cases/texture_default_in.hex is missing");
+    begin
+      string line;
+      void'($fgets(line, texture_file));
+    end
+    for (int i = 0; i < 64 * 20; i++) begin
+      if ($fscanf(texture_file, "%h", value) != 1) fail("model: texture_default_in.hex ends early");
+      if (value != texture_pixel(i % 64, i / 64))
+        fail($sformatf("model: texture pixel (%0d, %0d) is %0d in the bench, %0d in the case file", i % 64, i / 64,
+                       texture_pixel(i % 64, i / 64), value));
+    end
+    $fclose(texture_file);
+    if (texture_pixel(0, 0) != 12495 || texture_pixel(639, 511) != 12445)
+      fail("model: texture corner pixels differ from the case notes");
+
+    foreach (names[i]) begin
+      if (i > 0) apply_rst_n(200.0);
+      #200;
+      run_case(names[i]);
+    end
+  endtask
+
+  // OVERFLOW
+  task automatic test_overflow();
+    video_frame f;
+    int data;
+
+    f = make_frame("overflow-before", 32, 16);
+    scene_hot_cold(f, 0);
+    send_frame(f);
+
+    // Lines 14 vin_pclk cycles sooner than the minimum spacing. The chip may
+    // keep up, and then the frame must come out whole.
+    wait_blanking();
+    f = make_frame("overflow-early-lines", 16, 300);
+    scene_gradient(f, 0);
+    f.set_spacing_all(18);
+    f.search_cut = 1'b1;
+    f.timed = 1'b0;
+    send_frame(f);
+    wait_output_idle();
+    spi_read(ADDR_STATUS, data);
+    if ((data & STATUS_OVFL) != 0) begin
+      note("lines sooner than the minimum spacing overflowed the input buffer");
+      if (f.height_used >= f.lines) fail("STATUS.OVFL set, but every line of overflow-early-lines left the chip");
+      spi_write(ADDR_STATUS, STATUS_OVFL);
+    end else begin
+      note("lines sooner than the minimum spacing did not overflow the input buffer");
+      if (f.height_used != f.lines || f.cut_length != f.width)
+        fail($sformatf("overflow-early-lines ended after %0d rows without STATUS.OVFL", f.height_used));
+    end
+
+    // A 40-pixel line with the next line right after it. Completing the short
+    // line keeps the engine busy for most of the next line, which overflows
+    // the input buffer. The frame must end with row 8, or with row 9 cut and
+    // completed, and the rest of the input is dropped: the long row 13 would
+    // otherwise set STATUS.SIZE.
+    wait_blanking();
+    f = make_frame("overflow-short-line", 640, 16);
+    f.length[8] = 40;
+    f.spacing[8] = 42;
+    f.length[13] = 660;
+    f.spacing[13] = 676;
+    scene_hot_cold(f, 50);
+    f.search_cut = 1'b1;
+    f.search_min_rows = 9;
+    f.search_max_rows = 10;
+    f.timed = 1'b0;
+    send_frame(f);
+    wait_output_idle();
+    expect_status(STATUS_OVFL | STATUS_FRAME, STATUS_SIZE | STATUS_DROP | STATUS_PAR, "after the short line");
+    spi_expect(ADDR_FRAME_COUNT, 3, "frames completed after the overflow");
+    spi_expect(ADDR_FRAME_SIZE, 640, "width after the overflow");
+    spi_write(ADDR_STATUS, STATUS_OVFL);
+    expect_status(0, STATUS_OVFL, "after clearing STATUS.OVFL");
+
+    // later frames are whole
+    wait_blanking();
+    f = make_frame("overflow-after-1", 160, 16);
+    scene_hot_cold(f, 30);
+    send_frame(f);
+    wait_blanking();
+    f = make_frame("overflow-after-2", 48, 16);
+    scene_spots(f);
+    send_frame(f);
+    wait_output_idle();
+    expect_status(STATUS_FRAME, STATUS_OVFL | STATUS_DROP, "after the frames that followed");
+  endtask
+
+  // RUN SELECTION
+  // Each test runs in a process of its own, which keeps the simulator's
+  // generated code small.
+  string test_name = "smoke";
+  bit    test_start = 1'b0;
+  bit    test_done = 1'b0;
+
+  initial begin : run_smoke
+    wait (test_start);
+    if (test_name == "smoke") begin
+      test_smoke();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin : run_workload
+    wait (test_start);
+    if (test_name == "workload") begin
+      test_workload();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin : run_frames
+    wait (test_start);
+    if (test_name == "frames") begin
+      test_frames();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin : run_spi
+    wait (test_start);
+    if (test_name == "spi") begin
+      test_spi();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin : run_bist
+    wait (test_start);
+    if (test_name == "bist") begin
+      test_bist();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin : run_parity
+    wait (test_start);
+    if (test_name == "parity") begin
+      test_parity();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin : run_resets
+    wait (test_start);
+    if (test_name == "resets") begin
+      test_resets();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin : run_histogram
+    wait (test_start);
+    if (test_name == "histogram") begin
+      test_histogram();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin : run_borders
+    wait (test_start);
+    if (test_name == "borders") begin
+      test_borders();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin : run_random
+    wait (test_start);
+    if (test_name == "random") begin
+      test_random();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin : run_model
+    wait (test_start);
+    if (test_name == "model") begin
+      test_model();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin : run_overflow
+    wait (test_start);
+    if (test_name == "overflow") begin
+      test_overflow();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin : run
+    int seed;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "smoke";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    rng_seed(seed);
+    #1;
+    note($sformatf("test %s, seed %0d, clk period %0.3f ns", test_name, seed, clock_period_ns));
+    case (test_name)
+      "smoke", "workload", "frames", "spi", "bist", "parity", "resets", "histogram", "borders", "random", "model",
+      "overflow": ;
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    start_up();
+    test_start = 1'b1;
+    wait (test_done);
+    wait_source_idle();
+    wait_output_idle();
+    if (expected_q.size() != 0 && !expected_q[expected_q.size() - 1].reset_marker)
+      fail("frames still expected at the end of the run");
+    #1000;
+    note($sformatf("%0d output frames checked", frames_checked));
+    if (!failed) $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
