@@ -67,8 +67,11 @@ module nacre_clkrst (
     end
   end
 
-  assign rst_pipe_n = test_mode ? rst_n : pipe_run;
-  assign rst_vin_rd_n = test_mode ? rst_n : vin_run;
+  // Both are also cleared by rst_sys_n itself, not only through their registers. A register that starts set in a
+  // simulation already in reset sees no edge of rst_sys_n, and would hold the pipeline out of reset until the
+  // first clock edge.
+  assign rst_pipe_n = test_mode ? rst_n : (pipe_run & rst_sys_n);
+  assign rst_vin_rd_n = test_mode ? rst_n : (vin_run & rst_sys_n);
 
   // INPUT WRITE RESET
   // Asserted with the read side's register and released in step with the pixel clock.

@@ -336,9 +336,12 @@ module nacre_linebuf (
     .gclk    (column_clock)
   );
 
+  // The width reaches FRAME_SIZE before any frame sets it, so its gate also opens while rst_pipe_n is low. A
+  // simulation that starts with the reset already low sees no reset edge, and the width then takes its reset value
+  // from the clock instead. The row and column are both loaded when a frame is accepted.
   nacre_clock_gate u_width_gate (
     .clk     (clk),
-    .en      (row_end & first_row & ~flushing),
+    .en      ((row_end & first_row & ~flushing) | ~rst_pipe_n),
     .test_en (scan_en),
     .gclk    (width_clock)
   );

@@ -68,12 +68,12 @@ module nacre_sram (
 
   assign port_idle = !men && !bist_men;
 
-  bist_switch_idle_before: assert property (
-    @(posedge clk) disable iff (!rst_n) (bist_en == $past(bist_en)) || ($past(port_idle, 1) && $past(port_idle, 2))
+  bist_switch_idle_before: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    (bist_en == $past(bist_en)) || ($past(port_idle, 1) && $past(port_idle, 2))
   );
 
-  bist_switch_idle_after: assert property (
-    @(posedge clk) disable iff (!rst_n) ((bist_en == $past(bist_en)) && ($past(bist_en, 1) == $past(bist_en, 2))) || port_idle
+  bist_switch_idle_after: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    ((bist_en == $past(bist_en)) && ($past(bist_en, 1) == $past(bist_en, 2))) || port_idle
   );
 
 endmodule

@@ -415,9 +415,9 @@ module nacre_tone (
   // CHECKS
   // The reset only disables the checks here, it is not sampled as data.
   /* verilator lint_off SYNCASYNCNET */
-  pixel_spacing: assert property (@(posedge clk) disable iff (!rst_pipe_n)
+  pixel_spacing: assert property (@(posedge clk) disable iff (rst_pipe_n !== 1'b1)
     !video_in | (~hist_read & ~read_delay & ~read_ready));
-  result_in_order: assert property (@(posedge clk) disable iff (!rst_pipe_n)
+  result_in_order: assert property (@(posedge clk) disable iff (rst_pipe_n !== 1'b1)
     !div_out_valid | video_in | build_result);
   /* verilator lint_on SYNCASYNCNET */
 

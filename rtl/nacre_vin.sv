@@ -167,9 +167,11 @@ module nacre_vin (
   assign fifo_valid = read_gray != write_gray_sync;
   assign {fifo_kind, fifo_data} = storage[read_address];
 
+  // The read gate also opens while rst_vin_rd_n is low. A simulation that starts with the reset already low sees no
+  // reset edge, and the read pointer then takes its reset value from the clock instead.
   nacre_clock_gate u_read_gate (
     .clk     (clk),
-    .en      (fifo_pop),
+    .en      (fifo_pop | ~rst_vin_rd_n),
     .test_en (scan_en),
     .gclk    (read_clock)
   );
@@ -208,7 +210,7 @@ module nacre_vin (
   // CHECKS
   // The reset only disables the check here, it is not sampled as data.
   /* verilator lint_off SYNCASYNCNET */
-  pop_when_valid: assert property (@(posedge clk) disable iff (!rst_vin_rd_n) !fifo_pop | fifo_valid);
+  pop_when_valid: assert property (@(posedge clk) disable iff (rst_vin_rd_n !== 1'b1) !fifo_pop | fifo_valid);
   /* verilator lint_on SYNCASYNCNET */
 
 endmodule

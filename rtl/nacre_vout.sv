@@ -110,11 +110,13 @@ module nacre_vout (
   end
 
   // OUTPUT REGISTERS
+  // The gate also opens while rst_sys_n is low, so that a simulation starting with the reset already low, which sees
+  // no reset edge, still clears the outputs before the divider makes its first load.
   logic output_clock;
 
   nacre_clock_gate u_output_gate (
     .clk     (clk),
-    .en      (load),
+    .en      (load | ~rst_sys_n),
     .test_en (scan_en),
     .gclk    (output_clock)
   );
@@ -136,9 +138,9 @@ module nacre_vout (
   // CHECKS
   // The reset only disables the checks here, it is not sampled as data.
   /* verilator lint_off SYNCASYNCNET */
-  outputs_in_load_cycle: assert property (@(posedge clk) disable iff (!rst_sys_n)
+  outputs_in_load_cycle: assert property (@(posedge clk) disable iff (rst_sys_n !== 1'b1)
     $past(load) | ({vout_de, vout_lval, vout_fval, vout_data} == $past({vout_de, vout_lval, vout_fval, vout_data})));
-  queue_not_full: assert property (@(posedge clk) disable iff (!rst_sys_n)
+  queue_not_full: assert property (@(posedge clk) disable iff (rst_sys_n !== 1'b1)
     !det_valid | ~queue_full | pipe_clear);
   /* verilator lint_on SYNCASYNCNET */
 

@@ -56,19 +56,14 @@ module nacre_window #(
     end
   end
 
-  phase_one_hot: assert property (@(posedge clk) (phase & (phase - 1'b1)) == '0);
-
   // CREDITS
   always_ff @(posedge clk or negedge rst_pipe_n) begin
     if (!rst_pipe_n) begin
       credit_count <= 5'(QUEUE_DEPTH);
-    end else begin
-      credit_return: assert (!(out_pop & ~slot_start & (credit_count == 5'(QUEUE_DEPTH))));
-      if (out_pop & ~slot_start) begin
-        credit_count <= credit_count + 5'd1;
-      end else if (slot_start & ~out_pop) begin
-        credit_count <= credit_count - 5'd1;
-      end
+    end else if (out_pop & ~slot_start) begin
+      credit_count <= credit_count + 5'd1;
+    end else if (slot_start & ~out_pop) begin
+      credit_count <= credit_count - 5'd1;
     end
   end
 
@@ -227,5 +222,14 @@ module nacre_window #(
   always_ff @(posedge tag_clk) begin
     sum_tag <= slot_hold;
   end
+
+  // CHECKS
+  // The checks stay off while the reset is low or still unknown, before its first edge.
+  /* verilator lint_off SYNCASYNCNET */
+  phase_one_hot: assert property (@(posedge clk) disable iff (rst_pipe_n !== 1'b1)
+    (phase & (phase - 1'b1)) == '0);
+  credit_return: assert property (@(posedge clk) disable iff (rst_pipe_n !== 1'b1)
+    !(out_pop & ~slot_start & (credit_count == 5'(QUEUE_DEPTH))));
+  /* verilator lint_on SYNCASYNCNET */
 
 endmodule
