@@ -504,6 +504,19 @@ last SRAM's BIST enable falls, the way a core reset holds it. The frame in
 progress is lost, and video resumes at the next frame start. Only one SRAM
 is active at a time, so BIST draws far less power than the video peak load.
 
+Scan test
+---------
+
+``test_mode`` high puts the chip in scan test. All registers then run on
+``clk``, the reset synchronizers are bypassed so that ``rst_n`` acts on
+every register at once, and ``vout_data[i]`` shows the end of scan chain
+``i`` in place of the video. With ``scan_en`` high, each chain shifts by one
+register on every rising edge of ``clk`` and takes ``vin_data[i]`` in at its
+start. The eight chains each hold at most 600 registers, so 1,000 shift
+cycles with ``vin_data[7:0]`` at 0 leave every chain at 0 and
+``vout_data[7:0]`` at 0 until the input changes. The chip's state after
+scan test is undefined, and ``rst_n`` must be pulsed before video or SPI use.
+
 Resets
 ------
 
