@@ -3,6 +3,7 @@ module nacre_sram (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
+  input  logic        test_mode,   // checks hold off in scan test
   input  logic        men,
   input  logic        wen,
   input  logic        ren,
@@ -68,11 +69,11 @@ module nacre_sram (
 
   assign port_idle = !men && !bist_men;
 
-  bist_switch_idle_before: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  bist_switch_idle_before: assert property (@(posedge clk) disable iff ((rst_n !== 1'b1) || (test_mode !== 1'b0))
     (bist_en == $past(bist_en)) || ($past(port_idle, 1) && $past(port_idle, 2))
   );
 
-  bist_switch_idle_after: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  bist_switch_idle_after: assert property (@(posedge clk) disable iff ((rst_n !== 1'b1) || (test_mode !== 1'b0))
     ((bist_en == $past(bist_en)) && ($past(bist_en, 1) == $past(bist_en, 2))) || port_idle
   );
 

@@ -3,6 +3,7 @@ module nacre_tone (
   input  logic        clk,
   input  logic        rst_pipe_n,
   input  logic        scan_en,
+  input  logic        test_mode,   // checks hold off in scan test
   input  logic        div_out_valid,
   // The quotient stays under 16384 and the unused word bits are written zero.
   /* verilator lint_off UNUSEDSIGNAL */
@@ -415,9 +416,9 @@ module nacre_tone (
   // CHECKS
   // The reset only disables the checks here, it is not sampled as data.
   /* verilator lint_off SYNCASYNCNET */
-  pixel_spacing: assert property (@(posedge clk) disable iff (rst_pipe_n !== 1'b1)
+  pixel_spacing: assert property (@(posedge clk) disable iff ((rst_pipe_n !== 1'b1) || (test_mode !== 1'b0))
     !video_in | (~hist_read & ~read_delay & ~read_ready));
-  result_in_order: assert property (@(posedge clk) disable iff (rst_pipe_n !== 1'b1)
+  result_in_order: assert property (@(posedge clk) disable iff ((rst_pipe_n !== 1'b1) || (test_mode !== 1'b0))
     !div_out_valid | video_in | build_result);
   /* verilator lint_on SYNCASYNCNET */
 

@@ -9,6 +9,7 @@ module nacre_vin (
   input  logic        rst_vin_rd_n,
   input  logic        fifo_pop,
   input  logic        scan_en,
+  input  logic        test_mode,   // checks hold off in scan test
   output logic        fifo_valid,
   output logic [1:0]  fifo_kind,
   output logic [13:0] fifo_data
@@ -210,7 +211,7 @@ module nacre_vin (
   // CHECKS
   // The reset only disables the check here, it is not sampled as data.
   /* verilator lint_off SYNCASYNCNET */
-  pop_when_valid: assert property (@(posedge clk) disable iff (rst_vin_rd_n !== 1'b1) !fifo_pop | fifo_valid);
+  pop_when_valid: assert property (@(posedge clk) disable iff ((rst_vin_rd_n !== 1'b1) || (test_mode !== 1'b0)) !fifo_pop | fifo_valid);
   /* verilator lint_on SYNCASYNCNET */
 
 endmodule

@@ -4,6 +4,7 @@ module nacre_vout (
   input  logic       rst_sys_n,
   input  logic       pipe_clear,
   input  logic       scan_en,
+  input  logic       test_mode,   // checks hold off in scan test
   input  logic       det_valid,
   input  logic [7:0] det_pixel,
   // Only the last-row and last-column bits close lines and frames here.
@@ -138,9 +139,9 @@ module nacre_vout (
   // CHECKS
   // The reset only disables the checks here, it is not sampled as data.
   /* verilator lint_off SYNCASYNCNET */
-  outputs_in_load_cycle: assert property (@(posedge clk) disable iff (rst_sys_n !== 1'b1)
+  outputs_in_load_cycle: assert property (@(posedge clk) disable iff ((rst_sys_n !== 1'b1) || (test_mode !== 1'b0))
     $past(load) | ({vout_de, vout_lval, vout_fval, vout_data} == $past({vout_de, vout_lval, vout_fval, vout_data})));
-  queue_not_full: assert property (@(posedge clk) disable iff (rst_sys_n !== 1'b1)
+  queue_not_full: assert property (@(posedge clk) disable iff ((rst_sys_n !== 1'b1) || (test_mode !== 1'b0))
     !det_valid | ~queue_full | pipe_clear);
   /* verilator lint_on SYNCASYNCNET */
 

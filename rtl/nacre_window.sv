@@ -6,6 +6,7 @@ module nacre_window #(
   input  logic             clk,
   input  logic             rst_pipe_n,
   input  logic             scan_en,
+  input  logic             test_mode,   // checks hold off in scan test
 
   input  logic             col_valid,
   input  logic [8:0][13:0] col_pix,
@@ -226,9 +227,9 @@ module nacre_window #(
   // CHECKS
   // The checks stay off while the reset is low or still unknown, before its first edge.
   /* verilator lint_off SYNCASYNCNET */
-  phase_one_hot: assert property (@(posedge clk) disable iff (rst_pipe_n !== 1'b1)
+  phase_one_hot: assert property (@(posedge clk) disable iff ((rst_pipe_n !== 1'b1) || (test_mode !== 1'b0))
     (phase & (phase - 1'b1)) == '0);
-  credit_return: assert property (@(posedge clk) disable iff (rst_pipe_n !== 1'b1)
+  credit_return: assert property (@(posedge clk) disable iff ((rst_pipe_n !== 1'b1) || (test_mode !== 1'b0))
     !(out_pop & ~slot_start & (credit_count == 5'(QUEUE_DEPTH))));
   /* verilator lint_on SYNCASYNCNET */
 

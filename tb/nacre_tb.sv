@@ -237,6 +237,7 @@ module nacre_tb;
 
   // SPI MASTER
   real spi_bit23_time = 0.0;
+  real spi_cs_fall_time = 0.0;
 
   // One process owns the SPI pins; callers queue one frame at a time.
   logic [31:0] spi_tx = 32'd0;
@@ -272,6 +273,7 @@ module nacre_tb;
     spi_rx = 32'd0;
     spi_sclk = 1'b0;
     spi_cs_n = 1'b0;
+    spi_cs_fall_time = $realtime;
     spi_mosi = spi_tx[31];
     #60;
     for (int k = 0; k < spi_bits; k++) begin
@@ -297,7 +299,7 @@ module nacre_tb;
   endtask
 
   // spi_miso may change only just after a rising spi_sclk edge, or as
-  // spi_cs_n ends a frame
+  // spi_cs_n ends a frame, and is free in scan test
   real last_sclk_rise = -1.0;
   real last_cs_edge = -1.0;
 
@@ -306,7 +308,7 @@ module nacre_tb;
   always @(spi_cs_n) last_cs_edge = $realtime;
 
   always @(spi_miso) begin
-    if (monitor_on && rst_n === 1'b1 && $realtime != last_sclk_rise && $realtime != last_cs_edge)
+    if (monitor_on && rst_n === 1'b1 && !scan_test && $realtime != last_sclk_rise && $realtime != last_cs_edge)
       fail($sformatf("spi_miso changed %0.3f ns after the last rising spi_sclk edge", $realtime - last_sclk_rise));
   end
 
@@ -414,6 +416,61 @@ module nacre_tb;
     spi_expect(ADDR_FRAME_COUNT, 2, "frame counter");
     spi_expect(ADDR_FRAME_SIZE, 32, "frame width");
     spi_expect(ADDR_STATUS, STATUS_FRAME, "status after two frames");
+    scan_zeros();
+
+    // reset values and a linear frame after the rst_n pulse
+    for (int address = 0; address < 128; address++)
+      if (is_listed(address)) spi_expect(address, reset_value(address), "reset value after scan test");
+    f = make_frame("smoke-after-scan", 16, 16);
+    scene_hot_cold(f, 8);
+    send_frame(f);
+    wait_output_idle();
+    spi_expect(ADDR_FRAME_COUNT, 1, "frame counter after scan test");
+    spi_expect(ADDR_STATUS, STATUS_FRAME, "status after scan test");
+  endtask
+
+  // SCAN TEST
+  // Chains hold at most 600 registers, so zeros shifted in for 1,000 cycles
+  // leave every chain end, and so vout_data, at 0 while the shift goes on.
+  // The last four rows of a 160-pixel frame take about 3,200 core cycles to
+  // leave, longer than the shift and the check together.
+  localparam int SCAN_SHIFT_CYCLES = 1000;
+
+  task automatic scan_zeros();
+    video_frame f;
+    wait_blanking();
+    f = make_frame("smoke-scan", 160, 16);
+    scene_hot_cold(f, 30);
+    f.cut_ok = 1'b1;
+    send_frame(f);
+    vin_data = 14'd0;
+    wait (vout_de === 1'b1);
+    repeat (3) @(posedge vout_clk);
+    @(posedge clk);
+    #(LAUNCH_NS);
+    if (pending_frames == 0) fail("smoke-scan had left the chip before scan test began; the test lost its point");
+    note("scan test begins while smoke-scan is being sent");
+    test_mode = 1'b1;
+    scan_en = 1'b1;
+    scan_test = 1'b1;
+
+    // Samples are taken just after each rising edge. A wait on the falling
+    // edge of clk would slow every run of the bench by about a tenth.
+    repeat (SCAN_SHIFT_CYCLES) @(posedge clk);
+    for (int cycle = 0; cycle < SCAN_SHIFT_CYCLES; cycle++) begin
+      @(posedge clk);
+      #(LAUNCH_NS);
+      if (vout_data !== 8'd0)
+        fail($sformatf("vout_data is %b in scan shift cycle %0d with zeros shifted in, expected 0", vout_data,
+                       SCAN_SHIFT_CYCLES + cycle));
+    end
+
+    @(posedge clk);
+    #(LAUNCH_NS);
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    apply_rst_n(200.0);
+    scan_test = 1'b0;
   endtask
 
   // WORKLOAD
@@ -544,6 +601,16 @@ module nacre_tb;
     spi_transfer({1'b0, address[6:0], data[15:0], 8'h00}, 24, rx, 1'b0, 0, 0);
   endtask
 
+  // rst_n rises release_ns after spi_cs_n falls, still ahead of the first spi_sclk edge
+  localparam real SPI_CS_FALL_IN_RESET_NS = 200.0;
+
+  task automatic rst_n_across_cs_fall(real release_ns);
+    apply_rst_n(SPI_CS_FALL_IN_RESET_NS + release_ns);
+    if (spi_cs_n !== 1'b0 || last_sclk_rise > spi_cs_fall_time || $realtime - spi_cs_fall_time > release_ns + 0.001)
+      fail($sformatf("rst_n rose %0.1f ns after spi_cs_n fell and %0.1f ns after a spi_sclk edge; %s",
+                     $realtime - spi_cs_fall_time, $realtime - last_sclk_rise, "the test lost its point"));
+  endtask
+
   task automatic test_spi();
     int data;
     video_frame f;
@@ -639,6 +706,30 @@ module nacre_tb;
       end
     join
     spi_expect(ADDR_ID, 'h4E42, "read after an ignored read frame");
+
+    // whole frames that begin while rst_n is low, with rst_n rising before the first spi_sclk edge
+    fork
+      rst_n_across_cs_fall(30.0);
+      begin
+        #(SPI_CS_FALL_IN_RESET_NS);
+        spi_write_ignored(ADDR_GAIN, 'hA7);
+      end
+    join
+    spi_expect(ADDR_GAIN, 32, "24-bit write frame with spi_cs_n low as rst_n rose");
+    fork
+      rst_n_across_cs_fall(10.0);
+      begin
+        logic [31:0] rx;
+        #(SPI_CS_FALL_IN_RESET_NS);
+        spi_transfer({1'b1, 7'(ADDR_ID), 8'h00, 16'h0000}, 32, rx, 1'b0, 0, 0);
+        if (rx !== 32'd0)
+          fail($sformatf("32-bit read frame with spi_cs_n low as rst_n rose gave %08h on spi_miso, expected all zeros",
+                         rx));
+      end
+    join
+    spi_write(ADDR_GAIN, 'hA7);
+    spi_expect(ADDR_GAIN, 'hA7, "write frame after an ignored frame");
+    spi_expect(ADDR_ID, 'h4E42, "read frame after an ignored frame");
 
     // spi_cs_n high at the release and falling right after it: served
     apply_rst_n(200.0);

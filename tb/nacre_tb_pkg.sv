@@ -46,6 +46,7 @@ package nacre_tb_pkg;
   real clock_period_ns = 8.51;
   bit  failed = 1'b0;
   bit  monitor_on = 1'b0;
+  bit  scan_test = 1'b0;                 // from test_mode rising to the end of the rst_n pulse after it
   int  pending_frames = 0;
   int  frames_checked = 0;
   int  shadow[128];

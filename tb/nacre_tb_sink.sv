@@ -28,7 +28,23 @@ module nacre_tb_sink (
 
   // FRAME CAPTURE
   always @(posedge vout_clk) begin
-    if (monitor_on && rst_n === 1'b1 && vout_running) capture();
+    if (monitor_on && rst_n === 1'b1 && vout_running && !scan_test) capture();
+  end
+
+  // SCAN TEST
+  // The specification defines only vout_data in scan test and leaves the
+  // chip's state undefined after it, so the checks on vout_clk, on the load
+  // cycle and on stat_irq stand down from test_mode rising until the rst_n
+  // pulse after it ends. The frame being sent is checked up to test_mode.
+  always @(posedge scan_test) begin
+    if (current != null) begin
+      note($sformatf("frame %s interrupted by scan test", current.name));
+      end_frame();
+    end
+    prev_lval = 1'b0;
+    prev_fval = 1'b0;
+    column = 0;
+    row = 0;
   end
 
   task automatic capture();
@@ -342,7 +358,7 @@ module nacre_tb_sink (
   always @(vout_clk) begin
     real now;
     now = $realtime;
-    if (monitor_on && rst_n === 1'b1) begin
+    if (monitor_on && rst_n === 1'b1 && !scan_test) begin
       if (vout_running) begin
         if (now - last_vout_edge < 2.0 * clock_period_ns - 0.01 || now - last_vout_edge > 2.0 * clock_period_ns + 0.01)
           fail($sformatf("vout_clk %s for %0.3f ns, expected two core cycles", vout_clk ? "low" : "high",
@@ -361,15 +377,17 @@ module nacre_tb_sink (
   initial begin
     forever begin
       #1000;
-      if (monitor_on && rst_n === 1'b1 && vout_running && $realtime - last_vout_edge > 2.0 * clock_period_ns + 0.01)
-        fail($sformatf("vout_clk stopped %0.1f ns ago with rst_n high", $realtime - last_vout_edge));
-      if (monitor_on && rst_n === 1'b1 && !vout_running && $realtime - release_time > 12.0 * clock_period_ns)
-        fail("vout_clk did not start after rst_n rose");
+      if (monitor_on && rst_n === 1'b1 && !scan_test) begin
+        if (vout_running && $realtime - last_vout_edge > 2.0 * clock_period_ns + 0.01)
+          fail($sformatf("vout_clk stopped %0.1f ns ago with rst_n high", $realtime - last_vout_edge));
+        if (!vout_running && $realtime - release_time > 12.0 * clock_period_ns)
+          fail("vout_clk did not start after rst_n rose");
+      end
     end
   end
 
   always @(vout_de or vout_lval or vout_fval or vout_data) begin
-    if (monitor_on && rst_n === 1'b1 && vout_running) begin
+    if (monitor_on && rst_n === 1'b1 && vout_running && !scan_test) begin
       if ($realtime - last_vout_rise < clock_period_ns - 0.01 || $realtime - last_vout_rise > clock_period_ns + 0.01)
         fail($sformatf("video outputs changed %0.3f ns after the vout_clk rising edge, expected one core cycle",
                        $realtime - last_vout_rise));
@@ -377,7 +395,7 @@ module nacre_tb_sink (
   end
 
   always @(stat_irq) begin
-    if (monitor_on && rst_n === 1'b1 && $realtime - release_time > 1.0 && $realtime != last_clk_rise)
+    if (monitor_on && rst_n === 1'b1 && !scan_test && $realtime - release_time > 1.0 && $realtime != last_clk_rise)
       fail("stat_irq changed away from a rising edge of clk");
   end
 
