@@ -453,6 +453,7 @@ module nacre_tb;
     test_mode = 1'b1;
     scan_en = 1'b1;
     scan_test = 1'b1;
+    irq_check_off = 1'b1;
 
     // Samples are taken just after each rising edge. A wait on the falling
     // edge of clk would slow every run of the bench by about a tenth.
@@ -471,6 +472,7 @@ module nacre_tb;
     scan_en = 1'b0;
     apply_rst_n(200.0);
     scan_test = 1'b0;
+    irq_check_off = 1'b0;
   endtask
 
   // WORKLOAD
@@ -1408,6 +1410,82 @@ module nacre_tb;
     send_frame(f);
     wait_output_idle();
     expect_status(STATUS_FRAME, STATUS_OVFL | STATUS_DROP, "after the frames that followed");
+    overflow_on_test_clock();
+  endtask
+
+  // PIXEL INPUT ON THE TEST CLOCK
+  // In scan test every register runs on clk, the pixel input included, so a
+  // line held valid there brings a pixel on every clk edge. The engine takes
+  // one pixel in S cycles, so 400 such pixels overflow the input buffer and
+  // stat_irq rises with STATUS.OVFL. At 20 MHz the same line would not.
+  localparam int TEST_CLOCK_FVAL_LOW = 20;
+  localparam int TEST_CLOCK_FVAL_LEAD = 4;
+  localparam int TEST_CLOCK_LINE_CYCLES = 400;
+
+  task automatic clk_step();
+    @(posedge clk);
+    #(LAUNCH_NS);
+  endtask
+
+  task automatic overflow_on_test_clock();
+    video_frame f;
+    int irq_cycle;
+
+    // functional setup, then an idle chip
+    spi_write(ADDR_IRQ_EN, STATUS_OVFL);
+    spi_write(ADDR_STATUS, 'h3F);
+    expect_status(0, 'h3F, "before the test clock line");
+    wait_output_idle();
+    wait_blanking(10000.0);
+    if (source_busy || vin_fval !== 1'b0 || vin_lval !== 1'b0) fail("video source not idle before the test clock line");
+    if (vout_fval !== 1'b0 || vout_de !== 1'b0) fail("video output not quiet before the test clock line");
+    if (stat_irq !== 1'b0) fail("stat_irq high with STATUS clear before the test clock line");
+
+    // scan test with capture only
+    clk_step();
+    note("test clock line: test_mode high, scan_en low");
+    test_mode = 1'b1;
+    scan_en = 1'b0;
+    scan_test = 1'b1;
+    vin_fval = 1'b0;
+    vin_lval = 1'b0;
+    repeat (TEST_CLOCK_FVAL_LOW) clk_step();
+    vin_fval = 1'b1;
+    repeat (TEST_CLOCK_FVAL_LEAD) clk_step();
+    irq_cycle = -1;
+    for (int cycle = 0; cycle < TEST_CLOCK_LINE_CYCLES; cycle++) begin
+      vin_lval = 1'b1;
+      vin_data = junk(cycle);
+      clk_step();
+      if (stat_irq === 1'b1 && irq_cycle < 0) irq_cycle = cycle;
+    end
+    if (irq_cycle < 0)
+      fail($sformatf("stat_irq stayed low through %0d clk cycles of line valid in scan test, expected STATUS.OVFL",
+                     TEST_CLOCK_LINE_CYCLES));
+    note($sformatf("stat_irq rose %0d clk cycles into the test clock line", irq_cycle));
+
+    // back to functional use through rst_n
+    vin_lval = 1'b0;
+    vin_fval = 1'b0;
+    vin_data = 14'd0;
+    last_fval_fall = $realtime;
+    clk_step();
+    test_mode = 1'b0;
+    apply_rst_n(200.0);
+    scan_test = 1'b0;
+    #200;
+    if (stat_irq !== 1'b0) fail("stat_irq high after rst_n following the test clock line");
+    spi_expect(ADDR_IRQ_EN, 0, "IRQ_EN after rst_n following the test clock line");
+    expect_status(0, 'h3F, "after rst_n following the test clock line");
+
+    wait_blanking();
+    f = make_frame("overflow-after-test-clock", 16, 16);
+    scene_hot_cold(f, 12);
+    send_frame(f);
+    wait_output_idle();
+    spi_expect(ADDR_FRAME_COUNT, 1, "frame counter after the test clock line");
+    expect_status(STATUS_FRAME, STATUS_OVFL | STATUS_DROP | STATUS_SIZE | STATUS_PAR,
+                  "after the frame that followed the test clock line");
   endtask
 
   // RUN SELECTION

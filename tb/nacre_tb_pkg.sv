@@ -47,6 +47,7 @@ package nacre_tb_pkg;
   bit  failed = 1'b0;
   bit  monitor_on = 1'b0;
   bit  scan_test = 1'b0;                 // from test_mode rising to the end of the rst_n pulse after it
+  bit  irq_check_off = 1'b0;             // stat_irq timing check stands down in scan shift
   int  pending_frames = 0;
   int  frames_checked = 0;
   int  shadow[128];

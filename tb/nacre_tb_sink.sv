@@ -33,9 +33,11 @@ module nacre_tb_sink (
 
   // SCAN TEST
   // The specification defines only vout_data in scan test and leaves the
-  // chip's state undefined after it, so the checks on vout_clk, on the load
-  // cycle and on stat_irq stand down from test_mode rising until the rst_n
-  // pulse after it ends. The frame being sent is checked up to test_mode.
+  // chip's state undefined after it, so the checks on vout_clk and on the
+  // load cycle stand down from test_mode rising until the rst_n pulse after
+  // it ends. The frame being sent is checked up to test_mode. The stat_irq
+  // check stands down only while a test asks for it (scan shift), because a
+  // test in functional capture watches stat_irq.
   always @(posedge scan_test) begin
     if (current != null) begin
       note($sformatf("frame %s interrupted by scan test", current.name));
@@ -395,7 +397,7 @@ module nacre_tb_sink (
   end
 
   always @(stat_irq) begin
-    if (monitor_on && rst_n === 1'b1 && !scan_test && $realtime - release_time > 1.0 && $realtime != last_clk_rise)
+    if (monitor_on && rst_n === 1'b1 && !irq_check_off && $realtime - release_time > 1.0 && $realtime != last_clk_rise)
       fail("stat_irq changed away from a rising edge of clk");
   end
 
