@@ -20,3 +20,7 @@ SYNTH_CMD = gatesyn tools/synth.tcl -top $(DESIGN_TOP) -sdc $(SDC) -lef $(SYNTH_
 
 # LAYOUT
 export OPENROAD_EXE = /usr/local/bin/laypnr
+
+# PICTURES AND DATABASES
+# OpenROAD itself draws layouts and writes the database that sign-off reads.
+export OPENROAD_OPEN_EXE = openroad
