@@ -10,7 +10,20 @@ STAMPS = $(BUILD_DIR)/stamps
 STAGE = flow/stage.sh $(STAMPS)
 
 SDC_FILES = $(sort $(SDC) $(wildcard $(dir $(SDC))*.sdc))
-FLOW_FILES = flow/config.mk $(sort $(wildcard flow/*.tcl)) tools/tools.mk
+
+# Each stage hashes the scripts and settings that it reads.
+BASE_FILES = flow/config.mk tools/tools.mk
+FLOORPLAN_FILES = $(BASE_FILES) flow/pads.tcl flow/floorplan.tcl flow/scan.tcl flow/macros.tcl \
+                  flow/pdn.tcl flow/tracks.tcl flow/fastroute.tcl
+PLACE_FILES = $(BASE_FILES) flow/scan.tcl flow/stitch.tcl flow/release_channels.tcl
+CTS_FILES = flow/cts.mk flow/cts_prepare.tcl flow/cts_finish.tcl flow/timing.tcl
+GRT_FILES = flow/route.mk flow/global_route_prepare.tcl flow/global_route_finish.tcl flow/route_layers.tcl \
+            flow/timing.tcl flow/congestion_picture.tcl flow/congestion_map.py
+ROUTE_FILES = flow/route.mk
+ECO_FILES = flow/route.mk flow/eco.tcl flow/timing.tcl
+FINAL_FILES = flow/final.mk flow/final_export.tcl flow/open_def.tcl flow/finish_gds.sh flow/fill.py
+VIEW_FILES = flow/final.mk flow/views.tcl flow/pad_list.tcl flow/timing.tcl
+KEEPOUT_FILE = $(BUILD_DIR)/objects/fill_keepout.txt
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/config.mk) \
   WORK_HOME=$(abspath $(BUILD_DIR)) \
@@ -21,7 +34,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   VERILOG_FILES="$(abspath $(RTL_FILES))" \
   SDC_FILE=$(abspath $(SDC))
 
-.PHONY: synth floorplan place grt clean
+.PHONY: synth floorplan place cts grt route eco final views clean
 
 # SYNTHESIS
 synth:
@@ -39,14 +52,64 @@ synth-run:
 
 # LAYOUT
 floorplan: synth
-	@$(STAGE) floorplan "" $(RESULTS)/2_floorplan.odb $(RESULTS)/1_2_yosys.v $(SDC_FILES) $(FLOW_FILES) \
+	@$(STAGE) floorplan "" $(RESULTS)/2_floorplan.odb $(RESULTS)/1_2_yosys.v $(SDC_FILES) $(FLOORPLAN_FILES) \
 	  -- $(FLOW) do-floorplan
 
 place: floorplan
-	@$(STAGE) place floorplan $(RESULTS)/3_place.odb $(FLOW_FILES) -- $(FLOW) do-place
+	@$(STAGE) place floorplan $(RESULTS)/3_place.odb $(PLACE_FILES) -- $(FLOW) do-place
 
-grt: place
-	@$(STAGE) grt place $(RESULTS)/5_1_grt.odb $(FLOW_FILES) -- $(FLOW) do-cts do-5_1_grt
+cts: place
+	@$(STAGE) cts place $(RESULTS)/4_cts.odb $(CTS_FILES) -- $(FLOW) do-cts
+
+grt: cts
+	@$(STAGE) grt cts $(RESULTS)/5_1_grt.odb $(GRT_FILES) -- $(MAKE) --no-print-directory grt-run
+
+.PHONY: grt-run
+grt-run:
+	$(FLOW) do-5_1_grt
+	$(FLOW) run RUN_SCRIPT=$(abspath flow/congestion_picture.tcl) RUN_LOG_NAME_STEM=5_1_congestion
+
+route: grt
+	@$(STAGE) route grt $(RESULTS)/5_route.odb $(ROUTE_FILES) \
+	  -- $(FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+eco: route
+	@$(STAGE) eco route $(RESULTS)/6_1_fill.odb $(ECO_FILES) \
+	  -- $(FLOW) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco
+
+# FINISHING
+final: eco
+	@$(STAGE) final eco $(RESULTS)/final.gds $(FINAL_FILES) -- $(MAKE) --no-print-directory final-run
+
+.PHONY: final-run
+final-run:
+	$(FLOW) do-6_final.sdc do-6_report do-gds
+	$(FLOW) run RUN_SCRIPT=$(abspath flow/final_export.tcl) RUN_LOG_NAME_STEM=6_2_export \
+	  FILL_KEEPOUT_FILE=$(abspath $(KEEPOUT_FILE))
+	flow/finish_gds.sh $(RESULTS)/6_final.gds $(RESULTS)/final.gds $(BUILD_DIR)/objects/finish \
+	  $(KEEPOUT_FILE) $(BUILD_DIR)/reports/6_fill.rpt > $(BUILD_DIR)/logs/6_4_finish_gds.log 2>&1 \
+	  || { tail -20 $(BUILD_DIR)/logs/6_4_finish_gds.log; exit 1; }
+	cp $(RESULTS)/6_final.def $(RESULTS)/final.def
+	cp $(RESULTS)/6_final.v $(RESULTS)/final.v
+
+# Timing views are written one corner to a session, so that no corner's
+# delays leak into another's model.
+views: final
+	@$(STAGE) views final $(BUILD_DIR)/views/$(DESIGN_TOP).pads.txt $(VIEW_FILES) -- $(MAKE) --no-print-directory views-run
+
+.PHONY: views-run
+views-run:
+	$(FLOW) run RUN_SCRIPT=$(abspath flow/views.tcl) RUN_LOG_NAME_STEM=7_views
+	$(FLOW) run RUN_SCRIPT=$(abspath flow/views.tcl) RUN_LOG_NAME_STEM=7_views_slow CORNERS=slow VIEW_CORNER=slow
+	$(FLOW) run RUN_SCRIPT=$(abspath flow/views.tcl) RUN_LOG_NAME_STEM=7_views_fast CORNERS=fast VIEW_CORNER=fast
 
 clean:
 	rm -rf $(BUILD_DIR)
+
+include tools/eqcheck.mk
+include tools/ci.mk
+include ci.mk
+include tools/scan.mk
+include sim.mk
+include tools/sim.mk
+include signoff.mk

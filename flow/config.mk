@@ -35,7 +35,6 @@ export TYP_LIB_FILES = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25
 # CELLS
 # Input pads would otherwise serve the repair steps as buffers.
 export DONT_USE_CELLS = sg13g2_IOPad*
-export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
 # FLOORPLAN
 # Core 1,686.24 x 1,685.88 um (3,513 sites by 446 rows) for 53% utilization,
@@ -60,9 +59,6 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/release_channels.tcl
 export SCAN_CHAINS_FILE = $(RESULTS_DIR)/scan_chains.txt
 
-# CLOCK TREE
-export CTS_CLUSTER_SIZE = 8
-
 # REPAIR
 export HOLD_SLACK_MARGIN = 0.1
 export TNS_END_PERCENT = 100
@@ -70,8 +66,10 @@ export TNS_END_PERCENT = 100
 # ROUTING
 export MIN_ROUTING_LAYER = Metal1
 export MAX_ROUTING_LAYER = Metal5
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_layers.tcl
 
 # RUN
 export NUM_CORES = 4
 export OR_SEED = 1
+
+# LATER STAGES
+include $(FLOW_DIR)/cts.mk $(FLOW_DIR)/route.mk $(FLOW_DIR)/final.mk

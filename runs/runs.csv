@@ -3,3 +3,10 @@ fp-r1,pre-59ddb84,global route,,,,15595,,,"channel density limits read as blocka
 fp-r2,pre-59ddb84,global route,,,,3961,,,"channel limits removed after global placement"
 fp-r3,pre-59ddb84,global route,,,,57,,,"column gap widened from 40 to 100 um"
 grt-1,0687c23,global route,0.80,0.00,0.10,382,,51.5,"first run on the committed RTL; clk slack after the tree at slow, hold at fast"
+grt-modes,59ddb84+,global route,,,-1.79,,,,"scan mode hold at slow from vin_data and scan_en: the flow repaired the func constraints only"
+cts-taps1,59ddb84+,clock tree,,,,,,,"SRAM clock pins tapped by a buffer at the pins: leads 0.47 to 0.96 ns"
+cts-taps2,59ddb84+,clock tree,1.052,0.00,0.101,,,,"SRAM taps beside the tree driver: leads 0.58 to 0.87 ns at slow; all six mode and corner scenes repaired"
+route-1,59ddb84+,detailed route,0.822,0.00,0.086,0,0,51.2,"19,803 violations after the first pass, 0 after the second; 110 antenna nets, 9 diodes, then 0"
+signoff-timing-1,59ddb84+,sign-off timing,1.056,0.00,0.095,,,51.2,"sign-off's extraction; all three modes at slow, typical and fast pass"
+signoff-layout-1,59ddb84+,sign-off layout,,,,,0,51.2,"41.1 mW on the workload window, static drop 0.32%, no router violation"
+signoff-decks-1,59ddb84+,sign-off decks,,,,,142888,51.2,"LVS passes; DRC fails only on fill and density rules (AFil.g, GFil.c, GFil.g, M1.j, M1Fil.c, M2.j, M2Fil.c, MnFil.h)"

@@ -5,6 +5,7 @@ patience = 3
 [files]
 synth = "build/nacre/results/synth.v"
 def = "build/nacre/results/final.def"
+odb = "build/nacre/results/final.odb"
 gds = "build/nacre/results/final.gds"
 
 # MODES
@@ -43,6 +44,26 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
+# OUTPUT PADS
+[[timing.macro_pin]]
+name = [
+  "pad_vout_clk.u_cell/pad",
+  "pad_vout_de.u_cell/pad",
+  "pad_vout_lval.u_cell/pad",
+  "pad_vout_fval.u_cell/pad",
+  "pad_vout_data_0.u_cell/pad",
+  "pad_vout_data_1.u_cell/pad",
+  "pad_vout_data_2.u_cell/pad",
+  "pad_vout_data_3.u_cell/pad",
+  "pad_vout_data_4.u_cell/pad",
+  "pad_vout_data_5.u_cell/pad",
+  "pad_vout_data_6.u_cell/pad",
+  "pad_vout_data_7.u_cell/pad",
+  "pad_spi_miso.u_cell/pad",
+  "pad_stat_irq.u_cell/pad",
+]
+reason = "The board's 10 pF lies above the output pad's own limits (2.1 pF, 1.2 ns), but within its Liberty tables, which reach 10 to 30 pF"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
@@ -55,3 +76,42 @@ reason = "scan flops, chain stitching and lockup latches are added by the layout
 workload = "test=workload"
 from_ns = "power_start_ns"
 to_ns = "power_end_ns"
+
+# STRUCTURE
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches join scan chain segments that the tree clocks from different branches"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_spi.acknowledge_toggle", "u_core.u_spi.request_toggle", "u_core.u_vin.read_gray", "u_core.u_vin.write_gray"]
+reason = "the SPI port's request and acknowledge toggles and the Gray-coded FIFO pointers, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_vin.g_entry[*].entry_data"]
+reason = "a FIFO word is read only after the synchronized write pointer shows it written, and it does not change until the read pointer has passed it"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_spi.access_addr", "u_core.u_spi.access_write", "u_core.u_spi.access_write_data"]
+reason = "held from the request toggle to the next frame's bit 7 at least, and used in clk only on the synchronized toggle's edge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_spi.read_data"]
+to = ["u_core.u_spi.shift_out"]
+reason = "loaded in clk before the acknowledge toggle, and taken into the shift register only when the synchronized acknowledge matches the request"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core.u_clkrst.u_sys_sync.q", "u_core.u_clkrst.vin_run"]
+reason = "the core's reset requests reach the pixel domain only through its reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["func", "bist"]
+reason = "rst_n asserts every reset at once and is released through a synchronizer in each free-running clock; the SPI frame logic and arming flag take it directly because spi_sclk runs only inside frames, and their release is timed against the first spi_sclk edge"

@@ -1,0 +1,231 @@
+source [file join [file dirname [info script]] timing.tcl]
+
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set slow_scene [lindex $::env(CORNERS) 0]
+
+load_timing_modes
+estimate_parasitics -placement
+
+# REGISTER LATENCY
+set root_name [lsort -unique [lmap entry $::sram_clock_pins {lindex $entry 2}]]
+if {[llength $root_name] != 1} {
+  error "cts_finish: the SRAM clock pins came from several nets: $root_name"
+}
+set root [$block findNet $root_name]
+set register_sum 0.0
+set register_count 0
+foreach pin [get_pins -hierarchical */CLK] {
+  if {![get_property $pin is_register_clock]} {
+    continue
+  }
+  set clocks [get_property $pin clocks]
+  if {[llength $clocks] == 0 || [get_name [lindex $clocks 0]] ne "clk"} {
+    continue
+  }
+  set arrival [clock_pin_arrival $pin $slow_scene]
+  if {$arrival ne ""} {
+    set register_sum [expr {$register_sum + $arrival}]
+    incr register_count
+  }
+}
+set register_mean [expr {$register_sum / $register_count}]
+set target [expr {$register_mean - $::env(SRAM_CLOCK_LEAD)}]
+puts [format "cts_finish: %d registers of clk, mean latency %.3f ns at %s, SRAM target %.3f ns" \
+  $register_count $register_mean $slow_scene $target]
+
+# TREE NETS
+# Nets of the ungated tree below the clock root, with the driver's place
+# and arrival. A net already at the fanout limit takes no tap.
+set tree [dict create]
+set front [list $root]
+while {[llength $front] > 0} {
+  set next {}
+  foreach net $front {
+    set driver "NULL"
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+        continue
+      }
+      incr loads
+      set inst [$iterm getInst]
+      if {[string match clkbuf* [$inst getName]] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        set out [[$inst findITerm X] getNet]
+        if {$out ne "NULL"} {
+          lappend next $out
+        }
+      }
+    }
+    if {$driver eq "NULL" || $loads >= $::env(CTS_CLUSTER_SIZE)} {
+      continue
+    }
+    set driver_inst [$driver getInst]
+    set box [$driver_inst getBBox]
+    set driver_pin "[$driver_inst getName]/[[$driver getMTerm] getName]"
+    set arrival [clock_pin_arrival [get_pins $driver_pin] $slow_scene]
+    if {$arrival eq ""} {
+      continue
+    }
+    dict set tree [$net getName] [list [expr {([$box xMin] + [$box xMax]) / 2}] \
+      [expr {([$box yMin] + [$box yMax]) / 2}] $arrival]
+  }
+  set front $next
+}
+puts "cts_finish: [dict size $tree] tree nets can take a tap"
+
+# SRAM CLOCK TAPS
+# Each SRAM's clock pins get a buffer of their own, fed from the tree net
+# that brings them nearest the target. The estimate (driver arrival, buffer
+# and wire) only ranks the nets, and the few best are timed.
+proc tap_estimate {spot x y} {
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign $spot driver_x driver_y arrival
+  set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($units)}]
+  expr {$arrival + 0.12 + 0.00025 * $distance}
+}
+
+# The nets are ranked by their estimate, corrected by how far the estimates
+# of the nets timed so far missed, and the best untimed ones are timed, in
+# rounds, until one comes within 30 ps of the target.
+proc choose_tap {first tree x y target inst_name} {
+  set timed [dict create]
+  set miss 0.0
+  set best ""
+  for {set round 0} {$round < 3} {incr round} {
+    set ranked {}
+    dict for {net_name spot} $tree {
+      if {![dict exists $timed $net_name]} {
+        lappend ranked [list [expr {abs([tap_estimate $spot $x $y] + $miss - $target)}] $net_name]
+      }
+    }
+    foreach entry [lrange [lsort -real -index 0 $ranked] 0 4] {
+      set net_name [lindex $entry 1]
+      set arrival [time_tap $first $tree $net_name $inst_name]
+      if {$arrival eq ""} {
+        continue
+      }
+      dict set timed $net_name [expr {$arrival - [tap_estimate [dict get $tree $net_name] $x $y]}]
+      puts [format "cts_finish:   %s from %s: estimate %.3f, timed %.3f ns" $inst_name $net_name \
+        [tap_estimate [dict get $tree $net_name] $x $y] $arrival]
+      if {[closer [list $net_name $arrival] $best $target]} {
+        set best [list $net_name $arrival]
+      }
+    }
+    if {[dict size $timed] > 0} {
+      set miss [expr {[tcl::mathop::+ {*}[dict values $timed]] / [dict size $timed]}]
+    }
+    if {$best ne "" && abs([lindex $best 1] - $target) < 0.03} {
+      break
+    }
+  }
+  return $best
+}
+
+# Arrival at the SRAM's clock pin with the tap's first buffer beside the
+# driver of a tree net and fed from it. The net then carries no long wire to
+# the SRAM, which would slow its other loads.
+proc time_tap {first tree net_name inst_name} {
+  set block [ord::get_db_block]
+  lassign [dict get $tree $net_name] driver_x driver_y
+  $first setLocation $driver_x $driver_y
+  [$first findITerm A] connect [$block findNet $net_name]
+  estimate_parasitics -placement
+  set arrival [clock_pin_arrival [get_pins $inst_name/A_CLK] [lindex $::env(CORNERS) 0]]
+  [$first findITerm A] disconnect
+  return $arrival
+}
+
+proc closer {candidate best target} {
+  expr {[lindex $candidate 1] ne "" && ($best eq "" ||
+    abs([lindex $candidate 1] - $target) < abs([lindex $best 1] - $target))}
+}
+
+set tap_master [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)]
+set taps {}
+foreach inst_name [lsort -unique [lmap entry $::sram_clock_pins {lindex $entry 0}]] {
+  set inst [$block findInst $inst_name]
+  set pin_box [[$inst findITerm A_CLK] getBBox]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set y [expr {[$inst getOrient] eq "MX" ? [$pin_box yMax] + 8 * $units : [$pin_box yMin] - 10 * $units}]
+
+  regsub -all {[./]} $inst_name _ stem
+  set buffer [odb::dbInst_create $block $tap_master "sram_clock_tap_$stem"]
+  $buffer setPlacementStatus PLACED
+  set tap_net [odb::dbNet_create $block "sram_clock_tap_${stem}_net"]
+  $tap_net setSigType CLOCK
+  [$buffer findITerm X] connect $tap_net
+  foreach entry $::sram_clock_pins {
+    if {[lindex $entry 0] eq $inst_name} {
+      [$inst findITerm [lindex $entry 1]] connect $tap_net
+    }
+  }
+
+  set best [choose_tap $buffer $tree $x $y $target $inst_name]
+  if {$best eq ""} {
+    error "cts_finish: no tree net reaches the clock of $inst_name"
+  }
+  set first $buffer
+
+  # Where no net serves the target, the buffer moves to the SRAM's pins and a
+  # first one, beside the tree net, drives the wire to it. Its size sets the
+  # delay: a weak one on an early net can match what no net gives alone.
+  if {abs([lindex $best 1] - $target) > $::env(SRAM_CLOCK_TOLERANCE)} {
+    set first [odb::dbInst_create $block $tap_master "sram_clock_tap_${stem}_ahead"]
+    $first setPlacementStatus PLACED
+    $buffer setLocation $x $y
+    set link [odb::dbNet_create $block "sram_clock_tap_${stem}_ahead_net"]
+    $link setSigType CLOCK
+    [$first findITerm X] connect $link
+    [$buffer findITerm A] connect $link
+    set best_ahead ""
+    foreach master_name $::env(SRAM_CLOCK_FIRST_BUFFERS) {
+      set master [[ord::get_db] findMaster $master_name]
+      $first swapMaster $master
+      set candidate [choose_tap $first $tree $x $y $target $inst_name]
+      if {$candidate ne "" && [closer $candidate $best_ahead $target]} {
+        set best_ahead [linsert $candidate end $master]
+      }
+      if {$best_ahead ne "" && abs([lindex $best_ahead 1] - $target) < 0.03} {
+        break
+      }
+    }
+    if {$best_ahead ne "" && [closer $best_ahead $best $target]} {
+      $first swapMaster [lindex $best_ahead 2]
+      set best [lrange $best_ahead 0 1]
+      lappend taps [$first getName]
+    } else {
+      [$buffer findITerm A] disconnect
+      odb::dbInst_destroy $first
+      odb::dbNet_destroy $link
+      set first $buffer
+    }
+  }
+
+  lassign $best net_name arrival
+  lassign [dict get $tree $net_name] driver_x driver_y
+  $first setLocation $driver_x $driver_y
+  [$first findITerm A] connect [$block findNet $net_name]
+  dict set tree $net_name [lreplace [dict get $tree $net_name] 2 2 1e9]
+  lappend taps [$buffer getName]
+  puts [format "cts_finish: %s tapped from %s through %s, latency %.3f ns, lead %.3f ns" $inst_name \
+    $net_name [join [lsort -unique [list [[$first getMaster] getName] [[$buffer getMaster] getName]]] " and "] \
+    $arrival [expr {$register_mean - $arrival}]]
+}
+global_connect
+estimate_parasitics -placement
+set_dont_touch [get_cells $taps]
+
+# REPAIR
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# REPORTS
+report_clock_figures $::env(REPORTS_DIR)/4_cts_clock.rpt
+set summary [open $::env(REPORTS_DIR)/4_cts_timing.rpt w]
+puts $summary [report_timing_summary "after the tree, placement parasitics"]
+close $summary
+report_check_types -max_fanout -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/4_cts_limits.rpt

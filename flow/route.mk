@@ -1,0 +1,13 @@
+# GLOBAL ROUTE
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_prepare.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_finish.tcl
+
+# FILL CELLS
+# Decap cells break the kit's Metal1 spacing rule M1.b, so the rows get plain
+# fillers.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+# ECO
+# Checks with less slack than this, at any corner and in any mode, start a
+# repair of the routed design.
+export ECO_SLACK_LIMIT = 0

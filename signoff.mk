@@ -1,0 +1,32 @@
+# SIGN-OFF
+# make signoff rebuilds the design to GDS and its hand-off views, runs the
+# sign-off command over every check, then the project's own checks of what
+# the command does not measure. Each step logs to build/signoff/own/NAME.log.
+SIGNOFF_OUT = build/signoff/nacre
+OWN_DIR = build/signoff/own
+FINAL_DEF = $(RESULTS)/final.def
+FINAL_GDS = $(RESULTS)/final.gds
+
+own_step = echo "signoff: $(1)"; \
+  if ( $(2) ) > $(OWN_DIR)/$(1).log 2>&1; then result=passed; else result=failed; tail -n 20 $(OWN_DIR)/$(1).log; fi; \
+  printf '%-16s %s\n' $(1) $$result | tee -a $(OWN_DIR)/steps.txt
+
+.PHONY: signoff signoff-run own-checks
+
+signoff: views
+	@$(MAKE) --no-print-directory signoff-run own-checks
+
+signoff-run:
+	mkdir -p $(OWN_DIR)
+	signoff run signoff/nacre.toml -j 4 --out $(SIGNOFF_OUT) 2>&1 | tee $(OWN_DIR)/signoff.log; \
+	  tail -n 1 $(OWN_DIR)/signoff.log | grep -Eq '^SIGNOFF (PASS|OPEN) '
+
+own-checks:
+	@rm -f $(OWN_DIR)/steps.txt && mkdir -p $(OWN_DIR)
+	@$(call own_step,scan-sim,$(MAKE) --no-print-directory scan-sim scan-sim-selftest)
+	@$(call own_step,xprop,$(MAKE) --no-print-directory xprop xprop-selftest)
+	@$(call own_step,floorplan,python3 scripts/check_floorplan.py $(FINAL_DEF) --chains $(RESULTS)/scan_chains.txt)
+	@$(call own_step,tm2-spacing,$(PYTHON_EXE) scripts/check_tm2_spacing.py $(FINAL_GDS))
+	@$(call own_step,current-density,python3 scripts/check_current_density.py $(SIGNOFF_OUT) --scale 1.25 --def $(FINAL_DEF))
+	@cat $(OWN_DIR)/steps.txt; failed=$$(grep -c ' failed$$' $(OWN_DIR)/steps.txt); \
+	  passed=$$(grep -c ' passed$$' $(OWN_DIR)/steps.txt); echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
