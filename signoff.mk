@@ -30,3 +30,13 @@ own-checks:
 	@$(call own_step,current-density,python3 scripts/check_current_density.py $(SIGNOFF_OUT) --scale 1.25 --def $(FINAL_DEF))
 	@cat $(OWN_DIR)/steps.txt; failed=$$(grep -c ' failed$$' $(OWN_DIR)/steps.txt); \
 	  passed=$$(grep -c ' passed$$' $(OWN_DIR)/steps.txt); echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+
+# PICTURES
+# The README's layout picture and the global-route congestion map, drawn from
+# the build and committed under doc/images.
+.PHONY: pictures
+pictures:
+	mkdir -p doc/images
+	PICTURE_DB=$(RESULTS)/final.odb PICTURE_UM_PER_PIXEL=4.5 PICTURE_OUT=doc/images/layout.png \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD_OPEN_EXE) -no_init -no_splash -threads 2 -exit flow/picture.tcl
+	cp $(BUILD_DIR)/reports/congestion.png doc/images/congestion.png

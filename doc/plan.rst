@@ -286,8 +286,22 @@ channel mouths, the divider and tone mapper, and leave on the east edge.
 * HIST and LUT form a facing pair in the southeast.
 * Signals route on Metal1 to Metal5. TopMetal1 and TopMetal2 carry power.
 
-The die and core sizes and the pad order are set by the floorplan scripts in
-``flow/``, and the placed figures are in ``runs/``.
+Sizes, as set in ``flow/config.mk`` and the floorplan scripts:
+
+* Synthesis gives about 538,000 um2 of standard cells. Scan flops add about
+  68,000 um2, and the tree, repair and ties about 15%, so about 700,000 um2.
+  With the ten SRAMs (797,199 um2) that is 1.50 mm2, which at 53% needs a
+  core of 2.83 mm2: 1,686.24 x 1,685.88 um (3,513 sites by 446 rows).
+* The die adds about 360 um a side for the seal ring offset, bond pads, the
+  180 um pad cells and the core ring, so it is 2,407 um square. The pads sit
+  at a 105 um pitch with 25 um gaps, so no two pads abut.
+* The keep-out is 337 um square. The two SRAM columns stand 100 um apart,
+  because a 40 um gap overflowed at global route (``runs/``), so the east
+  column ends about 90 um east of the core center.
+* At sign-off the utilization is 51.2%: 659,208 um2 of cells and 797,199 um2
+  of SRAMs over the core.
+
+The placed and routed figures, run by run, are in ``runs/``.
 
 Power grid
 ----------
@@ -298,8 +312,9 @@ Metal1 follows the rows, and each SRAM gets horizontal Metal5 straps across
 its Metal4 supply stripes, joined to TopMetal1. The keep-out gets TopMetal1
 and TopMetal2 only.
 
-Peak power is 25 to 40 mW (*estimate*), so 1.25 times peak is at most 50 mW,
-or 42 mA a rail at 1.2 V. The specification allows a static drop of 2% at
+Peak power was estimated at 25 to 40 mW; sign-off measures 41.1 mW on the
+workload's window (10.5 mW of it in the pads), so 1.25 times peak is about
+51 mW, or 43 mA a rail at 1.2 V. The specification allows a static drop of 2% at
 1.25 times peak, which is 1.6% at the peak itself, the figure that sign-off
 measures: 19 mV at 1.2 V. Current density stays under 70% of the kit's limits
 at 1.25 times peak. The SG13G2 Process Specification, section 2.15, gives the
