@@ -4,7 +4,7 @@ PLACED_DEF = $(RESULTS)/3_place.def
 .PHONY: place-def ci
 
 place-def: place
-	ODB_FILE=$(RESULTS)/3_place.odb DEF_FILE=$(PLACED_DEF) \
+	ODB_FILE=$(RESULTS)/3_place.odb DEF_FILE=$(PLACED_DEF) NAMES_LIBS="$(SYNTH_LIBS)" NAMES_SDC=$(SDC) \
 	  $(OPENROAD_EXE) -no_init -no_splash -exit flow/write_def.tcl > $(BUILD_DIR)/logs/3_6_place_def.log 2>&1 \
 	  || { tail -20 $(BUILD_DIR)/logs/3_6_place_def.log; exit 1; }
 

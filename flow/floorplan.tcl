@@ -47,10 +47,3 @@ puts [format "keep-out: %.2f x %.2f um at the southwest core corner" \
 # The scan twins go in before the power grid, which the swap cannot follow.
 source [file join [file dirname [info script]] scan.tcl]
 scan_swap
-
-# ENDPOINT NAMES
-# The flow's own check only counts unconstrained endpoints. Their names go to
-# the log so that the log check can tell a forwarded clock's port, which has
-# no data to time, from a missing constraint.
-puts "Floorplan check_setup names"
-check_setup -verbose

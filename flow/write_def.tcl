@@ -9,3 +9,15 @@ foreach net [[ord::get_db_block] getNets] {
     check_power_grid -net [$net getName]
   }
 }
+
+# ENDPOINT NAMES
+# The flow's own check counts unconstrained endpoints before scan is stitched.
+# Here, on the placed and stitched design, every one is named, so that the
+# log check can tell a forwarded clock's port, which has no data to time, from
+# a missing constraint.
+foreach lib $::env(NAMES_LIBS) {
+  read_liberty $lib
+}
+read_sdc $::env(NAMES_SDC)
+puts "Placement check_setup names"
+check_setup -verbose

@@ -28,7 +28,7 @@ SHOWN = 5
 ERROR = re.compile(r"^\[ERROR ([A-Z]+-\d+)\]\s*(.*)")
 UNMATCHED = re.compile(r"^(?:\[WARNING STA-\d+\]|Warning:)\s*(.*(?:not found|does nothing).*)")
 SETUP_HEADER = re.compile(r"^\S.*\bcheck_setup\s*$")
-NAMES_HEADER = re.compile(r"^Floorplan check_setup names\s*$")
+NAMES_HEADER = re.compile(r"^Placement check_setup names\s*$")
 GENERATED_PORT = re.compile(r"create_generated_clock\b.*\[get_ports\s+\{?([^\]\}\s]+)\}?\]")
 UNCONSTRAINED = re.compile(r"There (?:is|are) (\d+) unconstrained endpoints?")
 PLACEMENT_RAN = re.compile(r"^\[INFO FLW-0012\] Placement violations")
@@ -143,15 +143,13 @@ def main():
         if warnings is None:
             report.item("unconstrained", [f"{TIMING_SETUP_LOG} has no check_setup section"], "")
         else:
-            named = named_warnings(logs[TIMING_SETUP_LOG])
+            named = named_warnings(logs[SUPPLY_LOG]) if logs[SUPPLY_LOG] is not None else None
             clock_ports = generated_clock_ports(arguments.sdc_dir)
             findings = []
             if named is None:
-                findings.append(f"{TIMING_SETUP_LOG} has no list of endpoint names")
+                findings.append(f"{SUPPLY_LOG} has no list of endpoint names")
             else:
-                if len(named) != len(warnings):
-                    findings.append(f"{len(warnings)} timing setup warnings but {len(named)} named")
-                # A forwarded clock's port has no data to time, so it is left out of both lists.
+                # A forwarded clock's port has no data to time, so it is left out.
                 for warning, names in named:
                     if not names:
                         findings.append(f"{warning} (no names listed)")

@@ -35,7 +35,8 @@ def repaired(tmp_path):
     edit(folder / "3_3_place_gp.log", drop=["[WARNING STA-"])
     edit(folder / "3_5_place_dp.log", drop=["DPL-0005", " overlaps "])
     edit(folder / "3_6_place_def.log",
-         text="".join(f"[INFO PSM-0040] All shapes on net {net} are connected.\n" for net in SUPPLIES))
+         text="".join(f"[INFO PSM-0040] All shapes on net {net} are connected.\n" for net in SUPPLIES)
+         + "Placement check_setup names\nWarning: There is 1 unconstrained endpoint.\n  vout_clk\n")
     return folder
 
 
@@ -62,7 +63,7 @@ def test_missing_log_fails(tmp_path):
     os.remove(folder / "3_6_place_def.log")
     code, output = check(folder)
     assert code == 1
-    assert items(output, "FAIL") == {"logs"}
+    assert items(output, "FAIL") == {"logs", "unconstrained"}
     assert "3_6_place_def.log cannot be read" in output
 
 
