@@ -6,7 +6,9 @@ pixel into a base (a bilateral filter over a 9x9 window) and a detail (pixel
 minus base), maps the base to 8 bits through a histogram-equalized tone curve,
 adds back the conditioned detail and sends 8-bit video to the encoder. This
 document specifies what is seen at the pins and in the registers. It is the
-reference for the testbench and the Python model in ``model/``.
+reference for the testbench and the Python model in ``model/``. The RTL that
+implements it is frozen: a later change needs a reason from a report, a
+review or a failing test, and is made as an ECO.
 
 Throughout, a *core cycle* is one period of ``clk`` (8.51 ns at 117.5 MHz),
 *C* is the number of window columns evaluated per cycle (``COLUMNS``, 2 in

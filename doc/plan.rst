@@ -76,7 +76,10 @@ The window is evaluated C columns a cycle by 9C lanes, so a pixel takes
 S = ceil(9/C) cycles. We build C = 2, which gives S = 5 and 23.5 Mpixel/s
 against the 20 Mpixel/s of the readout. C = 3 would give S = 3, but the
 output takes one pixel in four cycles, so it would be paced to 29.4 Mpixel/s
-for 50% more lanes. The first synthesis decides between them by cell count.
+for 50% more lanes. The first synthesis decided: at C = 2 the chip
+synthesizes to about 37,000 cells against the planned 33,000, and the 18
+more lanes of C = 3 would add about 10,000 (the engine alone grew from 25,700
+to 36,000 cells in a trial synthesis of the two), so C = 2 stays.
 
 A line of width W occupies the engine for (W + 4) x S cycles, since four
 replicated columns finish the right border. At W = 640 that is 3,220 cycles

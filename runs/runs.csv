@@ -10,3 +10,5 @@ route-1,59ddb84+,detailed route,0.822,0.00,0.086,0,0,51.2,"19,803 violations aft
 signoff-timing-1,59ddb84+,sign-off timing,1.056,0.00,0.095,,,51.2,"sign-off's extraction; all three modes at slow, typical and fast pass"
 signoff-layout-1,59ddb84+,sign-off layout,,,,,0,51.2,"41.1 mW on the workload window, static drop 0.32%, no router violation"
 signoff-decks-1,59ddb84+,sign-off decks,,,,,142888,51.2,"LVS passes; DRC fails only on fill and density rules (AFil.g, GFil.c, GFil.g, M1.j, M1Fil.c, M2.j, M2Fil.c, MnFil.h)"
+signoff-full-1,c89ea52,sign-off,1.056,0.00,0.095,0,0,51.2,"whole run: every check passes but record (no committed record yet); 41.1 mW, drop 0.32%, mutants 26/30 and 17/20"
+signoff-record-1,d76682f,sign-off,1.056,0.00,0.095,0,0,51.2,"whole run with --record: SIGNOFF PASS, 29 checks passed; runs/signoff.csv written"
