@@ -2,7 +2,7 @@
 # make signoff rebuilds the design to GDS and its hand-off views, runs the
 # sign-off command over every check, then the project's own checks of what
 # the command does not measure. Each step logs to build/signoff/own/NAME.log.
-SIGNOFF_OUT = build/signoff/nacre
+SIGNOFF_OUT ?= build/signoff/nacre
 OWN_DIR = build/signoff/own
 FINAL_DEF = $(RESULTS)/final.def
 FINAL_GDS = $(RESULTS)/final.gds

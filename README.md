@@ -61,10 +61,10 @@ targets, TM2.bR and current density. `signoff/pending` has no row. CI
 (`.ci/run`) passed 7 of 7 steps in 373 s on a fresh clone of commit
 `548008a`.
 
-The RTL is frozen as of commit `59ddb84` and the fixes listed in `runs/`
-after it (reset faults from random start states, assertions held off in scan
-test). Later RTL changes need a reason from a report, a review or a failing
-test, and go through `eco/` as the requirements for a frozen design say.
+The RTL is frozen as of commit `a112343`, the RTL of the signed-off run.
+Later RTL changes need a reason from a report, a review or a failing test,
+and are made as an ECO: a patch under `eco/` applied to a copy, with its own
+sign-off configuration, while `make` still rebuilds the frozen design.
 
 Open and not checked:
 
