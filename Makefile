@@ -106,7 +106,7 @@ views-run:
 clean:
 	rm -rf $(BUILD_DIR)
 
-include tools/eqcheck.mk
+include tools/equivalence.mk
 include tools/ci.mk
 include ci.mk
 include tools/scan.mk
