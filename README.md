@@ -58,8 +58,8 @@ PASS nacre: 29 passed; not applicable: frozen, rebuilt, levels, faults,
 record`, with `--record` writing `runs/signoff.csv`, and the own checks
 (`make own-checks`) passed after it: scan shift, four-state check, floorplan
 targets, TM2.bR and current density. `signoff/pending` has no row. CI
-(`.ci/run`) passed 7 of 7 steps in 373 s on a fresh clone of commit
-`548008a`.
+(`.ci/run`) passed 7 of 7 steps in 374 s on a fresh clone of commit
+`49a799f`.
 
 The RTL is frozen as of commit `a112343`, the RTL of the signed-off run.
 Later RTL changes need a reason from a report, a review or a failing test,
