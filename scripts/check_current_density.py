@@ -179,12 +179,16 @@ def via_of(grid, start, end, reach):
     return best[1] if best else None
 
 
-def check_net(report, design, library, net, rows, scale):
+Density = collections.namedtuple("Density", "layer ratio milliamps allowed size place text")
+
+
+def net_densities(design, library, net, rows, scale):
+    """Every judged segment and via of the net, with the connections that lie on no shape or cannot be judged."""
     dbu = design.dbu
     metal, vias, counts = net_geometry(design, library, net)
     reach = round(CUT_SEARCH_UM * dbu)
     through = collections.defaultdict(float)
-    worst = {}
+    found = []
     bare = []
     odd = []
 
@@ -203,11 +207,10 @@ def check_net(report, design, library, net, rows, scale):
                 bare.append(f"{layer0} ({x0:g}, {y0:g}) to ({x1:g}, {y1:g})")
                 continue
             allowed = SHARE * WIRE_LIMITS[layer0] * width / dbu
-            ratio = 1000 * amperes / allowed
             text = (f"{1000 * amperes:.4g} mA in {width / dbu:g} um from ({x0:g}, {y0:g}) to ({x1:g}, {y1:g}), "
                     f"allowed {allowed:.4g} mA ({SHARE:.0%} of {WIRE_LIMITS[layer0]:g} mA/um)")
-            if layer0 not in worst or ratio > worst[layer0][0]:
-                worst[layer0] = (ratio, text)
+            found.append(Density(layer0, 1000 * amperes / allowed, 1000 * amperes, allowed, width / dbu,
+                                 ((x0, y0), (x1, y1)), text))
             continue
         cut = cut_layer_between(library, layer0, layer1)
         if cut not in CUT_LIMITS:
@@ -225,26 +228,39 @@ def check_net(report, design, library, net, rows, scale):
         number = counts[cut][box]
         per_cut = total / number
         allowed = SHARE * CUT_LIMITS[cut]
-        ratio = 1000 * per_cut / allowed
+        centre = ((box[0] + box[2]) / 2 / dbu, (box[1] + box[3]) / 2 / dbu)
         text = (f"{1000 * per_cut:.4g} mA per cut ({1000 * total:.4g} mA over {number} cuts) at "
-                f"({(box[0] + box[2]) / 2 / dbu:g}, {(box[1] + box[3]) / 2 / dbu:g}), allowed {allowed:.4g} mA per cut "
+                f"({centre[0]:g}, {centre[1]:g}), allowed {allowed:.4g} mA per cut "
                 f"({SHARE:.0%} of {CUT_LIMITS[cut]:g} mA per cut)")
-        if cut not in worst or ratio > worst[cut][0]:
-            worst[cut] = (ratio, text)
+        found.append(Density(cut, 1000 * per_cut / allowed, 1000 * per_cut, allowed, number, (centre,), text))
 
     total_vias = sum(len(grid.rects) for grid in vias.values())
+    drawn = {layer for layer, grid in metal.items() if grid.rects} | {layer for layer, grid in vias.items() if grid.rects}
+    return found, bare, odd, len(through), total_vias, drawn
+
+
+def worst_by_layer(found):
+    worst = {}
+    for density in found:
+        if density.layer not in worst or density.ratio > worst[density.layer].ratio:
+            worst[density.layer] = density
+    return worst
+
+
+def check_net(report, design, library, net, rows, scale):
+    found, bare, odd, carrying, total_vias, drawn = net_densities(design, library, net, rows, scale)
+    worst = worst_by_layer(found)
     report.item(f"{net} segments", not bare and not odd,
-                f"{len(rows)} segments and via connections read; {len({key for key in through})} of the DEF's "
+                f"{len(rows)} segments and via connections read; {carrying} of the DEF's "
                 f"{total_vias} vias carry current in the report"
                 + (f"; {len(bare)} lie on no shape of the DEF ({'; '.join(bare[:3])})" if bare else "")
                 + (f"; {len(odd)} cannot be judged ({'; '.join(odd[:3])})" if odd else ""))
 
-    drawn = {layer for layer, grid in metal.items() if grid.rects} | {layer for layer, grid in vias.items() if grid.rects}
     for layer in list(WIRE_LIMITS) + list(CUT_LIMITS):
         name = f"{net} {layer}"
         if layer in worst:
-            ratio, text = worst[layer]
-            report.item(name, ratio <= 1.0, f"worst {100 * ratio:.1f}% of the allowed current: {text}")
+            report.item(name, worst[layer].ratio <= 1.0,
+                        f"worst {100 * worst[layer].ratio:.1f}% of the allowed current: {worst[layer].text}")
         elif layer in drawn:
             report.item(name, False, "the grid has shapes on this layer but the report has no segment on it")
         else:
