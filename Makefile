@@ -22,7 +22,7 @@ GRT_FILES = flow/route.mk flow/global_route_prepare.tcl flow/global_route_finish
 ROUTE_FILES = flow/route.mk
 ECO_FILES = flow/route.mk flow/eco.tcl flow/timing.tcl
 FINAL_FILES = flow/final.mk flow/final_export.tcl flow/open_def.tcl flow/finish_gds.sh flow/fill.py
-VIEW_FILES = flow/final.mk flow/views.tcl flow/pad_list.tcl flow/timing.tcl
+VIEW_FILES = flow/final.mk flow/views.tcl flow/pad_list.tcl flow/timing.tcl scripts/pad_list_rst.py
 KEEPOUT_FILE = $(BUILD_DIR)/objects/fill_keepout.txt
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/config.mk) \
@@ -101,6 +101,7 @@ views: final
 views-run:
 	$(FLOW) run RUN_SCRIPT=$(abspath flow/views.tcl) RUN_LOG_NAME_STEM=7_views
 	$(FLOW) run RUN_SCRIPT=$(abspath flow/views.tcl) RUN_LOG_NAME_STEM=7_views_slow CORNERS=slow VIEW_CORNER=slow
+	$(FLOW) run RUN_SCRIPT=$(abspath flow/views.tcl) RUN_LOG_NAME_STEM=7_views_typ CORNERS=typ VIEW_CORNER=typ
 	$(FLOW) run RUN_SCRIPT=$(abspath flow/views.tcl) RUN_LOG_NAME_STEM=7_views_fast CORNERS=fast VIEW_CORNER=fast
 
 clean:
@@ -113,3 +114,7 @@ include tools/scan.mk
 include sim.mk
 include tools/sim.mk
 include signoff.mk
+include handoff.mk
+include clock_gating.mk
+include power.mk
+include reports.mk
