@@ -187,20 +187,32 @@ module nacre_tb;
       end
       pclk_step();
       cycle++;
-      vin_lval = 1'b0;
+      if (f.fval_cut && y == f.lines - 1) vin_fval = 1'b0;
+      else vin_lval = 1'b0;
       vin_data = junk(cycle);
       f.receive_row(y, first_arrival, PCLK_PERIOD_NS);
       rows_sent = y + 1;
       if (y == f.power_last_row) $display("FIGURE power_end_ns %0d", int'(last_pclk_edge));
       line_begin += f.spacing[y];
     end
-    repeat (f.fval_tail) begin
-      pclk_step();
-      cycle++;
-      vin_data = junk(cycle);
+    // a cut last line keeps vin_lval high past the vin_fval fall
+    if (f.fval_cut) begin
+      last_fval_fall = $realtime;
+      repeat (3) begin
+        pclk_step();
+        cycle++;
+        vin_data = junk(cycle);
+      end
+      vin_lval = 1'b0;
+    end else begin
+      repeat (f.fval_tail) begin
+        pclk_step();
+        cycle++;
+        vin_data = junk(cycle);
+      end
+      vin_fval = 1'b0;
+      last_fval_fall = $realtime;
     end
-    vin_fval = 1'b0;
-    last_fval_fall = $realtime;
     f.complete = 1'b1;
   endtask
 
@@ -1170,6 +1182,13 @@ module nacre_tb;
     send_frame(f);
     wait_output_idle();
     expect_status(STATUS_SIZE, STATUS_OVFL | STATUS_DROP, "after 514 lines");
+
+    // a 513th line cut by vin_fval, against the model
+    apply_rst_n(200.0);
+    #200;
+    run_case("tall_cut");
+    expect_status(STATUS_SIZE | STATUS_FRAME, STATUS_OVFL | STATUS_DROP | STATUS_PAR, "after a cut 513th line");
+    spi_expect(ADDR_FRAME_COUNT, 1, "frames completed after a cut 513th line");
   endtask
 
   // RANDOM
@@ -1266,10 +1285,15 @@ module nacre_tb;
         widths.push_back(0);
         heights.push_back(0);
       end else if (key == "width") widths[widths.size() - 1] = values[0];
-      else if (key == "height") begin
-        heights[heights.size() - 1] = values[0];
+      else if (key == "height") heights[heights.size() - 1] = values[0];
+      else if (key == "lines") begin
+        if (widths.size() == 0 || widths[widths.size() - 1] == 0 || heights[heights.size() - 1] == 0)
+          fail({"model: lines before width and height in ", name, ".hdr: ", line});
         f = make_frame($sformatf("%s-%0d", name, case_frames.size()), widths[widths.size() - 1], values[0]);
         case_frames.push_back(f);
+      end else if (key == "cut") begin
+        if (f == null || values[0] != f.lines - 1) fail({"model: cut names no last line in ", name, ".hdr: ", line});
+        f.fval_cut = 1'b1;
       end else if (key == "line") begin
         if (f == null || fields != 3 || values[0] >= f.lines) fail({"model: bad line in ", name, ".hdr: ", line});
         f.length[values[0]] = values[1];
@@ -1292,7 +1316,7 @@ module nacre_tb;
           f.set_pixel(x, y, value);
           pixels_in--;
         end
-      f.file_out = new[f.length[0] * f.lines];
+      f.file_out = new[widths[i] * heights[i]];
       for (int i2 = 0; i2 < f.file_out.size(); i2++) begin
         if ($fscanf(output_file, "%h", value) != 1) fail({"model: ", name, "_out.hex ends early"});
         f.file_out[i2] = value;

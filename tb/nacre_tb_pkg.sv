@@ -160,6 +160,7 @@ package nacre_tb_pkg;
     int raw[];
     int fval_lead;
     int fval_tail;
+    bit fval_cut;                        // vin_fval falls inside the last line
     int blank_pulses;
 
     int  width;
@@ -210,6 +211,7 @@ package nacre_tb_pkg;
       end
       fval_lead = 2;
       fval_tail = 1;
+      fval_cut = 1'b0;
       blank_pulses = 0;
       width = 0;
       height = 0;
