@@ -93,3 +93,13 @@ min = 19.9
 [[goal]]
 figure = "bench_latency_cycles"
 max = 80
+
+# OUTLINE
+# Square die whose core holds the signed-off cells and the ten SRAMs at 53%
+# utilization: 1,456,407 um2 of cells and SRAMs give a core of about 1,658 um
+# and, with the pad ring, a die of about 2,378 um. The bounds allow for the
+# cell area moving with the layout and for the ring's rounding.
+[[goal]]
+figure = "die_area_um2"
+min = 5600000
+max = 5720000
