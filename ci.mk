@@ -38,7 +38,11 @@ ci:
 	@$(call ci_step,eq,$(MAKE) --no-print-directory eq)
 	@$(call ci_step,early,$(SIGNOFF) --early $(PLACED_DEF) --out build/signoff/ci-early \
 	  && $(call signoff_verdict,early,build/signoff/ci-early))
-	@$(call ci_step,floorplan,python3 scripts/check_floorplan.py $(PLACED_DEF) --chains $(RESULTS)/scan_chains.txt)
+# The placed design lacks the clock tree and the repair buffers, which added
+# 20,080 um2 (0.7 points) on the signed-off layout, so the placement gets a
+# 1.5-point window and the final layout the target's 0.5 (make signoff).
+	@$(call ci_step,floorplan,python3 scripts/check_floorplan.py $(PLACED_DEF) --chains $(RESULTS)/scan_chains.txt \
+	  --utilization-margin 1.5)
 	@echo; cat $(CI_DIR)/steps.txt; \
 	  printf '%-10s %d s\n' total $$(( $$(date +%s) - $$(cat $(CI_DIR)/start) )); \
 	  passed=$$(grep -c ' passed in ' $(CI_DIR)/steps.txt); failed=$$(grep -c ' failed in ' $(CI_DIR)/steps.txt); \

@@ -291,18 +291,36 @@ channel mouths, the divider and tone mapper, and leave on the east edge.
 
 Sizes, as set in ``flow/config.mk`` and the floorplan scripts:
 
-* Synthesis gives about 538,000 um2 of standard cells. Scan flops add about
-  68,000 um2, and the tree, repair and ties about 15%, so about 700,000 um2.
-  With the ten SRAMs (797,199 um2) that is 1.50 mm2, which at 53% needs a
-  core of 2.83 mm2: 1,686.24 x 1,685.88 um (3,513 sites by 446 rows).
+* The core is sized from a signed-off layout's own area. The first outline
+  was sized from an estimate of 709,000 um2 of cells at the floorplan, 7%
+  over what sign-off found, and ended at 51.2%. That layout (``runs/``) had
+  659,208 um2 of cells and 797,199 um2 of SRAMs, 1,456,407 um2 in all,
+  which at 53% needs 2,747,900 um2.
+* The core is 1,657.92 x 1,655.64 um (3,454 sites by 438 rows, 2,744,919
+  um2), which gives 53.06% at that area. Utilization counts cells and SRAMs
+  over the whole core box, keep-out included, and must end within 0.5 points
+  of 53% on the final layout.
 * The die adds about 360 um a side for the seal ring offset, bond pads, the
-  180 um pad cells and the core ring, so it is 2,407 um square. The pads sit
-  at a 105 um pitch with 25 um gaps, so no two pads abut.
-* The keep-out is 337 um square. The two SRAM columns stand 100 um apart,
-  because a 40 um gap overflowed at global route (``runs/``), so the east
-  column ends about 90 um east of the core center.
-* At sign-off the utilization is 51.2%: 659,208 um2 of cells and 797,199 um2
-  of SRAMs over the core.
+  180 um pad cells and the core ring, so it is 2,378 um square (5,654,884
+  um2). Each pad row is 1,738 um long. The 80 um pads sit at a 103 um pitch
+  with 23 um gaps, so no two pads abut, and I/O fillers close the gaps.
+* The core ring's inner edge stands 4.5 um outside the core, with two 10 um
+  rings on TopMetal1 and TopMetal2 5 um apart.
+* The keep-out is 331.68 x 332.64 um, a fifth of the core edge rounded up
+  to whole sites and rows.
+* LB0 stands 351.54 um above the core origin (a fifth of the core edge plus
+  20 um, on the row grid). The upper SRAM of a pair stands 351.54 um above
+  the lower one, which leaves a 160 um channel, and the two pairs of a column
+  563.22 um apart, with 20 um between back-to-back SRAMs. The east column
+  stands 616.80 um east of the west one, so the columns are 200 um apart.
+  The line-buffer logic settles in that gap, between all eight SRAMs, and
+  its wires to the upper and lower channels pass the back-to-back SRAMs
+  there: a 40 um gap overflowed at global route on the first outline, and
+  on this one 100 um left 1,211 tracks of vertical overflow beside LB1 and
+  LB2, 160 um left 385 and 200 um none beyond single tracks at SRAM edges
+  (``runs/``). A density limit in the gap made it worse, because it pushed
+  the logic to the gap's ends. HIST and LUT stand at the core's east edge,
+  1,241.28 um east of the origin.
 
 The placed and routed figures, run by run, are in ``runs/``.
 
@@ -341,3 +359,319 @@ Test
   chain ends on a synchronizer's first stage.
 * Memory BIST as above, started and read over SPI. A register bit inverts
   the parity written into a chosen line buffer.
+
+Clock gating
+------------
+
+Registers that load only now and then sit behind ``nacre_clock_gate``, the
+kit's latch-based gate ``sg13g2_slgcp_1`` with its test enable on
+``scan_en``. A register with no gate should load on every edge of its clock
+or belong to a synchronizer. The others are listed as open below.
+
+``scripts/clock_gating.py`` (``make clock-gating``) reads the flat
+synthesized netlist and follows each register's clock pin back through
+buffers, inverters, pads and the test clock multiplexers. A register counts
+as gated when every path to its clock source passes a clock gate. The check
+fails on a line it cannot read, on a clock that reaches anything else (logic,
+a constant, an undriven net) and on a netlist with no register. The figures
+below come from run clock-gating-1, on the netlist synthesized from the
+frozen RTL (commit ``a112343``). It has 4,681
+registers and 104 clock gates. Every register traced to ``clk``, to
+``vin_pclk`` or ``spi_sclk`` through their test multiplexers, or to a gate on
+one of them. No register is clocked from another register, so the ``clk``/4
+divider in ``nacre_vout`` drives only the ``vout_clk`` pad.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Registers
+     - Gated
+     - Share
+   * - ``u_core.u_vin``
+     - ``nacre_vin``
+     - 310
+     - 265
+     - 85.5%
+   * - ``u_core.u_linebuf``
+     - ``nacre_linebuf``
+     - 267
+     - 213
+     - 79.8%
+   * - ``u_core.u_lb0`` to ``u_lb7``, together
+     - ``nacre_sram``
+     - 264
+     - 256
+     - 97.0%
+   * - ``u_core.u_window``
+     - ``nacre_window``
+     - 1,184
+     - 1,168
+     - 98.6%
+   * - ``u_core.u_window.g_lane[0..17].u_lane``, together
+     - ``nacre_lane``
+     - 1,350
+     - 0
+     - 0.0%
+   * - ``u_core.u_window.u_sums``
+     - ``nacre_sums``
+     - 45
+     - 0
+     - 0.0%
+   * - ``u_core.u_divider``
+     - ``nacre_divider``
+     - 156
+     - 0
+     - 0.0%
+   * - ``u_core.u_tone``
+     - ``nacre_tone``
+     - 253
+     - 208
+     - 82.2%
+   * - ``u_core.u_hist`` and ``u_lut``, together
+     - ``nacre_sram``
+     - 66
+     - 64
+     - 97.0%
+   * - ``u_core.u_detail``
+     - ``nacre_detail``
+     - 37
+     - 0
+     - 0.0%
+   * - ``u_core.u_vout``
+     - ``nacre_vout``
+     - 187
+     - 171
+     - 91.4%
+   * - ``u_core.u_spi``
+     - ``nacre_spi``
+     - 94
+     - 41
+     - 43.6%
+   * - ``u_core.u_regs``
+     - ``nacre_regs``
+     - 393
+     - 330
+     - 84.0%
+   * - ``u_core.u_mbist``
+     - ``nacre_mbist``
+     - 67
+     - 0
+     - 0.0%
+   * - ``u_core.u_clkrst``
+     - ``nacre_clkrst``
+     - 8
+     - 0
+     - 0.0%
+   * - total
+     -
+     - 4,681
+     - 2,716
+     - 58.0%
+
+``nacre_tables`` has no registers. The SRAM clock pins are not registers and
+are not counted. The routed netlist of the 51.2% layout (signoff-record-1)
+gives the same figures for every unit and adds the ten lockup latches of the scan chains,
+for 2,724 of 4,691 (58.1%). Seven of them are clocked through the gate of
+input FIFO entry 0 and one through the gate of output queue entry 2.
+
+Ungated registers
+~~~~~~~~~~~~~~~~~
+
+The 1,965 ungated registers fall into the groups below. The reasons come
+from the always blocks of each unit's RTL. A register "loads every edge" when
+its always block assigns it with no condition. In the netlist, none of these
+except ``bit_index`` carries an enable in its instance name.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Registers
+     - Count
+     - Clock
+     - Reason
+   * - lanes
+     - ``range_index``, ``spatial_class``, ``index_valid``, ``index_pixel``,
+       ``tap_weight``, ``weight_pixel``, ``product``, ``weight``
+     - 1,350
+     - ``clk``
+     - pipeline stages that load every edge
+   * - sums
+     - ``sum_ps``, ``sum_ws``, ``sum_valid``
+     - 45
+     - ``clk``
+     - slot accumulator and its flag, loaded every edge
+   * - divider
+     - ``g_stage[*]`` ``remainder``, ``divisor``, ``quotient``, ``tag``,
+       ``valid``
+     - 156
+     - ``clk``
+     - pipeline stages that load every edge
+   * - detail
+     - ``cored``, ``cored_negative``, ``cored_tone``, ``cored_tag``,
+       ``cored_valid``, ``det_pixel``, ``det_tag``, ``det_valid``
+     - 37
+     - ``clk``
+     - pipeline stages that load every edge
+   * - tone
+     - ``hist_read``, ``hist_write``, ``read_delay``, ``read_ready``,
+       ``read_done``, ``lut_read``, ``lut_write``, ``hist_count``, ``step``,
+       ``div_req_valid``, ``tone_valid``
+     - 40
+     - ``clk``
+     - memory strobes, the count written back and the curve step, loaded
+       every edge (``hist_count`` is forced to zero when no pixel is
+       counted)
+   * - window
+     - ``phase``, ``first_at``, ``last_at``
+     - 11
+     - ``clk``
+     - slot phase and lane-stage flags, shifted every edge
+   * - line buffer
+     - ``abort_last``, ``write_follow``, ``read_issue``, ``read_delay``,
+       ``read_check``, ``write_select``, ``fifo_pop``, ``ev_par``,
+       ``ev_ovfl``, ``ev_drop``, ``ev_size``
+     - 25
+     - ``clk``
+     - strobes and event pulses, loaded every edge
+   * - SRAM wrappers
+     - ``read_pending`` in each of the ten
+     - 10
+     - ``clk``
+     - the enable of the output register's own gate, loaded every edge
+   * - BIST
+     - ``bist_men``, ``bist_wen``, ``bist_ren``, ``bist_addr``,
+       ``bist_data``, ``check_valid``, ``check_value``, ``finish``
+     - 20
+     - ``clk``
+     - BIST port and check pipeline, loaded every edge (constant outside a
+       run)
+   * - registers
+     - ``status``, ``par_flags``, ``stat_irq``
+     - 15
+     - ``clk``
+     - sticky flags that take the events every edge
+   * - video output
+     - ``phase``, ``out_pop``, ``ev_frame``
+     - 4
+     - ``clk``
+     - the ``clk``/4 counter and two pulses, loaded every edge
+   * - clocks and resets
+     - ``pipe_run``, ``pipe_clear``, ``vin_run``, ``vin_abort``
+     - 4
+     - ``clk``
+     - reset controls, loaded every edge
+   * - SPI
+     - ``request_taken``, ``access_valid``
+     - 2
+     - ``clk``
+     - toggle edge detector, loaded every edge
+   * - video input
+     - ``sample_data``, ``sample_lval``, ``sample_fval``, ``fval_last``,
+       ``pixel_last``, ``overflow_wait``
+     - 19
+     - ``vin_pclk``
+     - pad capture and framing, loaded every pixel clock edge
+   * - SPI
+     - ``shift_in``, ``shift_out``, ``bit_index``
+     - 44
+     - ``spi_sclk``
+     - shift registers and bit counter, loaded every SPI edge. The SPI clock
+       runs only during a frame, and ``bit_index`` holds only at 32, after
+       the last bit.
+   * - video input, SPI, clocks and resets
+     - ``u_read_sync``, ``u_write_sync``, ``u_acknowledge_sync``,
+       ``u_request_sync``, ``u_sys_sync``, ``u_vin_sync``
+     - 28
+     - the receiving side's
+     - two-flop synchronizers, which must sample every edge
+   * - SPI
+     - ``u_arm``
+     - 1
+     - ``spi_sclk``
+     - arming flag, set and cleared only asynchronously. Its data input is
+       its own output, so no clock edge changes it.
+
+In test mode ``clk`` replaces ``vin_pclk`` and ``spi_sclk`` through the test
+clock multiplexers, and ``scan_en`` opens every gate during shift.
+
+Open
+~~~~
+
+These 154 registers hold their value in some cycles and have no gate in the
+frozen RTL, so the exception for registers that load every edge does not
+cover them. The synthesized netlist names each of them as a register with
+an enable, held through logic on the free clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Registers
+     - Count
+     - Clock
+     - Loads when
+   * - BIST
+     - ``state``, ``gap``, ``memory``, ``element``, ``count``, ``phase``,
+       ``busy``, ``hold``, ``bist_en``, ``done``, ``pass``, ``fail``
+     - 47
+     - ``clk``
+     - sequencer steps and failures, during a BIST run and at its start
+       and end
+   * - registers
+     - ``cfg_range_shift``, ``cfg_clip``, ``cfg_par_inject``,
+       ``cfg_spatial``, ``irq_enable``
+     - 36
+     - ``clk``
+     - an SPI write to the register
+   * - registers
+     - ``core_reset``, ``core_reset_count``, ``input_reset``,
+       ``input_reset_count``
+     - 12
+     - ``clk``
+     - a soft reset write and the 32 cycles of its pulse
+   * - line buffer
+     - ``mode``, ``ending``, ``line_full``, ``pad_count``, ``flush_count``,
+       ``written``, ``tone_seen``, ``last_buffer``, ``step_busy``,
+       ``step_half``, ``step_first``, ``step_emit``, ``step_tag``,
+       ``col_valid``
+     - 29
+     - ``clk``
+     - sequencer events, steps and column handshakes
+   * - video output
+     - ``write_pointer``, ``read_pointer``, ``line_open``, ``frame_open``
+     - 12
+     - ``clk``
+     - a result written or taken, or a pipeline clear
+   * - video input
+     - ``in_frame``, ``write_gray``
+     - 6
+     - ``vin_pclk``
+     - a frame edge or a FIFO push
+   * - window
+     - ``credit_count``
+     - 5
+     - ``clk``
+     - a slot start or an output pop, not both
+   * - tone
+     - ``state``, ``phase``, ``lut_valid``
+     - 5
+     - ``clk``
+     - curve build steps
+   * - SPI
+     - ``frame_read``, ``acknowledge_toggle``
+     - 2
+     - ``spi_sclk``, ``clk``
+     - bit 0 of a frame, an access
+
+Together with the registers that load every edge, the synchronizers and the
+arming flag, 4,527 of the 4,681 registers (96.7%) are gated or exempt. The
+lanes load every edge by construction, and they also load between lines and
+frames, when no slot runs. A gate on the slot phase would stop them there,
+but that is an RTL change. The 154 open registers stay ungated in this
+release because the RTL is frozen. They are small groups (at most 47 bits
+each) that load rarely, and the synthesis keeps their enable multiplexers
+because every register is kept under its source name for the sign-off's
+RTL check.

@@ -4,7 +4,7 @@
 # pins down. HIST and LUT face each other in the southeast corner.
 set channel 160.0
 set back_to_back 20.0
-set column_gap 100.0
+set column_gap 200.0
 set keepout_gap 20.0
 set pin_edge_clearance 4.0
 set halo 2.0

@@ -1,14 +1,22 @@
-run,commit,stage,wns_ns,tns_ns,hold_ns,overflow_tracks,drc,utilization_pct,note
-fp-r1,pre-59ddb84,global route,,,,15595,,,"channel density limits read as blockages by the detailed placer, GRT-0232"
-fp-r2,pre-59ddb84,global route,,,,3961,,,"channel limits removed after global placement"
-fp-r3,pre-59ddb84,global route,,,,57,,,"column gap widened from 40 to 100 um"
-grt-1,0687c23,global route,0.80,0.00,0.10,382,,51.5,"first run on the committed RTL; clk slack after the tree at slow, hold at fast"
-grt-modes,59ddb84+,global route,,,-1.79,,,,"scan mode hold at slow from vin_data and scan_en: the flow repaired the func constraints only"
-cts-taps1,59ddb84+,clock tree,,,,,,,"SRAM clock pins tapped by a buffer at the pins: leads 0.47 to 0.96 ns"
-cts-taps2,59ddb84+,clock tree,1.052,0.00,0.101,,,,"SRAM taps beside the tree driver: leads 0.58 to 0.87 ns at slow; all six mode and corner scenes repaired"
-route-1,59ddb84+,detailed route,0.822,0.00,0.086,0,0,51.2,"19,803 violations after the first pass, 0 after the second; 110 antenna nets, 9 diodes, then 0"
-signoff-timing-1,59ddb84+,sign-off timing,1.056,0.00,0.095,,,51.2,"sign-off's extraction; all three modes at slow, typical and fast pass"
-signoff-layout-1,59ddb84+,sign-off layout,,,,,0,51.2,"41.1 mW on the workload window, static drop 0.32%, no router violation"
-signoff-decks-1,59ddb84+,sign-off decks,,,,,142888,51.2,"LVS passes; DRC fails only on fill and density rules (AFil.g, GFil.c, GFil.g, M1.j, M1Fil.c, M2.j, M2Fil.c, MnFil.h)"
-signoff-full-1,c89ea52,sign-off,1.056,0.00,0.095,0,0,51.2,"whole run: every check passes but record (no committed record yet); 41.1 mW, drop 0.32%, mutants 26/30 and 17/20"
-signoff-record-1,d76682f,sign-off,1.056,0.00,0.095,0,0,51.2,"whole run with --record: SIGNOFF PASS, 29 checks passed; runs/signoff.csv written"
+run,commit,stage,wns_ns,tns_ns,hold_ns,overflow_tracks,drc,utilization_pct,die_area_um2,cell_area_um2,note
+fp-r1,pre-59ddb84,global route,,,,15595,,,,,"channel density limits read as blockages by the detailed placer, GRT-0232"
+fp-r2,pre-59ddb84,global route,,,,3961,,,,,channel limits removed after global placement
+fp-r3,pre-59ddb84,global route,,,,57,,,,,column gap widened from 40 to 100 um
+grt-1,0687c23,global route,0.80,0.00,0.10,382,,51.5,,,"first run on the committed RTL; clk slack after the tree at slow, hold at fast"
+grt-modes,59ddb84+,global route,,,-1.79,,,,,,scan mode hold at slow from vin_data and scan_en: the flow repaired the func constraints only
+cts-taps1,59ddb84+,clock tree,,,,,,,,,SRAM clock pins tapped by a buffer at the pins: leads 0.47 to 0.96 ns
+cts-taps2,59ddb84+,clock tree,1.052,0.00,0.101,,,,,,SRAM taps beside the tree driver: leads 0.58 to 0.87 ns at slow; all six mode and corner scenes repaired
+route-1,59ddb84+,detailed route,0.822,0.00,0.086,0,0,51.2,,,"19,803 violations after the first pass, 0 after the second; 110 antenna nets, 9 diodes, then 0"
+signoff-timing-1,59ddb84+,sign-off timing,1.056,0.00,0.095,,,51.2,,,"sign-off's extraction; all three modes at slow, typical and fast pass"
+signoff-layout-1,59ddb84+,sign-off layout,,,,,0,51.2,,,"41.1 mW on the workload window, static drop 0.32%, no router violation"
+signoff-decks-1,59ddb84+,sign-off decks,,,,,142888,51.2,5793649,659208,"LVS passes; DRC fails only on fill and density rules (AFil.g, GFil.c, GFil.g, M1.j, M1Fil.c, M2.j, M2Fil.c, MnFil.h)"
+signoff-full-1,c89ea52,sign-off,1.056,0.00,0.095,0,0,51.2,5793649,659208,"whole run: every check passes but record (no committed record yet); 41.1 mW, drop 0.32%, mutants 26/30 and 17/20"
+signoff-record-1,d76682f,sign-off,1.056,0.00,0.095,0,0,51.2,5793649,659208,"whole run with --record: SIGNOFF PASS, 29 checks passed; runs/signoff.csv written"
+sram-power-1,a09e9d7,SRAM access count,,,,,,,,,"workload window 377,600 ns on the RTL; ten SRAMs 4.73 mW at typical, HIST 1.33 mW; the sign-off analysis gave them 0.83 mW"
+clock-gating-1,a112343,synthesized netlist,,,,,,,,,"2,716 of 4,681 registers (58.0%) behind a clock gate; 96.7% gated or exempt; 154 open"
+grt-53a,a09e9d7+,global route,0.942,0.00,0.100,1414,,,5654884,,"core 1657.92 x 1655.64; column gap 100 um: vertical overflow 1211 in the gap beside LB1/LB2, 172 in the window logic"
+grt-53b,a09e9d7+,global route,0.538,0.00,0.100,1123,,,5654884,,+ 20% density limit in the gap beside LB1/LB2: the line-buffer logic moved beside LB0 and the overflow with it
+grt-53c,a09e9d7+,global route,0.948,0.00,0.101,1777,,,5654884,,"gap 100, placement density 0.55 in place of 0.60: longer wires, more overflow"
+grt-53d,a09e9d7+,global route,0.719,0.00,0.100,1736,,,5654884,,gap 160 with the 20% limit
+grt-53e,a09e9d7+,global route,0.968,0.00,0.101,424,,,5654884,,gap 160 without the limit: 385 vertical in the gap beside LB2
+grt-53f,a09e9d7+,global route,0.827,0.00,0.100,178,,,5654884,,gap 200: single-track overflow at SRAM edges only; taken to detailed routing

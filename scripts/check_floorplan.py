@@ -10,7 +10,7 @@ from layout_files import (LayoutError, Design, kit_lefs, overlap, placed_box, re
                           read_library, read_settings, via_shapes)
 
 UTILIZATION_TARGET = 53.0
-UTILIZATION_MARGIN = 3.0
+UTILIZATION_MARGIN = 0.5
 KEEPOUT_SHARE = 5
 SRAM = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 SRAM_COUNT = 10
@@ -143,7 +143,7 @@ def masters_known(design, library):
 
 
 # UTILIZATION
-def check_utilization(report, design, library, fill_cells):
+def check_utilization(report, design, library, fill_cells, margin):
     dbu = design.dbu
     core = core_box(design)
     cells = macros = 0.0
@@ -160,11 +160,11 @@ def check_utilization(report, design, library, fill_cells):
             counted += 1
     core_area = area_um2(core, dbu)
     share = 100.0 * (cells + macros) / core_area
-    passed = abs(share - UTILIZATION_TARGET) <= UTILIZATION_MARGIN
+    passed = abs(share - UTILIZATION_TARGET) <= margin
     report.item("utilization", passed,
                 f"{share:.1f}% ({cells:,.0f} um2 of standard cells and {macros:,.0f} um2 of macros, "
                 f"{counted} instances without fill and decap, over a core of {core_area:,.0f} um2; "
-                f"target {UTILIZATION_TARGET:g} +- {UTILIZATION_MARGIN:g} points)")
+                f"target {UTILIZATION_TARGET:g} +- {margin:g} points)")
 
 
 # KEEP-OUT
@@ -553,6 +553,8 @@ def main():
     parser.add_argument("--settings", default=os.path.join(root, "flow", "config.mk"),
                         help="flow settings with MIN_ROUTING_LAYER and MAX_ROUTING_LAYER (default flow/config.mk)")
     parser.add_argument("--chains", help="chain list of the scan step (default scan_chains.txt beside the DEF)")
+    parser.add_argument("--utilization-margin", type=float, default=UTILIZATION_MARGIN,
+                        help=f"allowed distance from {UTILIZATION_TARGET:g}%% in points (default {UTILIZATION_MARGIN:g})")
     parser.add_argument("--lef", action="append", default=[], help="a further LEF, after the kit's")
     arguments = parser.parse_args()
     chains = arguments.chains or os.path.join(os.path.dirname(os.path.abspath(arguments.def_file)), "scan_chains.txt")
@@ -569,7 +571,7 @@ def main():
         if os.path.isfile(arguments.settings):
             fill_cells = set(read_settings(arguments.settings).get("FILL_CELLS", "").split())
         routed = bool(watch.wires) or watch.vias > 0
-        check_utilization(report, design, library, fill_cells)
+        check_utilization(report, design, library, fill_cells, arguments.utilization_margin)
         check_keepout(report, design, library, watch, routed)
         pads = check_pads(report, design, library)
         check_macros(report, design)
