@@ -36,12 +36,15 @@ puts [format "cts_finish: %d registers of clk, mean latency %.3f ns at %s, SRAM 
 
 # TREE NETS
 # Nets of the ungated tree below the clock root, with the driver's place
-# and arrival. A net already at the fanout limit takes no tap.
+# and arrival. The tree builder may use inverters, so the walk counts them
+# and only nets of the root's polarity join. A net already at the fanout
+# limit takes no tap.
 set tree [dict create]
-set front [list $root]
+set front [list [list $root 0]]
 while {[llength $front] > 0} {
   set next {}
-  foreach net $front {
+  foreach entry $front {
+    lassign $entry net inverted
     set driver "NULL"
     set loads 0
     foreach iterm [$net getITerms] {
@@ -51,14 +54,24 @@ while {[llength $front] > 0} {
       }
       incr loads
       set inst [$iterm getInst]
-      if {[string match clkbuf* [$inst getName]] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      set master_name [[$inst getMaster] getName]
+      if {![string match clkbuf* [$inst getName]]} {
+        continue
+      }
+      if {[string match sg13g2_buf_* $master_name]} {
         set out [[$inst findITerm X] getNet]
-        if {$out ne "NULL"} {
-          lappend next $out
-        }
+        set out_inverted $inverted
+      } elseif {[string match sg13g2_inv_* $master_name]} {
+        set out [[$inst findITerm Y] getNet]
+        set out_inverted [expr {!$inverted}]
+      } else {
+        continue
+      }
+      if {$out ne "NULL"} {
+        lappend next [list $out $out_inverted]
       }
     }
-    if {$driver eq "NULL" || $loads >= $::env(CTS_CLUSTER_SIZE)} {
+    if {$inverted || $driver eq "NULL" || $loads >= $::env(CTS_CLUSTER_SIZE)} {
       continue
     }
     set driver_inst [$driver getInst]
@@ -207,7 +220,7 @@ foreach inst_name [lsort -unique [lmap entry $::sram_clock_pins {lindex $entry 0
   lassign [dict get $tree $net_name] driver_x driver_y
   $first setLocation $driver_x $driver_y
   [$first findITerm A] connect [$block findNet $net_name]
-  dict set tree $net_name [lreplace [dict get $tree $net_name] 2 2 1e9]
+  dict unset tree $net_name
   lappend taps [$buffer getName]
   puts [format "cts_finish: %s tapped from %s through %s, latency %.3f ns, lead %.3f ns" $inst_name \
     $net_name [join [lsort -unique [list [[$first getMaster] getName] [[$buffer getMaster] getName]]] " and "] \
