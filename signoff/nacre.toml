@@ -76,6 +76,11 @@ reason = "scan flops, chain stitching and lockup latches are added by the layout
 workload = "test=workload"
 from_ns = "power_start_ns"
 to_ns = "power_end_ns"
+# The analysis weights each SRAM access condition by the product of its
+# enables' separate duty cycles, and so charges a quarter to a thirteenth of
+# the accesses (runs/2026-12-25-sram-power.rst). HIST's access power, counted
+# on the workload by make sram-power, is added to every SRAM.
+macro_mw.RM_IHPSG13_1P_512x32_c2_bm_bist = 1.33
 
 # STRUCTURE
 [[allow]]
