@@ -118,3 +118,4 @@ include handoff.mk
 include clock_gating.mk
 include power.mk
 include reports.mk
+include antenna.mk
