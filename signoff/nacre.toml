@@ -120,3 +120,8 @@ scheme = "other"
 from = ["rst_n"]
 modes = ["func", "bist"]
 reason = "rst_n asserts every reset at once and is released through a synchronizer in each free-running clock; the SPI frame logic and arming flag take it directly because spi_sclk runs only inside frames, and their release is timed against the first spi_sclk edge"
+
+# HAND-OFF
+[[rebuilt]]
+committed = "doc/pad_list.rst"
+built = "build/nacre/views/nacre_top.pads.rst"
