@@ -9,10 +9,11 @@ HANDOFF_CORNERS = slow typ fast
 HANDOFF_MODES = func scan bist
 
 # POWER REPORTS
-# scripts/ir_report.py and scripts/current_density_report.py write these from
-# the sign-off run in SIGNOFF_OUT. The hand-off stops while either is missing.
-IR_REPORT ?= $(BUILD_DIR)/reports/handoff/ir_report.txt
-CURRENT_DENSITY_REPORT ?= $(BUILD_DIR)/reports/handoff/current_density.txt
+# The drop and current-density reports are written afresh from the sign-off
+# run in SIGNOFF_OUT (reports.mk), which make signoff leaves there. The
+# hand-off stops where that run is missing.
+IR_REPORT = $(REPORTS_OUT)/ir_report.txt
+CURRENT_DENSITY_REPORT = $(REPORTS_OUT)/current_density.txt
 
 # PORT FIGURES
 # Inputs are compared by setup and hold slack, outputs by arrival after the
@@ -36,7 +37,7 @@ HANDOFF_READBACK = $(FLOW) run RUN_SCRIPT=$(abspath flow/readback_$(1).tcl) RUN_
 handoff: views
 	@$(MAKE) --no-print-directory handoff-run
 
-handoff-run: $(IR_REPORT) $(CURRENT_DENSITY_REPORT)
+handoff-run: ir-report current-density-report
 	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_CHECKS)
 
 	# FILES
