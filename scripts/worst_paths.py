@@ -14,13 +14,16 @@ class ReportError(Exception):
     pass
 
 
-def unit(pin):
-    name = pin.split("/")[0]
-    parts = name.split(".")
+def unit(name):
+    parts = name.split("/")[0].split(".")
     if parts[0] == "u_core" and len(parts) > 2:
         return ".".join(parts[:2])
-    if name.startswith("pad_") or name in ("clk",) or "/" not in pin:
+    if parts[0].startswith("scan_lockup"):
+        return "scan lockup"
+    if parts[0].startswith("pad_"):
         return "pads"
+    if len(parts) == 1 and "_" in parts[0] and not parts[0].startswith("_"):
+        return "port"
     return "top"
 
 
