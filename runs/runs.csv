@@ -21,6 +21,6 @@ grt-53d,a09e9d7+,global route,0.719,0.00,0.100,1736,,,5654884,,gap 160 with the 
 grt-53e,a09e9d7+,global route,0.968,0.00,0.101,424,,,5654884,,gap 160 without the limit: 385 vertical in the gap beside LB2
 grt-53f,a09e9d7+,global route,0.827,0.00,0.100,178,,,5654884,,gap 200: single-track overflow at SRAM edges only; taken to detailed routing
 grt-53g,2ba2555,global route,0.880,0.00,0.127,189,,,5654884,,"final layout (after the clock-tap fix): single-track overflow at SRAM edges; detailed route 0 violations; ECO added 375 hold buffers"
-extra-drc-1,2ba2555,sign-off decks,,,,,0,53.2,5654884,663136,"signoff/nacre_extra.toml --only drc: the kit's main and extra rules (863) and density on the final GDS, 0 markers, 1,645 s"
+extra-drc-1,2ba2555,sign-off decks,,,,,0,53.2,5654884,663136,"--only drc with [decks] extra_rules set: the kit's main rules, its six extra-rule decks (863 rules in all) and density, 0 markers in 1,645 s; the whole run signoff-record-2 ran the same parts, since only a release leaves them out"
 antenna-1,2ba2555,strict antenna deck,,,,,0,53.2,5654884,663136,"make antenna on the final GDS: 0 markers in 31 rules, 1,381 s"
 signoff-record-2,2ba2555,sign-off,0.999,0.00,0.128,0,0,53.2,5654884,663136,"whole run with --record: SIGNOFF PASS, 29 checks passed; 54.78 mW with the SRAM figure, drop 0.443%; mutants 26/30 and 17/20"

@@ -1,0 +1,266 @@
+Closure at 53% utilization with the SRAMs' access power
+=======================================================
+
+The layout of signoff-record-1 (commit ``d76682f``) signed off at 51.2%
+utilization against the specification's 53%, and its power gave the ten
+SRAMs 0.83 mW. We resized the core and die from that layout's own area,
+counted the SRAM accesses on the workload, and signed off again. The whole
+run signoff-record-2 (``signoff run signoff/nacre.toml -j 4 --record`` on
+commit ``2ba2555``, 47 minutes) ended in::
+
+    SIGNOFF PASS nacre: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+and ``make own-checks`` after it passed 5 of 5 (scan shift, four-state,
+floorplan targets, TM2.bR, current density).
+
+Before and after
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - signoff-record-1 (``d76682f``)
+     - signoff-record-2 (``2ba2555``)
+   * - Die
+     - 2,407 x 2,407 um, 5,793,649 um2
+     - 2,378 x 2,378 um, 5,654,884 um2 (goal 5.60 to 5.72 million)
+   * - Core
+     - 1,686.24 x 1,685.88 um, 2,842,798 um2
+     - 1,657.92 x 1,655.64 um, 2,744,919 um2
+   * - Cells and SRAMs
+     - 659,208 + 797,199 um2
+     - 663,136 + 797,199 um2
+   * - Utilization
+     - 51.2%
+     - 53.2% (own check: 53 +- 0.5)
+   * - Setup at slow, func and bist / scan
+     - +1.056 / +15.78 ns
+     - +0.999 / +15.39 ns
+   * - Hold at fast, every mode
+     - +0.095 ns
+     - +0.128 ns
+   * - Power on the workload window
+     - 41.11 mW (SRAMs 0.83, pads 10.48)
+     - 54.78 mW (SRAMs 14.13, pads 10.48)
+   * - Static drop VDD / VSS
+     - 0.316% / 0.242%
+     - 0.443% / 0.324% (5.31 / 3.89 mV, limit 1.6%)
+   * - Current density at 1.25 x peak, worst
+     - 37.3% of the allowance (VSS Metal1 rail)
+     - 34.1% of the allowance (VSS Metal1 rail), VDD 31.3%
+   * - Signal wire, vias
+     - 2.55 m, 315,176
+     - 2.65 m, 321,934
+   * - Mutants, coverage
+     - 26/30 and 17/20; 97.9% lines, 97.3% branches
+     - the same
+
+Outline
+-------
+
+53% of the old layout's 1,456,407 um2 of cells and SRAMs needs 2,747,900
+um2. We took 3,454 sites by 438 rows (2,744,919 um2, 53.06% at that area)
+and a die of 2,378 um, which keeps the 360 um margin of the pad ring and
+gives 17 pads a side at a 103 um pitch (``doc/plan.rst``). The own floorplan
+check now allows 0.5 points. On the old outline it fails::
+
+    FAIL utilization: 51.2% (659,208 um2 of standard cells and 797,199 um2 of macros,
+    43532 instances without fill and decap, over a core of 2,842,798 um2; target 53 +- 0.5 points)
+
+CI checks the placement, which lacks the tree and repair cells (639,128 um2
+placed against 659,208 um2 final on the old layout), with a window of 1.5
+points.
+
+Global route on the smaller core
+--------------------------------
+
+Every trial ran from the floorplan to global route in about five minutes
+(``runs.csv``, grt-53a to grt-53g). With the columns 100 um apart as before,
+global route left 1,414 tracks of overflow, 1,211 of them vertical in the
+column gap beside LB1 and LB2 (capacity 12 to 17 tracks an edge, usage up
+to 21) and 172 in the window logic to the northeast. The nets there are the
+line-buffer logic's, which the placer puts between the two columns, with
+wires up and down to the lower and upper channels past the back-to-back
+SRAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Overflow
+     - Setup at global route
+   * - grt-53a
+     - new core, gap 100 um
+     - 1,414
+     - +0.942 ns
+   * - grt-53b
+     - 20% density limit in the gap beside LB1 and LB2
+     - 1,123, moved beside LB0
+     - +0.538 ns
+   * - grt-53c
+     - gap 100 um, placement density 0.55
+     - 1,777
+     - +0.948 ns
+   * - grt-53d
+     - gap 160 um with the limit
+     - 1,736
+     - +0.719 ns
+   * - grt-53e
+     - gap 160 um
+     - 424, 385 of it in the gap beside LB2
+     - +0.968 ns
+   * - grt-53f
+     - gap 200 um
+     - 178, single tracks at SRAM edges
+     - +0.827 ns
+
+The density limit pushed the logic to the gap's ends and lengthened its
+wires, and a lower placement density spread the logic and lengthened every
+wire. We kept the 200 um gap without a limit. The new congestion map
+(``doc/images/congestion.png``) shows single-track markers only, at the top
+edge of LB2 in the gap and at the east column's corners; the detailed router
+finished with 0 violations.
+
+Clock taps of the SRAMs
+-----------------------
+
+The first routed layout on the new core failed sign-off's fanout check::
+
+    fail fanout/func/slow_1p08V_125C: 1 pins over; worst pad_clk.u_cell/p2c 11 (at most 8)
+
+The tree builder had put an inverter (``sg13g2_inv_8``) at the root this
+time, and the walk in ``flow/cts_finish.tcl`` that collects tree nets for the
+SRAM clock taps followed buffers only. It found one net, the clock pad's,
+and tapped all ten SRAMs from it. A tapped net was only given a high
+estimate, which kept it out of the ranking but not out of the timing step
+when few nets were left. The walk now passes buffers and inverters, keeps nets of the root's
+polarity and removes a net once tapped. 89 nets qualified, each SRAM got its
+own, and the rerun passed every timing and layout check. The leads over the
+registers' mean latency are 0.36 to 0.76 ns (target 0.7). The routed
+database missed hold by 0.051 ns on eight ends at the nominal extraction,
+and the ECO stage added 375 hold buffers and routed clean.
+
+SRAM access power
+-----------------
+
+``runs/2026-12-25-sram-power.rst`` has the cause and the counts. Sign-off
+now adds 1.33 mW, HIST's counted access power, to each SRAM
+(``[power] macro_mw``), so the macros carry 14.13 mW where the analysis
+alone gave 0.83 mW. That is about 9.3 mW over our best estimate of 4.85 mW
+for the ten, on purpose, since one figure must serve all ten and the drop
+is judged locally. Power is analysed at the typical corner, the sign-off's
+default (``doc/plan.rst``). The drop rose from 0.316% to 0.443% on VDD,
+against 1.6% allowed at peak. The worst current density, on a Metal1 rail
+segment, fell from 37.3% to 34.1% of the allowance because the rails
+changed with the placement; the straps and vias stay under 11%.
+
+Worst paths
+-----------
+
+From ``scripts/worst_paths.py`` on the run's reports. The sign-off's setup
+report holds the worst paths of each path group, so the ten worst of each
+mode come from it.
+
+Setup, func and bist at slow (the two give the same paths):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slack (ns)
+     - From, to
+     - Limited by
+   * - 0.999, 1.336 to 1.340, 1.411
+     - ``rst_n`` to the range-table clock gates in ``u_regs`` and to the
+       slot phase in ``u_window``
+     - the 8.5 ns bound on ``rst_n`` (a reset tree of 21 to 33 buffers)
+   * - 1.198, 1.210, 1.228
+     - ``u_window.phase`` to ``range_index`` in lane 0
+     - 31 to 32 logic levels: the phase selects the tap, whose difference
+       from the center indexes the shared range table
+   * - 1.261
+     - ``u_lb5`` SRAM to its output register
+     - the SRAM's clock-to-output at slow; its clock arrives at 1.20 ns,
+       0.52 ns before the window registers' clock
+   * - 1.284
+     - lane 4's product to ``u_sums.sum_ps``
+     - 35 levels of the pixel sum tree
+
+Setup, scan at slow: +15.39 to +15.95 ns from the lockup latches into the
+window, line buffer and input, then ``rst_n`` recovery at +22.9 ns. Shift at
+25 MHz has 40 ns.
+
+Hold at fast: every mode's worst is +0.128 ns, from the pixel-clock
+registers of ``u_vin`` into the chains' lockup latches; the next are inside
+``u_tone`` (+0.143 ns), the line buffer's write data into LB6 (+0.144 ns)
+and lane to lane in ``u_window`` (+0.144 ns). All are two-stage paths held
+by the 0.1 ns hold margin of the flow.
+
+Antenna and extra rules
+-----------------------
+
+* ``make antenna`` (the strict copy of the kit's antenna deck, which counts
+  a diode only on the layers at and above the one that joins it) on the
+  final GDS with seal ring and fill: 0 markers in all 31 rules, 1,381 s.
+  On the 51.2% layout it also gave 0; with the limits halved there, 764
+  gates lay between ratios 100 and 197, none over 200.
+* The kit's extra DRC rules: a run with ``[decks] extra_rules`` set
+  (extra-drc-1) ran the main deck, the six extra-rule decks (863 rules) and
+  density on the final GDS, 0 markers in 1,645 s. It showed that the whole
+  run already runs the same decks, since only a release leaves them out, so
+  that configuration was removed again. The 961 Pad.fR markers where a bond
+  pad meets its I/O cell lie inside the kit's cells and are not counted.
+
+Mutants
+-------
+
+The bench now has the ``tall_cut`` case in the borders run (a 513-line frame
+whose last line is cut). The draw is unchanged and the same seven survive:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no test catches it
+   * - 3, select of ``u_scan_mux3`` stuck at 0
+     - The RTL ties the chain ends to 0, so in test mode the pin reads 0; the
+       mutant shows the video register instead, which stays 0 in shift once
+       every clock gate is open (non-zero only 3 and 19 cycles after
+       ``scan_en`` rises). The specification defines ``vout_data`` in shift
+       only after the chains are flushed. No RTL-level check can tell them
+       apart; the scan shift simulation checks the chain end on the routed
+       netlist.
+   * - 9, a bit of the tone state in the bin counter's gate enable
+     - The counter is already 0 at a curve build unless a frame ends during
+       the 512-step histogram clear after a reset, and the shortest frame
+       within the limits takes about 3,000 core cycles.
+   * - 17, the clock of one range-table register's gate inverted
+     - The register loads half a cycle sooner. The specification leaves the
+       order free for a table write during video, and in blanking no pixel
+       reads the entry.
+   * - 21, the second stage of the SPI request synchronizer without reset
+     - The second stage takes the first stage's 0 on the first ``clk`` edge
+       after ``rst_n`` rises, while the synchronized core reset is still
+       low, even with ``clk`` stopped during the reset.
+   * - 104, the SRAM output register also loading after writes
+     - The line buffer writes with ``ren`` low, and the SRAM then holds its
+       output, so the extra load takes the value already held.
+   * - 106, the output credit returned every cycle
+     - The counter wraps once in 32 cycles and holds the column ready low
+       for one cycle, a delay far inside the 80-cycle latency bound.
+   * - 107, the line buffer's full-frame term of its frame end stuck at 0
+     - The new case reaches it. A line beyond the 512th never advances the
+       column, and line 512's end clears it, so the column is 0 whenever the
+       full-frame term is set, and the term cannot change an output.
+
+Not run or not checked
+----------------------
+
+* Power, drop and current density at the slow and fast corners; the SRAM
+  and pad views have power there but were not analysed.
+* The SRAM figure covers the clock-pin energy; other pins are left to the
+  analysis.
+* The kit's plain antenna deck on the full layout.
+* Clock gating: 154 registers in small groups hold their value without a
+  gate (``doc/plan.rst``); the RTL is frozen.
