@@ -9,7 +9,9 @@ the specification or the design, and the test or run that must show it. The
 column *State* says whether that test has run and passed in the sign-off run
 of ``runs/2026-12-25-signoff.rst``; where it has not, the row stays open. The
 review eased no requirement. DR-15 and DR-16 come from the later reading,
-DR-17 from our own work.
+DR-17 from our own work. DR-18 to DR-23 come from a reading of the signed-off
+51.2% layout and its records, DR-24 to DR-26 from the closure that followed;
+their state refers to ``runs/2026-12-25-closure.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -181,3 +183,87 @@ DR-17 from our own work.
        gone.
      - bench spi (frame across the release of ``rst_n`` ignored); crossings
      - passed (bench spi, crossings, constrained)
+   * - DR-18
+     - The core was sized from the floorplan's estimate of the cell area,
+       which fell by sign-off, so the layout signs off at 51.2% against the
+       specification's 53%. The own check allowed 53 +- 3 points.
+     - medium
+     - Core and die sized from the signed-off area (core 1,657.92 x
+       1,655.64 um, die 2,378 um). The own check holds the final layout to
+       53 +- 0.5 points and fails on the old outline.
+     - whole sign-off run and own floorplan check
+     - passed (signoff-record-2: goal die_area_um2; own floorplan check 53.2%)
+   * - DR-19
+     - The power analysis gives the ten SRAMs 0.83 mW, where the workload's
+       access rates and the Liberty's 36 pJ a read and 42 pJ a write give
+       several milliwatts. It weights each access condition by the product
+       of the enables' separate duty cycles.
+     - high
+     - Accesses counted on the workload (``make sram-power``, 4.73 mW in
+       all, HIST 1.33 mW), and HIST's figure added to every SRAM in the
+       sign-off's power, drop and current density.
+     - run sram-power-1; power, ir and own current-density check
+     - passed (sram-power-1; signoff-record-2 power 54.78 mW, ir, own current-density check)
+   * - DR-20
+     - The specification asks for clock gating throughout, but no report
+       shows which registers are behind a gate.
+     - low
+     - Share by unit from the synthesized netlist, each ungated group with
+       its reason in the plan. 154 registers in small groups hold their
+       value without a gate and stay open while the RTL is frozen.
+     - run clock-gating-1 (``make clock-gating``)
+     - open (154 registers, listed in the plan)
+   * - DR-21
+     - Mutant 107 (the line buffer's full-frame term of its frame end stuck
+       at 0) survives, and no bench run drives a frame of 513 lines whose
+       last line is cut.
+     - low
+     - Case ``tall_cut`` in the borders run, checked against the model.
+       The run shows the term cannot change an output: the column count is
+       always zero when line 513 is cut, so the mutant is equivalent in
+       effect.
+     - bench borders; mutants
+     - passed (bench borders); mutant survives with that reason
+   * - DR-22
+     - Mutant 3 (the select of ``u_scan_mux3`` stuck at 0) survives the
+       bench's scan test.
+     - low
+     - None at RTL: the chain ends are tied to 0 in the RTL, and the video
+       register that the mutant shows stays 0 in shift after the chains
+       are flushed. The scan shift simulation on the routed netlist checks
+       the chain end itself.
+     - own scan shift simulation
+     - open (reason in the closure record; own scan shift simulation passes)
+   * - DR-23
+     - The kit's stricter antenna deck and its extra DRC rules were never
+       run on the final GDS.
+     - medium
+     - Both run once on the final GDS with seal ring and fill.
+     - ``make antenna``; ``signoff/nacre_extra.toml`` with ``--only drc``
+     - passed (antenna-1 and extra-drc-1: 0 markers)
+   * - DR-24
+     - On the 53% core the line-buffer logic in the 100 um column gap
+       overflows global routing by 1,211 tracks beside LB1 and LB2.
+     - high
+     - Columns 200 um apart; a density limit in the gap was tried and made
+       it worse.
+     - global route grt-53f and the final route (0 violations)
+     - passed (grt-53f, 178 single tracks; route 0 violations)
+   * - DR-25
+     - The tree builder put an inverter at the clock root, the SRAM clock
+       taps' walk followed buffers only, and all ten SRAMs were tapped from
+       the clock pad: fanout 11 against 8.
+     - medium
+     - The walk passes inverters, keeps nets of the root's polarity and
+       drops a net once it has a tap.
+     - sign-off electrical
+     - passed (signoff-record-2 electrical)
+   * - DR-26
+     - The hand-off views were extracted with the kit's experimental RC
+       rules, 2.7 times sign-off's capacitance, so the timing models and
+       SPEF disagreed with sign-off by several nanoseconds.
+     - medium
+     - The views extract with the platform's rules and the technology
+       LEF's via resistances, scaled per corner as sign-off's.
+     - ``make handoff``: model against flat timing per interface
+     - passed (make handoff on the 53% layout: the models within 16.6 ps of flat timing on every compared arc)

@@ -18,6 +18,24 @@ Board
   are set, or by clearing their enables.
 * ``spi_miso`` is always driven. It is low outside the data bits of a read.
 
+Die and pads
+------------
+
+The die is 2,378 x 2,378 um with 68 pads, 17 a side at a 103 um pitch,
+listed with their positions in ``pad_list.rst`` (generated from the final
+layout). Video input is on the west edge, video output on the east, SPI and
+test on the north, and clock, reset and ``stat_irq`` on the south. The
+core supply (``VDD``/``VSS``, 1.2 V) has five pairs of pads, two on the
+north, two on the south and one on the east; the I/O ring (``IOVDD``/
+``IOVSS``, 3.3 V) has the other 20 supply pads. The southwest corner of the
+core, 331.68 x 332.64 um from (360, 362.88) um, is held for the temperature
+sensor and has no cells and no routing below TopMetal1.
+
+At peak load the chip draws an estimated 54.8 mW at the typical corner,
+10.5 mW of it in the pads, with a static drop of 0.44% on ``VDD``
+(``ir_report.rst``; run signoff-record-2). The views and checks that
+integration receives are described in ``handoff.rst``.
+
 Start-up
 --------
 

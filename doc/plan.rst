@@ -333,17 +333,144 @@ Metal1 follows the rows, and each SRAM gets horizontal Metal5 straps across
 its Metal4 supply stripes, joined to TopMetal1. The keep-out gets TopMetal1
 and TopMetal2 only.
 
-Peak power was estimated at 25 to 40 mW; sign-off measures 41.1 mW on the
-workload's window (10.5 mW of it in the pads), so 1.25 times peak is about
-51 mW, or 43 mA a rail at 1.2 V. The specification allows a static drop of 2% at
-1.25 times peak, which is 1.6% at the peak itself, the figure that sign-off
-measures: 19 mV at 1.2 V. Current density stays under 70% of the kit's limits
-at 1.25 times peak. The SG13G2 Process Specification, section 2.15, gives the
+Power is analysed at the typical corner (1.20 V, 25 C, nominal RC), the
+sign-off's default. It is the corner of the average power that the board
+will see and the one at which the SRAM figure below is priced, so the
+figures add up. The kit ships power for every view of the SRAM and the
+pads, but the other corners were not analysed. At fast the SRAM accesses
+cost 26 to 30% more and at slow 17 to 19% less. Every power figure is an
+estimate from the typical Liberty and the workload's activity.
+
+Peak power was estimated at 25 to 40 mW. Sign-off measures 54.8 mW on the
+workload's window (run signoff-record-2), 10.5 mW of it in the pads and
+14.1 mW in the SRAMs, which includes the SRAM figure below and so counts
+about 9.3 mW high. 1.25 times peak is then about 68 mW, or 57 mA a rail at
+1.2 V. The specification allows a static drop of 2% at 1.25 times peak,
+which is 1.6% at the peak itself, the figure that sign-off measures: 19 mV
+at 1.2 V. The measured drop is 0.443% on VDD and 0.324% on VSS.
+
+Current density stays under 70% of the kit's limits at 1.25 times peak
+(worst 34.1% of that allowance, on a VSS Metal1 rail, run signoff-record-2). The SG13G2 Process Specification, section 2.15, gives the
 limits per via for the cut layers (0.4 mA for Via1 to Via4, 1.4 mA for
 TopVia1, 10 mA for TopVia2) and per micron of width for the metals (1 mA on
 Metal1, 2 mA on Metal2 to Metal5, 15 mA on TopMetal1, 16 mA on TopMetal2).
 TopMetal2 lines wider than 5 um keep 5 um apart where they run side by side
 for over 50 um (rule TM2.bR), rings included.
+
+SRAM access power
+-----------------
+
+The SRAM's Liberty charges each access to the rising edge of ``A_CLK``,
+with one energy for each combination of ``A_MEN``, ``A_WEN`` and
+``A_REN`` at that edge. The BIST port's clock carries the same table on
+its own enables. Every fall energy is 0, and the conditions are the same
+in the three views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Enables at the edge
+     - Slow, 1.08 V, 125 C (pJ)
+     - Typical, 1.20 V, 25 C (pJ)
+     - Fast, 1.32 V, -55 C (pJ)
+   * - ``A_MEN & !A_WEN & A_REN`` (read)
+     - 29.1692
+     - 36.0099
+     - 45.3648
+   * - ``A_MEN & A_WEN & !A_REN`` (write)
+     - 35.0454
+     - 42.3165
+     - 54.8620
+   * - ``A_MEN & A_WEN & A_REN``
+     - 37.3908
+     - 47.6101
+     - 56.6091
+   * - ``!A_MEN & A_WEN & A_REN``
+     - 1.1082
+     - 1.2182
+     - 1.6639
+   * - ``!A_MEN & A_WEN & !A_REN``
+     - 0.5614
+     - 0.5389
+     - 0.6735
+   * - ``!A_MEN & !A_WEN & A_REN``
+     - 0.3780
+     - 0.3230
+     - 0.4386
+   * - ``A_MEN`` alone, or no enable
+     - 0
+     - 0
+     - 0
+
+Leakage is 1,306.6 nW at slow, 198.0 nW at typical and 469.6 nW at fast
+for each SRAM, which is negligible here.
+
+The sign-off's power analysis weights each condition by the product of
+its pins' duty cycles, and our enables are far from independent
+(``runs/``), so it charges only a fraction of the accesses. We therefore
+count the accesses on the RTL instead. ``make sram-power`` runs the
+bench's workload with a bound monitor on every SRAM, counts the enables at
+each rising clock edge inside the bench's power window, and prices them
+with the Liberty. On the workload window (377,600 ns, 44,371 cycles) every
+edge with an enable is a plain read or a plain write:
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - Reads
+     - Writes
+     - Typical (mW)
+     - Slow (mW)
+     - Fast (mW)
+   * - HIST
+     - 6,391
+     - 6,391
+     - 1.326
+     - 1.087
+     - 1.696
+   * - LUT
+     - 6,391
+     - 0
+     - 0.610
+     - 0.494
+     - 0.768
+   * - LB0, LB1
+     - 3,199 each
+     - 640 and 639
+     - 0.377 each
+     - 0.306 each
+     - 0.477 each
+   * - LB2 to LB7
+     - 3,199 each
+     - 320 each
+     - 0.341 each
+     - 0.277 each
+     - 0.431 each
+   * - All ten
+     - 
+     - 
+     - 4.734
+     - 3.854
+     - 6.004
+
+HIST is read and written once a pixel and LUT read once a pixel (one edge
+in 6.9 each). The line buffers are read once in 13.9 cycles, and each read
+cycle writes one of them. Figures of run sram-power-1.
+
+Sign-off takes one figure per macro, added to each instance on top of its
+own analysis. We give it the busiest SRAM's, HIST at 1.33 mW (rounded up),
+so that the drop near HIST and LUT is not understated::
+
+    [power]
+    macro_mw.RM_IHPSG13_1P_512x32_c2_bm_bist = 1.33
+
+This counts high. Ten times 1.33 mW is 13.30 mW against the 4.73 mW
+counted, 8.57 mW more. The analysis also keeps its own 0.71 mW on the
+SRAM clock pins for the same accesses. Its other 0.12 mW (address, data
+and enable pins, leakage and nets) is not in the count, so it is not
+duplicated. In all, sign-off will charge the ten SRAMs about 14.13 mW
+where our best estimate is 4.85 mW, 9.3 mW over.
 
 Test
 ----

@@ -1,0 +1,271 @@
+Design hand-off
+===============
+
+Nacre-BDE is handed to chip integration and the foundry as one folder,
+``build/nacre/handoff/``, which ``make handoff`` writes from a clean checkout.
+The target builds the layout and its views stage by stage, copies the files
+below into the folder, reads each of them back with the tool that will consume
+it and ends with ``manifest.txt``. The read-back reports stay in
+``checks/`` beside the files. ``make handoff-run`` repeats the collection
+and the read-back on views that already exist.
+
+Figures marked *handoff-1* come from ``make handoff-run`` on the layout of
+sign-off run signoff-record-2 (commit ``2ba2555``, die 2,378 x 2,378 um).
+
+Files
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Use
+     - Corner or mode
+     - Made by
+   * - ``nacre_top.gds``
+     - mask data, with seal ring and fill
+     - 
+     - ``make final`` (merge, kit's seal ring, fill)
+   * - ``nacre_top.lef``
+     - abstract for floorplanning and routing at the board or package level
+     - 
+     - ``write_abstract_lef`` on the final database
+   * - ``nacre_top.{slow,typ,fast}.lib``
+     - timing model of the chip's pins
+     - one corner each
+     - ``write_timing_model``, one session per corner
+   * - ``nacre_top.v``
+     - final netlist without physical-only cells, for simulation and
+       equivalence
+     - 
+     - ``write_verilog -remove_cells``
+   * - ``nacre_top.physical.v``
+     - final netlist with fill, antenna and bond-pad cells, for LVS and
+       parasitics
+     - 
+     - ``write_verilog``
+   * - ``nacre_top.{slow,typ,fast}.spef``
+     - parasitics of the routed nets
+     - one corner each
+     - extraction, see below
+   * - ``nacre_top.{func,scan,bist}.sdc``
+     - constraints of each mode as timed at sign-off
+     - one mode each
+     - ``write_sdc`` after the modes are read
+   * - ``nacre_top.pads.txt``
+     - pad ring: side, order, place, cell, supplies and net of each pad
+     - 
+     - ``flow/pad_list.tcl``
+   * - ``ir_report.txt``
+     - static IR drop of each rail at peak load
+     - typical
+     - ``scripts/ir_report.py`` from the sign-off run
+   * - ``current_density.txt``
+     - supply current density at 1.25 x the peak-load current
+     - typical
+     - ``scripts/current_density_report.py`` from the sign-off run
+   * - ``manifest.txt``
+     - size, sha256 and corner or mode of every file, and the commit
+     - 
+     - ``scripts/handoff_manifest.py``
+
+The two power reports are made from the whole sign-off run in
+``build/signoff/nacre`` and are looked for under
+``build/nacre/reports/handoff/`` (make variables ``IR_REPORT`` and
+``CURRENT_DENSITY_REPORT``). The hand-off stops while either is missing.
+
+The manifest names the commit of the checkout and, when the working tree
+differs from it, says so and lists the paths that differ.
+
+Corners
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Cells, pads, SRAM
+     - Parasitics
+   * - ``slow``
+     - 1.08 V, 125 C (pads 3.0 V)
+     - max RC, capacitance x 1.12
+   * - ``typ``
+     - 1.2 V, 25 C (pads 3.3 V)
+     - nominal RC
+   * - ``fast``
+     - 1.32 V, -40 C (pads 3.6 V, SRAM -55 C)
+     - min RC, capacitance x 0.88
+
+Every corner's parasitics come from one extraction with the platform's rules,
+the kit's nominal ones, and with the technology LEF's resistance per cut. The
+corner then scales the capacitance unit of the SPEF. This is how the
+sign-off's parasitics are made, and the capacitance of the whole design
+agrees with them to within about 18% (on the earlier 51.2% layout, 450 pF
+against the sign-off's 381 pF at typical; not measured again on the final
+layout).
+The kit's experimental max and min rule files gave 2.7 times the sign-off's
+capacitance and a setup slack of -7 ns at the slow corner, so they are not
+used.
+
+Each timing model is written in a session that holds its corner alone,
+because a session with several corners gives the fast model the slow
+clock-to-output delays. The constraints carry no driving cell, which would
+name one corner's library in every model, and the views step stops if one
+appears.
+
+Read-back
+---------
+
+Each view is read once in a fresh session.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Read by
+     - Passes when
+   * - LEF and each Liberty
+     - the timer, with a small top that instantiates ``nacre_top``
+       (``flow/readback_model.tcl``)
+     - the macro is of class BLOCK, the LEF and the Liberty have the same
+       signal pins, and ``report_checks`` finds setup and hold paths
+   * - each SPEF
+     - the timer, on ``nacre_top.physical.v`` with the corner's libraries
+       (``flow/readback_spef.tcl``)
+     - every driver that has a load is annotated
+   * - GDS
+     - KLayout (``scripts/readback_gds.py``)
+     - one top cell named as the abstract, its box the abstract's, seal
+       ring, fill on Activ, GatPoly and Metal1 to TopMetal2, and the metal
+       layers present
+
+One driver has no parasitics and is allowed: ``u_core.u_spi.u_arm.u_cell/Q_N``
+drives a net with no other pin, which has no wire and no timing.
+
+The model's port figures are compared with the flat design at the same corner
+(``scripts/compare_models.py``, limit 20 ps). The flat design is the physical
+netlist with the corner's SPEF and the hand-off ``func`` constraints, and the
+model sits in the small top under the same constraints without the commands
+that name inner cells. Inputs are compared by the worst setup and hold slack
+from the pin, outputs by the rise and fall arrival after the rising edge of
+their clock.
+
+.. list-table:: Model against flat design, *handoff-1*
+   :header-rows: 1
+
+   * - Figures
+     - Pins
+     - slow, ps
+     - typ, ps
+     - fast, ps
+   * - setup slack
+     - ``vin_data[0]``, ``vin_data[13]``, ``vin_lval``, ``vin_fval`` at
+       ``vin_pclk``, ``spi_mosi``, ``spi_cs_n`` at ``spi_sclk``
+     - +16.0 to +16.3
+     - +16.4 to +16.6
+     - +11.4 to +11.6
+   * - hold slack
+     - the same
+     - -0.6 to +0.3
+     - -1.9 to +0.1
+     - 0.0 to +1.1
+   * - arrival after the clock edge
+     - ``vout_data[0]``, ``vout_data[7]``, ``vout_de``, ``vout_clk`` from
+       ``clk``, ``spi_miso`` from ``spi_sclk``
+     - -2.6 to +6.3
+     - -0.9 to +2.0
+     - -1.0 to +1.4
+
+The model's setup slack at the inputs is about 16 ps better than the flat
+design's at every input, so a budget taken from the model has 16 ps less
+margin than it shows. The flat design's worst slack in ``func`` is +0.755 ns
+setup at slow and +0.122 ns hold at fast (*handoff-1*), against the
+sign-off's +0.999 ns and +0.128 ns from its own extraction.
+
+Each read-back and the comparison were seen to fail on a bad input in
+``tests/test_handoff.py``: a Liberty without an output pin, a SPEF cut after
+its second net, a GDS without seal ring or fill and with a short box, a cut
+GDS, figures that differ by 50 ps or lack an arc, and a hand-off folder with a
+missing or empty file. ``tests/cases/gen_handoff_cases.py`` writes these cases.
+
+Using the timing models
+-----------------------
+
+* The model's delay arcs carry no derate, while its setup and hold values
+  do. Read the model with the hand-off constraints, which set 5% early and
+  late derates on cells and nets. Without them the clock-to-output delays
+  come out 5% short.
+* ``stat_irq`` and ``rst_n`` are bounded by a maximum delay that ignores
+  clock latency. The model cannot leave out the chip's own clock latency, so
+  in the model the ``stat_irq`` bound shows -0.146 ns at slow, where the flat
+  design passes (*handoff-1*). Take these two from the flat design.
+* Exceptions with ``-to`` or ``-through`` are left out of the model. The
+  video outputs' three-cycle multicycle must stay in the integrator's
+  constraints, as in ``nacre_top.func.sdc``.
+* The model's output pins state a maximum capacitance of 2.095 pF and a
+  maximum transition of 1.2 ns at slow, below the board's 10 pF. The delay
+  tables reach 15 pF, and timing was closed at 10 pF, so a load check against
+  these limits will flag the board's load.
+
+Integration
+-----------
+
+Board
+~~~~~
+
+* Every output was timed into 10 pF (``set_load 10.0`` in every mode). The
+  video outputs ``vout_data[7:0]``, ``vout_de``, ``vout_lval``, ``vout_fval``
+  and ``vout_clk`` must not see more than 10 pF on the board, and the
+  encoder's 15 ns output delay budget rests on that load.
+* ``test_mode`` and ``scan_en`` must be tied low in mission mode. The func and
+  bist constraints set both to 0, so no path with either high was timed
+  outside scan.
+* ``vin_pclk`` must run whenever ``rst_n`` is released.
+
+Power-up and reset
+~~~~~~~~~~~~~~~~~~
+
+The specification sets no order between the core supply (``VDD``, 1.2 V) and
+the I/O supply (``IOVDD``, 3.3 V). The reset rules are those of the interface
+specification, section Resets, and the integration notes, section Start-up:
+
+#. Hold ``rst_n`` low while the supplies come up.
+#. With both supplies stable, run ``clk`` and ``vin_pclk`` and keep ``rst_n``
+   low for at least 200 ns more, then release it.
+#. Keep ``spi_cs_n`` high while ``rst_n`` rises.
+#. ``vout_clk`` starts about four core cycles after ``rst_n`` rises. The
+   histogram is cleared by the chip in the first 600 core cycles.
+#. After scan test, pulse ``rst_n`` before video or SPI use.
+
+Keep-out for the temperature sensor
+-----------------------------------
+
+The southwest corner of the core is kept free of cells and of routing below
+TopMetal1 for the temperature sensor. It spans a fifth of each core edge,
+rounded up to whole sites and rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Final layout (*handoff-1*)
+   * - Die
+     - 2,378 x 2,378 um
+   * - Core
+     - (360.000, 362.880) to (2,017.920, 2,018.520) um, 1,657.92 x 1,655.64 um
+   * - Keep-out
+     - (360.000, 362.880) to (691.680, 695.520) um, 331.68 x 332.64 um
+
+The keep-out's box is in ``build/nacre/objects/fill_keepout.txt``, which the
+fill step reads.
+
+Not checked
+-----------
+
+* The power reports are copied as their scripts wrote them. The hand-off
+  checks only that they exist and are not empty.
+* The read-back uses the same timer as the views step. No second timer has
+  read the models or the parasitics.
+* The LEF's obstructions and pin shapes are not compared with the GDS.
+* ``nacre_top.physical.v`` was read by the timer only, not by an LVS run.
+* The scan and bist constraints were written but not read back.

@@ -19,47 +19,57 @@ corner (drawn by `make pictures`).
 
 ## Targets and results
 
-All figures come from one whole sign-off run (`make signoff`, the sign-off
-command over every check and then the own checks) on commit `d76682f` (run
-signoff-record-1 in `runs/`), unless the row says otherwise. Timing is at the slow corner (1.08 V, 125 C) with
-max RC and 5% OCV, and hold also at the fast corner (1.32 V, -40 C).
+All figures come from one whole sign-off run, `signoff run signoff/nacre.toml
+--record` on commit `2ba2555` (run signoff-record-2 in `runs/`), and the own
+checks (`make own-checks`) after it, unless the row says otherwise. Timing
+is at the slow corner (1.08 V, 125 C) with max RC and 5% OCV, and hold also
+at the fast corner (1.32 V, -40 C). Power is at the typical corner.
 
 | Target | Specification | Measured |
 |---|---|---|
-| Core clock, setup in func, scan and bist | 8.51 ns (scan 40 ns), no negative slack | +1.056 ns (func and bist), +15.78 ns (scan) |
-| Hold at slow and fast, every mode | no negative slack | +0.095 ns |
-| Port budgets, skew at port registers | the limits file | pass; worst port skew 0.155 ns |
+| Core clock, setup in func, scan and bist | 8.51 ns (scan 40 ns), no negative slack | +0.999 ns (func and bist), +15.39 ns (scan) |
+| Hold at slow and fast, every mode | no negative slack | +0.128 ns |
+| Port budgets, skew at port registers | the limits file | pass; worst port skew 0.147 ns |
 | Crossings, `rst_n`, `stat_irq` | bounded by at most 8.5 ns | pass, every crossing listed with its scheme |
 | Output rate at peak load | at least 19.9 Mpixel/s | 20.044 Mpixel/s |
 | Latency, `(x, y+4)` in to `(x, y)` out | at most 80 core cycles | 63 cycles |
-| Cells | about 33,000, ceiling 66,000 | 37,207 synthesized |
-| Core utilization | 53% | 51.2% (own check allows 53 +- 3 points) |
-| Die and core | square, 68 pads, 17 a side | die 2,407 x 2,407 um, core 1,686.24 x 1,685.88 um |
+| Cells | about 33,000, ceiling 66,000 | 37,207 synthesized; 35,413 without buffers and ties |
+| Core utilization, cells and SRAMs over the core | 53% | 53.2% (own check: 53 +- 0.5 points) |
+| Die area | 5.60 to 5.72 million um2 | 5,654,884 um2: die 2,378 x 2,378 um, core 1,657.92 x 1,655.64 um |
+| Pads | square, 68 pads, 17 a side | 17 a side at a 103 um pitch (own check); `doc/pad_list.rst` |
 | Keep-out, a fifth of the core edge, southwest | no cells or routing below TopMetal1 | clear (own check) |
 | Signal routing | Metal1 to Metal5 | no signal wire above Metal5 (own check) |
-| Power at peak load (workload, rows 8 to 17) | | 41.1 mW, 10.5 mW of it in the pads |
-| Static IR drop at peak load | under 1.6% per rail (2% at 1.25 x peak) | VDD 0.316%, VSS 0.242% |
-| Current density at 1.25 x peak | under 70% of the kit's limits | worst 37% of that allowance (VSS Metal1 rail); vias per cut (own check) |
+| Clock gating | throughout | 58.0% of registers behind a gate, 96.7% gated or loading every cycle; 154 registers open (run clock-gating-1, `doc/plan.rst`) |
+| Power at peak load (workload, rows 8 to 17) | | 54.8 mW, of it 10.5 mW in the pads and 14.1 mW in the SRAMs, an estimate that counts the SRAMs about 9.3 mW high (below) |
+| Static IR drop at peak load | under 1.6% per rail (2% at 1.25 x peak) | VDD 0.443%, VSS 0.324% (`doc/ir_report.rst`) |
+| Current density at 1.25 x peak | under 70% of the kit's limits | worst 34.1% of that allowance (VSS Metal1 rail); vias per cut (own check, `doc/current_density.rst`) |
 | TopMetal2 spacing TM2.bR | no violation | 0 (own check) |
-| DRC with seal ring, fill and density | no marker, no waiver | 0 markers |
+| DRC with seal ring, fill and density, extra rules included | no marker, no waiver | 0 markers |
+| Antennas, strict copy of the kit's deck | no marker | 0 markers (run antenna-1, `make antenna`) |
 | LVS | clean | clean |
 | Scan | eight chains, full scan | 8 chains of 585 and 586 flops; shift simulation passes on the routed netlist (own check) |
 | Testbench on RTL and netlists | every run passes | 12 runs on RTL; on synthesized and final netlists from three random starts and all ones |
+| BIST and parity on the final netlist | BIST passes, an injected line-buffer parity fault is flagged | both pass (`runs/2026-12-25-final-netlist-sim.rst`) |
 | Coverage | 90% of lines and branches | 97.9% lines, 97.3% branches |
 | Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 |
-| Equivalence and RTL match | proved | final = synthesized proved; final against RTL proved but 327 of 15,617 points, which rest on 64 random runs of 20,000 cycles |
+| Equivalence | proved | final netlist against the synthesized netlist, proved (sign-off's `equiv` check); final netlist against the RTL by sign-off's `rtl` check, in which 15,289 of 15,617 compare points are proved and 328 rest on 64 random runs of 20,000 cycles without a difference, both with `scan_en` and `test_mode` at 0; the placed netlist against the RTL, proved by CI's `eq` step with both at 0 and again with `test_mode` free |
 | Four-state check, no unknown control output after reset | | pass (own check) |
 
+The SRAMs' figure rests on the kit's typical Liberty and an access count on
+the RTL (`make sram-power`, run sram-power-1): the ten draw an estimated
+4.73 mW, and sign-off is given the busiest one's 1.33 mW for each of them,
+so that the drop near HIST and LUT is not understated.
+
+<img src="doc/images/ir_drop.png" alt="Static drop" width="300">
 
 ## State
 
-**Signed off.** The whole sign-off run signoff-record-1 ended in `SIGNOFF
+**Signed off.** The whole sign-off run signoff-record-2 ended in `SIGNOFF
 PASS nacre: 29 passed; not applicable: frozen, rebuilt, levels, faults,
 record`, with `--record` writing `runs/signoff.csv`, and the own checks
-(`make own-checks`) passed after it: scan shift, four-state check, floorplan
-targets, TM2.bR and current density. `signoff/pending` has no row. CI
-(`.ci/run`) passed 7 of 7 steps in 374 s on a fresh clone of commit
-`49a799f`.
+passed after it: scan shift, four-state check, floorplan targets, TM2.bR and
+current density. `signoff/pending` has no row. The closure from the 51.2%
+layout to this one is in `runs/2026-12-25-closure.rst`.
 
 The RTL is frozen as of commit `a112343`, the RTL of the signed-off run.
 Later RTL changes need a reason from a report, a review or a failing test,
@@ -69,27 +79,27 @@ sign-off configuration, while `make` still rebuilds the frozen design.
 Open and not checked:
 
 * Seven mutants survive (the bars are met) and are listed in
-  `runs/2026-12-25-signoff.rst` with the reason for each: two act only in
-  scan test or on the clock edge of a gated register, one only outside the
-  specification's frame limits, one needs a reset with `clk` stopped, two
-  change nothing that an output can show (an SRAM output register that also
-  loads after writes, and a credit limit that never acts at COLUMNS = 2), and one
-  (a frame cut inside a dropped 513th line) has no test yet and is a listed
-  miss of the bench.
-* The equivalence check of the placed netlist against the RTL compares scan
-  test only with `scan_en` at 0; shifting is covered by the scan shift
-  simulation, which has no delays.
-* The kit's stricter antenna deck was not run; the router's antenna check and
-  the kit's DRC pass.
-* Figures of power and drop rest on the typical-corner Liberty of the SRAMs
-  and pads as the kit ships them.
+  `runs/2026-12-25-closure.rst` with the reason for each: one acts only in
+  scan test before the chains are flushed, one on the clock edge of a gated
+  register, one only outside the frame limits, and four change nothing that
+  an output can show, among them the line buffer's full-frame term, which
+  the `tall_cut` case reaches.
+* 154 registers in small groups (BIST sequencer, settings, pointers) hold
+  their value without a clock gate. They stay open while the RTL is frozen.
+* The equivalence proofs compare scan test only with `scan_en` at 0;
+  shifting is covered by the scan shift simulation, which has no delays.
+* Power, drop and current density were analysed at the typical corner only,
+  and every power figure is an estimate from the typical Liberty and the
+  workload's activity. The SRAM figure covers the clock pin's access energy.
+* The kit's plain antenna deck was not run on the full layout; the strict
+  copy, the router's check and sign-off's check pass.
 
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
-| `doc/` | the specification (`interface.rst`), the plan (`plan.rst`), integration notes and the design review table |
+| `doc/` | the specification (`interface.rst`), the plan (`plan.rst`), integration and hand-off notes, the design review table, the pad list and the drop and current-density excerpts |
 | `rtl/` | the RTL, one module per file; `nacre_top` holds the pads and `nacre_core` |
 | `tb/` | the self-checking top-level testbench, twelve runs |
 | `model/` | the bit-exact Python model and its tests |
@@ -115,5 +125,11 @@ folder elsewhere.
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final`, `views` | the flow stage by stage; a stage reruns only when its inputs' content changes |
 | `make signoff` | the whole flow to GDS and hand-off views, the sign-off command on every check, and the own checks |
 | `make scan-sim`, `make xprop` | the scan shift simulation of all eight chains and the four-state check, each with a selftest |
+| `make handoff` | after `make signoff`: the hand-off folder `build/nacre/handoff/` with GDS, LEF, Liberty and SPEF at three corners, netlists, SDC per mode, pad list, drop and current-density reports and a manifest, each view read back (`doc/handoff.rst`) |
+| `make report-docs` | the pad list, drop and current-density excerpts in `doc/` from the last sign-off run |
+| `make antenna` | the strict copy of the kit's antenna deck on the final GDS |
+| `make sram-power` | the workload on the RTL with an SRAM access monitor, and each SRAM's access power over the power window |
+| `make clock-gating` | the share of registers behind a clock gate, by unit, from the synthesized netlist |
+| `make pictures` | the layout and congestion pictures in `doc/images` |
 
 `.ci/run` installs what CI uses and runs `make ci`.
