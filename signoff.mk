@@ -3,6 +3,7 @@
 # sign-off command over every check, then the project's own checks of what
 # the command does not measure. Each step logs to build/signoff/own/NAME.log.
 SIGNOFF_OUT ?= build/signoff/nacre
+SIGNOFF_FLAGS ?=
 OWN_DIR = build/signoff/own
 FINAL_DEF = $(RESULTS)/final.def
 FINAL_GDS = $(RESULTS)/final.gds
@@ -18,7 +19,7 @@ signoff: views
 
 signoff-run:
 	mkdir -p $(OWN_DIR)
-	signoff run signoff/nacre.toml -j 4 --out $(SIGNOFF_OUT) 2>&1 | tee $(OWN_DIR)/signoff.log; \
+	signoff run signoff/nacre.toml -j 4 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) 2>&1 | tee $(OWN_DIR)/signoff.log; \
 	  tail -n 1 $(OWN_DIR)/signoff.log | grep -Eq '^SIGNOFF (PASS|OPEN) '
 
 own-checks:

@@ -312,14 +312,16 @@ Sizes, as set in ``flow/config.mk`` and the floorplan scripts:
   20 um, on the row grid). The upper SRAM of a pair stands 351.54 um above
   the lower one, which leaves a 160 um channel, and the two pairs of a column
   563.22 um apart, with 20 um between back-to-back SRAMs. The east column
-  stands 616.80 um east of the west one, so the columns are 200 um apart.
-  The line-buffer logic settles in that gap, between all eight SRAMs, and
-  its wires to the upper and lower channels pass the back-to-back SRAMs
-  there: a 40 um gap overflowed at global route on the first outline, and
-  on this one 100 um left 1,211 tracks of vertical overflow beside LB1 and
-  LB2, 160 um left 385 and 200 um none beyond single tracks at SRAM edges
-  (``runs/``). A density limit in the gap made it worse, because it pushed
-  the logic to the gap's ends. HIST and LUT stand at the core's east edge,
+  stands 616.80 um east of the west one, so the columns are 200.16 um
+  apart. The line-buffer logic settles in that gap, between all eight
+  SRAMs, and its wires to the upper and lower channels pass the
+  back-to-back SRAMs there: a 40 um gap overflowed at global route on the
+  first outline, and on this one 100 um left 1,211 tracks of vertical
+  overflow beside LB1 and LB2, 160 um left 385 and 200 um none beyond
+  single tracks at SRAM edges (``runs/``). At 220 um the passage between
+  LB4 and LUT overflowed instead. A density limit in the gap made the
+  overflow worse, because it pushed the logic to the gap's ends. HIST and
+  LUT stand at the core's east edge,
   1,241.28 um east of the origin.
 
 The placed and routed figures, run by run, are in ``runs/``.
@@ -331,7 +333,10 @@ A core ring on TopMetal1 and TopMetal2 joins the ten core supply pads.
 TopMetal1 straps run vertical and TopMetal2 straps horizontal over the core,
 Metal1 follows the rows, and each SRAM gets horizontal Metal5 straps across
 its Metal4 supply stripes, joined to TopMetal1. The keep-out gets TopMetal1
-and TopMetal2 only.
+and TopMetal2 only. The straps are 6 um wide at a 75.6 um pitch. The
+TopMetal1 straps start 21.84 um from the core's west edge, so that every
+vertical SRAM edge is at least 9.8 um from a strap's center: a strap on an
+edge cannot place its vias down to the rails beside the SRAM.
 
 Power is analysed at the typical corner (1.20 V, 25 C, nominal RC), the
 sign-off's default. It is the corner of the average power that the board

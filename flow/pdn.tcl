@@ -20,7 +20,10 @@ define_pdn_grid -name core -voltage_domains CORE
 add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 5.0 \
   -core_offsets 4.5 -connect_to_pads
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 6.0 -pitch 75.6 -offset 12.0 -extend_to_core_ring
+# The TopMetal1 straps start 21.84 um from the core's west edge, so that
+# none lies on a vertical SRAM edge, where its rail vias cannot be placed.
+# Every such edge is then at least 9.8 um from a strap's center.
+add_pdn_stripe -grid core -layer TopMetal1 -width 6.0 -pitch 75.6 -offset 21.84 -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal2 -width 6.0 -pitch 75.6 -offset 12.0 -extend_to_core_ring
 
 # The via stacks down to the rails carry a few microamperes each, so they are

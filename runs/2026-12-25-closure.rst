@@ -142,6 +142,27 @@ registers' mean latency are 0.36 to 0.76 ns (target 0.7). The routed
 database missed hold by 0.051 ns on eight ends at the nominal extraction,
 and the ECO stage added 375 hold buffers and routed clean.
 
+Rail vias at an SRAM edge
+-------------------------
+
+The whole run signoff-record-2 passed on the layout with the columns 200 um
+apart, but CI's flow-log check then failed on the power grid step::
+
+    FAIL supplies: 2_4_floorplan_pdn.log: No via inserted between Metal1 and TopMetal1
+    at (973.8000, 717.9800) - (974.4000, 718.4200) on VSS; ...
+
+The TopMetal1 strap at x = 976.8 um (the 75.6 um pitch from 12 um) lay on
+the west edge of the east column, so the 102 via stacks down to the rails
+beside LB4 to LB7 had no room next to the SRAM's halo. Sign-off's grid check
+passed, since those rails are fed from the next strap, but a via the grid
+asks for and does not get is a fault of the grid. Widening the gap to 220 um
+moved the edges off the straps (grt-53h) but narrowed the passage between
+LB4 and LUT to 188 um, which then overflowed by 2,482 tracks. We kept the
+200 um gap and moved the TopMetal1 straps instead: they start 21.84 um from
+the core's west edge, which leaves every vertical SRAM edge at least 9.8 um
+from a strap's center. The TopMetal2 straps, which set the TM2.bR spacing at
+the ring, are unchanged.
+
 SRAM access power
 -----------------
 

@@ -24,3 +24,5 @@ grt-53g,2ba2555,global route,0.880,0.00,0.127,189,,,5654884,,"final layout (afte
 extra-drc-1,2ba2555,sign-off decks,,,,,0,53.2,5654884,663136,"--only drc with [decks] extra_rules set: the kit's main rules, its six extra-rule decks (863 rules in all) and density, 0 markers in 1,645 s; the whole run signoff-record-2 ran the same parts, since only a release leaves them out"
 antenna-1,2ba2555,strict antenna deck,,,,,0,53.2,5654884,663136,"make antenna on the final GDS: 0 markers in 31 rules, 1,381 s"
 signoff-record-2,2ba2555,sign-off,0.999,0.00,0.128,0,0,53.2,5654884,663136,"whole run with --record: SIGNOFF PASS, 29 checks passed; 54.78 mW with the SRAM figure, drop 0.443%; mutants 26/30 and 17/20"
+ci-4,6857cb6,CI,,,,,,,,,"make ci on a fresh clone: 6 of 7 steps; the flow-log check failed on 102 missing rail vias beside the east column (PDN-0110): a TopMetal1 strap lay on its west edge"
+grt-53h,6857cb6+,global route,0.811,0.00,0.100,2482,,,5654884,,"gap 220 um: edges off the straps, but the passage between LB4 and LUT (188 um) overflowed; stopped"
