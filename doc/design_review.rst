@@ -10,7 +10,7 @@ column *State* says whether that test has run and passed in the sign-off run
 of ``runs/2026-12-25-signoff.rst``; where it has not, the row stays open. The
 review eased no requirement. DR-15 and DR-16 come from the later reading,
 DR-17 from our own work. DR-18 to DR-23 come from a reading of the signed-off
-51.2% layout and its records, DR-24 to DR-26 from the closure that followed;
+51.2% layout and its records, DR-24 to DR-27 from the closure that followed;
 their state refers to ``runs/2026-12-25-closure.rst``.
 
 .. list-table::
@@ -192,7 +192,7 @@ their state refers to ``runs/2026-12-25-closure.rst``.
        1,655.64 um, die 2,378 um). The own check holds the final layout to
        53 +- 0.5 points and fails on the old outline.
      - whole sign-off run and own floorplan check
-     - passed (signoff-record-2: goal die_area_um2; own floorplan check 53.2%)
+     - passed (release-build-1: goal die_area_um2; own floorplan check 53.4%)
    * - DR-19
      - The power analysis gives the ten SRAMs 0.83 mW, where the workload's
        access rates and the Liberty's 36 pJ a read and 42 pJ a write give
@@ -203,7 +203,7 @@ their state refers to ``runs/2026-12-25-closure.rst``.
        all, HIST 1.33 mW), and HIST's figure added to every SRAM in the
        sign-off's power, drop and current density.
      - run sram-power-1; power, ir and own current-density check
-     - passed (sram-power-1; signoff-record-2 power 54.78 mW, ir, own current-density check)
+     - passed (sram-power-1; release-build-1 power 55.28 mW, ir, own current-density check)
    * - DR-20
      - The specification asks for clock gating throughout, but no report
        shows which registers are behind a gate.
@@ -240,15 +240,15 @@ their state refers to ``runs/2026-12-25-closure.rst``.
      - medium
      - Both run once on the final GDS with seal ring and fill.
      - ``make antenna``; ``signoff/nacre_extra.toml`` with ``--only drc``
-     - passed (antenna-1 and extra-drc-1: 0 markers)
+     - passed (antenna-2 and release-build-1's DRC with the extra rules: 0 markers)
    * - DR-24
      - On the 53% core the line-buffer logic in the 100 um column gap
        overflows global routing by 1,211 tracks beside LB1 and LB2.
      - high
      - Columns 200 um apart; a density limit in the gap was tried and made
        it worse.
-     - global route grt-53f and the final route (0 violations)
-     - passed (grt-53f, 178 single tracks; route 0 violations)
+     - global route and the final route
+     - passed (grt-53f and the final global route, 147 single tracks; route 0 violations)
    * - DR-25
      - The tree builder put an inverter at the clock root, the SRAM clock
        taps' walk followed buffers only, and all ten SRAMs were tapped from
@@ -257,7 +257,7 @@ their state refers to ``runs/2026-12-25-closure.rst``.
      - The walk passes inverters, keeps nets of the root's polarity and
        drops a net once it has a tap.
      - sign-off electrical
-     - passed (signoff-record-2 electrical)
+     - passed (release-build-1 electrical)
    * - DR-26
      - The hand-off views were extracted with the kit's experimental RC
        rules, 2.7 times sign-off's capacitance, so the timing models and
@@ -267,3 +267,12 @@ their state refers to ``runs/2026-12-25-closure.rst``.
        LEF's via resistances, scaled per corner as sign-off's.
      - ``make handoff``: model against flat timing per interface
      - passed (make handoff on the 53% layout: the models within 16.6 ps of flat timing on every compared arc)
+   * - DR-27
+     - With the columns 200 um apart a TopMetal1 strap lies on the east
+       column's west edge, and the grid step cannot place 102 via stacks to
+       the rails beside it.
+     - medium
+     - The TopMetal1 straps start 21.84 um from the core's west edge, at
+       least 9.8 um from every vertical SRAM edge.
+     - CI's flow-log check of the grid step
+     - passed (CI on ``1a9314c``: no grid warning)

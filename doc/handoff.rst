@@ -9,8 +9,9 @@ it and ends with ``manifest.txt``. The read-back reports stay in
 ``checks/`` beside the files. ``make handoff-run`` repeats the collection
 and the read-back on views that already exist.
 
-Figures marked *handoff-1* come from ``make handoff-run`` on the layout of
-sign-off run signoff-record-2 (commit ``2ba2555``, die 2,378 x 2,378 um).
+Figures marked *release-handoff-1* come from ``make handoff`` after the
+clean rebuild release-build-1 of release 1.0 (commit ``1a9314c``, die 2,378
+x 2,378 um).
 
 Files
 -----
@@ -150,7 +151,7 @@ that name inner cells. Inputs are compared by the worst setup and hold slack
 from the pin, outputs by the rise and fall arrival after the rising edge of
 their clock.
 
-.. list-table:: Model against flat design, *handoff-1*
+.. list-table:: Model against flat design, *release-handoff-1*
    :header-rows: 1
 
    * - Figures
@@ -161,26 +162,26 @@ their clock.
    * - setup slack
      - ``vin_data[0]``, ``vin_data[13]``, ``vin_lval``, ``vin_fval`` at
        ``vin_pclk``, ``spi_mosi``, ``spi_cs_n`` at ``spi_sclk``
-     - +16.0 to +16.3
+     - +15.9 to +16.3
      - +16.4 to +16.6
      - +11.4 to +11.6
    * - hold slack
      - the same
-     - -0.6 to +0.3
-     - -1.9 to +0.1
+     - -0.5 to +0.4
+     - -2.0 to +0.1
      - 0.0 to +1.1
    * - arrival after the clock edge
      - ``vout_data[0]``, ``vout_data[7]``, ``vout_de``, ``vout_clk`` from
        ``clk``, ``spi_miso`` from ``spi_sclk``
-     - -2.6 to +6.3
-     - -0.9 to +2.0
-     - -1.0 to +1.4
+     - -2.1 to +4.7
+     - -0.6 to +1.7
+     - -1.0 to +1.6
 
 The model's setup slack at the inputs is about 16 ps better than the flat
 design's at every input, so a budget taken from the model has 16 ps less
-margin than it shows. The flat design's worst slack in ``func`` is +0.755 ns
-setup at slow and +0.122 ns hold at fast (*handoff-1*), against the
-sign-off's +0.999 ns and +0.128 ns from its own extraction.
+margin than it shows. The flat design's worst slack in ``func`` is +1.173 ns
+setup at slow and +0.074 ns hold at fast (*release-handoff-1*), against
+the sign-off's +1.300 ns and +0.095 ns from its own extraction.
 
 Each read-back and the comparison were seen to fail on a bad input in
 ``tests/test_handoff.py``: a Liberty without an output pin, a SPEF cut after
@@ -197,8 +198,8 @@ Using the timing models
   come out 5% short.
 * ``stat_irq`` and ``rst_n`` are bounded by a maximum delay that ignores
   clock latency. The model cannot leave out the chip's own clock latency, so
-  in the model the ``stat_irq`` bound shows -0.146 ns at slow, where the flat
-  design passes (*handoff-1*). Take these two from the flat design.
+  in the model the ``stat_irq`` bound shows -0.505 ns at slow, where the flat
+  design passes (*release-handoff-1*). Take these two from the flat design.
 * Exceptions with ``-to`` or ``-through`` are left out of the model. The
   video outputs' three-cycle multicycle must stay in the integrator's
   constraints, as in ``nacre_top.func.sdc``.
@@ -248,7 +249,7 @@ rounded up to whole sites and rows.
    :header-rows: 1
 
    * - Figure
-     - Final layout (*handoff-1*)
+     - Final layout (*release-handoff-1*)
    * - Die
      - 2,378 x 2,378 um
    * - Core

@@ -31,9 +31,9 @@ north, two on the south and one on the east; the I/O ring (``IOVDD``/
 core, 331.68 x 332.64 um from (360, 362.88) um, is held for the temperature
 sensor and has no cells and no routing below TopMetal1.
 
-At peak load the chip draws an estimated 54.8 mW at the typical corner,
-10.5 mW of it in the pads, with a static drop of 0.44% on ``VDD``
-(``ir_report.rst``; run signoff-record-2). The views and checks that
+At peak load the chip draws an estimated 55.3 mW at the typical corner,
+10.5 mW of it in the pads, with a static drop of 0.37% on ``VDD``
+(``ir_report.rst``, run release-build-1). The views and checks that
 integration receives are described in ``handoff.rst``.
 
 Start-up

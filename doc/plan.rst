@@ -297,7 +297,8 @@ Sizes, as set in ``flow/config.mk`` and the floorplan scripts:
   659,208 um2 of cells and 797,199 um2 of SRAMs, 1,456,407 um2 in all,
   which at 53% needs 2,747,900 um2.
 * The core is 1,657.92 x 1,655.64 um (3,454 sites by 438 rows, 2,744,919
-  um2), which gives 53.06% at that area. Utilization counts cells and SRAMs
+  um2), which gives 53.06% at that area. The final layout ends at 53.4%
+  (release-build-1). Utilization counts cells and SRAMs
   over the whole core box, keep-out included, and must end within 0.5 points
   of 53% on the final layout.
 * The die adds about 360 um a side for the seal ring offset, bond pads, the
@@ -346,16 +347,16 @@ pads, but the other corners were not analysed. At fast the SRAM accesses
 cost 26 to 30% more and at slow 17 to 19% less. Every power figure is an
 estimate from the typical Liberty and the workload's activity.
 
-Peak power was estimated at 25 to 40 mW. Sign-off measures 54.8 mW on the
-workload's window (run signoff-record-2), 10.5 mW of it in the pads and
+Peak power was estimated at 25 to 40 mW. Sign-off measures 55.3 mW on the
+workload's window (run release-build-1), 10.5 mW of it in the pads and
 14.1 mW in the SRAMs, which includes the SRAM figure below and so counts
 about 9.3 mW high. 1.25 times peak is then about 68 mW, or 57 mA a rail at
 1.2 V. The specification allows a static drop of 2% at 1.25 times peak,
 which is 1.6% at the peak itself, the figure that sign-off measures: 19 mV
-at 1.2 V. The measured drop is 0.443% on VDD and 0.324% on VSS.
+at 1.2 V. The measured drop is 0.371% on VDD and 0.339% on VSS.
 
 Current density stays under 70% of the kit's limits at 1.25 times peak
-(worst 34.1% of that allowance, on a VSS Metal1 rail, run signoff-record-2). The SG13G2 Process Specification, section 2.15, gives the
+(worst 35.6% of that allowance, on a VSS Metal1 rail, run release-build-1). The SG13G2 Process Specification, section 2.15, gives the
 limits per via for the cut layers (0.4 mA for Via1 to Via4, 1.4 mA for
 TopVia1, 10 mA for TopVia2) and per micron of width for the metals (1 mA on
 Metal1, 2 mA on Metal2 to Metal5, 15 mA on TopMetal1, 16 mA on TopMetal2).

@@ -4,14 +4,17 @@ Closure at 53% utilization with the SRAMs' access power
 The layout of signoff-record-1 (commit ``d76682f``) signed off at 51.2%
 utilization against the specification's 53%, and its power gave the ten
 SRAMs 0.83 mW. We resized the core and die from that layout's own area,
-counted the SRAM accesses on the workload, and signed off again. The whole
-run signoff-record-2 (``signoff run signoff/nacre.toml -j 4 --record`` on
-commit ``2ba2555``, 47 minutes) ended in::
+counted the SRAM accesses on the workload, and signed off again. A first
+whole run, signoff-record-2 (commit ``2ba2555``, columns 200 um apart),
+passed, but CI then found missing rail vias beside the east column (below).
+After the TopMetal1 straps moved, the clean rebuild release-build-1 (``make
+signoff SIGNOFF_FLAGS=--record`` from a fresh checkout of commit
+``1a9314c`` with an empty build folder, 59 minutes) ended in::
 
-    SIGNOFF PASS nacre: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS nacre: 30 passed; not applicable: frozen, levels, faults, record
 
-and ``make own-checks`` after it passed 5 of 5 (scan shift, four-state,
-floorplan targets, TM2.bR, current density).
+and its own checks passed 5 of 5 (scan shift, four-state, floorplan targets,
+TM2.bR, current density).
 
 Before and after
 ----------------
@@ -22,38 +25,50 @@ Before and after
    * - Figure
      - signoff-record-1 (``d76682f``)
      - signoff-record-2 (``2ba2555``)
+     - release-build-1 (``1a9314c``)
    * - Die
      - 2,407 x 2,407 um, 5,793,649 um2
-     - 2,378 x 2,378 um, 5,654,884 um2 (goal 5.60 to 5.72 million)
+     - 2,378 x 2,378 um, 5,654,884 um2
+     - the same (goal 5.60 to 5.72 million)
    * - Core
      - 1,686.24 x 1,685.88 um, 2,842,798 um2
      - 1,657.92 x 1,655.64 um, 2,744,919 um2
+     - the same
    * - Cells and SRAMs
      - 659,208 + 797,199 um2
      - 663,136 + 797,199 um2
+     - 669,432 + 797,199 um2
    * - Utilization
      - 51.2%
-     - 53.2% (own check: 53 +- 0.5)
+     - 53.2%
+     - 53.4% (own check: 53 +- 0.5)
    * - Setup at slow, func and bist / scan
      - +1.056 / +15.78 ns
      - +0.999 / +15.39 ns
+     - +1.300 / +15.28 ns
    * - Hold at fast, every mode
      - +0.095 ns
      - +0.128 ns
+     - +0.095 ns
    * - Power on the workload window
      - 41.11 mW (SRAMs 0.83, pads 10.48)
      - 54.78 mW (SRAMs 14.13, pads 10.48)
-   * - Static drop VDD / VSS
+     - 55.28 mW (SRAMs 14.13, pads 10.48)
+   * - Static drop VDD / VSS (limit 1.6%)
      - 0.316% / 0.242%
-     - 0.443% / 0.324% (5.31 / 3.89 mV, limit 1.6%)
-   * - Current density at 1.25 x peak, worst
-     - 37.3% of the allowance (VSS Metal1 rail)
-     - 34.1% of the allowance (VSS Metal1 rail), VDD 31.3%
+     - 0.443% / 0.324%
+     - 0.371% / 0.339% (4.45 / 4.07 mV)
+   * - Current density at 1.25 x peak, worst share of the allowance
+     - 37.3% (VSS Metal1 rail)
+     - 34.1% (VSS Metal1 rail)
+     - 35.6% (VSS Metal1 rail); straps and vias under 11%
    * - Signal wire, vias
      - 2.55 m, 315,176
      - 2.65 m, 321,934
+     - 2.68 m, 321,865
    * - Mutants, coverage
      - 26/30 and 17/20; 97.9% lines, 97.3% branches
+     - the same
      - the same
 
 Outline
@@ -135,12 +150,15 @@ time, and the walk in ``flow/cts_finish.tcl`` that collects tree nets for the
 SRAM clock taps followed buffers only. It found one net, the clock pad's,
 and tapped all ten SRAMs from it. A tapped net was only given a high
 estimate, which kept it out of the ranking but not out of the timing step
-when few nets were left. The walk now passes buffers and inverters, keeps nets of the root's
-polarity and removes a net once tapped. 89 nets qualified, each SRAM got its
-own, and the rerun passed every timing and layout check. The leads over the
-registers' mean latency are 0.36 to 0.76 ns (target 0.7). The routed
-database missed hold by 0.051 ns on eight ends at the nominal extraction,
-and the ECO stage added 375 hold buffers and routed clean.
+when few nets were left. The walk now passes buffers and inverters, keeps
+nets of the root's polarity and removes a net once tapped. 89 nets
+qualified, each SRAM got its own, and the rerun passed every timing and
+layout check. The leads over the registers' mean latency were 0.36 to 0.76
+ns (target 0.7). On that layout the routed database missed hold by 0.051 ns
+on eight ends at the nominal extraction, and the ECO stage added 375 hold
+buffers and routed clean. On the final layout the routed database met every
+check before the ECO (setup +1.29 ns, hold +0.08 ns at the nominal
+extraction), so the ECO stage changed nothing.
 
 Rail vias at an SRAM edge
 -------------------------
@@ -172,17 +190,19 @@ now adds 1.33 mW, HIST's counted access power, to each SRAM
 alone gave 0.83 mW. That is about 9.3 mW over our best estimate of 4.85 mW
 for the ten, on purpose, since one figure must serve all ten and the drop
 is judged locally. Power is analysed at the typical corner, the sign-off's
-default (``doc/plan.rst``). The drop rose from 0.316% to 0.443% on VDD,
-against 1.6% allowed at peak. The worst current density, on a Metal1 rail
-segment, fell from 37.3% to 34.1% of the allowance because the rails
-changed with the placement; the straps and vias stay under 11%.
+default (``doc/plan.rst``). With it the drop on VDD rose from 0.316% to
+0.443% in signoff-record-2 and is 0.371% on the final layout, with its
+moved TopMetal1 straps, against 1.6% allowed at peak. The
+worst current density, on a Metal1 rail segment, is 35.6% of the allowance
+against 37.3% before, because the rails changed with the placement; the
+straps and vias stay under 11%.
 
 Worst paths
 -----------
 
-From ``scripts/worst_paths.py`` on the run's reports. The sign-off's setup
-report holds the worst paths of each path group, so the ten worst of each
-mode come from it.
+From ``scripts/worst_paths.py`` on the reports of release-build-1. The
+sign-off's setup report holds the worst paths of each path group, so the
+ten worst of each mode come from it.
 
 Setup, func and bist at slow (the two give the same paths):
 
@@ -192,46 +212,48 @@ Setup, func and bist at slow (the two give the same paths):
    * - Slack (ns)
      - From, to
      - Limited by
-   * - 0.999, 1.336 to 1.340, 1.411
-     - ``rst_n`` to the range-table clock gates in ``u_regs`` and to the
-       slot phase in ``u_window``
-     - the 8.5 ns bound on ``rst_n`` (a reset tree of 21 to 33 buffers)
-   * - 1.198, 1.210, 1.228
-     - ``u_window.phase`` to ``range_index`` in lane 0
-     - 31 to 32 logic levels: the phase selects the tap, whose difference
-       from the center indexes the shared range table
-   * - 1.261
-     - ``u_lb5`` SRAM to its output register
-     - the SRAM's clock-to-output at slow; its clock arrives at 1.20 ns,
-       0.52 ns before the window registers' clock
-   * - 1.284
-     - lane 4's product to ``u_sums.sum_ps``
-     - 35 levels of the pixel sum tree
+   * - 1.300
+     - the LUT SRAM to its output register
+     - the SRAM's clock-to-output at slow; its clock arrives at 1.17 ns,
+       0.6 to 0.7 ns before the logic's
+   * - 1.392, 1.497, 1.502, 1.506, 1.540
+     - ``rst_n`` to the range-table and core clock gates in ``u_regs`` and
+       to the slot phase in ``u_window``
+     - the 8.5 ns bound on ``rst_n``, a reset tree of 20 to 34 buffers
+   * - 1.424, 1.448
+     - ``range_index`` to ``tap_weight`` in lane 3
+     - 11 to 12 logic levels: the shared range table's read and the spatial
+       shift
+   * - 1.519, 1.525
+     - the divider's first stage to its second
+     - 32 to 33 levels of the stage's carry chain
 
-Setup, scan at slow: +15.39 to +15.95 ns from the lockup latches into the
-window, line buffer and input, then ``rst_n`` recovery at +22.9 ns. Shift at
-25 MHz has 40 ns.
+Setup, scan at slow: +15.28 to +15.91 ns from the lockup latches into the
+window, line buffer and input, then ``rst_n`` recovery. Shift at 25 MHz has
+40 ns.
 
-Hold at fast: every mode's worst is +0.128 ns, from the pixel-clock
-registers of ``u_vin`` into the chains' lockup latches; the next are inside
-``u_tone`` (+0.143 ns), the line buffer's write data into LB6 (+0.144 ns)
-and lane to lane in ``u_window`` (+0.144 ns). All are two-stage paths held
-by the 0.1 ns hold margin of the flow.
+Hold at fast, in every mode: +0.095 to +0.102 ns from the window's sum tag
+into the slot hold and lane weight registers, +0.102 ns from the tone
+unit's curve into LUT's data input, then the input FIFO's entries at
++0.123 ns and more (pixel clock). All are two-stage paths held by the flow's
+0.1 ns hold margin.
 
 Antenna and extra rules
 -----------------------
 
 * ``make antenna`` (the strict copy of the kit's antenna deck, which counts
   a diode only on the layers at and above the one that joins it) on the
-  final GDS with seal ring and fill: 0 markers in all 31 rules, 1,381 s.
-  On the 51.2% layout it also gave 0; with the limits halved there, 764
-  gates lay between ratios 100 and 197, none over 200.
+  final GDS with seal ring and fill: 0 markers in all 31 rules, 1,540 s
+  (antenna-2). The layouts of signoff-record-1 and signoff-record-2 also
+  gave 0; with the limits halved on the first, 764 gates lay between ratios
+  100 and 197, none over 200.
 * The kit's extra DRC rules: a run with ``[decks] extra_rules`` set
-  (extra-drc-1) ran the main deck, the six extra-rule decks (863 rules) and
-  density on the final GDS, 0 markers in 1,645 s. It showed that the whole
-  run already runs the same decks, since only a release leaves them out, so
-  that configuration was removed again. The 961 Pad.fR markers where a bond
-  pad meets its I/O cell lie inside the kit's cells and are not counted.
+  (extra-drc-1, on the GDS of signoff-record-2) ran the main deck, the six
+  extra-rule decks (863 rules) and density, 0 markers in 1,645 s. It showed
+  that a whole run already runs the same decks, since only a release leaves
+  them out, so that configuration was removed again. release-build-1 ran
+  them on the final GDS: 0 markers. The 961 Pad.fR markers where a bond pad
+  meets its I/O cell lie inside the kit's cells and are not counted.
 
 Mutants
 -------

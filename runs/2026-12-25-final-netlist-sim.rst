@@ -1,11 +1,12 @@
 Memory BIST and parity on the final netlist
 ===========================================
 
-The sign-off's gate-level check (``gatesim``) of run signoff-record-2
-(commit ``2ba2555``) ran all twelve bench runs on the synthesized netlist
+The sign-off's gate-level check (``gatesim``) of the release build
+release-build-1 (commit ``1a9314c``) ran all twelve bench runs on the synthesized netlist
 and on the final routed netlist (``final.v``, flattened, with the kit's cell
 models and no delays), each from three random start states and from all
-ones. All 24 items passed. The lines below are from the final netlist's
+ones. All 24 items passed, as they had in signoff-record-2 on the layout
+before it, with the same lines. The lines below are from the final netlist's
 ``bist`` and ``parity`` runs from the first random start; the runs from the
 other starts print the same lines.
 

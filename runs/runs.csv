@@ -26,3 +26,8 @@ antenna-1,2ba2555,strict antenna deck,,,,,0,53.2,5654884,663136,"make antenna on
 signoff-record-2,2ba2555,sign-off,0.999,0.00,0.128,0,0,53.2,5654884,663136,"whole run with --record: SIGNOFF PASS, 29 checks passed; 54.78 mW with the SRAM figure, drop 0.443%; mutants 26/30 and 17/20"
 ci-4,6857cb6,CI,,,,,,,,,"make ci on a fresh clone: 6 of 7 steps; the flow-log check failed on 102 missing rail vias beside the east column (PDN-0110): a TopMetal1 strap lay on its west edge"
 grt-53h,6857cb6+,global route,0.811,0.00,0.100,2482,,,5654884,,"gap 220 um: edges off the straps, but the passage between LB4 and LUT (188 um) overflowed; stopped"
+grt-53i,1a9314c,global route,1.265,0.00,0.100,147,,,5654884,,"TopMetal1 straps from 21.84 um, gap 200 um: no grid warning, single-track overflow only; detailed route 0 violations, no ECO needed"
+ci-5,1a9314c,CI,,,,,,,,,"make ci on a fresh clone with an empty HOME: 7 of 7 steps in 487 s"
+antenna-2,1a9314c,strict antenna deck,,,,,0,53.4,5654884,669432,"make antenna on the final GDS: 0 markers in 31 rules, 1,540 s"
+release-build-1,1a9314c,sign-off,1.300,0.00,0.095,0,0,53.4,5654884,669432,"make signoff SIGNOFF_FLAGS=--record from a clean checkout and an empty build folder, 59 min: SIGNOFF PASS, 30 checks; own checks 5 of 5; 55.28 mW, drop 0.371%"
+release-handoff-1,1a9314c,hand-off,,,,,,53.4,5654884,669432,"make handoff on release-build-1: 36 files, every view read back, models within 16.6 ps of flat timing"
