@@ -259,7 +259,8 @@ Mutants
 -------
 
 The bench now has the ``tall_cut`` case in the borders run (a 513-line frame
-whose last line is cut). The draw is unchanged and the same seven survive:
+whose last line is cut). It still has twelve runs, which took 29.95 s of
+simulation together in release-build-1. The draw is unchanged and the same seven survive:
 
 .. list-table::
    :header-rows: 1

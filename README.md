@@ -19,37 +19,38 @@ corner (drawn by `make pictures`).
 
 ## Targets and results
 
-All figures come from one whole sign-off run, `signoff run signoff/nacre.toml
---record` on commit `2ba2555` (run signoff-record-2 in `runs/`), and the own
-checks (`make own-checks`) after it, unless the row says otherwise. Timing
+All figures come from release 1.0 (`doc/release.rst`): one run of `make
+signoff` from a clean checkout of commit `1a9314c` with an empty build folder
+(run release-build-1 in `runs/`: the flow, the sign-off command on every
+check with `--record`, and the own checks), unless the row says otherwise. Timing
 is at the slow corner (1.08 V, 125 C) with max RC and 5% OCV, and hold also
 at the fast corner (1.32 V, -40 C). Power is at the typical corner.
 
 | Target | Specification | Measured |
 |---|---|---|
-| Core clock, setup in func, scan and bist | 8.51 ns (scan 40 ns), no negative slack | +0.999 ns (func and bist), +15.39 ns (scan) |
-| Hold at slow and fast, every mode | no negative slack | +0.128 ns |
-| Port budgets, skew at port registers | the limits file | pass; worst port skew 0.147 ns |
+| Core clock, setup in func, scan and bist | 8.51 ns (scan 40 ns), no negative slack | +1.300 ns (func and bist), +15.28 ns (scan) |
+| Hold at slow and fast, every mode | no negative slack | +0.095 ns |
+| Port budgets, skew at port registers | the limits file | pass; worst port skew 0.175 ns |
 | Crossings, `rst_n`, `stat_irq` | bounded by at most 8.5 ns | pass, every crossing listed with its scheme |
 | Output rate at peak load | at least 19.9 Mpixel/s | 20.044 Mpixel/s |
 | Latency, `(x, y+4)` in to `(x, y)` out | at most 80 core cycles | 63 cycles |
 | Cells | about 33,000, ceiling 66,000 | 37,207 synthesized; 35,413 without buffers and ties |
-| Core utilization, cells and SRAMs over the core | 53% | 53.2% (own check: 53 +- 0.5 points) |
+| Core utilization, cells and SRAMs over the core | 53% | 53.4% (own check: 53 +- 0.5 points) |
 | Die area | 5.60 to 5.72 million um2 | 5,654,884 um2: die 2,378 x 2,378 um, core 1,657.92 x 1,655.64 um |
 | Pads | square, 68 pads, 17 a side | 17 a side at a 103 um pitch (own check); `doc/pad_list.rst` |
 | Keep-out, a fifth of the core edge, southwest | no cells or routing below TopMetal1 | clear (own check) |
 | Signal routing | Metal1 to Metal5 | no signal wire above Metal5 (own check) |
 | Clock gating | throughout | 58.0% of registers behind a gate, 96.7% gated or loading every cycle; 154 registers open (run clock-gating-1, `doc/plan.rst`) |
-| Power at peak load (workload, rows 8 to 17) | | 54.8 mW, of it 10.5 mW in the pads and 14.1 mW in the SRAMs, an estimate that counts the SRAMs about 9.3 mW high (below) |
-| Static IR drop at peak load | under 1.6% per rail (2% at 1.25 x peak) | VDD 0.443%, VSS 0.324% (`doc/ir_report.rst`) |
-| Current density at 1.25 x peak | under 70% of the kit's limits | worst 34.1% of that allowance (VSS Metal1 rail); vias per cut (own check, `doc/current_density.rst`) |
+| Power at peak load (workload, rows 8 to 17) | | 55.3 mW, of it 10.5 mW in the pads and 14.1 mW in the SRAMs, an estimate that counts the SRAMs about 9.3 mW high (below) |
+| Static IR drop at peak load | under 1.6% per rail (2% at 1.25 x peak) | VDD 0.371%, VSS 0.339% (`doc/ir_report.rst`) |
+| Current density at 1.25 x peak | under 70% of the kit's limits | worst 35.6% of that allowance (VSS Metal1 rail); vias per cut (own check, `doc/current_density.rst`) |
 | TopMetal2 spacing TM2.bR | no violation | 0 (own check) |
 | DRC with seal ring, fill and density, extra rules included | no marker, no waiver | 0 markers |
-| Antennas, strict copy of the kit's deck | no marker | 0 markers (run antenna-1, `make antenna`) |
+| Antennas, strict copy of the kit's deck | no marker | 0 markers (run antenna-2, `make antenna`) |
 | LVS | clean | clean |
 | Scan | eight chains, full scan | 8 chains of 585 and 586 flops; shift simulation passes on the routed netlist (own check) |
 | Testbench on RTL and netlists | every run passes | 12 runs on RTL; on synthesized and final netlists from three random starts and all ones |
-| BIST and parity on the final netlist | BIST passes, an injected line-buffer parity fault is flagged | both pass (`runs/2026-12-25-final-netlist-sim.rst`) |
+| BIST and parity on the final netlist | BIST passes, an injected line-buffer parity fault is flagged | both pass in release-build-1's gate-level runs (`runs/2026-12-25-final-netlist-sim.rst`) |
 | Coverage | 90% of lines and branches | 97.9% lines, 97.3% branches |
 | Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 |
 | Equivalence | proved | final netlist against the synthesized netlist, proved (sign-off's `equiv` check); final netlist against the RTL by sign-off's `rtl` check, in which 15,289 of 15,617 compare points are proved and 328 rest on 64 random runs of 20,000 cycles without a difference, both with `scan_en` and `test_mode` at 0; the placed netlist against the RTL, proved by CI's `eq` step with both at 0 and again with `test_mode` free |
@@ -60,16 +61,21 @@ the RTL (`make sram-power`, run sram-power-1): the ten draw an estimated
 4.73 mW, and sign-off is given the busiest one's 1.33 mW for each of them,
 so that the drop near HIST and LUT is not understated.
 
-<img src="doc/images/ir_drop.png" alt="Static drop" width="300">
-
 ## State
 
-**Signed off.** The whole sign-off run signoff-record-2 ended in `SIGNOFF
-PASS nacre: 29 passed; not applicable: frozen, rebuilt, levels, faults,
+**Signed off, release 1.0.** The clean rebuild release-build-1 ended in
+`SIGNOFF PASS nacre: 30 passed; not applicable: frozen, levels, faults,
 record`, with `--record` writing `runs/signoff.csv`, and the own checks
 passed after it: scan shift, four-state check, floorplan targets, TM2.bR and
-current density. `signoff/pending` has no row. The closure from the 51.2%
-layout to this one is in `runs/2026-12-25-closure.rst`.
+current density. The release check `signoff run signoff/nacre.toml
+--release` on commit `304266d` (run release-check-1), which adds only that
+record, ended in `SIGNOFF PASS nacre: 31 passed; not applicable: frozen,
+levels, faults` on the same build. `signoff/pending` has no row. CI (`.ci/run`)
+passed 7 of 7 steps in 487 s on a fresh clone of commit `1a9314c`. The
+closure from the 51.2% layout to this one is in
+`runs/2026-12-25-closure.rst`, and the release in `doc/release.rst` and
+`runs/2026-12-25-release.rst`. The tools that run each step are named in
+`tools/README.rst`.
 
 The RTL is frozen as of commit `a112343`, the RTL of the signed-off run.
 Later RTL changes need a reason from a report, a review or a failing test,
