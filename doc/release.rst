@@ -2,8 +2,8 @@ Release 1.0
 ===========
 
 Release 1.0 of Nacre-BDE is built from commit ``1a9314c`` and checked at
-``304266d``, which adds only the sign-off record of that build. Its layout is the 53%
-layout of ``runs/2026-12-25-closure.rst``: a 2,378 x 2,378 um die with 68
+``304266d``, which adds only the sign-off record of that build. Its layout
+is the 53% layout of ``runs/2026-12-25-closure.rst``: a 2,378 x 2,378 um die with 68
 pads, a 1,657.92 x 1,655.64 um core at 53.4% utilization, ten 512x32 SRAMs
 and 35,413 logic cells, closed at 117.5 MHz in the func, scan and bist
 modes.
@@ -11,8 +11,9 @@ modes.
 Sign-off
 --------
 
-The runs below started from a clean checkout with an empty build folder, on
-one machine, at four threads (``runs/2026-12-25-release.rst``).
+release-build-1 started from a clean checkout with an empty build folder,
+and the other two runs used its build, on one machine at four threads
+(``runs/2026-12-25-release.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -21,8 +22,8 @@ one machine, at four threads (``runs/2026-12-25-release.rst``).
      - Command
      - Result
    * - release-build-1
-     - ``make signoff`` (synthesis, layout, views, the sign-off command on
-       every check, the own checks)
+     - ``make signoff SIGNOFF_FLAGS=--record`` (synthesis, layout, views,
+       the sign-off command on every check, the own checks)
      - ``SIGNOFF PASS nacre: 30 passed``; own checks 5 of 5
    * - release-check-1
      - ``signoff run signoff/nacre.toml --release``
