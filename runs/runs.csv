@@ -32,3 +32,4 @@ antenna-2,1a9314c,strict antenna deck,,,,,0,53.4,5654884,669432,"make antenna on
 release-build-1,1a9314c,sign-off,1.300,0.00,0.095,0,0,53.4,5654884,669432,"make signoff SIGNOFF_FLAGS=--record from a clean checkout and an empty build folder, 59 min: SIGNOFF PASS, 30 checks; own checks 5 of 5; 55.28 mW, drop 0.371%"
 release-handoff-1,1a9314c,hand-off,,,,,,53.4,5654884,669432,"make handoff on release-build-1: 36 files, every view read back, models within 16.6 ps of flat timing"
 release-check-1,304266d,sign-off release,1.300,0.00,0.095,0,0,53.4,5654884,669432,"signoff run --release on the build of release-build-1: SIGNOFF PASS, 31 checks (record 20 of 20), 30 min"
+ci-6,c15263c,CI,,,,,,,,,"make ci on a fresh clone with an empty HOME: 7 of 7 steps in 483 s"

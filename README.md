@@ -71,7 +71,8 @@ current density. The release check `signoff run signoff/nacre.toml
 --release` on commit `304266d` (run release-check-1), which adds only that
 record, ended in `SIGNOFF PASS nacre: 31 passed; not applicable: frozen,
 levels, faults` on the same build. `signoff/pending` has no row. CI (`.ci/run`)
-passed 7 of 7 steps in 487 s on a fresh clone of commit `1a9314c`. The
+passed 7 of 7 steps in 487 s on a fresh clone of commit `1a9314c`,
+the release's build, and in 483 s on `c15263c`, the last before this note. The
 closure from the 51.2% layout to this one is in
 `runs/2026-12-25-closure.rst`, and the release in `doc/release.rst` and
 `runs/2026-12-25-release.rst`. The tools that run each step are named in
