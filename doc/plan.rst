@@ -493,13 +493,210 @@ Test
 * Memory BIST as above, started and read over SPI. A register bit inverts
   the parity written into a chosen line buffer.
 
+Spare cells
+-----------
+
+Islands of spare cells let a later fix be made in metal alone. Each island
+holds the cells below, with its inputs tied through its own tie cells and
+its outputs left open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Area (um2)
+   * - ``sg13g2_nand2_1``
+     - 2
+     - 14.5
+   * - ``sg13g2_nor2_1``
+     - 2
+     - 14.5
+   * - ``sg13g2_inv_1``
+     - 2
+     - 10.9
+   * - ``sg13g2_mux2_1``
+     - 1
+     - 18.1
+   * - ``sg13g2_buf_1``, ``sg13g2_buf_4``
+     - 2
+     - 21.8
+   * - ``sg13g2_sdfrbpq_1``, the design's scan flop
+     - 2
+     - 127.0
+   * - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 2
+     - 14.5
+   * - island
+     - 13
+     - 221.3
+
+The islands sit on a grid of about 150 um over the core. A grid point is
+dropped where the island would fall inside the sensor keep-out or within
+an SRAM's halo, so about 80 islands remain, one for every 470 logic cells
+or so (37,207 cells in release 1.0). They add about 1,040 cells and
+17,700 um2 (estimate, 80 islands), which is 0.64% of the release 1.0 core.
+
+The islands enter in the layout flow, after global placement and before
+the scan chains are stitched. Synthesis and the RTL never see them, so
+equivalence compares the same logic as before and finds the spares with
+no load. Each instance is named ``spare_<island>_<cell>`` and placed FIXED,
+the gates are marked dont-touch so that repair leaves them alone, the
+flops stay out of the scan chains (their scan enable and data tied low,
+their clock tied low and their reset tied high), and fill goes around
+them. LVS sees them like any other cell. The cell count is given with and
+without them, and utilization counts them.
+
 Clock gating
 ------------
 
-Registers that load only now and then sit behind ``nacre_clock_gate``, the
-kit's latch-based gate ``sg13g2_slgcp_1`` with its test enable on
-``scan_en``. A register with no gate should load on every edge of its clock
-or belong to a synchronizer. The others are listed as open below.
+Every register that can hold its value sits behind ``nacre_clock_gate``,
+the kit's latch-based gate ``sg13g2_slgcp_1`` with its test enable on
+``scan_en``. A register has no gate only where it must take its input on
+every edge of its clock. Release 1.0 gated registers that hold for long
+stretches (run clock-gating-1 found 58.0% of registers behind a gate) and
+left the datapath pipelines and the strobes loading on every edge. Release
+1.1 gates them on the valid of the stage that feeds them, so that a stage
+with no pixel in flight gets no clock edge. At peak load the engine has
+work in about five cycles of six during a line and none in horizontal or
+vertical blanking, so the datapath clocks stop for about a sixth of each
+line and for the whole of blanking.
+
+Enable rules
+~~~~~~~~~~~~
+
+Each enable is formed from registers of the same clock, ahead of the gate's
+latch, so that it settles in the cycle before the edge that it passes. The
+gate's latch holds the enable through the high phase of the clock, so an
+enable that changes after the rising edge cannot cut a pulse short.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind of register
+     - Enable
+   * - data of a pipeline stage, read only with its valid
+     - the stage's input valid
+   * - valid flag of a stage
+     - the input valid or the flag itself, so that the flag clears one
+       cycle after the last valid input and then stops
+   * - a term that a later stage reads in every cycle and that is forced to
+       zero when not valid (the lanes' ``tap_weight``, ``product`` and
+       ``weight``, which the sums add in every cycle of a slot)
+     - the input valid or the stage's own valid, so that the term is
+       written to zero once after the last valid input and then held at zero
+   * - a pulse or strobe (memory enables, event pulses, one-cycle requests)
+     - the pulse's next value or its present value, so that it is set and
+       cleared and otherwise stops
+   * - a register with a hold branch (a counter, a pointer, a state, a
+       configuration field, a sticky flag)
+     - the condition of its load branches, which replaces the hold
+       multiplexer
+   * - a one-hot slot phase that shifts in a start (``u_window.phase``)
+     - the start or any phase bit, so that it stops once the last bit has
+       shifted out
+
+A stage's data registers may keep stale values while its valid is low. No
+later stage reads such a value, because every reader qualifies it with the
+valid of the same stage, and the terms that are read without a valid are
+the zero-forced ones above.
+
+Gates by unit
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Registers
+     - Gate enable
+   * - lanes (18)
+     - ``range_index``, ``spatial_class``, ``index_pixel``; ``tap_weight``,
+       ``weight_pixel``; ``product``, ``weight``; the valid of each stage
+     - one gate per lane and stage: ``tap_valid``, ``index_valid``, the
+       weight stage's valid, with the term rule for ``tap_weight``,
+       ``product`` and ``weight``
+   * - sums
+     - ``sum_ps``, ``sum_ws``, ``sum_valid``
+     - the accumulator in the cycles of a slot (``term_first`` to
+       ``term_last``), ``sum_valid`` by the valid rule
+   * - divider
+     - each stage's ``remainder``, ``divisor``, ``quotient``, ``tag`` and
+       ``valid``
+     - one gate per stage on its input valid, ``valid`` by the valid rule
+   * - detail
+     - ``cored*`` and ``det_*``
+     - one gate per stage on ``tone_valid`` and ``cored_valid``
+   * - window
+     - ``phase``, ``first_at``, ``last_at``, ``credit_count``
+     - ``phase`` by the phase rule, the flags while any bit is set or a slot
+       starts, ``credit_count`` on a start or a pop
+   * - tone
+     - memory strobes, ``read_delay``, ``read_ready``, ``read_done``,
+       ``hist_count``, ``step``, ``div_req_valid``, ``tone_valid``,
+       ``state``, ``phase``, ``lut_valid``
+     - pulse rule for strobes, load conditions for the rest
+   * - line buffer
+     - strobes and event pulses, the sequencer (``mode``, ``ending``,
+       ``line_full``, counts, ``step_*``, ``col_valid``)
+     - pulse rule, load conditions
+   * - SRAM wrappers
+     - ``read_pending``
+     - pulse rule, one gate per wrapper
+   * - BIST
+     - the sequencer, its SRAM port and its check pipeline
+     - a run in progress, its start and its end; the BIST gate stays shut
+       outside a run
+   * - registers
+     - configuration fields, soft reset pulses and counts, sticky flags,
+       ``stat_irq``
+     - the write strobe of each field, the count while counting, an event
+       or a clearing write
+   * - video output
+     - ``write_pointer``, ``read_pointer``, ``line_open``, ``frame_open``,
+       ``out_pop``, ``ev_frame``
+     - load conditions, pulse rule
+   * - clocks and resets
+     - ``pipe_run``, ``pipe_clear``, ``vin_run``, ``vin_abort``
+     - a change of the value, from the soft reset and BIST requests
+   * - video input
+     - ``in_frame``, ``write_gray``, ``sample_data``
+     - a frame edge, a FIFO push, and the sampled line valid for the data
+   * - SPI
+     - ``frame_read``, ``acknowledge_toggle``, ``request_taken``,
+       ``access_valid``
+     - bit 0 of a frame, an access, the pulse rule
+
+Registers without a gate
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The two-flop synchronizers sample every edge of the receiving clock.
+* The ``clk``/4 phase counter in ``nacre_vout`` runs without a stop, since
+  ``vout_clk`` is forwarded on every fourth edge.
+* The SPI shift registers and bit counter take a bit on every ``spi_sclk``
+  edge, and that clock runs only inside a frame.
+* The SPI arming flag is set and cleared only asynchronously.
+* The pad capture registers for ``vin_lval`` and ``vin_fval`` and the
+  framing edge detectors behind them take the port on every pixel clock
+  edge, since a line or frame edge can come on any of them.
+
+Test and clock tree
+~~~~~~~~~~~~~~~~~~~
+
+* Every gate is a ``nacre_clock_gate`` with ``test_en`` on ``scan_en``, so
+  shift reaches every flop through an open gate, and capture sees the
+  functional enables. The gates' latches are not scan cells. Scan keeps
+  eight chains of equal length, and lockup latches join segments of
+  different clock branches as before.
+* A gate drives only the registers of its own stage and lane, so it is
+  placed with them and its branch stays local. The tree builder balances
+  the gated branches against the free ones.
+* The enable logic ahead of a gate has the whole cycle up to the rising
+  edge that it passes, less the latch's setup. A stage valid is a register
+  output plus one OR gate, so these paths are short.
+
+Release 1.0 report
+~~~~~~~~~~~~~~~~~~
 
 ``scripts/clock_gating.py`` (``make clock-gating``) reads the flat
 synthesized netlist and follows each register's clock pin back through
@@ -609,8 +806,8 @@ gives the same figures for every unit and adds the ten lockup latches of the sca
 for 2,724 of 4,691 (58.1%). Seven of them are clocked through the gate of
 input FIFO entry 0 and one through the gate of output queue entry 2.
 
-Ungated registers
-~~~~~~~~~~~~~~~~~
+Ungated registers in release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The 1,965 ungated registers fall into the groups below. The reasons come
 from the always blocks of each unit's RTL. A register "loads every edge" when
@@ -730,8 +927,8 @@ except ``bit_index`` carries an enable in its instance name.
 In test mode ``clk`` replaces ``vin_pclk`` and ``spi_sclk`` through the test
 clock multiplexers, and ``scan_en`` opens every gate during shift.
 
-Open
-~~~~
+Open in release 1.0
+~~~~~~~~~~~~~~~~~~~
 
 These 154 registers hold their value in some cycles and have no gate in the
 frozen RTL, so the exception for registers that load every edge does not
