@@ -570,36 +570,47 @@ latch, so that it settles in the cycle before the edge that it passes. The
 gate's latch holds the enable through the high phase of the clock, so an
 enable that changes after the rising edge cannot cut a pulse short.
 
+A pipeline stage has one gate for its data and its valid flag together,
+opened by the stage's input valid or its own valid. The edge after the last
+valid input therefore still passes, so the flag clears and a term that is
+forced to zero when not valid is written to zero, and then the stage stops.
+Loading the data once more on that edge is harmless.
+
 .. list-table::
    :header-rows: 1
 
    * - Kind of register
      - Enable
-   * - data of a pipeline stage, read only with its valid
-     - the stage's input valid
-   * - valid flag of a stage
-     - the input valid or the flag itself, so that the flag clears one
-       cycle after the last valid input and then stops
-   * - a term that a later stage reads in every cycle and that is forced to
-       zero when not valid (the lanes' ``tap_weight``, ``product`` and
-       ``weight``, which the sums add in every cycle of a slot)
-     - the input valid or the stage's own valid, so that the term is
-       written to zero once after the last valid input and then held at zero
+   * - a pipeline stage: its data, its valid flag and any term that a
+       later stage reads in every cycle and that is forced to zero when not
+       valid (the lanes' ``tap_weight``, ``product`` and ``weight``, which
+       the sums add in every cycle of a slot; the histogram's
+       ``hist_count``)
+     - the stage's input valid or its own valid
    * - a pulse or strobe (memory enables, event pulses, one-cycle requests)
      - the pulse's next value or its present value, so that it is set and
        cleared and otherwise stops
    * - a register with a hold branch (a counter, a pointer, a state, a
        configuration field, a sticky flag)
      - the condition of its load branches, which replaces the hold
-       multiplexer
-   * - a one-hot slot phase that shifts in a start (``u_window.phase``)
-     - the start or any phase bit, so that it stops once the last bit has
-       shifted out
+       multiplexer. Synchronous clears count as load branches:
+       ``pipe_clear``, the soft resets and the BIST hold open every gate
+       whose register they clear
+   * - a one-hot slot phase that shifts in a start (``u_window.phase``),
+       and the lane-stage flags shifted from it (``first_at``, ``last_at``)
+     - the start or any bit of ``phase``, ``first_at`` or ``last_at``, so
+       that the flags reach the sums before the gate shuts
 
 A stage's data registers may keep stale values while its valid is low. No
 later stage reads such a value, because every reader qualifies it with the
 valid of the same stage, and the terms that are read without a valid are
 the zero-forced ones above.
+
+Small registers of one unit whose conditions are related (the strobes of
+one memory, the pulses of one sequencer) share a gate opened by the OR of
+their enables, so that no gate serves fewer than about four flops where a
+neighbour's gate can take them. A gate on a single flop saves nothing,
+because its own clock pin and latch then toggle in place of the flop's.
 
 Gates by unit
 ~~~~~~~~~~~~~
@@ -613,9 +624,8 @@ Gates by unit
    * - lanes (18)
      - ``range_index``, ``spatial_class``, ``index_pixel``; ``tap_weight``,
        ``weight_pixel``; ``product``, ``weight``; the valid of each stage
-     - one gate per lane and stage: ``tap_valid``, ``index_valid``, the
-       weight stage's valid, with the term rule for ``tap_weight``,
-       ``product`` and ``weight``
+     - one gate per lane and stage, by the stage rule: ``tap_valid`` or
+       ``index_valid``, and so on down the lane
    * - sums
      - ``sum_ps``, ``sum_ws``, ``sum_valid``
      - the accumulator in the cycles of a slot (``term_first`` to
@@ -626,11 +636,12 @@ Gates by unit
      - one gate per stage on its input valid, ``valid`` by the valid rule
    * - detail
      - ``cored*`` and ``det_*``
-     - one gate per stage on ``tone_valid`` and ``cored_valid``
+     - one gate per stage by the stage rule (``tone_valid`` or
+       ``cored_valid``, then ``cored_valid`` or ``det_valid``)
    * - window
      - ``phase``, ``first_at``, ``last_at``, ``credit_count``
-     - ``phase`` by the phase rule, the flags while any bit is set or a slot
-       starts, ``credit_count`` on a start or a pop
+     - ``phase`` and the flags by the phase rule, ``credit_count`` on a
+       start, a pop or ``pipe_clear``
    * - tone
      - memory strobes, ``read_delay``, ``read_ready``, ``read_done``,
        ``hist_count``, ``step``, ``div_req_valid``, ``tone_valid``,
@@ -660,8 +671,9 @@ Gates by unit
      - ``pipe_run``, ``pipe_clear``, ``vin_run``, ``vin_abort``
      - a change of the value, from the soft reset and BIST requests
    * - video input
-     - ``in_frame``, ``write_gray``, ``sample_data``
-     - a frame edge, a FIFO push, and the sampled line valid for the data
+     - ``in_frame``, ``write_gray``, ``pixel_last``, ``overflow_wait``
+     - a frame edge, a FIFO push, and ``pixel_last`` and ``overflow_wait``
+       by the pulse rule
    * - SPI
      - ``frame_read``, ``acknowledge_toggle``, ``request_taken``,
        ``access_valid``
@@ -676,9 +688,11 @@ Registers without a gate
 * The SPI shift registers and bit counter take a bit on every ``spi_sclk``
   edge, and that clock runs only inside a frame.
 * The SPI arming flag is set and cleared only asynchronously.
-* The pad capture registers for ``vin_lval`` and ``vin_fval`` and the
-  framing edge detectors behind them take the port on every pixel clock
-  edge, since a line or frame edge can come on any of them.
+* The pad capture registers ``sample_data``, ``sample_lval`` and
+  ``sample_fval`` take the port on every pixel clock edge. A line can
+  start on any edge, and its first pixel comes on the same edge as the
+  rising ``vin_lval``, so no enable formed from the sampled line valid is
+  early enough.
 
 Test and clock tree
 ~~~~~~~~~~~~~~~~~~~
@@ -691,9 +705,15 @@ Test and clock tree
 * A gate drives only the registers of its own stage and lane, so it is
   placed with them and its branch stays local. The tree builder balances
   the gated branches against the free ones.
-* The enable logic ahead of a gate has the whole cycle up to the rising
-  edge that it passes, less the latch's setup. A stage valid is a register
-  output plus one OR gate, so these paths are short.
+* The enable of a gate is timed against the gate's own clock pin, which
+  sees the edge earlier than the flops below it by the gate and its branch.
+  So the enable has the period less that insertion, the latch's setup and
+  the uncertainty. Stage enables are a register output and one OR gate, but
+  the pulse rule puts a strobe's next-state logic into the enable, so
+  strobe enables are formed from registers where the logic is deep.
+  Sign-off times every gate's enable as a clock-gating check in each mode
+  and corner, and the worst ones are reported apart from the register
+  paths.
 
 Release 1.0 report
 ~~~~~~~~~~~~~~~~~~
