@@ -30,3 +30,89 @@ sram-power: sram-power-build
 	  [ $$status -eq 0 ] || { echo "sram-power: the run ended with exit $$status, see $(POWER_LOG)"; exit 1; }
 	@status=0; python3 scripts/sram_power.py $(POWER_LOG) --lib $(POWER_LIB) > $(POWER_DIR)/sram_power.txt \
 	  || status=$$?; cat $(POWER_DIR)/sram_power.txt; exit $$status
+
+# POWER VIEWS OF A LAYOUT
+# Each view runs the sign-off command's power group (and for the fast corner its drop group) on its own copy of
+# signoff/nacre.toml, with its own output folder. POWER_RESULTS picks the layout, so an earlier release's build can
+# be measured too. The copy is written by substitution, and every substituted line is checked afterwards.
+# A layout outside the project must be reached through a link under build/, because the sign-off report lists only
+# the project's files among its inputs, and the drop report names the layout from there.
+POWER_RESULTS ?= $(RESULTS)
+POWER_OUT ?= build/power/views
+POWER_JOBS = 4
+POWER_CONFIG_BASE = signoff/nacre.toml
+SRAM_MACRO = RM_IHPSG13_1P_512x32_c2_bm_bist
+
+# Vertical blanking of the frames run after frames-1. The output's vout_fval falls at 634,706 ns and the input's
+# vin_fval rises for frames-2 at 675,006 ns, so no pixel is in the chip in between. The window holds the curve build
+# (HIST and LUT accesses up to 647,794 ns), and no SPI frame. The input's times are the bench's own (150 us of
+# blanking after vin_fval falls at 524,956 ns), and the output's hold for the 8.51 ns clock that the bench runs.
+BLANKING_RUN = test=frames
+BLANKING_FROM_NS ?= 635000
+BLANKING_TO_NS ?= 675000
+
+# The committed macro_mw stands for the peak load's SRAM accesses, so the blanking copy drops it, and the SRAMs count
+# with what Liberty and the window's activity give. The curve build's accesses are then undercounted, as at peak load.
+BLANKING_MACRO_MW =
+
+# The kit's SRAM Liberty at 1.32 V is characterised at -55 C, not -40 C, and the sign-off command takes that file for
+# the fast corner too. FAST_MACRO_MW is the busiest SRAM's figure from make sram-power-fast.
+FAST_CORNER = fast_1p32V_m40C
+FAST_SRAM_CORNER = fast_1p32V_m55C
+FAST_MACRO_MW ?= 1.70
+
+power_config = mkdir -p $(dir $(1)) && \
+  sed -E -e 's|^(synth\|def\|odb\|gds) = "build/nacre/results/|\1 = "$(POWER_RESULTS)/|' \
+    -e 's|^workload = .*|workload = "$(2)"|' -e 's|^from_ns = .*|from_ns = $(3)|' -e 's|^to_ns = .*|to_ns = $(4)|' \
+    -e '$(if $(5),s|^macro_mw\.$(SRAM_MACRO) = .*|macro_mw.$(SRAM_MACRO) = $(5)|,/^macro_mw\./d)' \
+    -e '$(if $(6),s|^\[power\]$$|[power]\ncorner = "$(6)"|)' $(POWER_CONFIG_BASE) > $(1) && \
+  for line in 'synth = "$(POWER_RESULTS)/synth.v"' 'def = "$(POWER_RESULTS)/final.def"' \
+    'odb = "$(POWER_RESULTS)/final.odb"' 'gds = "$(POWER_RESULTS)/final.gds"' 'workload = "$(2)"' \
+    'from_ns = $(3)' 'to_ns = $(4)' $(if $(5),'macro_mw.$(SRAM_MACRO) = $(5)') $(if $(6),'corner = "$(6)"'); do \
+    grep -qxF "$$line" $(1) || { echo "power: $(1) lacks the line $$line"; exit 1; }; \
+  done && $(if $(5),true,! grep -q '^macro_mw' $(1)) && signoff validate $(1)
+
+.PHONY: sram-power-fast power-units power-blanking power-blanking-config power-fast power-fast-config
+
+sram-power-fast:
+	$(MAKE) --no-print-directory sram-power POWER_CORNER=$(FAST_SRAM_CORNER) POWER_DIR=$(POWER_OUT)/sram-fast
+
+# Power of a sign-off run by unit of u_core, for UNITS_RUN with the configuration it ran on
+UNITS_RUN ?= $(SIGNOFF_OUT)
+UNITS_CONFIG ?= $(POWER_CONFIG_BASE)
+UNITS_OUT ?= $(POWER_OUT)/units.txt
+
+power-units:
+	mkdir -p $(dir $(UNITS_OUT))
+	python3 scripts/power_by_unit.py $(UNITS_RUN) --netlist $(POWER_RESULTS)/final.v --config $(UNITS_CONFIG) \
+	  > $(UNITS_OUT); status=$$?; cat $(UNITS_OUT); exit $$status
+
+power-blanking-config:
+	@$(call power_config,$(POWER_OUT)/blanking/nacre.toml,$(BLANKING_RUN),$(BLANKING_FROM_NS),$(BLANKING_TO_NS),$(BLANKING_MACRO_MW))
+
+power-blanking: power-blanking-config
+	signoff run $(POWER_OUT)/blanking/nacre.toml -j $(POWER_JOBS) --only power --out $(POWER_OUT)/blanking/signoff \
+	  > $(POWER_OUT)/blanking/signoff.log 2>&1 || { tail -n 20 $(POWER_OUT)/blanking/signoff.log; exit 1; }
+	tail -n 1 $(POWER_OUT)/blanking/signoff.log | grep -q '^SIGNOFF PARTIAL'
+	$(MAKE) --no-print-directory power-units UNITS_RUN=$(POWER_OUT)/blanking/signoff \
+	  UNITS_CONFIG=$(POWER_OUT)/blanking/nacre.toml UNITS_OUT=$(POWER_OUT)/blanking/units.txt
+
+power-fast-config:
+	@$(call power_config,$(POWER_OUT)/fast/nacre.toml,test=workload,"power_start_ns","power_end_ns",$(FAST_MACRO_MW),$(FAST_CORNER))
+
+power-fast: power-fast-config
+	signoff run $(POWER_OUT)/fast/nacre.toml -j $(POWER_JOBS) --only power,ir --out $(POWER_OUT)/fast/signoff \
+	  > $(POWER_OUT)/fast/signoff.log 2>&1 || { tail -n 20 $(POWER_OUT)/fast/signoff.log; exit 1; }
+	tail -n 1 $(POWER_OUT)/fast/signoff.log | grep -q '^SIGNOFF PARTIAL'
+	$(MAKE) --no-print-directory power-fast-reports
+
+.PHONY: power-fast-reports
+
+# The drop and current density reports and the own current density check, on the fast run
+power-fast-reports:
+	$(MAKE) --no-print-directory power-units UNITS_RUN=$(POWER_OUT)/fast/signoff \
+	  UNITS_CONFIG=$(POWER_OUT)/fast/nacre.toml UNITS_OUT=$(POWER_OUT)/fast/units.txt
+	$(MAKE) --no-print-directory ir-report current-density-report SIGNOFF_OUT=$(POWER_OUT)/fast/signoff \
+	  REPORT_DEF=$(POWER_RESULTS)/final.def REPORTS_OUT=$(POWER_OUT)/fast/reports
+	python3 scripts/check_current_density.py $(POWER_OUT)/fast/signoff --scale 1.25 --def $(POWER_RESULTS)/final.def \
+	  > $(POWER_OUT)/fast/current_density.txt; status=$$?; tail -n 5 $(POWER_OUT)/fast/current_density.txt; exit $$status

@@ -151,13 +151,61 @@ def write_png(path, image):
                      + chunk(b"IDAT", zlib.compress(raw, 9)) + chunk(b"IEND", b""))
 
 
+# Digits and the unit for the scale, five pixels wide and seven high
+GLYPHS = {
+    "0": ["01110", "10001", "10011", "10101", "11001", "10001", "01110"],
+    "1": ["00100", "01100", "00100", "00100", "00100", "00100", "01110"],
+    "2": ["01110", "10001", "00001", "00010", "00100", "01000", "11111"],
+    "3": ["11111", "00010", "00100", "00010", "00001", "10001", "01110"],
+    "4": ["00010", "00110", "01010", "10010", "11111", "00010", "00010"],
+    "5": ["11111", "10000", "11110", "00001", "00001", "10001", "01110"],
+    "6": ["00110", "01000", "10000", "11110", "10001", "10001", "01110"],
+    "7": ["11111", "00001", "00010", "00100", "01000", "01000", "01000"],
+    "8": ["01110", "10001", "10001", "01110", "10001", "10001", "01110"],
+    "9": ["01110", "10001", "10001", "01111", "00001", "00010", "01100"],
+    ".": ["00000", "00000", "00000", "00000", "00000", "01100", "01100"],
+    "m": ["00000", "00000", "11010", "10101", "10101", "10101", "10101"],
+    "V": ["10001", "10001", "10001", "10001", "10001", "01010", "00100"],
+    " ": ["00000"] * 7,
+}
+GLYPH_ZOOM = 2
+
+
+def text_width(text):
+    return len(text) * 6 * GLYPH_ZOOM - GLYPH_ZOOM
+
+
+def put_text(image, text, left, top):
+    for index, character in enumerate(text):
+        cells = numpy.array([[bit == "1" for bit in row] for row in GLYPHS[character]])
+        cells = cells.repeat(GLYPH_ZOOM, axis=0).repeat(GLYPH_ZOOM, axis=1)
+        origin = left + index * 6 * GLYPH_ZOOM
+        area = image[top:top + cells.shape[0], origin:origin + cells.shape[1]]
+        area[cells[:area.shape[0], :area.shape[1]]] = 0
+
+
+def scale_ticks(full_scale_mv):
+    """Round tick values in mV, from 0 up to the full scale."""
+    step = 10.0 ** math.floor(math.log10(full_scale_mv))
+    for factor in (0.1, 0.2, 0.5, 1.0):
+        if full_scale_mv / (step * factor) <= 9:
+            step *= factor
+            break
+    digits = max(0, -math.floor(math.log10(step) + 1e-9))
+    count = int(math.floor(full_scale_mv / step + 1e-9))
+    return [(index * step, f"{index * step:.{digits}f}") for index in range(count + 1)]
+
+
 def draw(path, rails, core, boxes, full_scale):
     """One panel a rail, west to east, each pixel the worst drop of its nodes; macros outlined in white."""
     columns = int(math.ceil((core[2] - core[0]) / PIXEL_UM))
     rows = int(math.ceil((core[3] - core[1]) / PIXEL_UM))
     gap = 12
     bar = 16
-    image = numpy.full((rows + bar + 2 * gap, len(rails) * (columns + gap) + gap, 3), 255, dtype=numpy.uint8)
+    tick = 5
+    label = 7 * GLYPH_ZOOM
+    image = numpy.full((rows + bar + tick + label + 3 * gap, len(rails) * (columns + gap) + gap, 3), 255,
+                       dtype=numpy.uint8)
     for panel, rail in enumerate(rails):
         keep = rail.inside(core)
         column = ((rail.x[keep] - core[0]) / PIXEL_UM).astype(int).clip(0, columns - 1)
@@ -181,10 +229,19 @@ def draw(path, rails, core, boxes, full_scale):
             tile[top:bottom + 1, left] = tile[top:bottom + 1, right] = 255
         origin = gap + panel * (columns + gap)
         image[gap:gap + rows, origin:origin + columns] = tile
-    # Colour bar from no drop at the left to the full scale at the right.
-    width = image.shape[1] - 2 * gap
-    image[gap + rows + gap // 2:gap + rows + gap // 2 + bar, gap:gap + width] = colour_scale(
-        numpy.linspace(0.0, 1.0, width))[None, :, :]
+
+    # Colour bar from no drop at the left to the full scale at the right, ticked in mV
+    unit = "mV"
+    width = image.shape[1] - 2 * gap - text_width(unit) - gap
+    top = gap + rows + gap
+    image[top:top + bar, gap:gap + width] = colour_scale(numpy.linspace(0.0, 1.0, width))[None, :, :]
+    full_scale_mv = 1000 * full_scale
+    for value, text in scale_ticks(full_scale_mv):
+        x = gap + int(round(value / full_scale_mv * (width - 1)))
+        image[top + bar:top + bar + tick, x] = 0
+        left = min(max(x - text_width(text) // 2, 0), image.shape[1] - text_width(text))
+        put_text(image, text, left, top + bar + tick + 1)
+    put_text(image, unit, gap + width + gap, top + (bar - label) // 2)
     write_png(path, image)
 
 
@@ -276,7 +333,7 @@ def main():
         lines += [f"    {mv(entry['drop']):>10}  {where(entry)}" for entry in result["top"]]
         lines.append("")
     lines.append(f"Picture: {arguments.png}, {PIXEL_UM:g} um a pixel, {', '.join(arguments.nets)} from west to east, "
-                 f"colour from 0 to {mv(full_scale)}, grey where no node lies, macros outlined in white")
+                 f"colour from 0 to {mv(full_scale)} on a scale in mV below, grey where no node lies, macros outlined in white")
     with open(arguments.out, "w") as stream:
         stream.write("\n".join(lines) + "\n")
 
@@ -306,8 +363,8 @@ def main():
         rst += [f"     - {mv(results[rail.net]['quadrants'][name]['drop'])}" for rail in rails]
     rst += ["", ".. image:: images/ir_drop.png", f"   :alt: Drop of {' and '.join(arguments.nets)} over the core", "",
             f"The picture shows {' and '.join(arguments.nets)} from west to east, {PIXEL_UM:g} um a pixel, coloured "
-            f"from no drop (dark blue) to {mv(full_scale)} (dark red). Grey pixels hold no node, and the SRAMs "
-            "are outlined in white."]
+            f"from no drop (dark blue) to {mv(full_scale)} (dark red), with the scale in millivolts beneath. Grey "
+            "pixels hold no node, and the SRAMs are outlined in white."]
     with open(arguments.rst, "w") as stream:
         stream.write("\n".join(rst) + "\n")
     print(f"ir_report: {arguments.out}, {arguments.rst} and {arguments.png} written; "
