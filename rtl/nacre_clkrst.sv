@@ -5,6 +5,7 @@ module nacre_clkrst (
   input  logic spi_sclk,
   input  logic rst_n,
   input  logic test_mode,
+  input  logic scan_en,
 
   input  logic core_reset,
   input  logic input_reset,
@@ -50,19 +51,38 @@ module nacre_clkrst (
   assign rst_sys_n = test_mode ? rst_n : sys_release;
 
   // PIPELINE AND INPUT READ RESETS
+  logic pipe_stop;
+  logic vin_stop;
   logic pipe_run;
   logic vin_run;
+  logic control_change;
+  logic control_clk;
 
-  always_ff @(posedge clk or negedge rst_sys_n) begin
+  assign pipe_stop = core_reset | bist_hold;
+  assign vin_stop = pipe_stop | input_reset;
+
+  // The gate passes an edge only when one of the four registers changes. It also opens while rst_sys_n is low,
+  // for a simulation that starts with the reset already low and so sees no reset edge.
+  assign control_change = (pipe_run == pipe_stop) | (pipe_clear != pipe_stop)
+                        | (vin_run == vin_stop) | (vin_abort != input_reset);
+
+  nacre_clock_gate u_control_gate (
+    .clk     (clk),
+    .en      (control_change | ~rst_sys_n),
+    .test_en (scan_en),
+    .gclk    (control_clk)
+  );
+
+  always_ff @(posedge control_clk or negedge rst_sys_n) begin
     if (!rst_sys_n) begin
       pipe_run <= 1'b0;
       pipe_clear <= 1'b0;
       vin_run <= 1'b0;
       vin_abort <= 1'b0;
     end else begin
-      pipe_run <= ~(core_reset | bist_hold);
-      pipe_clear <= core_reset | bist_hold;
-      vin_run <= ~(core_reset | input_reset | bist_hold);
+      pipe_run <= ~pipe_stop;
+      pipe_clear <= pipe_stop;
+      vin_run <= ~vin_stop;
       vin_abort <= input_reset;
     end
   end

@@ -49,6 +49,7 @@ module nacre_core (
     .spi_sclk     (spi_sclk),
     .rst_n        (rst_n),
     .test_mode    (test_mode),
+    .scan_en      (scan_en),
     .core_reset   (core_reset),
     .input_reset  (input_reset),
     .bist_hold    (bist_hold),
@@ -111,6 +112,7 @@ module nacre_core (
     .clk            (clk),
     .rst_pipe_n     (rst_pipe_n),
     .scan_en        (scan_en),
+    .test_mode      (test_mode),
     .fifo_valid     (fifo_valid),
     .fifo_kind      (fifo_kind),
     .fifo_data      (fifo_data),
@@ -372,6 +374,7 @@ module nacre_core (
     .rst_pipe_n      (rst_pipe_n),
     .scan_en         (scan_en),
     .test_mode       (test_mode),
+    .pipe_clear      (pipe_clear),
     .col_valid       (col_valid),
     .col_pix         (col_pix),
     .col_first       (col_first),
@@ -414,6 +417,7 @@ module nacre_core (
   ) u_divider (
     .clk          (clk),
     .rst_pipe_n   (rst_pipe_n),
+    .scan_en      (scan_en),
     .in_valid     (div_in_valid),
     .in_dividend  (div_in_dividend),
     .in_divisor   (div_in_divisor),
@@ -476,6 +480,7 @@ module nacre_core (
   nacre_detail u_detail (
     .clk        (clk),
     .rst_pipe_n (rst_pipe_n),
+    .scan_en    (scan_en),
     .tone_valid (tone_valid),
     .tone       (tone),
     .base       (base),
@@ -579,6 +584,8 @@ module nacre_core (
   nacre_mbist u_mbist (
     .clk       (clk),
     .rst_sys_n (rst_sys_n),
+    .scan_en   (scan_en),
+    .test_mode (test_mode),
     .start     (bist_start),
     .busy      (bist_busy),
     .done      (bist_done),

@@ -2,6 +2,7 @@
 module nacre_detail (
   input  logic        clk,
   input  logic        rst_pipe_n,
+  input  logic        scan_en,
 
   input  logic        tone_valid,
   input  logic [7:0]  tone,
@@ -23,6 +24,7 @@ module nacre_detail (
   logic [13:0] below;
   logic [13:0] magnitude;
   logic [14:0] excess;
+  logic        cored_clk;
   logic [13:0] cored;   // |dc|
   logic        cored_negative;
   logic [7:0]  cored_tone;
@@ -34,11 +36,26 @@ module nacre_detail (
   assign magnitude = above[14] ? below : above[13:0];
   assign excess = {1'b0, magnitude} - {7'd0, cfg_core};
 
-  always_ff @(posedge clk) begin
+  nacre_clock_gate u_cored_gate (
+    .clk     (clk),
+    .en      (tone_valid | cored_valid),
+    .test_en (scan_en),
+    .gclk    (cored_clk)
+  );
+
+  always_ff @(posedge cored_clk) begin
     cored <= excess[14] ? 14'd0 : excess[13:0];
     cored_negative <= above[14];
     cored_tone <= tone;
     cored_tag <= tag;
+  end
+
+  always_ff @(posedge cored_clk or negedge rst_pipe_n) begin
+    if (!rst_pipe_n) begin
+      cored_valid <= 1'b0;
+    end else begin
+      cored_valid <= tone_valid;
+    end
   end
 
   // GAIN, CLIP AND SUM
@@ -49,6 +66,7 @@ module nacre_detail (
   logic [6:0]  clipped;  // |gc|
   logic [8:0]  raised;
   logic [8:0]  lowered;
+  logic        det_clk;
 
   assign scaled = cored * cfg_gain + (cored_negative ? 22'd15 : 22'd0);
   assign gained = 18'(scaled >> 4);
@@ -56,7 +74,14 @@ module nacre_detail (
   assign raised = {1'b0, cored_tone} + {2'b00, clipped};
   assign lowered = {1'b0, cored_tone} - {2'b00, clipped};
 
-  always_ff @(posedge clk) begin
+  nacre_clock_gate u_det_gate (
+    .clk     (clk),
+    .en      (cored_valid | det_valid),
+    .test_en (scan_en),
+    .gclk    (det_clk)
+  );
+
+  always_ff @(posedge det_clk) begin
     if (cored_negative) begin
       det_pixel <= lowered[8] ? 8'd0 : lowered[7:0];
     end else begin
@@ -65,13 +90,10 @@ module nacre_detail (
     det_tag <= cored_tag;
   end
 
-  // VALID
-  always_ff @(posedge clk or negedge rst_pipe_n) begin
+  always_ff @(posedge det_clk or negedge rst_pipe_n) begin
     if (!rst_pipe_n) begin
-      cored_valid <= 1'b0;
       det_valid <= 1'b0;
     end else begin
-      cored_valid <= tone_valid;
       det_valid <= cored_valid;
     end
   end

@@ -4,6 +4,7 @@ module nacre_divider #(
 ) (
   input  logic             clk,
   input  logic             rst_pipe_n,
+  input  logic             scan_en,
 
   input  logic             in_valid,
   input  logic [28:0]      in_dividend,
@@ -51,11 +52,20 @@ module nacre_divider #(
     end
 
     // STAGE REGISTERS
-    always_ff @(posedge clk) begin
+    logic stage_clk;
+
+    nacre_clock_gate u_stage_gate (
+      .clk     (clk),
+      .en      (valid_in | valid),
+      .test_en (scan_en),
+      .gclk    (stage_clk)
+    );
+
+    always_ff @(posedge stage_clk) begin
       tag <= tag_in;
     end
 
-    always_ff @(posedge clk or negedge rst_pipe_n) begin
+    always_ff @(posedge stage_clk or negedge rst_pipe_n) begin
       if (!rst_pipe_n) begin
         valid <= 1'b0;
       end else begin
@@ -69,7 +79,7 @@ module nacre_divider #(
       assign tag_in = in_tag;
       assign valid_in = in_valid;
 
-      always_ff @(posedge clk) begin
+      always_ff @(posedge stage_clk) begin
         quotient <= digits;
       end
     end else begin : g_next
@@ -78,7 +88,7 @@ module nacre_divider #(
       assign tag_in = g_stage[stage - 1].tag;
       assign valid_in = g_stage[stage - 1].valid;
 
-      always_ff @(posedge clk) begin
+      always_ff @(posedge stage_clk) begin
         quotient <= {g_stage[stage - 1].quotient, digits};
       end
     end
@@ -87,7 +97,7 @@ module nacre_divider #(
       logic [WIDTH-STEPS-1:0] remainder;
       logic [14:0]            divisor;
 
-      always_ff @(posedge clk) begin
+      always_ff @(posedge stage_clk) begin
         remainder <= remainder_out[WIDTH-STEPS-1:0];
         divisor <= divisor_in;
       end

@@ -1,6 +1,7 @@
 // One filter tap per cycle, from pixel difference to weighted pixel.
 module nacre_lane (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        tap_valid,
   input  logic [2:0]  tap_class,
   input  logic [13:0] tap_pixel,
@@ -12,7 +13,8 @@ module nacre_lane (
   input  logic [7:0]  range_weight,
   input  logic [2:0]  spatial_shift,
   output logic [21:0] product,
-  output logic [7:0]  weight
+  output logic [7:0]  weight,
+  output logic        product_valid
 );
 
   // RANGE INDEX
@@ -21,6 +23,7 @@ module nacre_lane (
   logic [13:0] distance;
   logic [4:0]  shifted;
   logic        saturated;
+  logic        index_clk;
   logic        index_valid;
   logic [13:0] index_pixel;
 
@@ -30,7 +33,14 @@ module nacre_lane (
   assign shifted = 5'(distance >> range_shift);
   assign saturated = |(distance & overflow_mask);
 
-  always_ff @(posedge clk) begin
+  nacre_clock_gate u_index_gate (
+    .clk     (clk),
+    .en      (tap_valid | index_valid),
+    .test_en (scan_en),
+    .gclk    (index_clk)
+  );
+
+  always_ff @(posedge index_clk) begin
     range_index <= saturated ? 5'd31 : shifted;
     spatial_class <= tap_class;
     index_valid <= tap_valid;
@@ -38,18 +48,40 @@ module nacre_lane (
   end
 
   // WEIGHT
+  // The sums read the weight and product of every lane in every cycle of a slot, so the edge after the last valid
+  // tap still passes to write them to zero.
+  logic        weight_clk;
+  logic        weight_valid;
   logic [7:0]  tap_weight;
   logic [13:0] weight_pixel;
 
-  always_ff @(posedge clk) begin
+  nacre_clock_gate u_weight_gate (
+    .clk     (clk),
+    .en      (index_valid | weight_valid),
+    .test_en (scan_en),
+    .gclk    (weight_clk)
+  );
+
+  always_ff @(posedge weight_clk) begin
     tap_weight <= index_valid ? range_weight >> spatial_shift : 8'd0;
     weight_pixel <= index_pixel;
+    weight_valid <= index_valid;
   end
 
   // PRODUCT
-  always_ff @(posedge clk) begin
+  logic product_clk;
+
+  nacre_clock_gate u_product_gate (
+    .clk     (clk),
+    .en      (weight_valid | product_valid),
+    .test_en (scan_en),
+    .gclk    (product_clk)
+  );
+
+  always_ff @(posedge product_clk) begin
     product <= tap_weight * weight_pixel;
     weight <= tap_weight;
+    product_valid <= weight_valid;
   end
 
 endmodule

@@ -3,6 +3,7 @@ module nacre_linebuf (
   input  logic        clk,
   input  logic        rst_pipe_n,
   input  logic        scan_en,
+  input  logic        test_mode,   // checks hold off in scan test
   input  logic        fifo_valid,
   input  logic [1:0]  fifo_kind,
   input  logic [13:0] fifo_data,
@@ -254,8 +255,31 @@ module nacre_linebuf (
     end
   end
 
+  // SEQUENCER ACTIVITY
+  // Every step, pop and drop above needs a FIFO entry or one of these modes, and the registers below are gated on
+  // that rather than on the decode itself.
+  logic sequencer_active;
+
+  assign sequencer_active = fifo_valid | (mode == MODE_FILL) | flushing
+                          | ((mode == MODE_LINE) & ((line_full & pad_left) | ending));
+
   // ROW AND FRAME STATE
-  always_ff @(posedge clk or negedge rst_pipe_n) begin
+  // The gate also opens while the pipeline reset is low, because a simulation that starts in reset sees no reset
+  // edge.
+  logic sequence_clk;
+  logic sequence_change;
+
+  assign sequence_change = ~rst_pipe_n | sequencer_active | (vin_abort & ~abort_last) | (tone_busy & ~tone_seen)
+                         | ((mode == MODE_TONE) & ~tone_busy);
+
+  nacre_clock_gate u_sequence_gate (
+    .clk     (clk),
+    .en      (sequence_change),
+    .test_en (scan_en),
+    .gclk    (sequence_clk)
+  );
+
+  always_ff @(posedge sequence_clk or negedge rst_pipe_n) begin
     if (!rst_pipe_n) begin
       mode <= MODE_IDLE;
       ending <= 1'b0;
@@ -264,9 +288,8 @@ module nacre_linebuf (
       flush_count <= '0;
       written <= '0;
       tone_seen <= 1'b0;
-      abort_last <= 1'b0;
+      last_buffer <= '0;
     end else begin
-      abort_last <= vin_abort;
       if (set_ending | (vin_abort & ~abort_last & frame_open)) begin
         ending <= 1'b1;
       end
@@ -310,6 +333,11 @@ module nacre_linebuf (
         mode <= MODE_LINE;
         ending <= 1'b0;
         written <= '0;
+      end
+      if (frame_done) begin
+        last_buffer <= row[2:0] - 3'd1;
+      end else if (row_end & ending & ~flushing) begin
+        last_buffer <= row[2:0];
       end
     end
   end
@@ -375,16 +403,6 @@ module nacre_linebuf (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_pipe_n) begin
-    if (!rst_pipe_n) begin
-      last_buffer <= '0;
-    end else if (frame_done) begin
-      last_buffer <= row[2:0] - 3'd1;
-    end else if (row_end & ending & ~flushing) begin
-      last_buffer <= row[2:0];
-    end
-  end
-
   assign frame_width = width;
 
   // LIVE PIXEL
@@ -402,16 +420,24 @@ module nacre_linebuf (
   end
 
   // STEPS
-  always_ff @(posedge clk or negedge rst_pipe_n) begin
+  // A busy step stands in for col_load. The reset term is there for the same reason as above.
+  logic step_clk;
+
+  nacre_clock_gate u_step_gate (
+    .clk     (clk),
+    .en      (~rst_pipe_n | sequencer_active | step_busy | (col_valid & col_ready)),
+    .test_en (scan_en),
+    .gclk    (step_clk)
+  );
+
+  always_ff @(posedge step_clk or negedge rst_pipe_n) begin
     if (!rst_pipe_n) begin
       step_busy <= 1'b0;
       step_half <= 1'b0;
       step_first <= 1'b0;
       step_emit <= 1'b0;
       step_tag <= '0;
-      write_follow <= 1'b0;
     end else begin
-      write_follow <= step_follow;
       if (step_loads) begin
         step_busy <= 1'b1;
         step_half <= pad_step ? ~width[0] : column[0];
@@ -462,13 +488,32 @@ module nacre_linebuf (
     write_word <= {step_parity ^ inject, step_pixel, ~even_parity ^ inject, even_pixel};
   end
 
-  always_ff @(posedge clk or negedge rst_pipe_n) begin
+  // STROBES AND EVENTS
+  // Sequencer activity stands in for the next values of the memory strobes, pops and events.
+  logic strobe_clk;
+  logic strobe_change;
+
+  assign strobe_change = sequencer_active | vin_abort | abort_last | write_follow | read_issue | read_delay
+                       | read_check | (|write_select) | fifo_pop | (|ev_par) | ev_ovfl | ev_drop | ev_size;
+
+  nacre_clock_gate u_strobe_gate (
+    .clk     (clk),
+    .en      (strobe_change),
+    .test_en (scan_en),
+    .gclk    (strobe_clk)
+  );
+
+  always_ff @(posedge strobe_clk or negedge rst_pipe_n) begin
     if (!rst_pipe_n) begin
+      abort_last <= 1'b0;
+      write_follow <= 1'b0;
       read_issue <= 1'b0;
       read_delay <= 1'b0;
       read_check <= 1'b0;
       write_select <= '0;
     end else begin
+      abort_last <= vin_abort;
+      write_follow <= step_follow;
       read_issue <= step_read;
       read_delay <= read_issue;
       read_check <= read_delay;
@@ -522,7 +567,7 @@ module nacre_linebuf (
     col_tag <= step_tag;
   end
 
-  always_ff @(posedge clk or negedge rst_pipe_n) begin
+  always_ff @(posedge step_clk or negedge rst_pipe_n) begin
     if (!rst_pipe_n) begin
       col_valid <= 1'b0;
     end else if (col_load) begin
@@ -555,7 +600,7 @@ module nacre_linebuf (
   end
 
   // EVENTS
-  always_ff @(posedge clk or negedge rst_pipe_n) begin
+  always_ff @(posedge strobe_clk or negedge rst_pipe_n) begin
     if (!rst_pipe_n) begin
       fifo_pop <= 1'b0;
       ev_par <= '0;
@@ -570,5 +615,14 @@ module nacre_linebuf (
       ev_size <= drop_pixel;
     end
   end
+
+  // CHECKS
+  // The reset only disables the checks here, it is not sampled as data.
+  /* verilator lint_off SYNCASYNCNET */
+  read_steps: assert property (@(posedge clk) disable iff ((rst_pipe_n !== 1'b1) || (test_mode !== 1'b0))
+    (read_delay == $past(read_issue)) && (read_check == $past(read_delay)));
+  select_cleared: assert property (@(posedge clk) disable iff ((rst_pipe_n !== 1'b1) || (test_mode !== 1'b0))
+    (write_select == 8'd0) || $past(step_write | write_follow));
+  /* verilator lint_on SYNCASYNCNET */
 
 endmodule

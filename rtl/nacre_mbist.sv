@@ -2,6 +2,8 @@
 module nacre_mbist (
   input  logic             clk,
   input  logic             rst_sys_n,
+  input  logic             scan_en,
+  input  logic             test_mode,   // checks hold off in scan test
 
   input  logic             start,
   output logic             busy,
@@ -42,6 +44,18 @@ module nacre_mbist (
   logic [8:0] count;
   logic       phase;   // 0 read, 1 write of a read-write pair
 
+  // CLOCK GATE
+  // Shut outside a run, apart from the edge that clears finish. The gate also opens while rst_sys_n is low, because
+  // a simulation that starts with the reset already low sees no reset edge.
+  logic bist_clk;
+
+  nacre_clock_gate u_bist_gate (
+    .clk     (clk),
+    .en      (start | busy | finish | ~rst_sys_n),
+    .test_en (scan_en),
+    .gclk    (bist_clk)
+  );
+
   // MARCH ELEMENTS
   // 0 up w0, 1 up r0 w1, 2 up r1 w0, 3 down r0 w1, 4 down r1 w0, 5 up r0
   logic has_read;
@@ -60,7 +74,7 @@ module nacre_mbist (
   assign op_read = has_read & ~phase;
   assign last_op = (element == 3'd5) && (count == 9'd511);
 
-  always_ff @(posedge clk or negedge rst_sys_n) begin
+  always_ff @(posedge bist_clk or negedge rst_sys_n) begin
     if (!rst_sys_n) begin
       state <= IDLE;
       gap <= '0;
@@ -167,7 +181,7 @@ module nacre_mbist (
 
   assign marching = state == MARCH;
 
-  always_ff @(posedge clk or negedge rst_sys_n) begin
+  always_ff @(posedge bist_clk or negedge rst_sys_n) begin
     if (!rst_sys_n) begin
       bist_men <= 1'b0;
       bist_wen <= 1'b0;
@@ -188,7 +202,7 @@ module nacre_mbist (
   logic [2:0] check_valid;
   logic [2:0] check_value;
 
-  always_ff @(posedge clk or negedge rst_sys_n) begin
+  always_ff @(posedge bist_clk or negedge rst_sys_n) begin
     if (!rst_sys_n) begin
       check_valid <= '0;
       check_value <= '0;
@@ -199,7 +213,7 @@ module nacre_mbist (
   end
 
   // FAILURES
-  always_ff @(posedge clk or negedge rst_sys_n) begin
+  always_ff @(posedge bist_clk or negedge rst_sys_n) begin
     if (!rst_sys_n) begin
       fail <= '0;
     end else if ((state == IDLE) && start) begin
@@ -212,5 +226,13 @@ module nacre_mbist (
       end
     end
   end
+
+  // CHECKS
+  /* verilator lint_off SYNCASYNCNET */
+  idle_outside_run: assert property (@(posedge clk) disable iff ((rst_sys_n !== 1'b1) || (test_mode !== 1'b0))
+    busy | (~bist_men & ~bist_wen & ~bist_ren & (check_valid == '0)));
+  finish_single_cycle: assert property (@(posedge clk) disable iff ((rst_sys_n !== 1'b1) || (test_mode !== 1'b0))
+    !($past(finish) & finish));
+  /* verilator lint_on SYNCASYNCNET */
 
 endmodule

@@ -103,56 +103,56 @@ module nacre_regs (
   // SOFT RESET PULSES
   logic [4:0] core_reset_count;
   logic [4:0] input_reset_count;
+  logic       core_reset_clk;
+  logic       input_reset_clk;
 
-  always_ff @(posedge clk or negedge rst_sys_n) begin
+  nacre_clock_gate u_core_reset_gate (
+    .clk     (clk),
+    .en      (core_reset | (write_ctrl & write_data[0]) | in_reset),
+    .test_en (scan_en),
+    .gclk    (core_reset_clk)
+  );
+
+  always_ff @(posedge core_reset_clk or negedge rst_sys_n) begin
     if (!rst_sys_n) begin
       core_reset <= 1'b0;
       core_reset_count <= '0;
     end else if (core_reset) begin
       core_reset_count <= core_reset_count + 5'd1;
       core_reset <= core_reset_count != 5'd31;
-    end else if (write_ctrl && write_data[0]) begin
+    end else begin
       core_reset <= 1'b1;
     end
   end
 
-  always_ff @(posedge clk or negedge rst_sys_n) begin
+  nacre_clock_gate u_input_reset_gate (
+    .clk     (clk),
+    .en      (input_reset | (write_ctrl & write_data[1]) | in_reset),
+    .test_en (scan_en),
+    .gclk    (input_reset_clk)
+  );
+
+  always_ff @(posedge input_reset_clk or negedge rst_sys_n) begin
     if (!rst_sys_n) begin
       input_reset <= 1'b0;
       input_reset_count <= '0;
     end else if (input_reset) begin
       input_reset_count <= input_reset_count + 5'd1;
       input_reset <= input_reset_count != 5'd31;
-    end else if (write_ctrl && write_data[1]) begin
+    end else begin
       input_reset <= 1'b1;
     end
   end
 
   assign bist_start = write_bist_ctrl & write_data[0];
 
-  // STATUS AND INTERRUPT
-  logic [5:0] status;
-  logic [5:0] status_event;
-  logic [5:0] irq_enable;
-
-  assign status_event = {bist_finish, ev_frame, ev_size, ev_drop, ev_ovfl, |ev_par};
-
-  always_ff @(posedge clk or negedge rst_sys_n) begin
-    if (!rst_sys_n) begin
-      status <= '0;
-      irq_enable <= '0;
-      stat_irq <= 1'b0;
-    end else begin
-      status <= (status & ~(write_status ? write_data[5:0] : 6'd0)) | status_event;
-      if (write_irq_enable) begin
-        irq_enable <= write_data[5:0];
-      end
-      stat_irq <= |(status & irq_enable);
-    end
-  end
-
-  // PARITY FLAGS AND COUNT
+  // STATUS, INTERRUPT AND PARITY FLAGS
+  logic [5:0]  status;
+  logic [5:0]  status_event;
+  logic [5:0]  irq_enable;
+  logic        irq_next;
   logic [7:0]  par_flags;
+  logic        flags_clk;
   logic [15:0] par_count;
   logic [3:0]  par_errors;
   logic [16:0] par_count_sum;
@@ -160,19 +160,35 @@ module nacre_regs (
   logic        par_count_load;
   logic        par_count_clk;
 
+  assign status_event = {bist_finish, ev_frame, ev_size, ev_drop, ev_ovfl, |ev_par};
+  assign irq_next = |(status & irq_enable);
+
+  // status_event includes every parity event, so it also covers par_flags.
+  nacre_clock_gate u_flags_gate (
+    .clk     (clk),
+    .en      ((|status_event) | write_status | write_par_flags | irq_next | stat_irq | in_reset),
+    .test_en (scan_en),
+    .gclk    (flags_clk)
+  );
+
+  always_ff @(posedge flags_clk or negedge rst_sys_n) begin
+    if (!rst_sys_n) begin
+      status <= '0;
+      par_flags <= '0;
+      stat_irq <= 1'b0;
+    end else begin
+      status <= (status & ~(write_status ? write_data[5:0] : 6'd0)) | status_event;
+      par_flags <= (par_flags & ~(write_par_flags ? write_data[7:0] : 8'd0)) | ev_par;
+      stat_irq <= irq_next;
+    end
+  end
+
+  // PARITY COUNT
   assign par_errors = 4'(ev_par[0]) + 4'(ev_par[1]) + 4'(ev_par[2]) + 4'(ev_par[3])
                     + 4'(ev_par[4]) + 4'(ev_par[5]) + 4'(ev_par[6]) + 4'(ev_par[7]);
   assign par_count_base = write_par_count ? 16'd0 : par_count;
   assign par_count_sum = {1'b0, par_count_base} + {13'd0, par_errors};
   assign par_count_load = write_par_count | (|ev_par);
-
-  always_ff @(posedge clk or negedge rst_sys_n) begin
-    if (!rst_sys_n) begin
-      par_flags <= '0;
-    end else begin
-      par_flags <= (par_flags & ~(write_par_flags ? write_data[7:0] : 8'd0)) | ev_par;
-    end
-  end
 
   nacre_clock_gate u_par_count_gate (
     .clk     (clk),
@@ -227,11 +243,21 @@ module nacre_regs (
   end
 
   // SMALL SETTINGS
-  always_ff @(posedge clk or negedge rst_sys_n) begin
+  logic settings_clk;
+
+  nacre_clock_gate u_settings_gate (
+    .clk     (clk),
+    .en      (write_range_shift | write_clip | write_par_inject | write_irq_enable | in_reset),
+    .test_en (scan_en),
+    .gclk    (settings_clk)
+  );
+
+  always_ff @(posedge settings_clk or negedge rst_sys_n) begin
     if (!rst_sys_n) begin
       cfg_range_shift <= 4'd4;
       cfg_clip <= 7'd48;
       cfg_par_inject <= '0;
+      irq_enable <= '0;
     end else begin
       if (write_range_shift) begin
         cfg_range_shift <= write_data[3:0];
@@ -241,6 +267,9 @@ module nacre_regs (
       end
       if (write_par_inject) begin
         cfg_par_inject <= write_data[3:0];
+      end
+      if (write_irq_enable) begin
+        irq_enable <= write_data[5:0];
       end
     end
   end
@@ -321,12 +350,21 @@ module nacre_regs (
   // SPATIAL TABLE
   localparam logic [4:0][2:0] SPATIAL_RESET = {3'd2, 3'd1, 3'd1, 3'd0, 3'd0};
 
-  always_ff @(posedge clk or negedge rst_sys_n) begin
+  logic spatial_clk;
+
+  nacre_clock_gate u_spatial_gate (
+    .clk     (clk),
+    .en      (write_spatial_table | in_reset),
+    .test_en (scan_en),
+    .gclk    (spatial_clk)
+  );
+
+  always_ff @(posedge spatial_clk or negedge rst_sys_n) begin
     if (!rst_sys_n) begin
       cfg_spatial <= SPATIAL_RESET;
     end else begin
       for (int index = 0; index < 5; index++) begin
-        if (write_spatial_table && (access_addr[2:0] == 3'(index))) begin
+        if (access_addr[2:0] == 3'(index)) begin
           cfg_spatial[index] <= write_data[2:0];
         end
       end

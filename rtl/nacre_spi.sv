@@ -44,20 +44,32 @@ module nacre_spi (
   logic        acknowledge;
   logic        acknowledge_toggle;
   logic [15:0] read_data;
+  logic        frame_read_clk;
 
   always_ff @(posedge spi_clk or negedge frame_rst_n) begin
     if (!frame_rst_n) begin
       bit_index <= '0;
-      frame_read <= 1'b0;
       shift_in <= '0;
     end else begin
       if (bit_index != 6'd32) begin
         bit_index <= bit_index + 6'd1;
       end
-      if (bit_index == 6'd0) begin
-        frame_read <= spi_mosi;
-      end
       shift_in <= {shift_in[20:0], spi_mosi};
+    end
+  end
+
+  nacre_clock_gate u_frame_read_gate (
+    .clk     (spi_clk),
+    .en      (bit_index == 6'd0),
+    .test_en (scan_en),
+    .gclk    (frame_read_clk)
+  );
+
+  always_ff @(posedge frame_read_clk or negedge frame_rst_n) begin
+    if (!frame_rst_n) begin
+      frame_read <= 1'b0;
+    end else begin
+      frame_read <= spi_mosi;
     end
   end
 
@@ -117,6 +129,7 @@ module nacre_spi (
   // HANDSHAKE IN CORE CLOCK
   logic request_seen;
   logic request_taken;
+  logic handshake_clk;
   logic read_clk;
 
   nacre_sync u_request_sync (
@@ -126,7 +139,16 @@ module nacre_spi (
     .q     (request_seen)
   );
 
-  always_ff @(posedge clk or negedge rst_sys_n) begin
+  // Open on a new request and on the edge after the access pulse. The gate also opens while rst_sys_n is low, for a
+  // simulation that starts with the reset already low and so sees no reset edge.
+  nacre_clock_gate u_handshake_gate (
+    .clk     (clk),
+    .en      ((request_seen ^ request_taken) | access_valid | ~rst_sys_n),
+    .test_en (scan_en),
+    .gclk    (handshake_clk)
+  );
+
+  always_ff @(posedge handshake_clk or negedge rst_sys_n) begin
     if (!rst_sys_n) begin
       request_taken <= 1'b0;
       access_valid <= 1'b0;
@@ -151,5 +173,11 @@ module nacre_spi (
   always_ff @(posedge read_clk) begin
     read_data <= access_read_data;
   end
+
+  // CHECKS
+  /* verilator lint_off SYNCASYNCNET */
+  access_single_cycle: assert property (@(posedge clk) disable iff ((rst_sys_n !== 1'b1) || (test_mode !== 1'b0))
+    access_valid == $past(request_seen ^ request_taken));
+  /* verilator lint_on SYNCASYNCNET */
 
 endmodule

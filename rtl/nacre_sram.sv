@@ -21,6 +21,7 @@ module nacre_sram (
   logic [31:0] macro_dout;
   logic        read_issued;
   logic        read_pending;
+  logic        read_clk;
   logic        dout_clk;
 
   // MACRO
@@ -47,13 +48,22 @@ module nacre_sram (
   // OUTPUT REGISTER
   assign read_issued = bist_en ? (bist_men & bist_ren) : (men & ren);
 
+  // The output register's gate sits below this one, so the wrapper's whole branch stops while the port is idle
+  // and read_pending does not take a gate of its own.
+  nacre_clock_gate u_read_gate (
+    .clk     (clk),
+    .en      (read_issued | read_pending),
+    .test_en (scan_en),
+    .gclk    (read_clk)
+  );
+
   // No reset: the flag settles one cycle after its inputs leave reset.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge read_clk) begin
     read_pending <= read_issued;
   end
 
   nacre_clock_gate u_dout_gate (
-    .clk     (clk),
+    .clk     (read_clk),
     .en      (read_pending),
     .test_en (scan_en),
     .gclk    (dout_clk)

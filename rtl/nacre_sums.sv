@@ -4,8 +4,11 @@ module nacre_sums #(
 ) (
   input  logic                   clk,
   input  logic                   rst_pipe_n,
+  input  logic                   scan_en,
+  input  logic                   test_mode,   // checks hold off in scan test
   input  logic [LANES-1:0][21:0] product,
   input  logic [LANES-1:0][7:0]  weight,
+  input  logic                   term_valid,  // every cycle of a slot, term_first to term_last
   input  logic                   term_first,
   input  logic                   term_last,
   output logic                   sum_valid,
@@ -27,17 +30,34 @@ module nacre_sums #(
   end
 
   // SLOT ACCUMULATION
-  always_ff @(posedge clk) begin
+  // The gate also passes the edge that clears sum_valid. Unless a slot follows, every term is zero then and the
+  // sums keep their value.
+  logic sum_clk;
+
+  nacre_clock_gate u_sum_gate (
+    .clk     (clk),
+    .en      (term_valid | sum_valid),
+    .test_en (scan_en),
+    .gclk    (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
     sum_ps <= next_ps;
     sum_ws <= next_ws;
   end
 
-  always_ff @(posedge clk or negedge rst_pipe_n) begin
+  always_ff @(posedge sum_clk or negedge rst_pipe_n) begin
     if (!rst_pipe_n) begin
       sum_valid <= 1'b0;
     end else begin
       sum_valid <= term_last;
     end
   end
+
+  // CHECKS
+  /* verilator lint_off SYNCASYNCNET */
+  slot_terms_clocked: assert property (@(posedge clk) disable iff ((rst_pipe_n !== 1'b1) || (test_mode !== 1'b0))
+    term_valid | ~(term_first | term_last));
+  /* verilator lint_on SYNCASYNCNET */
 
 endmodule

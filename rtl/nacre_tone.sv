@@ -107,7 +107,22 @@ module nacre_tone (
   assign tone_busy = build_active;
 
   // SEQUENCER
-  always_ff @(posedge clk or negedge rst_pipe_n) begin
+  // The gate passes every cycle of the short build states and of the curve pass, so the holds below stay. It also
+  // opens while the pipeline reset is low, because a simulation that starts in reset sees no reset edge.
+  logic sequence_clk;
+  logic sequence_change;
+
+  assign sequence_change = ~rst_pipe_n | frame_end_in | (build_active & (state != STATE_SUM))
+                         | (index_last & ((state == STATE_SWEEP) | (state == STATE_SUM)));
+
+  nacre_clock_gate u_sequence_gate (
+    .clk     (clk),
+    .en      (sequence_change),
+    .test_en (scan_en),
+    .gclk    (sequence_clk)
+  );
+
+  always_ff @(posedge sequence_clk or negedge rst_pipe_n) begin
     if (!rst_pipe_n) begin
       state <= STATE_SWEEP;
       phase <= 1'b0;
@@ -200,7 +215,23 @@ module nacre_tone (
     hist_addr <= video_in ? base_in[13:5] : index;
   end
 
-  always_ff @(posedge clk or negedge rst_pipe_n) begin
+  // MEMORY STROBES
+  // The divider's valid and the pass states stand in for the strobes' next values, which are deeper.
+  logic strobe_clk;
+  logic strobe_change;
+
+  assign strobe_change = div_out_valid | (state == STATE_SWEEP) | (state == STATE_SUM) | (state == STATE_CURVE)
+                       | hist_read | hist_write | read_delay | read_ready | read_done | lut_read | lut_write
+                       | div_req_valid | tone_valid;
+
+  nacre_clock_gate u_strobe_gate (
+    .clk     (clk),
+    .en      (strobe_change),
+    .test_en (scan_en),
+    .gclk    (strobe_clk)
+  );
+
+  always_ff @(posedge strobe_clk or negedge rst_pipe_n) begin
     if (!rst_pipe_n) begin
       hist_read <= 1'b0;
       hist_write <= 1'b0;
@@ -209,6 +240,8 @@ module nacre_tone (
       read_done <= 1'b0;
       lut_read <= 1'b0;
       lut_write <= 1'b0;
+      div_req_valid <= 1'b0;
+      tone_valid <= 1'b0;
     end else begin
       hist_read <= video_in | issue_read;
       hist_write <= (read_ready & video_phase) | issue_clear;
@@ -217,11 +250,25 @@ module nacre_tone (
       read_done <= read_ready;
       lut_read <= video_in;
       lut_write <= build_result;
+      div_req_valid <= issue;
+      tone_valid <= read_done & video_phase;
     end
   end
 
+  // WORDS READ
+  // The count must be zero at every clearing write. It is nonzero only in the cycle after a counted pixel, and
+  // hist_write opens the gate in that cycle to clear it. The reset term clears it after scan or a random start.
+  logic read_clk;
+
+  nacre_clock_gate u_read_gate (
+    .clk     (clk),
+    .en      (read_ready | hist_write | ~rst_pipe_n),
+    .test_en (scan_en),
+    .gclk    (read_clk)
+  );
+
   // count plus one for a pixel, zero for the clearing writes
-  always_ff @(posedge clk) begin
+  always_ff @(posedge read_clk) begin
     hist_count <= {19{read_ready & video_phase}} & (hist_dout[18:0] + 19'd1);
   end
 
@@ -348,14 +395,6 @@ module nacre_tone (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_pipe_n) begin
-    if (!rst_pipe_n) begin
-      div_req_valid <= 1'b0;
-    end else begin
-      div_req_valid <= issue;
-    end
-  end
-
   assign div_req_dividend = {2'd0, dividend};
   assign div_req_divisor = divisor;
   assign div_req_tag = {10'd0, request_index};
@@ -383,7 +422,8 @@ module nacre_tone (
     pixel_tag <= div_out_tag[17:14];
   end
 
-  always_ff @(posedge clk) begin
+  // the step is read only with read_done, one cycle after the word arrives
+  always_ff @(posedge read_clk) begin
     step <= lut_dout[27:16] - lut_dout[11:0];
   end
 
@@ -405,14 +445,6 @@ module nacre_tone (
     tag <= pixel_tag;
   end
 
-  always_ff @(posedge clk or negedge rst_pipe_n) begin
-    if (!rst_pipe_n) begin
-      tone_valid <= 1'b0;
-    end else begin
-      tone_valid <= read_done & video_phase;
-    end
-  end
-
   // CHECKS
   // The reset only disables the checks here, it is not sampled as data.
   /* verilator lint_off SYNCASYNCNET */
@@ -420,6 +452,10 @@ module nacre_tone (
     !video_in | (~hist_read & ~read_delay & ~read_ready));
   result_in_order: assert property (@(posedge clk) disable iff ((rst_pipe_n !== 1'b1) || (test_mode !== 1'b0))
     !div_out_valid | video_in | build_result);
+  tone_after_read: assert property (@(posedge clk) disable iff ((rst_pipe_n !== 1'b1) || (test_mode !== 1'b0))
+    tone_valid == $past(read_done & video_phase));
+  clear_writes_zero: assert property (@(posedge clk) disable iff ((rst_pipe_n !== 1'b1) || (test_mode !== 1'b0))
+    !hist_write | $past(read_ready & video_phase) | (hist_count == 19'd0));
   /* verilator lint_on SYNCASYNCNET */
 
 endmodule

@@ -100,7 +100,20 @@ module nacre_vin (
 
   assign push = push_wanted & ~fifo_full;
 
-  always_ff @(posedge pclk or negedge rst_vin_n) begin
+  // The framing gate opens on every load of the four registers: a change of the sampled frame valid, a frame end, a
+  // pixel and the edge after it, a full FIFO and a waiting overflow end. Both pixel clock gates also open while
+  // rst_vin_n is low, for a simulation that starts with the reset already low and so sees no reset edge.
+  logic framing_clk;
+  logic write_clk;
+
+  nacre_clock_gate u_framing_gate (
+    .clk     (pclk),
+    .en      ((sample_fval ^ fval_last) | frame_end | pixel_taken | pixel_last | fifo_full | overflow_wait | ~rst_vin_n),
+    .test_en (scan_en),
+    .gclk    (framing_clk)
+  );
+
+  always_ff @(posedge framing_clk or negedge rst_vin_n) begin
     if (!rst_vin_n) begin
       fval_last <= 1'b1;
       pixel_last <= 1'b0;
@@ -128,10 +141,17 @@ module nacre_vin (
   assign write_binary = gray_to_binary(write_gray);
   assign fifo_full = write_gray == {~read_gray_sync[4:3], read_gray_sync[2:0]};
 
-  always_ff @(posedge pclk or negedge rst_vin_n) begin
+  nacre_clock_gate u_write_gate (
+    .clk     (pclk),
+    .en      (push | ~rst_vin_n),
+    .test_en (scan_en),
+    .gclk    (write_clk)
+  );
+
+  always_ff @(posedge write_clk or negedge rst_vin_n) begin
     if (!rst_vin_n) begin
       write_gray <= '0;
-    end else if (push) begin
+    end else begin
       write_gray <= binary_to_gray(write_binary + 5'd1);
     end
   end
@@ -209,9 +229,11 @@ module nacre_vin (
   );
 
   // CHECKS
-  // The reset only disables the check here, it is not sampled as data.
+  // The resets only disable the checks here, they are not sampled as data.
   /* verilator lint_off SYNCASYNCNET */
   pop_when_valid: assert property (@(posedge clk) disable iff ((rst_vin_rd_n !== 1'b1) || (test_mode !== 1'b0)) !fifo_pop | fifo_valid);
+  pixel_flag_follows: assert property (@(posedge pclk) disable iff ((rst_vin_n !== 1'b1) || (test_mode !== 1'b0))
+    pixel_last == $past(pixel_taken));
   /* verilator lint_on SYNCASYNCNET */
 
 endmodule

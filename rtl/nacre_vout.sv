@@ -81,9 +81,38 @@ module nacre_vout (
   // a line keeps one period with lval low after its last pixel
   assign take = load & ~queue_empty & ~pipe_clear & ~(vout_lval & ~line_open);
 
-  always_ff @(posedge clk or negedge rst_sys_n) begin
+  // The pointer and framing gates also open while rst_sys_n is low, for a simulation that starts with the reset
+  // already low and so sees no reset edge.
+  logic write_clk;
+  logic read_clk;
+
+  nacre_clock_gate u_write_gate (
+    .clk     (clk),
+    .en      (det_valid | pipe_clear | ~rst_sys_n),
+    .test_en (scan_en),
+    .gclk    (write_clk)
+  );
+
+  always_ff @(posedge write_clk or negedge rst_sys_n) begin
     if (!rst_sys_n) begin
       write_pointer <= '0;
+    end else if (pipe_clear) begin
+      write_pointer <= '0;
+    end else begin
+      write_pointer <= write_pointer + 1'b1;
+    end
+  end
+
+  // out_pop is set with every take, so it also covers ev_frame.
+  nacre_clock_gate u_read_gate (
+    .clk     (clk),
+    .en      (take | pipe_clear | out_pop | ~rst_sys_n),
+    .test_en (scan_en),
+    .gclk    (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_sys_n) begin
+    if (!rst_sys_n) begin
       read_pointer <= '0;
       line_open <= 1'b0;
       frame_open <= 1'b0;
@@ -93,19 +122,13 @@ module nacre_vout (
       out_pop <= take;
       ev_frame <= take & head_frame_last & head_line_last;
       if (pipe_clear) begin
-        write_pointer <= '0;
         read_pointer <= '0;
         line_open <= 1'b0;
         frame_open <= 1'b0;
-      end else begin
-        if (det_valid) begin
-          write_pointer <= write_pointer + 1'b1;
-        end
-        if (take) begin
-          read_pointer <= read_pointer + 1'b1;
-          line_open <= ~head_line_last;
-          frame_open <= ~(head_frame_last & head_line_last);
-        end
+      end else if (take) begin
+        read_pointer <= read_pointer + 1'b1;
+        line_open <= ~head_line_last;
+        frame_open <= ~(head_frame_last & head_line_last);
       end
     end
   end
@@ -143,6 +166,8 @@ module nacre_vout (
     $past(load) | ({vout_de, vout_lval, vout_fval, vout_data} == $past({vout_de, vout_lval, vout_fval, vout_data})));
   queue_not_full: assert property (@(posedge clk) disable iff ((rst_sys_n !== 1'b1) || (test_mode !== 1'b0))
     !det_valid | ~queue_full | pipe_clear);
+  pop_follows_take: assert property (@(posedge clk) disable iff ((rst_sys_n !== 1'b1) || (test_mode !== 1'b0))
+    out_pop == $past(take));
   /* verilator lint_on SYNCASYNCNET */
 
 endmodule

@@ -7,6 +7,7 @@ module nacre_window #(
   input  logic             rst_pipe_n,
   input  logic             scan_en,
   input  logic             test_mode,   // checks hold off in scan test
+  input  logic             pipe_clear,
 
   input  logic             col_valid,
   input  logic [8:0][13:0] col_pix,
@@ -41,30 +42,58 @@ module nacre_window #(
 
   // SLOT SEQUENCE
   logic [SLOT-1:0] phase;   // one-hot cycle of the slot in progress
+  logic [3:1]      first_at;   // slot flags by lane stage
+  logic [3:1]      last_at;
   logic [4:0]      credit_count;   // 0 to QUEUE_DEPTH
   logic            column_accept;
   logic            slot_start;
+  logic            phase_clk;
+  logic            phase_wake;
 
   assign col_ready = ~|phase[SLOT-2:0] & |credit_count;
   assign column_accept = col_valid & col_ready;
   assign slot_start = column_accept & col_emit;
 
-  always_ff @(posedge clk or negedge rst_pipe_n) begin
+  // The start is taken here without its phase term, which the phase bits cover anyway.
+  assign phase_wake = (col_valid & col_emit & |credit_count) | |phase | |first_at | |last_at;
+
+  nacre_clock_gate u_phase_gate (
+    .clk     (clk),
+    .en      (phase_wake),
+    .test_en (scan_en),
+    .gclk    (phase_clk)
+  );
+
+  always_ff @(posedge phase_clk or negedge rst_pipe_n) begin
     if (!rst_pipe_n) begin
       phase <= '0;
+      first_at <= '0;
+      last_at <= '0;
     end else begin
       phase <= {phase[SLOT-2:0], slot_start};
+      first_at <= {first_at[2:1], phase[0]};
+      last_at <= {last_at[2:1], phase[SLOT-1]};
     end
   end
 
   // CREDITS
-  always_ff @(posedge clk or negedge rst_pipe_n) begin
+  // The gate also opens while rst_pipe_n is low. A simulation that starts with the reset already low sees no reset
+  // edge, and the count then takes its reset value from the clock. Outside test mode pipe_clear always comes with
+  // rst_pipe_n low, and it opens the gate as a clear of the count all the same.
+  logic credit_clk;
+
+  nacre_clock_gate u_credit_gate (
+    .clk     (clk),
+    .en      (slot_start | out_pop | pipe_clear | ~rst_pipe_n),
+    .test_en (scan_en),
+    .gclk    (credit_clk)
+  );
+
+  always_ff @(posedge credit_clk or negedge rst_pipe_n) begin
     if (!rst_pipe_n) begin
       credit_count <= 5'(QUEUE_DEPTH);
-    end else if (out_pop & ~slot_start) begin
-      credit_count <= credit_count + 5'd1;
-    end else if (slot_start & ~out_pop) begin
-      credit_count <= credit_count - 5'd1;
+    end else begin
+      credit_count <= credit_count + 5'(out_pop) - 5'(slot_start);
     end
   end
 
@@ -136,10 +165,12 @@ module nacre_window #(
   logic [LANES-1:0][2:0]  spatial_shift;
   logic [LANES-1:0][21:0] product;
   logic [LANES-1:0][7:0]  weight;
+  logic [LANES-1:0]       product_valid;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     nacre_lane u_lane (
       .clk(clk),
+      .scan_en(scan_en),
       .tap_valid(tap_valid[lane]),
       .tap_class(tap_class[lane]),
       .tap_pixel(tap_pixel[lane]),
@@ -151,7 +182,8 @@ module nacre_window #(
       .range_weight(range_weight[lane]),
       .spatial_shift(spatial_shift[lane]),
       .product(product[lane]),
-      .weight(weight[lane])
+      .weight(weight[lane]),
+      .product_valid(product_valid[lane])
     );
   end
 
@@ -166,28 +198,18 @@ module nacre_window #(
     .spatial_shift(spatial_shift)
   );
 
-  // SLOT FLAGS
-  logic [3:1] first_at;   // by lane stage
-  logic [3:1] last_at;
-
-  always_ff @(posedge clk or negedge rst_pipe_n) begin
-    if (!rst_pipe_n) begin
-      first_at <= '0;
-      last_at <= '0;
-    end else begin
-      first_at <= {first_at[2:1], phase[0]};
-      last_at <= {last_at[2:1], phase[SLOT-1]};
-    end
-  end
-
   // SUMS
+  // Group 0 has a tap in every cycle of a slot, so lane 0 marks the slot's cycles at the sums.
   nacre_sums #(
     .LANES(LANES)
   ) u_sums (
     .clk(clk),
     .rst_pipe_n(rst_pipe_n),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
     .product(product),
     .weight(weight),
+    .term_valid(product_valid[0]),
     .term_first(first_at[3]),
     .term_last(last_at[3]),
     .sum_valid(sum_valid),
