@@ -15,7 +15,7 @@ SDC_FILES = $(sort $(SDC) $(wildcard $(dir $(SDC))*.sdc))
 BASE_FILES = flow/config.mk tools/tools.mk
 FLOORPLAN_FILES = $(BASE_FILES) flow/pads.tcl flow/floorplan.tcl flow/scan.tcl flow/macros.tcl \
                   flow/pdn.tcl flow/tracks.tcl flow/fastroute.tcl
-PLACE_FILES = $(BASE_FILES) flow/scan.tcl flow/stitch.tcl flow/release_channels.tcl
+PLACE_FILES = $(BASE_FILES) flow/scan.tcl flow/stitch.tcl flow/release_channels.tcl flow/spares.tcl
 CTS_FILES = flow/cts.mk flow/cts_prepare.tcl flow/cts_finish.tcl flow/timing.tcl
 GRT_FILES = flow/route.mk flow/global_route_prepare.tcl flow/global_route_finish.tcl flow/route_layers.tcl \
             flow/timing.tcl flow/congestion_picture.tcl flow/congestion_map.py

@@ -37,13 +37,14 @@ export TYP_LIB_FILES = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25
 export DONT_USE_CELLS = sg13g2_IOPad*
 
 # FLOORPLAN
-# Core 1,657.92 x 1,655.64 um (3,454 sites by 438 rows): the signed-off cells
-# and the ten SRAMs (1,456,407 um2) fill 53.0% of it (doc/plan.rst). It sits
-# on the row grid of the die origin. The die, a whole number of microns so
-# that I/O fillers close the pad rows, leaves about 360 um a side for the seal
-# ring offset, bond pads, 180 um pad cells and the core ring.
-export DIE_AREA = 0 0 2378 2378
-export CORE_AREA = 360 362.88 2017.92 2018.52
+# Core 1,669.44 x 1,670.76 um (3,478 sites by 442 rows), the largest that the
+# die-area goal allows: the gated cells, the spare islands and the ten SRAMs
+# fill about 53.3% of it (doc/plan.rst). It sits on the row grid of the die
+# origin. The die, a whole number of microns so that I/O fillers close the pad
+# rows, leaves at least 357 um a side for the seal ring offset, bond pads,
+# 180 um pad cells and the core ring.
+export DIE_AREA = 0 0 2391 2391
+export CORE_AREA = 360 362.88 2029.44 2033.64
 export FOOTPRINT_TCL = $(FLOW_DIR)/pads.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl

@@ -41,6 +41,11 @@ proc scan_is_flop {inst} {
   expr {[$inst findITerm SCD] ne "NULL" && [$inst findITerm CLK] ne "NULL"}
 }
 
+# Spare cells keep their ties and join no chain.
+proc scan_is_spare {inst} {
+  string match spare_* [$inst getName]
+}
+
 # Every flop becomes its scan twin under the same name, and its scan enable
 # and that of every clock gate go to the scan_en pad.
 proc scan_swap {} {
@@ -52,6 +57,9 @@ proc scan_swap {} {
   set kept 0
   set loose_ties {}
   foreach inst [$block getInsts] {
+    if {[scan_is_spare $inst]} {
+      continue
+    }
     set master_name [[$inst getMaster] getName]
     if {[dict exists $::scan_twins $master_name]} {
       set twin [$db findMaster [dict get $::scan_twins $master_name]]
@@ -197,7 +205,7 @@ proc scan_stitch {chain_count chain_file} {
   set flops {}
   set loose_ties {}
   foreach inst [$block getInsts] {
-    if {![scan_is_flop $inst]} {
+    if {![scan_is_flop $inst] || [scan_is_spare $inst]} {
       continue
     }
     if {![$inst isPlaced]} {

@@ -21,6 +21,7 @@ LOWEST_SIGNAL_LAYER = "Metal1"
 HIGHEST_SIGNAL_LAYER = "Metal5"
 LOWEST_POWER_ONLY_LAYER = "TopMetal1"
 PADS_PER_SIDE = 17
+SPARE = re.compile(r"spare_\d+_\w+$")
 
 PAD_IN = "sg13g2_IOPadIn"
 PAD_OUT = "sg13g2_IOPadOut16mA"
@@ -146,8 +147,8 @@ def masters_known(design, library):
 def check_utilization(report, design, library, fill_cells, margin):
     dbu = design.dbu
     core = core_box(design)
-    cells = macros = 0.0
-    counted = 0
+    cells = macros = spares = 0.0
+    counted = spare_count = 0
     for component in design.components.values():
         macro = library.macros[component.master]
         if component.master in fill_cells or macro.kind.startswith("CORE SPACER"):
@@ -155,6 +156,9 @@ def check_utilization(report, design, library, fill_cells, margin):
         if macro.kind.startswith("CORE"):
             cells += macro.size[0] * macro.size[1]
             counted += 1
+            if SPARE.match(plain(component.name)):
+                spares += macro.size[0] * macro.size[1]
+                spare_count += 1
         elif macro.kind.startswith("BLOCK"):
             macros += macro.size[0] * macro.size[1]
             counted += 1
@@ -163,7 +167,8 @@ def check_utilization(report, design, library, fill_cells, margin):
     passed = abs(share - UTILIZATION_TARGET) <= margin
     report.item("utilization", passed,
                 f"{share:.1f}% ({cells:,.0f} um2 of standard cells and {macros:,.0f} um2 of macros, "
-                f"{counted} instances without fill and decap, over a core of {core_area:,.0f} um2; "
+                f"{counted} instances without fill and decap, {spare_count} of them spare cells of "
+                f"{spares:,.0f} um2 ({100.0 * spares / core_area:.2f} points), over a core of {core_area:,.0f} um2; "
                 f"target {UTILIZATION_TARGET:g} +- {margin:g} points)")
 
 

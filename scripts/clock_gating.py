@@ -21,10 +21,15 @@ CLOCK_GATE = re.compile(r"sg13g2_s?lgcp_\d+$")
 BUFFER = re.compile(r"sg13g2_(buf|dlygate\w*)_\d+$")
 INVERTER = re.compile(r"sg13g2_inv_\d+$")
 MULTIPLEXER = re.compile(r"sg13g2_mux2_\d+$")
+TIE = re.compile(r"sg13g2_tie(hi|lo)$")
 PAD_IN = re.compile(r"sg13g2_IOPadIn\w*$")
 PAD_OUT = re.compile(r"sg13g2_IOPad(Out|TriOut|InOut)\w*$")
 KIT_CELL = re.compile(r"(sg13g2_|RM_IHPSG13_)\w+$")
 CLOCK_PINS = ("CLK", "GATE", "GATE_N")
+
+# Spare flops of the layout, named spare_<island>_<cell>, have their clock
+# tied until an ECO takes them into use.
+SPARE = re.compile(r"spare_\d+_\w+$")
 
 # The plan counts the lanes and the sum trees as units, although the RTL
 # builds them inside the window.
@@ -273,6 +278,13 @@ class Design:
         self.paths = {}
         self.open = set()
 
+    def tied(self, bit):
+        if bit.startswith("constant"):
+            return True
+        drivers = self.drivers.get(bit, [])
+        return (len(drivers) == 1 and drivers[0][0] == "cell"
+                and bool(TIE.match(self.cells[drivers[0][1]][0])))
+
     def input_bit(self, cell, pin):
         bits = self.cells[cell][1].get(pin)
         if not bits or len(bits) != 1:
@@ -395,13 +407,18 @@ def main():
     units = defaultdict(lambda: [0, 0])
     groups = defaultdict(lambda: [0, set()])
     untraced = []
+    spares = []
     for instance, (kind, pins) in sorted(registers.items()):
         register = register_name(instance)
         clock_pins = [pin for pin in CLOCK_PINS if pin in pins]
         try:
             if len(clock_pins) != 1:
                 raise NetlistError(f"{kind} has no single clock pin")
-            paths = design.trace(design.input_bit(instance, clock_pins[0]))
+            clock_bit = design.input_bit(instance, clock_pins[0])
+            if SPARE.match(register) and design.tied(clock_bit):
+                spares.append(register)
+                continue
+            paths = design.trace(clock_bit)
         except NetlistError as error:
             untraced.append(f"{register}: {error}")
             continue
@@ -424,7 +441,10 @@ def main():
               f"{shown}{more}")
         print("1 failed")
         return 1
-    print(f"PASS clocks: every one of {len(registers)} registers traced to its source")
+    print(f"PASS clocks: every one of {len(registers) - len(spares)} registers traced to its source")
+    if spares:
+        print(f"PASS spares: {len(spares)} spare registers with a tied clock, left out of the table "
+              f"({', '.join(sorted(spares)[:3])}{' and more' if len(spares) > 3 else ''})")
 
     # TABLE
     width = max(len(unit) for unit in units) + 2

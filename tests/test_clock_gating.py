@@ -120,3 +120,49 @@ def test_fails_on_missing_netlist(tmp_path):
     code, output = run(tmp_path / "none.v")
     assert code == 1
     assert items(output, "FAIL") == {"input"}
+
+
+SPARE_ISLAND = """  wire spare_0_low;
+  wire spare_0_high;
+  sg13g2_tielo spare_0_tielo (
+    .L_LO(spare_0_low)
+  );
+  sg13g2_tiehi spare_0_tiehi (
+    .L_HI(spare_0_high)
+  );
+  sg13g2_sdfrbpq_1 spare_0_flop_a (
+    .CLK(CLOCK),
+    .D(spare_0_low),
+    .RESET_B(spare_0_high),
+    .SCD(spare_0_low),
+    .SCE(spare_0_low),
+    .Q()
+  );
+endmodule"""
+
+
+def test_spare_flop_with_tied_clock_is_reported_as_spare(tmp_path):
+    netlist = edited(tmp_path, "endmodule", SPARE_ISLAND.replace("CLOCK", "spare_0_low"))
+    code, output = run(netlist)
+    assert code == 0, output
+    assert items(output, "PASS") == {"input", "clocks", "spares"}
+    assert "PASS clocks: every one of 8 registers traced" in output
+    assert "PASS spares: 1 spare registers with a tied clock, left out of the table (spare_0_flop_a)" in output
+    assert re.search(r"^total\s+8\s+3\s+37\.5%$", output, re.MULTILINE)
+
+
+def test_spare_flop_in_use_is_counted(tmp_path):
+    netlist = edited(tmp_path, "endmodule", SPARE_ISLAND.replace("CLOCK", "clk_tree"))
+    code, output = run(netlist)
+    assert code == 0, output
+    assert "spares" not in items(output, "PASS")
+    assert re.search(r"^total\s+9\s+3\s+33\.3%$", output, re.MULTILINE)
+
+
+def test_fails_on_tied_clock_of_other_register(tmp_path):
+    netlist = edited(tmp_path, "endmodule",
+                     SPARE_ISLAND.replace("CLOCK", "spare_0_low").replace("spare_0_flop_a", "loose_flop"))
+    code, output = run(netlist)
+    assert code == 1
+    assert items(output, "FAIL") == {"clocks"}
+    assert "loose_flop: the clock net spare_0_low is driven by sg13g2_tielo spare_0_tielo" in output

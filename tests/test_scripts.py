@@ -98,6 +98,20 @@ def test_floorplan_fails_on_missing_def(tmp_path):
     assert items(output, "FAIL") == {"input"}
 
 
+def test_floorplan_counts_spare_cells(tmp_path):
+    text = open(case("floorplan_good.def")).read()
+    spared = tmp_path / "spared.def"
+    spared.write_text(text.replace("- u_core/bulk_0 nacre_test_bulk + PLACED", "- spare_0_bulk nacre_test_bulk + FIXED"))
+    code, output = run("check_floorplan.py", str(spared), "--settings", case("floorplan_good.mk"),
+                       "--chains", case("floorplan_good_chains.txt"), "--lef", case("floorplan_bulk.lef"))
+    _, plain_output = floorplan("floorplan_good")
+    assert code == 0, output
+    share = re.search(r"^PASS utilization: ([\d.]+)%", output, re.MULTILINE)
+    assert share and share.group(1) == re.search(r"^PASS utilization: ([\d.]+)%", plain_output, re.MULTILINE).group(1)
+    assert re.search(r"1 of them spare cells of [\d,]+ um2", output)
+    assert "0 of them spare cells of 0 um2" in plain_output
+
+
 # CURRENT DENSITY
 def density(folder, layout=None):
     return run("check_current_density.py", folder, "--scale", "1.25", "--def", layout or case("current_density.def"))
