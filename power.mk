@@ -61,18 +61,24 @@ FAST_CORNER = fast_1p32V_m40C
 FAST_SRAM_CORNER = fast_1p32V_m55C
 FAST_MACRO_MW ?= 1.70
 
+# Release 1.0 was judged at the typical corner with HIST's typical figure. The typical view repeats those settings,
+# so that power before and after a change compares at one corner.
+TYPICAL_CORNER = typ_1p20V_25C
+TYPICAL_MACRO_MW ?= 1.33
+
 power_config = mkdir -p $(dir $(1)) && \
   sed -E -e 's|^(synth\|def\|odb\|gds) = "build/nacre/results/|\1 = "$(POWER_RESULTS)/|' \
     -e 's|^workload = .*|workload = "$(2)"|' -e 's|^from_ns = .*|from_ns = $(3)|' -e 's|^to_ns = .*|to_ns = $(4)|' \
     -e '$(if $(5),s|^macro_mw\.$(SRAM_MACRO) = .*|macro_mw.$(SRAM_MACRO) = $(5)|,/^macro_mw\./d)' \
-    -e '$(if $(6),s|^\[power\]$$|[power]\ncorner = "$(6)"|)' $(POWER_CONFIG_BASE) > $(1) && \
+    -e '/^corner = /d' -e 's|^\[power\]$$|[power]\ncorner = "$(6)"|' $(POWER_CONFIG_BASE) > $(1) && \
   for line in 'synth = "$(POWER_RESULTS)/synth.v"' 'def = "$(POWER_RESULTS)/final.def"' \
     'odb = "$(POWER_RESULTS)/final.odb"' 'gds = "$(POWER_RESULTS)/final.gds"' 'workload = "$(2)"' \
-    'from_ns = $(3)' 'to_ns = $(4)' $(if $(5),'macro_mw.$(SRAM_MACRO) = $(5)') $(if $(6),'corner = "$(6)"'); do \
+    'from_ns = $(3)' 'to_ns = $(4)' $(if $(5),'macro_mw.$(SRAM_MACRO) = $(5)') 'corner = "$(6)"'; do \
     grep -qxF "$$line" $(1) || { echo "power: $(1) lacks the line $$line"; exit 1; }; \
   done && $(if $(5),true,! grep -q '^macro_mw' $(1)) && signoff validate $(1)
 
-.PHONY: sram-power-fast power-units power-blanking power-blanking-config power-fast power-fast-config
+.PHONY: sram-power-fast power-units power-blanking power-blanking-config power-fast power-fast-config \
+  power-typical power-typical-config
 
 sram-power-fast:
 	$(MAKE) --no-print-directory sram-power POWER_CORNER=$(FAST_SRAM_CORNER) POWER_DIR=$(POWER_OUT)/sram-fast
@@ -88,7 +94,7 @@ power-units:
 	  > $(UNITS_OUT); status=$$?; cat $(UNITS_OUT); exit $$status
 
 power-blanking-config:
-	@$(call power_config,$(POWER_OUT)/blanking/nacre.toml,$(BLANKING_RUN),$(BLANKING_FROM_NS),$(BLANKING_TO_NS),$(BLANKING_MACRO_MW))
+	@$(call power_config,$(POWER_OUT)/blanking/nacre.toml,$(BLANKING_RUN),$(BLANKING_FROM_NS),$(BLANKING_TO_NS),$(BLANKING_MACRO_MW),$(TYPICAL_CORNER))
 
 power-blanking: power-blanking-config
 	signoff run $(POWER_OUT)/blanking/nacre.toml -j $(POWER_JOBS) --only power --out $(POWER_OUT)/blanking/signoff \
@@ -106,7 +112,16 @@ power-fast: power-fast-config
 	tail -n 1 $(POWER_OUT)/fast/signoff.log | grep -q '^SIGNOFF PARTIAL'
 	$(MAKE) --no-print-directory power-fast-reports
 
-.PHONY: power-fast-reports
+power-typical-config:
+	@$(call power_config,$(POWER_OUT)/typical/nacre.toml,test=workload,"power_start_ns","power_end_ns",$(TYPICAL_MACRO_MW),$(TYPICAL_CORNER))
+
+power-typical: power-typical-config
+	signoff run $(POWER_OUT)/typical/nacre.toml -j $(POWER_JOBS) --only power,ir --out $(POWER_OUT)/typical/signoff \
+	  > $(POWER_OUT)/typical/signoff.log 2>&1 || { tail -n 20 $(POWER_OUT)/typical/signoff.log; exit 1; }
+	tail -n 1 $(POWER_OUT)/typical/signoff.log | grep -q '^SIGNOFF PARTIAL'
+	$(MAKE) --no-print-directory power-typical-reports
+
+.PHONY: power-fast-reports power-typical-reports
 
 # The drop and current density reports and the own current density check, on the fast run
 power-fast-reports:
@@ -116,3 +131,12 @@ power-fast-reports:
 	  REPORT_DEF=$(POWER_RESULTS)/final.def REPORTS_OUT=$(POWER_OUT)/fast/reports
 	python3 scripts/check_current_density.py $(POWER_OUT)/fast/signoff --scale 1.25 --def $(POWER_RESULTS)/final.def \
 	  > $(POWER_OUT)/fast/current_density.txt; status=$$?; tail -n 5 $(POWER_OUT)/fast/current_density.txt; exit $$status
+
+# The drop and current density reports and the own current density check, on the typical run
+power-typical-reports:
+	$(MAKE) --no-print-directory power-units UNITS_RUN=$(POWER_OUT)/typical/signoff \
+	  UNITS_CONFIG=$(POWER_OUT)/typical/nacre.toml UNITS_OUT=$(POWER_OUT)/typical/units.txt
+	$(MAKE) --no-print-directory ir-report current-density-report SIGNOFF_OUT=$(POWER_OUT)/typical/signoff \
+	  REPORT_DEF=$(POWER_RESULTS)/final.def REPORTS_OUT=$(POWER_OUT)/typical/reports
+	python3 scripts/check_current_density.py $(POWER_OUT)/typical/signoff --scale 1.25 --def $(POWER_RESULTS)/final.def \
+	  > $(POWER_OUT)/typical/current_density.txt; status=$$?; tail -n 5 $(POWER_OUT)/typical/current_density.txt; exit $$status

@@ -72,15 +72,20 @@ stage = "layout"
 reason = "scan flops, chain stitching and lockup latches are added by the layout flow after synthesis"
 
 # POWER WINDOW
+# The fast corner draws the most power (release 1.0's layout: 67.96 mW against
+# 55.28 mW at typical), so the grid is judged there. The SRAM's view at 1.32 V
+# is characterised at -55 C.
 [power]
 workload = "test=workload"
 from_ns = "power_start_ns"
 to_ns = "power_end_ns"
+corner = "fast_1p32V_m40C"
 # The analysis weights each SRAM access condition by the product of its
 # enables' separate duty cycles, and so charges a quarter to a thirteenth of
-# the accesses (runs/2026-12-25-sram-power.rst). HIST's access power, counted
-# on the workload by make sram-power, is added to every SRAM.
-macro_mw.RM_IHPSG13_1P_512x32_c2_bm_bist = 1.33
+# the accesses (runs/2026-12-25-sram-power.rst). HIST's access power at the
+# fast corner, counted on the workload by make sram-power-fast, is added to
+# every SRAM.
+macro_mw.RM_IHPSG13_1P_512x32_c2_bm_bist = 1.70
 
 # STRUCTURE
 [[allow]]
