@@ -211,7 +211,7 @@ for {set center_y [expr {[$core yMin] + $pitch / 2}]} {$center_y < [$core yMax]}
     lappend spare_nets $high
     set low_nets {}
     foreach tie {tielo_flop tielo_a tielo_b} {
-      set net [odb::dbNet_create $block "${stem}_${tie}"]
+      set net [odb::dbNet_create $block "${stem}_[string map {tielo low} $tie]"]
       [[dict get $cells $tie] findITerm L_LO] connect $net
       dict set low_nets $tie $net
       lappend spare_nets $net
