@@ -11,7 +11,10 @@ of ``runs/2026-12-25-signoff.rst``; where it has not, the row stays open. The
 review eased no requirement. DR-15 and DR-16 come from the later reading,
 DR-17 from our own work. DR-18 to DR-23 come from a reading of the signed-off
 51.2% layout and its records, DR-24 to DR-27 from the closure that followed;
-their state refers to ``runs/2026-12-25-closure.rst``.
+their state refers to ``runs/2026-12-25-closure.rst``. DR-28 to DR-37 come
+from the review of the release 1.1 plan (clock gating throughout and spare
+cells), read against the requirements and the plan only, before the RTL was
+changed; their state refers to ``runs/2026-12-25-release-1.1.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -276,3 +279,96 @@ their state refers to ``runs/2026-12-25-closure.rst``.
        least 9.8 um from every vertical SRAM edge.
      - CI's flow-log check of the grid step
      - passed (CI on ``1a9314c``: no grid warning)
+   * - DR-28
+     - A stage's valid flag sits behind a gate opened by the input valid
+       alone. In cycle 5 of a slot lanes 9 to 17 get no tap, the gate shuts
+       with ``index_valid`` at 1, and column 7 is added twice. In the detail
+       path ``cored_valid`` stays 1 and every pixel is queued about six
+       times.
+     - high
+     - One gate per stage, opened by its input valid or its own valid, for
+       data, flag and zero-forced terms together.
+     - bench, all twelve runs on RTL and netlists
+     - open
+   * - DR-29
+     - ``sample_data`` gated on the sampled line valid misses the first
+       pixel of each line, which arrives on the same edge as the rising
+       ``vin_lval``.
+     - high
+     - The pad capture registers stay free and are listed with their
+       reason.
+     - bench ``smoke``, ``frames`` and ``borders``
+     - open
+   * - DR-30
+     - Eighty spare islands add 17,700 um2 and take utilization from
+       53.4% to 54.1%, out of the 53 +- 0.5 point window. At 53.0% exactly
+       the die would be 5.729 million um2, over the goal.
+     - high
+     - The core is sized again from the 1.1 netlist with the spares, inside
+       the die-area goal, and the island count is derived from that budget.
+     - own floorplan check on the final layout; sign-off die area
+     - open
+   * - DR-31
+     - The window's ``first_at`` and ``last_at`` shift behind a gate that
+       shuts when the phase empties, so the last slot of a line never
+       closes and its pixel waits for the next line.
+     - medium
+     - The gate is opened by a start or any bit of ``phase``, ``first_at``
+       or ``last_at``.
+     - bench ``workload`` (latency) and ``short_line``
+     - open
+   * - DR-32
+     - ``hist_count`` was forced to zero when no pixel is counted. Under
+       a load-condition gate it keeps the last count, which a reader
+       without a valid would add.
+     - medium
+     - ``hist_count`` follows the stage rule, so it is written to zero
+       after the last counted pixel.
+     - bench ``frames`` and ``workload`` (tone curve against the model)
+     - open
+   * - DR-33
+     - ``credit_count`` loads on a start or a pop only. A ``pipe_clear``
+       with results queued loses their credits, and a full queue
+       deadlocks the engine.
+     - medium
+     - Synchronous clears count as load conditions and open the gates of
+       the registers that they clear.
+     - bench ``resets`` (soft resets in mid-traffic)
+     - open
+   * - DR-34
+     - The power saving cannot be read from the plan. Vertical blanking
+       is not idle (four flushed rows and the curve build), most in-line
+       gaps are single cycles, the peak window has no blanking, and a gate
+       on one flop saves nothing.
+     - medium
+     - Before and after at the same window, corner and SRAM figure, by
+       unit and for the clock tree; a blanking window after the curve
+       build; small groups share a gate.
+     - power runs of the release 1.1 record
+     - open
+   * - DR-35
+     - The enable budget of a gate was stated as the whole cycle. The
+       gate's clock pin sees the edge ahead of its flops, and strobe
+       enables carry next-state logic.
+     - low
+     - Budget stated against the gate's pin; sign-off times each gate's
+       enable as a clock-gating check.
+     - sign-off timing in every mode and corner
+     - open
+   * - DR-36
+     - Spare flops with a tied clock fail the clock-gating report; one tie
+       cell drives 23 pins against the fanout limit of 8; a grid of islands
+       drops cells into the SRAM pin channels and the line-buffer gap.
+     - low
+     - The report names and counts ``spare_*`` cells; ties are split so that
+       none drives more than eight pins; grid points in the channels and
+       the gap are dropped.
+     - ``make clock-gating`` on the final netlist; sign-off electrical; own floorplan check
+     - open
+   * - DR-37
+     - ``pixel_last`` and ``overflow_wait`` of the video input appear in
+       neither the gated nor the free list.
+     - low
+     - Both are gated by the pulse rule and listed.
+     - ``make clock-gating``
+     - open

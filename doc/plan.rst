@@ -296,20 +296,23 @@ Sizes, as set in ``flow/config.mk`` and the floorplan scripts:
   over what sign-off found, and ended at 51.2%. That layout (``runs/``) had
   659,208 um2 of cells and 797,199 um2 of SRAMs, 1,456,407 um2 in all,
   which at 53% needs 2,747,900 um2.
-* The core is 1,657.92 x 1,655.64 um (3,454 sites by 438 rows, 2,744,919
-  um2), which gives 53.06% at that area. The final layout ends at 53.4%
-  (release-build-1). Utilization counts cells and SRAMs
-  over the whole core box, keep-out included, and must end within 0.5 points
-  of 53% on the final layout.
-* The die adds about 360 um a side for the seal ring offset, bond pads, the
-  180 um pad cells and the core ring, so it is 2,378 um square (5,654,884
-  um2). Each pad row is 1,738 um long. The 80 um pads sit at a 103 um pitch
-  with 23 um gaps, so no two pads abut, and I/O fillers close the gaps.
+* Release 1.0's core was 1,657.92 x 1,655.64 um (2,744,919 um2) and ended
+  at 53.4% (release-build-1). Release 1.1 adds the clock gates and the
+  spare islands, so its core is the largest that the die-area goal allows:
+  1,669.44 x 1,670.76 um (3,478 sites by 442 rows, 2,789,198 um2). The
+  final layout ends at 53.3% (run release-1.1-main). Utilization counts
+  cells, spares and SRAMs over the whole core box, keep-out included, and
+  must end within 0.5 points of 53% on the final layout. 53.0% exactly would
+  need a die of 2,393.6 um, over the goal.
+* The die adds at least 357 um a side for the seal ring offset, bond pads,
+  the 180 um pad cells and the core ring, so it is 2,391 um square
+  (5,716,881 um2, against the goal's 5,720,000). Each pad row is 1,751 um
+  long. The 80 um pads sit at a 104 um pitch with 24 um gaps, so no two
+  pads abut, and I/O fillers close the gaps.
 * The core ring's inner edge stands 4.5 um outside the core, with two 10 um
   rings on TopMetal1 and TopMetal2 5 um apart.
-* The keep-out is 331.68 x 332.64 um, a fifth of the core edge rounded up
-  to whole sites and rows.
-* LB0 stands 351.54 um above the core origin (a fifth of the core edge plus
+* The keep-out is 333.89 x 334.15 um, a fifth of the core edge.
+* LB0 stands 355.32 um above the core origin (a fifth of the core edge plus
   20 um, on the row grid). The upper SRAM of a pair stands 351.54 um above
   the lower one, which leaves a 160 um channel, and the two pairs of a column
   563.22 um apart, with 20 um between back-to-back SRAMs. The east column
@@ -323,7 +326,7 @@ Sizes, as set in ``flow/config.mk`` and the floorplan scripts:
   LB4 and LUT overflowed instead. A density limit in the gap made the
   overflow worse, because it pushed the logic to the gap's ends. HIST and
   LUT stand at the core's east edge,
-  1,241.28 um east of the origin.
+  1,252.80 um east of the origin.
 
 The placed and routed figures, run by run, are in ``runs/``.
 
@@ -524,28 +527,53 @@ its outputs left open.
    * - ``sg13g2_sdfrbpq_1``, the design's scan flop
      - 2
      - 127.0
-   * - ``sg13g2_tielo``, ``sg13g2_tiehi``
-     - 2
-     - 14.5
+   * - ``sg13g2_tielo``
+     - 3
+     - 21.8
+   * - ``sg13g2_tiehi``
+     - 1
+     - 7.3
    * - island
-     - 13
-     - 221.3
+     - 15
+     - 235.9
 
-The islands sit on a grid of about 150 um over the core. A grid point is
-dropped where the island would fall inside the sensor keep-out or within
-an SRAM's halo, so about 80 islands remain, one for every 470 logic cells
-or so (37,207 cells in release 1.0). They add about 1,040 cells and
-17,700 um2 (estimate, 80 islands), which is 0.64% of the release 1.0 core.
+The library limits a pin's fanout to eight, so the two flops take one
+tie-low cell for their data, scan and clock pins, the gates share two more,
+and the tie-high cell holds the two resets.
 
-The islands enter in the layout flow, after global placement and before
-the scan chains are stitched. Synthesis and the RTL never see them, so
-equivalence compares the same logic as before and finds the spares with
-no load. Each instance is named ``spare_<island>_<cell>`` and placed FIXED,
-the gates are marked dont-touch so that repair leaves them alone, the
-flops stay out of the scan chains (their scan enable and data tied low,
-their clock tied low and their reset tied high), and fill goes around
-them. LVS sees them like any other cell. The cell count is given with and
-without them, and utilization counts them.
+The count follows from the utilization budget. The die-area goal allows a
+die of at most 2,391 um, so a core of 1,669.44 x 1,670.76 um
+(2,789,198 um2) and 53.5% of it is 1,492,220 um2. Release 1.0's final
+cells and SRAMs took 1,466,631 um2, the gates and enables of release 1.1
+add about 7,000 um2 after scan and repair, which leaves about 18,500 um2.
+We spend about 16,000 um2 of it on spares and keep the rest for the tree
+and repair of the new netlist. That is about 70 islands, one for every 650
+placed cells.
+
+The islands sit on a square grid over the core. Its pitch gives one island
+to every 550 placed cells over the area of the rows, 150.72 um at 44,842
+cells. Each grid point takes the nearest free spot within a third of the
+pitch, on the rows and clear of the sensor keep-out, the SRAMs and their
+halos, the SRAM channels and the gap between the two line-buffer columns,
+whose logic has no tracks to spare. A point with no such spot is dropped,
+so 69 of the 81 points hold an island. They add 1,035 cells and
+16,275 um2, 0.58 points of utilization (run release-1.1-main, final
+utilization 53.3%).
+
+The islands enter in the layout flow in the hook after the second global
+placement, ahead of timing repair and detailed placement. The scan chains
+are stitched after the first global placement, so no spare flop is seen by
+the stitch, and the scan step also skips every ``spare_*`` cell by name.
+Synthesis and the RTL never see them, so equivalence compares the same
+logic as before and finds the spares with no load. Each instance is named
+``spare_<island>_<cell>`` and placed FIXED, and their origins are listed
+in ``reports/3_spares.rpt``. The gates, the ties and the tie nets are
+marked dont-touch so that repair leaves them alone. The flops are not,
+because the clock tree builder refuses a dont-touch flop. Their clock, data
+and scan pins are tied low and their reset high, so no clock reaches them
+and the tree passes them by. The clock-gating report lists them as spares.
+Fill goes around them and LVS sees them like any other cell. The cell
+count is given with and without them, and utilization counts them.
 
 Clock gating
 ------------
@@ -715,21 +743,24 @@ Test and clock tree
   and corner, and the worst ones are reported apart from the register
   paths.
 
-Release 1.0 report
-~~~~~~~~~~~~~~~~~~
+Report
+~~~~~~
 
-``scripts/clock_gating.py`` (``make clock-gating``) reads the flat
-synthesized netlist and follows each register's clock pin back through
-buffers, inverters, pads and the test clock multiplexers. A register counts
-as gated when every path to its clock source passes a clock gate. The check
-fails on a line it cannot read, on a clock that reaches anything else (logic,
-a constant, an undriven net) and on a netlist with no register. The figures
-below come from run clock-gating-1, on the netlist synthesized from the
-frozen RTL (commit ``a112343``). It has 4,681
-registers and 104 clock gates. Every register traced to ``clk``, to
-``vin_pclk`` or ``spi_sclk`` through their test multiplexers, or to a gate on
-one of them. No register is clocked from another register, so the ``clk``/4
-divider in ``nacre_vout`` drives only the ``vout_clk`` pad.
+``scripts/clock_gating.py`` (``make clock-gating``) reads a flat netlist and
+follows each register's clock pin back through buffers, inverters, pads,
+the test clock multiplexers and clock gates. A register counts as gated
+when every path to its clock source passes a clock gate. The check fails on
+a line it cannot read, on a clock that reaches anything else (logic, a
+constant, an undriven net) and on a netlist with no register. Spare flops,
+whose clock is tied low, are named and counted apart.
+
+The figures below come from run clock-gating-2, on the netlist synthesized
+from the release 1.1 RTL. It has 4,717 registers and 195 clock gates (104
+in release 1.0), and 98.1% of the registers sit behind a gate (58.0% in
+release 1.0, run clock-gating-1). The routed netlist of run
+release-1.1-main gives the same figures for every unit, adds the ten
+lockup latches of the scan chains (nine of them behind a gate) for 4,635 of
+4,727, and lists the 138 spare flops apart.
 
 .. list-table::
    :header-rows: 1
@@ -739,100 +770,92 @@ divider in ``nacre_vout`` drives only the ``vout_clk`` pad.
      - Registers
      - Gated
      - Share
-   * - ``u_core.u_vin``
-     - ``nacre_vin``
-     - 310
-     - 265
-     - 85.5%
-   * - ``u_core.u_linebuf``
-     - ``nacre_linebuf``
-     - 267
-     - 213
-     - 79.8%
-   * - ``u_core.u_lb0`` to ``u_lb7``, together
-     - ``nacre_sram``
-     - 264
-     - 256
-     - 97.0%
    * - ``u_core.u_window``
      - ``nacre_window``
      - 1,184
-     - 1,168
-     - 98.6%
+     - 1,184
+     - 100.0%
    * - ``u_core.u_window.g_lane[0..17].u_lane``, together
      - ``nacre_lane``
-     - 1,350
-     - 0
-     - 0.0%
+     - 1,386
+     - 1,386
+     - 100.0%
    * - ``u_core.u_window.u_sums``
      - ``nacre_sums``
      - 45
-     - 0
-     - 0.0%
+     - 45
+     - 100.0%
    * - ``u_core.u_divider``
      - ``nacre_divider``
      - 156
-     - 0
-     - 0.0%
-   * - ``u_core.u_tone``
-     - ``nacre_tone``
-     - 253
-     - 208
-     - 82.2%
-   * - ``u_core.u_hist`` and ``u_lut``, together
-     - ``nacre_sram``
-     - 66
-     - 64
-     - 97.0%
+     - 156
+     - 100.0%
    * - ``u_core.u_detail``
      - ``nacre_detail``
      - 37
-     - 0
-     - 0.0%
-   * - ``u_core.u_vout``
-     - ``nacre_vout``
-     - 187
-     - 171
-     - 91.4%
-   * - ``u_core.u_spi``
-     - ``nacre_spi``
-     - 94
-     - 41
-     - 43.6%
+     - 37
+     - 100.0%
+   * - ``u_core.u_tone``
+     - ``nacre_tone``
+     - 253
+     - 253
+     - 100.0%
+   * - ``u_core.u_hist`` and ``u_lut``, together
+     - ``nacre_sram``
+     - 66
+     - 66
+     - 100.0%
+   * - ``u_core.u_linebuf``
+     - ``nacre_linebuf``
+     - 267
+     - 267
+     - 100.0%
+   * - ``u_core.u_lb0`` to ``u_lb7``, together
+     - ``nacre_sram``
+     - 264
+     - 264
+     - 100.0%
    * - ``u_core.u_regs``
      - ``nacre_regs``
      - 393
-     - 330
-     - 84.0%
+     - 393
+     - 100.0%
    * - ``u_core.u_mbist``
      - ``nacre_mbist``
      - 67
-     - 0
-     - 0.0%
+     - 67
+     - 100.0%
+   * - ``u_core.u_vout``
+     - ``nacre_vout``
+     - 187
+     - 185
+     - 98.9%
+   * - ``u_core.u_vin``
+     - ``nacre_vin``
+     - 310
+     - 274
+     - 88.4%
+   * - ``u_core.u_spi``
+     - ``nacre_spi``
+     - 94
+     - 45
+     - 47.9%
    * - ``u_core.u_clkrst``
      - ``nacre_clkrst``
      - 8
-     - 0
-     - 0.0%
+     - 4
+     - 50.0%
    * - total
-     -
-     - 4,681
-     - 2,716
-     - 58.0%
+     - 
+     - 4,717
+     - 4,626
+     - 98.1%
 
 ``nacre_tables`` has no registers. The SRAM clock pins are not registers and
-are not counted. The routed netlist of the 51.2% layout (signoff-record-1)
-gives the same figures for every unit and adds the ten lockup latches of the scan chains,
-for 2,724 of 4,691 (58.1%). Seven of them are clocked through the gate of
-input FIFO entry 0 and one through the gate of output queue entry 2.
+are not counted.
 
-Ungated registers in release 1.0
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The 1,965 ungated registers fall into the groups below. The reasons come
-from the always blocks of each unit's RTL. A register "loads every edge" when
-its always block assigns it with no condition. In the netlist, none of these
-except ``bit_index`` carries an enable in its instance name.
+The 91 registers without a gate are the groups that the rules above leave
+free:
 
 .. list-table::
    :header-rows: 1
@@ -841,187 +864,30 @@ except ``bit_index`` carries an enable in its instance name.
      - Registers
      - Count
      - Clock
-     - Reason
-   * - lanes
-     - ``range_index``, ``spatial_class``, ``index_valid``, ``index_pixel``,
-       ``tap_weight``, ``weight_pixel``, ``product``, ``weight``
-     - 1,350
-     - ``clk``
-     - pipeline stages that load every edge
-   * - sums
-     - ``sum_ps``, ``sum_ws``, ``sum_valid``
-     - 45
-     - ``clk``
-     - slot accumulator and its flag, loaded every edge
-   * - divider
-     - ``g_stage[*]`` ``remainder``, ``divisor``, ``quotient``, ``tag``,
-       ``valid``
-     - 156
-     - ``clk``
-     - pipeline stages that load every edge
-   * - detail
-     - ``cored``, ``cored_negative``, ``cored_tone``, ``cored_tag``,
-       ``cored_valid``, ``det_pixel``, ``det_tag``, ``det_valid``
-     - 37
-     - ``clk``
-     - pipeline stages that load every edge
-   * - tone
-     - ``hist_read``, ``hist_write``, ``read_delay``, ``read_ready``,
-       ``read_done``, ``lut_read``, ``lut_write``, ``hist_count``, ``step``,
-       ``div_req_valid``, ``tone_valid``
-     - 40
-     - ``clk``
-     - memory strobes, the count written back and the curve step, loaded
-       every edge (``hist_count`` is forced to zero when no pixel is
-       counted)
-   * - window
-     - ``phase``, ``first_at``, ``last_at``
-     - 11
-     - ``clk``
-     - slot phase and lane-stage flags, shifted every edge
-   * - line buffer
-     - ``abort_last``, ``write_follow``, ``read_issue``, ``read_delay``,
-       ``read_check``, ``write_select``, ``fifo_pop``, ``ev_par``,
-       ``ev_ovfl``, ``ev_drop``, ``ev_size``
-     - 25
-     - ``clk``
-     - strobes and event pulses, loaded every edge
-   * - SRAM wrappers
-     - ``read_pending`` in each of the ten
-     - 10
-     - ``clk``
-     - the enable of the output register's own gate, loaded every edge
-   * - BIST
-     - ``bist_men``, ``bist_wen``, ``bist_ren``, ``bist_addr``,
-       ``bist_data``, ``check_valid``, ``check_value``, ``finish``
-     - 20
-     - ``clk``
-     - BIST port and check pipeline, loaded every edge (constant outside a
-       run)
-   * - registers
-     - ``status``, ``par_flags``, ``stat_irq``
-     - 15
-     - ``clk``
-     - sticky flags that take the events every edge
+   * - clocks and resets, SPI, video input
+     - the two-flop synchronizers ``u_sys_sync``, ``u_vin_sync``,
+       ``u_request_sync``, ``u_acknowledge_sync``, ``u_read_sync``,
+       ``u_write_sync``
+     - 28
+     - the receiving side's
+   * - video input
+     - ``sample_data``, ``sample_lval``, ``sample_fval``
+     - 16
+     - ``vin_pclk``
    * - video output
-     - ``phase``, ``out_pop``, ``ev_frame``
-     - 4
-     - ``clk``
-     - the ``clk``/4 counter and two pulses, loaded every edge
-   * - clocks and resets
-     - ``pipe_run``, ``pipe_clear``, ``vin_run``, ``vin_abort``
-     - 4
-     - ``clk``
-     - reset controls, loaded every edge
-   * - SPI
-     - ``request_taken``, ``access_valid``
+     - ``phase``, the ``clk``/4 counter
      - 2
      - ``clk``
-     - toggle edge detector, loaded every edge
-   * - video input
-     - ``sample_data``, ``sample_lval``, ``sample_fval``, ``fval_last``,
-       ``pixel_last``, ``overflow_wait``
-     - 19
-     - ``vin_pclk``
-     - pad capture and framing, loaded every pixel clock edge
    * - SPI
      - ``shift_in``, ``shift_out``, ``bit_index``
      - 44
      - ``spi_sclk``
-     - shift registers and bit counter, loaded every SPI edge. The SPI clock
-       runs only during a frame, and ``bit_index`` holds only at 32, after
-       the last bit.
-   * - video input, SPI, clocks and resets
-     - ``u_read_sync``, ``u_write_sync``, ``u_acknowledge_sync``,
-       ``u_request_sync``, ``u_sys_sync``, ``u_vin_sync``
-     - 28
-     - the receiving side's
-     - two-flop synchronizers, which must sample every edge
    * - SPI
      - ``u_arm``
      - 1
      - ``spi_sclk``
-     - arming flag, set and cleared only asynchronously. Its data input is
-       its own output, so no clock edge changes it.
 
 In test mode ``clk`` replaces ``vin_pclk`` and ``spi_sclk`` through the test
-clock multiplexers, and ``scan_en`` opens every gate during shift.
-
-Open in release 1.0
-~~~~~~~~~~~~~~~~~~~
-
-These 154 registers hold their value in some cycles and have no gate in the
-frozen RTL, so the exception for registers that load every edge does not
-cover them. The synthesized netlist names each of them as a register with
-an enable, held through logic on the free clock.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Unit
-     - Registers
-     - Count
-     - Clock
-     - Loads when
-   * - BIST
-     - ``state``, ``gap``, ``memory``, ``element``, ``count``, ``phase``,
-       ``busy``, ``hold``, ``bist_en``, ``done``, ``pass``, ``fail``
-     - 47
-     - ``clk``
-     - sequencer steps and failures, during a BIST run and at its start
-       and end
-   * - registers
-     - ``cfg_range_shift``, ``cfg_clip``, ``cfg_par_inject``,
-       ``cfg_spatial``, ``irq_enable``
-     - 36
-     - ``clk``
-     - an SPI write to the register
-   * - registers
-     - ``core_reset``, ``core_reset_count``, ``input_reset``,
-       ``input_reset_count``
-     - 12
-     - ``clk``
-     - a soft reset write and the 32 cycles of its pulse
-   * - line buffer
-     - ``mode``, ``ending``, ``line_full``, ``pad_count``, ``flush_count``,
-       ``written``, ``tone_seen``, ``last_buffer``, ``step_busy``,
-       ``step_half``, ``step_first``, ``step_emit``, ``step_tag``,
-       ``col_valid``
-     - 29
-     - ``clk``
-     - sequencer events, steps and column handshakes
-   * - video output
-     - ``write_pointer``, ``read_pointer``, ``line_open``, ``frame_open``
-     - 12
-     - ``clk``
-     - a result written or taken, or a pipeline clear
-   * - video input
-     - ``in_frame``, ``write_gray``
-     - 6
-     - ``vin_pclk``
-     - a frame edge or a FIFO push
-   * - window
-     - ``credit_count``
-     - 5
-     - ``clk``
-     - a slot start or an output pop, not both
-   * - tone
-     - ``state``, ``phase``, ``lut_valid``
-     - 5
-     - ``clk``
-     - curve build steps
-   * - SPI
-     - ``frame_read``, ``acknowledge_toggle``
-     - 2
-     - ``spi_sclk``, ``clk``
-     - bit 0 of a frame, an access
-
-Together with the registers that load every edge, the synchronizers and the
-arming flag, 4,527 of the 4,681 registers (96.7%) are gated or exempt. The
-lanes load every edge by construction, and they also load between lines and
-frames, when no slot runs. A gate on the slot phase would stop them there,
-but that is an RTL change. The 154 open registers stay ungated in this
-release because the RTL is frozen. They are small groups (at most 47 bits
-each) that load rarely, and the synthesis keeps their enable multiplexers
-because every register is kept under its source name for the sign-off's
-RTL check.
+clock multiplexers, and ``scan_en`` opens every gate during shift. The
+release 1.0 report, with its 1,965 ungated and 154 open registers, is kept
+in ``runs/2026-12-25-release-1.1.rst``.
