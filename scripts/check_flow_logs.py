@@ -31,6 +31,8 @@ SETUP_HEADER = re.compile(r"^\S.*\bcheck_setup\s*$")
 NAMES_HEADER = re.compile(r"^Placement check_setup names\s*$")
 GENERATED_PORT = re.compile(r"create_generated_clock\b.*\[get_ports\s+\{?([^\]\}\s]+)\}?\]")
 UNCONSTRAINED = re.compile(r"There (?:is|are) (\d+) unconstrained endpoints?")
+UNCLOCKED = re.compile(r"There (?:is|are) (\d+) unclocked register/latch pins?")
+SPARE_CLOCK = re.compile(r"^spare_\d+_flop_\w+/CLK$")
 PLACEMENT_RAN = re.compile(r"^\[INFO FLW-0012\] Placement violations")
 PLACEMENT_FAILED = re.compile(r"^\[(?:WARNING|ERROR) DPL-\d+\]\s*(.*check failed.*)")
 MACRO_MESSAGE = re.compile(r"^\[(?:WARNING|ERROR) (?:MPL|DPL)-\d+\]\s*(.*)")
@@ -146,16 +148,24 @@ def main():
             named = named_warnings(logs[SUPPLY_LOG]) if logs[SUPPLY_LOG] is not None else None
             clock_ports = generated_clock_ports(arguments.sdc_dir)
             findings = []
+            spares = []
             if named is None:
                 findings.append(f"{SUPPLY_LOG} has no list of endpoint names")
             else:
-                # A forwarded clock's port has no data to time, so it is left out.
+                # A forwarded clock's port has no data to time, so it is left out. A spare flop's clock pin is
+                # tied low in the layout, so it is counted apart.
                 for warning, names in named:
                     if not names:
                         findings.append(f"{warning} (no names listed)")
+                    if UNCLOCKED.search(warning):
+                        spares += [name for name in names if SPARE_CLOCK.match(name)]
+                        names = [name for name in names if not SPARE_CLOCK.match(name)]
                     findings += [f"{'unconstrained endpoint' if UNCONSTRAINED.search(warning) else 'no constraint'} {name}"
                                  for name in names if name not in clock_ports]
             report.item("unconstrained", findings, "every endpoint is constrained but forwarded clock ports")
+            if spares:
+                print(f"PASS spares: {len(spares)} spare flop clock pins tied low and left unclocked "
+                      f"({', '.join(spares[:2])}{' and more' if len(spares) > 2 else ''})")
 
     if logs[MACRO_LOG] is not None and logs[PLACEMENT_LOG] is not None:
         findings = [f"{MACRO_LOG}: {match.group(1)}"

@@ -16,6 +16,7 @@ TREE = "clock tree"
 GATES = "clock gates"
 PADS = "pads"
 PHYSICAL = "fill and antenna"
+SPARES = "spare cells"
 UNASSIGNED = "unassigned"
 
 # Output pins of the kit's standard cells. Any other pin is taken as an input.
@@ -115,6 +116,8 @@ def unit_of_name(name):
 def fixed_group(name, cell):
     if PHYSICAL_CELLS.match(cell):
         return PHYSICAL
+    if re.match(r"spare_\d+_", name):
+        return SPARES
     if RING_CELLS.match(cell) or name.startswith(("pad_", "IO_")):
         return PADS
     if GATE_CELLS.match(cell):
@@ -152,7 +155,7 @@ def assign(power, netlist):
         if len(names) <= SPREAD_FANOUT:
             for name in names:
                 neighbours[name].update(names)
-    spreading = {PADS, TREE, GATES, PHYSICAL}
+    spreading = {PADS, TREE, GATES, PHYSICAL, SPARES}
     while True:
         found = {}
         for name, group in groups.items():
@@ -185,7 +188,7 @@ def order(group):
         return (0, group)
     if group in UNITS:
         return (UNITS.index(group), group)
-    fixed = [TREE, GATES, PADS, PHYSICAL, UNASSIGNED]
+    fixed = [TREE, GATES, PADS, SPARES, PHYSICAL, UNASSIGNED]
     return (len(UNITS) + 1 + fixed.index(group), group) if group in fixed else (len(UNITS), group)
 
 

@@ -81,3 +81,23 @@ def test_missing_placement_check_fails(tmp_path):
     code, output = check(folder)
     assert code == 1
     assert items(output, "FAIL") == {"placement"}
+
+
+def test_spare_clock_pins_counted_apart(tmp_path):
+    folder = repaired(tmp_path)
+    with open(folder / "3_6_place_def.log", "a") as log:
+        log.write("Warning: There are 2 unclocked register/latch pins.\n  spare_0_flop_a/CLK\n  spare_0_flop_b/CLK\n")
+    code, output = check(folder)
+    assert code == 0, output
+    assert "PASS spares: 2 spare flop clock pins" in output
+
+
+def test_unclocked_register_fails(tmp_path):
+    folder = repaired(tmp_path)
+    with open(folder / "3_6_place_def.log", "a") as log:
+        log.write("Warning: There are 2 unclocked register/latch pins.\n  spare_0_flop_a/CLK\n"
+                  "  u_core.u_vin.in_frame/CLK\n")
+    code, output = check(folder)
+    assert code == 1, output
+    assert "no constraint u_core.u_vin.in_frame/CLK" in output
+    assert "spare_0_flop_a" not in output.split("FAIL unconstrained")[1].splitlines()[0]
