@@ -289,7 +289,7 @@ changed; their state refers to ``runs/2026-12-25-release-1.1.rst``.
      - One gate per stage, opened by its input valid or its own valid, for
        data, flag and zero-forced terms together.
      - bench, all twelve runs on RTL and netlists
-     - open
+     - passed (bench 12 of 12 on RTL; gatesim 24 of 24 on both netlists, release-1.1-main)
    * - DR-29
      - ``sample_data`` gated on the sampled line valid misses the first
        pixel of each line, which arrives on the same edge as the rising
@@ -298,7 +298,7 @@ changed; their state refers to ``runs/2026-12-25-release-1.1.rst``.
      - The pad capture registers stay free and are listed with their
        reason.
      - bench ``smoke``, ``frames`` and ``borders``
-     - open
+     - passed (bench smoke, frames and borders, release-1.1-main)
    * - DR-30
      - Eighty spare islands add 17,700 um2 and take utilization from
        53.4% to 54.1%, out of the 53 +- 0.5 point window. At 53.0% exactly
@@ -307,7 +307,7 @@ changed; their state refers to ``runs/2026-12-25-release-1.1.rst``.
      - The core is sized again from the 1.1 netlist with the spares, inside
        the die-area goal, and the island count is derived from that budget.
      - own floorplan check on the final layout; sign-off die area
-     - open
+     - passed (53.3% on the final layout; die 5,716,881 um2)
    * - DR-31
      - The window's ``first_at`` and ``last_at`` shift behind a gate that
        shuts when the phase empties, so the last slot of a line never
@@ -316,7 +316,7 @@ changed; their state refers to ``runs/2026-12-25-release-1.1.rst``.
      - The gate is opened by a start or any bit of ``phase``, ``first_at``
        or ``last_at``.
      - bench ``workload`` (latency) and ``short_line``
-     - open
+     - passed (workload latency 63 cycles as in 1.0; short_line)
    * - DR-32
      - ``hist_count`` was forced to zero when no pixel is counted. Under
        a load-condition gate it keeps the last count, which a reader
@@ -325,7 +325,7 @@ changed; their state refers to ``runs/2026-12-25-release-1.1.rst``.
      - ``hist_count`` follows the stage rule, so it is written to zero
        after the last counted pixel.
      - bench ``frames`` and ``workload`` (tone curve against the model)
-     - open
+     - passed (bench frames and workload against the model)
    * - DR-33
      - ``credit_count`` loads on a start or a pop only. A ``pipe_clear``
        with results queued loses their credits, and a full queue
@@ -334,7 +334,7 @@ changed; their state refers to ``runs/2026-12-25-release-1.1.rst``.
      - Synchronous clears count as load conditions and open the gates of
        the registers that they clear.
      - bench ``resets`` (soft resets in mid-traffic)
-     - open
+     - passed (bench resets)
    * - DR-34
      - The power saving cannot be read from the plan. Vertical blanking
        is not idle (four flushed rows and the curve build), most in-line
@@ -345,7 +345,7 @@ changed; their state refers to ``runs/2026-12-25-release-1.1.rst``.
        unit and for the clock tree; a blanking window after the curve
        build; small groups share a gate.
      - power runs of the release 1.1 record
-     - open
+     - passed (power-typical-1.1, power-blanking-1.1, power-fast-1.0; runs/2026-12-25-release-1.1.rst)
    * - DR-35
      - The enable budget of a gate was stated as the whole cycle. The
        gate's clock pin sees the edge ahead of its flops, and strobe
@@ -354,7 +354,7 @@ changed; their state refers to ``runs/2026-12-25-release-1.1.rst``.
      - Budget stated against the gate's pin; sign-off times each gate's
        enable as a clock-gating check.
      - sign-off timing in every mode and corner
-     - open
+     - passed (release-1.1-main slack, 63 items; worst gate enable +0.984 ns)
    * - DR-36
      - Spare flops with a tied clock fail the clock-gating report; one tie
        cell drives 23 pins against the fanout limit of 8; a grid of islands
@@ -364,11 +364,11 @@ changed; their state refers to ``runs/2026-12-25-release-1.1.rst``.
        none drives more than eight pins; grid points in the channels and
        the gap are dropped.
      - ``make clock-gating`` on the final netlist; sign-off electrical; own floorplan check
-     - open
+     - passed (clock-gating-2 on the routed netlist; electrical 28 of 28; own floorplan check)
    * - DR-37
      - ``pixel_last`` and ``overflow_wait`` of the video input appear in
        neither the gated nor the free list.
      - low
      - Both are gated by the pulse rule and listed.
      - ``make clock-gating``
-     - open
+     - passed (clock-gating-2: both behind the framing gate)

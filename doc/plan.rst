@@ -342,24 +342,41 @@ TopMetal1 straps start 21.84 um from the core's west edge, so that every
 vertical SRAM edge is at least 9.8 um from a strap's center: a strap on an
 edge cannot place its vias down to the rails beside the SRAM.
 
-Power is analysed at the typical corner (1.20 V, 25 C, nominal RC), the
-sign-off's default. It is the corner of the average power that the board
-will see and the one at which the SRAM figure below is priced, so the
-figures add up. The kit ships power for every view of the SRAM and the
-pads, but the other corners were not analysed. At fast the SRAM accesses
-cost 26 to 30% more and at slow 17 to 19% less. Every power figure is an
-estimate from the typical Liberty and the workload's activity.
+Sign-off analyses power, drop and current density at the fast corner
+(1.32 V, -40 C, minimum RC), because that corner draws the most. On
+release 1.0's layout the workload window took 67.96 mW at fast against
+55.28 mW at typical (runs ``power-fast-1.0`` and release-build-1), since
+dynamic power grows with the square of the supply and leakage at -40 C is
+small. The SRAM's view at 1.32 V is characterised at -55 C, and sign-off
+takes that file for the fast corner, so the SRAM figures there are for
+-55 C while cells and pads are for -40 C. The pads' power is their
+Liberty's figure at the board's 10 pF loads. Every power figure is an
+estimate from Liberty and the workload's activity, simulated on the final
+netlist without cell delays, so glitches are left out.
 
-Peak power was estimated at 25 to 40 mW. Sign-off measures 55.3 mW on the
-workload's window (run release-build-1), 10.5 mW of it in the pads and
-14.1 mW in the SRAMs, which includes the SRAM figure below and so counts
-about 9.3 mW high. 1.25 times peak is then about 68 mW, or 57 mA a rail at
-1.2 V. The specification allows a static drop of 2% at 1.25 times peak,
-which is 1.6% at the peak itself, the figure that sign-off measures: 19 mV
-at 1.2 V. The measured drop is 0.371% on VDD and 0.339% on VSS.
+Peak power was estimated at 25 to 40 mW. On release 1.1 the workload's
+window (rows 8 to 17) takes 63.50 mW at fast (run release-1.1-main),
+of it 12.57 mW in the pads and 18.16 mW in the SRAMs, which includes
+the SRAM figure below and so counts high. At typical it takes 51.67 mW
+(run power-typical-1.1), 3.61 mW below release 1.0's 55.28 mW at the same
+settings. 1.25 times the fast peak is then about 79.4 mW, or 60 mA a rail
+at 1.32 V. The specification allows a static drop of 2% at 1.25 times
+peak, which is 1.6% at the peak itself, the figure that sign-off measures:
+21 mV at 1.32 V. The measured drop is 0.379% (5.01 mV) on VDD and 0.353% (4.66 mV) on VSS.
 
-Current density stays under 70% of the kit's limits at 1.25 times peak
-(worst 35.6% of that allowance, on a VSS Metal1 rail, run release-build-1). The SG13G2 Process Specification, section 2.15, gives the
+Power with no pixel in flight is measured on a window of vertical
+blanking in the bench's ``frames`` run: 635,000 to 675,000 ns, after the
+last output row of the first frame has left (``vout_fval`` falls at
+634,706 ns) and before the second frame starts (``vin_fval`` rises at
+675,006 ns). The curve build for the next frame runs in its first 13 us
+(the last HIST and LUT access at 647,794 ns). ``make power-blanking`` runs
+it at typical without the SRAM figure, which stands for peak-load
+accesses. Release 1.0 took 18.82 mW there and release 1.1 takes 6.79 mW,
+of which 3.64 mW is the forwarded ``vout_clk`` driving its 10 pF.
+
+Current density stays under 70% of the kit's limits at 1.25 times the
+fast-corner peak (worst 35.2% of that allowance, on a VSS Metal1 rail, run
+release-1.1-main). The SG13G2 Process Specification, section 2.15, gives the
 limits per via for the cut layers (0.4 mA for Via1 to Via4, 1.4 mA for
 TopVia1, 10 mA for TopVia2) and per micron of width for the metals (1 mA on
 Metal1, 2 mA on Metal2 to Metal5, 15 mA on TopMetal1, 16 mA on TopMetal2).
@@ -468,18 +485,19 @@ in 6.9 each). The line buffers are read once in 13.9 cycles, and each read
 cycle writes one of them. Figures of run sram-power-1.
 
 Sign-off takes one figure per macro, added to each instance on top of its
-own analysis. We give it the busiest SRAM's, HIST at 1.33 mW (rounded up),
-so that the drop near HIST and LUT is not understated::
+own analysis. We give it the busiest SRAM's at the power corner, HIST at
+1.70 mW at fast (1.33 mW at typical), so that the drop near HIST and LUT
+is not understated::
 
     [power]
-    macro_mw.RM_IHPSG13_1P_512x32_c2_bm_bist = 1.33
+    corner = "fast_1p32V_m40C"
+    macro_mw.RM_IHPSG13_1P_512x32_c2_bm_bist = 1.70
 
-This counts high. Ten times 1.33 mW is 13.30 mW against the 4.73 mW
-counted, 8.57 mW more. The analysis also keeps its own 0.71 mW on the
-SRAM clock pins for the same accesses. Its other 0.12 mW (address, data
-and enable pins, leakage and nets) is not in the count, so it is not
-duplicated. In all, sign-off will charge the ten SRAMs about 14.13 mW
-where our best estimate is 4.85 mW, 9.3 mW over.
+This counts high. Ten times 1.70 mW is 17.0 mW against the 6.00 mW
+counted at fast, 11.0 mW more. At typical, ten times 1.33 mW is 13.30 mW
+against 4.73 mW, and sign-off charged the ten SRAMs about 14.13 mW in all
+(with its own clock-pin share) where our best estimate is 4.85 mW, 9.3 mW
+over. The fast-corner run charges them 18.16 mW (run release-1.1-main).
 
 Test
 ----
@@ -740,8 +758,8 @@ Test and clock tree
   the pulse rule puts a strobe's next-state logic into the enable, so
   strobe enables are formed from registers where the logic is deep.
   Sign-off times every gate's enable as a clock-gating check in each mode
-  and corner, and the worst ones are reported apart from the register
-  paths.
+  and corner. In the worst-path report a gate's enable shows as a path that
+  ends on the gate cell.
 
 Report
 ~~~~~~

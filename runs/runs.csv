@@ -33,3 +33,13 @@ release-build-1,1a9314c,sign-off,1.300,0.00,0.095,0,0,53.4,5654884,669432,"make 
 release-handoff-1,1a9314c,hand-off,,,,,,53.4,5654884,669432,"make handoff on release-build-1: 36 files, every view read back, models within 16.6 ps of flat timing"
 release-check-1,304266d,sign-off release,1.300,0.00,0.095,0,0,53.4,5654884,669432,"signoff run --release on the build of release-build-1: SIGNOFF PASS, 31 checks (record 20 of 20), 30 min"
 ci-6,c15263c,CI,,,,,,,,,"make ci on a fresh clone with an empty HOME: 7 of 7 steps in 483 s"
+clock-gating-2,414de14,synthesis,,,,,,,,,"make clock-gating on the 1.1 netlist: 4,626 of 4,717 registers (98.1%) behind 195 gates; 91 free by rule"
+power-fast-1.0,1a9314c,power,,,,,,53.4,5654884,669432,"make power-fast on release 1.0's build: 67.96 mW at fast; drop 0.376% / 0.341%; current density 39.8% of the allowance"
+power-blanking-1.0,1a9314c,power,,,,,,53.4,5654884,669432,"make power-blanking on release 1.0's build: 18.82 mW at typical, frames run 635 to 675 us"
+grt-1.1a,414de14,global route,1.041,0.00,0.101,7,,52.1,5716881,655051,"first 1.1 layout: 41 spare islands at one to 800 cells; 52.1% at placement, too low"
+release-1.1-main,b94f539,sign-off,0.984,0.00,0.109,8,0,53.3,5716881,690804,"make signoff on the development build: 30 passed, record failed against 1.0's record (expected); own checks 5 of 5; 63.50 mW at fast, drop 0.379% / 0.353%; 69 spare islands"
+power-typical-1.1,b94f539,power,,,,,,53.3,5716881,690804,"make power-typical: 51.67 mW at typical (55.28 in 1.0, same settings)"
+power-blanking-1.1,b94f539,power,,,,,,53.3,5716881,690804,"make power-blanking: 6.79 mW at typical (18.82 in 1.0)"
+antenna-3,b94f539,antenna,,,,,0,53.3,5716881,690804,"make antenna (strict copy) on release-1.1-main's GDS: 0 markers, 1,285 s"
+antenna-plain-1,b94f539,antenna,,,,,0,53.3,5716881,690804,"make antenna-plain (the kit's deck) on release-1.1-main's GDS: 0 markers, 1,349 s"
+ci-7,5f9e67d,CI,,,,,,,,,"make ci on a fresh clone with an empty HOME: 6 of 7 in 420 s; placement's flow-log check failed on 138 spare flop clock pins"
