@@ -1,5 +1,100 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 of Nacre-BDE is built from commit ``BUILDCOMMIT`` and checked at
+``CHECKCOMMIT``, which adds only the sign-off record of that build. It
+changes two things against release 1.0, and the layout that carries them:
+
+* Clock gating throughout. Every register that can hold its value sits
+  behind a clock gate, 4,626 of 4,717 (98.1%, 58.0% in 1.0), with 195 gates
+  against 104. The 91 free registers are synchronizers, pad capture, the
+  ``clk``/4 counter, the SPI shift registers and the arming flag
+  (``doc/plan.rst``, Clock gating). The RTL changed only in the gates and
+  the enable logic that they replace, and the bench is the same.
+* Spare cells. 69 islands of 15 cells (NAND2, NOR2, inverters, a MUX2,
+  buffers, two scan flops and their tie cells), 1,035 cells and
+  16,275 um2, fixed in the standard-cell area for fixes in metal alone.
+* The core grew to 1,669.44 x 1,670.76 um and the die to 2,391 um
+  (5,716,881 um2), the largest die that the goal allows, to hold both at
+  53.3%.
+* Sign-off judges power, drop and current density at the fast corner,
+  which draws the most.
+
+Sign-off
+~~~~~~~~
+
+RELEASE_TABLE
+
+Figures before and after
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - Registers behind a gate
+     - 58.0%
+     - 98.1%
+   * - Power at peak load, typical, same settings
+     - 55.28 mW
+     - 51.67 mW
+   * - Power at peak load, fast (sign-off's corner in 1.1)
+     - 67.96 mW
+     - 63.50 mW
+   * - Power in vertical blanking, typical
+     - 18.82 mW
+     - 6.79 mW
+   * - Static drop at fast, VDD / VSS
+     - 0.376% / 0.341%
+     - 0.379% / 0.353%
+   * - Current density at 1.25 x fast peak
+     - 39.8% of the allowance
+     - 35.2% of the allowance
+   * - Setup at slow, func and bist
+     - +1.300 ns
+     - +0.984 ns
+   * - Hold at fast
+     - +0.095 ns
+     - +0.109 ns
+   * - Utilization
+     - 53.4%
+     - 53.3%
+   * - Die
+     - 5,654,884 um2
+     - 5,716,881 um2
+   * - Cells, synthesis
+     - 37,207
+     - 37,484, and 1,035 spare cells in the layout
+
+The power figures are estimates from Liberty and the workload's activity
+(``runs/2026-12-25-release-1.1.rst``). The SRAM's view at 1.32 V is at
+-55 C. Release 1.0's fast and blanking figures were measured on its own
+build with the same targets.
+
+Open, listed and not checked
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Four mutants of the new draw survive (26 of 30 and 20 of 20 caught). Two
+  act only in scan test, which the RTL bench does not run, one opens a
+  gate in more cycles, which changes power only, and one is release 1.0's
+  mutant 21. Reasons in ``runs/2026-12-25-release-1.1.rst``. The bench is
+  fixed, so no test was added.
+* Three gate enable terms are needed by no bench run and were kept.
+* The equivalence proofs compare scan test with ``scan_en`` at 0 only, and
+  327 of 15,725 compare points of the RTL check rest on random cycles.
+* Power at the slow corner, and the drop in the blanking window, were not
+  analysed.
+* No functional ECO has used the spare cells.
+
+``signoff/pending`` and ``tb/pending`` have no row.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 of Nacre-BDE is built from commit ``1a9314c`` and checked at
 ``304266d``, which adds only the sign-off record of that build. Its layout
@@ -9,7 +104,7 @@ and 35,413 logic cells, closed at 117.5 MHz in the func, scan and bist
 modes.
 
 Sign-off
---------
+~~~~~~~~
 
 release-build-1 started from a clean checkout with an empty build folder,
 and the other two runs used its build, on one machine at four threads
@@ -39,7 +134,7 @@ rules on a design of this size. release-build-1 ran them on the same GDS
 with no marker.
 
 Hand-off
---------
+~~~~~~~~
 
 ``make handoff`` writes ``build/nacre/handoff/`` (``doc/handoff.rst``):
 
@@ -58,7 +153,7 @@ Hand-off
   commit, and ``checks/``, the read-back reports.
 
 Estimates
----------
+~~~~~~~~~
 
 * Power (55.3 mW at peak load) and therefore drop and current density rest
   on the kit's typical Liberty and the workload's activity. The SRAMs'
@@ -69,7 +164,7 @@ Estimates
 * The slow and fast corners were not analysed for power.
 
 Open, listed and not checked
-----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * Seven mutants survive the sign-off's draw (26 of 30 and 17 of 20 caught,
   above the bars). Each is listed with its reason in
@@ -99,5 +194,11 @@ SG13G2 kit in ``$PDK_ROOT`` and OpenROAD-flow-scripts in ``$FLOW_HOME``::
     signoff run signoff/nacre.toml --release
     make handoff
 
-The build repeats at four threads: the clean rebuild's final DEF equals the
+Release 1.0 is rebuilt the same way from its own commit, in a checkout of
+its own with an empty build folder::
+
+    git checkout 1a9314c
+    make signoff
+
+The build repeats at four threads: a clean rebuild's final DEF equals the
 development build's byte for byte, and its GDS differs only in header dates.
