@@ -21,20 +21,28 @@ Board
 Die and pads
 ------------
 
-The die is 2,378 x 2,378 um with 68 pads, 17 a side at a 103 um pitch,
+The die is 2,391 x 2,391 um with 68 pads, 17 a side at a 104 um pitch,
 listed with their positions in ``pad_list.rst`` (generated from the final
 layout). Video input is on the west edge, video output on the east, SPI and
 test on the north, and clock, reset and ``stat_irq`` on the south. The
 core supply (``VDD``/``VSS``, 1.2 V) has five pairs of pads, two on the
 north, two on the south and one on the east; the I/O ring (``IOVDD``/
 ``IOVSS``, 3.3 V) has the other 20 supply pads. The southwest corner of the
-core, 331.68 x 332.64 um from (360, 362.88) um, is held for the temperature
+core, 333.89 x 334.15 um from (360, 362.88) um, is held for the temperature
 sensor and has no cells and no routing below TopMetal1.
 
-At peak load the chip draws an estimated 55.3 mW at the typical corner,
-10.5 mW of it in the pads, with a static drop of 0.37% on ``VDD``
-(``ir_report.rst``, run release-build-1). The views and checks that
-integration receives are described in ``handoff.rst``.
+At peak load the chip draws an estimated 63.5 mW at the fast corner, the
+corner of highest power, 12.6 mW of it in the pads, with a static drop of
+0.38% on ``VDD`` (``ir_report.rst``, release 1.1). At the typical corner
+the same load draws about 51.7 mW, and in vertical blanking about 6.8 mW.
+The views and checks that integration receives are described in ``handoff.rst``.
+
+The layout carries 69 islands of spare cells for fixes in metal alone,
+named ``spare_<island>_<cell>`` in the final netlist and the hand-off's
+netlists. Each holds two NAND2, two NOR2, two inverters, a MUX2, a 1x and a
+4x buffer and two scan flops (``sg13g2_sdfrbpq_1``), with inputs on the
+island's tie cells and outputs open. Their positions are in the layout
+flow's ``reports/3_spares.rpt``.
 
 Start-up
 --------
