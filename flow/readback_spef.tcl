@@ -63,8 +63,10 @@ foreach line [split $text \n] {
   if {$pin eq ""} {
     error "readback_spef: cannot find the unannotated driver $name"
   }
+  # A spare cell's output is on no net at all, which the timer gives as NULL.
   set net [get_nets -quiet -of_objects $pin]
-  if {$net ne "" && [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] == 1} {
+  if {$net eq "" || $net eq "NULL" || \
+    [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] == 1} {
     lappend unloaded $name
   } else {
     lappend failed $name
