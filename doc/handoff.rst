@@ -9,9 +9,9 @@ it and ends with ``manifest.txt``. The read-back reports stay in
 ``checks/`` beside the files. ``make handoff-run`` repeats the collection
 and the read-back on views that already exist.
 
-Figures marked *release-handoff-1* come from ``make handoff`` after the
-clean rebuild release-build-1 of release 1.0 (commit ``1a9314c``, die 2,378
-x 2,378 um).
+Figures marked *release-handoff-2* come from ``make handoff`` after the
+clean rebuild release-build-2 of release 1.1 (commit ``ed5fe28``, die 2,391
+x 2,391 um).
 
 Files
 -----
@@ -140,8 +140,11 @@ Each view is read once in a fresh session.
        ring, fill on Activ, GatPoly and Metal1 to TopMetal2, and the metal
        layers present
 
-One driver has no parasitics and is allowed: ``u_core.u_spi.u_arm.u_cell/Q_N``
-drives a net with no other pin, which has no wire and no timing.
+Drivers without parasitics are allowed only where they drive no other pin:
+``u_core.u_spi.u_arm.u_cell/Q_N``, whose net has no other pin, and the 759
+outputs of the spare cells, which are on no net (760 in all,
+*release-handoff-2*). Any other driver without parasitics fails the
+read-back.
 
 The model's port figures are compared with the flat design at the same corner
 (``scripts/compare_models.py``, limit 20 ps). The flat design is the physical
@@ -151,7 +154,7 @@ that name inner cells. Inputs are compared by the worst setup and hold slack
 from the pin, outputs by the rise and fall arrival after the rising edge of
 their clock.
 
-.. list-table:: Model against flat design, *release-handoff-1*
+.. list-table:: Model against flat design, *release-handoff-2*
    :header-rows: 1
 
    * - Figures
@@ -162,26 +165,28 @@ their clock.
    * - setup slack
      - ``vin_data[0]``, ``vin_data[13]``, ``vin_lval``, ``vin_fval`` at
        ``vin_pclk``, ``spi_mosi``, ``spi_cs_n`` at ``spi_sclk``
-     - +15.9 to +16.3
+     - +16.2 to +16.4
      - +16.4 to +16.6
-     - +11.4 to +11.6
+     - +11.3 to +11.6
    * - hold slack
      - the same
-     - -0.5 to +0.4
-     - -2.0 to +0.1
+     - -0.5 to +0.2
+     - -1.9 to +0.1
      - 0.0 to +1.1
    * - arrival after the clock edge
      - ``vout_data[0]``, ``vout_data[7]``, ``vout_de``, ``vout_clk`` from
        ``clk``, ``spi_miso`` from ``spi_sclk``
-     - -2.1 to +4.7
-     - -0.6 to +1.7
-     - -1.0 to +1.6
+     - -2.1 to +4.8
+     - -0.9 to +1.7
+     - -1.4 to +1.5
 
 The model's setup slack at the inputs is about 16 ps better than the flat
 design's at every input, so a budget taken from the model has 16 ps less
-margin than it shows. The flat design's worst slack in ``func`` is +1.173 ns
-setup at slow and +0.074 ns hold at fast (*release-handoff-1*), against
-the sign-off's +1.300 ns and +0.095 ns from its own extraction.
+margin than it shows. The flat design's worst slack in ``func`` is +0.748 ns
+setup at slow and +0.092 ns hold at fast (*release-handoff-2*), against
+the sign-off's +0.984 ns and +0.109 ns from its own extraction. The views'
+extraction is the flow's, scaled per corner, and reads the lane paths about
+0.24 ns slower than sign-off's.
 
 Each read-back and the comparison were seen to fail on a bad input in
 ``tests/test_handoff.py``: a Liberty without an output pin, a SPEF cut after
@@ -198,8 +203,9 @@ Using the timing models
   come out 5% short.
 * ``stat_irq`` and ``rst_n`` are bounded by a maximum delay that ignores
   clock latency. The model cannot leave out the chip's own clock latency, so
-  in the model the ``stat_irq`` bound shows -0.505 ns at slow, where the flat
-  design passes (*release-handoff-1*). Take these two from the flat design.
+  in the model the ``stat_irq`` bound shows +0.167 ns at slow, 8.333 ns of
+  the 8.5 ns, where the flat design has more (*release-handoff-2*). Take
+  these two from the flat design.
 * Exceptions with ``-to`` or ``-through`` are left out of the model. The
   video outputs' three-cycle multicycle must stay in the integrator's
   constraints, as in ``nacre_top.func.sdc``.
@@ -249,13 +255,13 @@ rounded up to whole sites and rows.
    :header-rows: 1
 
    * - Figure
-     - Final layout (*release-handoff-1*)
+     - Final layout (*release-handoff-2*)
    * - Die
-     - 2,378 x 2,378 um
+     - 2,391 x 2,391 um
    * - Core
-     - (360.000, 362.880) to (2,017.920, 2,018.520) um, 1,657.92 x 1,655.64 um
+     - (360.000, 362.880) to (2,029.440, 2,033.640) um, 1,669.44 x 1,670.76 um
    * - Keep-out
-     - (360.000, 362.880) to (691.680, 695.520) um, 331.68 x 332.64 um
+     - (360.000, 362.880) to (694.080, 699.300) um, 334.08 x 336.42 um
 
 The keep-out's box is in ``build/nacre/objects/fill_keepout.txt``, which the
 fill step reads.

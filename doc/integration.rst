@@ -28,7 +28,7 @@ test on the north, and clock, reset and ``stat_irq`` on the south. The
 core supply (``VDD``/``VSS``, 1.2 V) has five pairs of pads, two on the
 north, two on the south and one on the east; the I/O ring (``IOVDD``/
 ``IOVSS``, 3.3 V) has the other 20 supply pads. The southwest corner of the
-core, 333.89 x 334.15 um from (360, 362.88) um, is held for the temperature
+core, 334.08 x 336.42 um from (360, 362.88) um, is held for the temperature
 sensor and has no cells and no routing below TopMetal1.
 
 At peak load the chip draws an estimated 63.5 mW at the fast corner, the

@@ -311,7 +311,8 @@ Sizes, as set in ``flow/config.mk`` and the floorplan scripts:
   pads abut, and I/O fillers close the gaps.
 * The core ring's inner edge stands 4.5 um outside the core, with two 10 um
   rings on TopMetal1 and TopMetal2 5 um apart.
-* The keep-out is 333.89 x 334.15 um, a fifth of the core edge.
+* The keep-out is 334.08 x 336.42 um, a fifth of the core edge rounded up
+  to whole sites and rows.
 * LB0 stands 355.32 um above the core origin (a fifth of the core edge plus
   20 um, on the row grid). The upper SRAM of a pair stands 351.54 um above
   the lower one, which leaves a 160 um channel, and the two pairs of a column

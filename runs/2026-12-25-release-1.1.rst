@@ -22,6 +22,16 @@ tolerance. That is the change itself, so the release build writes a new
 record (``doc/release.rst``). The own checks then passed 5 of 5 (scan shift,
 four-state, floorplan targets, TM2.bR, current density).
 
+The clean rebuild release-build-2 (``make signoff SIGNOFF_FLAGS=--record``
+from a fresh checkout of commit ``ed5fe28`` with an empty build folder,
+61 minutes) wrote the new record and ended in::
+
+    SIGNOFF PASS nacre: 30 passed; not applicable: frozen, levels, faults, record
+
+Its own checks passed 5 of 5, its figures equal release-1.1-main's, and its
+final DEF equals release-1.1-main's byte for byte. The release check and
+the hand-off on that build are in ``doc/release.rst``.
+
 Before and after
 ----------------
 
