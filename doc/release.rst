@@ -4,9 +4,9 @@ Releases
 Release 1.1
 -----------
 
-Release 1.1 of Nacre-BDE is built from commit ``BUILDCOMMIT`` and checked at
-``CHECKCOMMIT``, which adds only the sign-off record of that build. It
-changes two things against release 1.0, and the layout that carries them:
+Release 1.1 of Nacre-BDE is built from commit ``ed5fe28`` and checked at
+``7e1bf37``, which adds the sign-off record of that build and documents
+only. It changes two things against release 1.0, and the layout that carries them:
 
 * Clock gating throughout. Every register that can hold its value sits
   behind a clock gate, 4,626 of 4,717 (98.1%, 58.0% in 1.0), with 195 gates
@@ -26,7 +26,35 @@ changes two things against release 1.0, and the layout that carries them:
 Sign-off
 ~~~~~~~~
 
-RELEASE_TABLE
+release-build-2 started from a clean checkout with an empty build folder,
+and the other two runs used its build, on one machine at four threads.
+Its final DEF equals that of the development run release-1.1-main byte for
+byte.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Command
+     - Result
+   * - release-build-2
+     - ``make signoff SIGNOFF_FLAGS=--record`` (synthesis, layout, views,
+       the sign-off command on every check, the own checks), 61 minutes
+     - ``SIGNOFF PASS nacre: 30 passed``; own checks 5 of 5
+   * - release-check-2
+     - ``signoff run signoff/nacre.toml --release``
+     - ``SIGNOFF PASS nacre: 31 passed; not applicable: frozen, levels,
+       faults`` (commit ``7e1bf37``, 31 minutes)
+   * - release-handoff-2
+     - ``make handoff``
+     - 36 files, every view read back, models within 16.6 ps of flat timing
+       (commit ``2df6b32``, after the SPEF read-back learned that a spare
+       cell's open output has no net)
+
+The README's figures come from release-build-2, whose figures
+``runs/signoff.csv`` records. Both antenna decks (the kit's and the strict
+copy) ran on the GDS of release-1.1-main, which has the same layout, with
+no marker.
 
 Figures before and after
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -91,7 +119,8 @@ Open, listed and not checked
   analysed.
 * No functional ECO has used the spare cells.
 
-``signoff/pending`` and ``tb/pending`` have no row.
+No item is pending: the project has no ``signoff/pending`` and no
+``tb/pending``.
 
 Release 1.0
 -----------

@@ -30,7 +30,11 @@ from a fresh checkout of commit ``ed5fe28`` with an empty build folder,
 
 Its own checks passed 5 of 5, its figures equal release-1.1-main's, and its
 final DEF equals release-1.1-main's byte for byte. The release check and
-the hand-off on that build are in ``doc/release.rst``.
+the hand-off on that build are in ``doc/release.rst``: ``signoff run
+signoff/nacre.toml --release`` at ``7e1bf37`` (release-check-2), which adds
+the record and documents only, ended in ``SIGNOFF PASS nacre: 31 passed``,
+and ``make handoff`` (release-handoff-2) wrote 36 files with every view
+read back.
 
 Before and after
 ----------------
@@ -431,6 +435,10 @@ What failed on the way
   pins, all of them spare flops' clock pins, tied low by design. The check
   now counts those pins apart and still fails on any other (new tests).
   The sign-off's ``constrained`` check passed with the spares.
+* ``make handoff`` first stopped in the SPEF read-back: 759 drivers
+  without parasitics, every one a spare cell's open output, which the timer
+  reports on no net. The read-back now counts a driver on no net with the
+  drivers that have no load, and still fails on any other.
 * A first trial placed 41 islands at one island to 800 cells, and the
   layout ended at 52.1% at placement. One island to 550 cells gave 69
   islands and 53.3% at the end.

@@ -43,6 +43,8 @@ power-blanking-1.1,b94f539,power,,,,,,53.3,5716881,690804,"make power-blanking: 
 antenna-3,b94f539,antenna,,,,,0,53.3,5716881,690804,"make antenna (strict copy) on release-1.1-main's GDS: 0 markers, 1,285 s"
 antenna-plain-1,b94f539,antenna,,,,,0,53.3,5716881,690804,"make antenna-plain (the kit's deck) on release-1.1-main's GDS: 0 markers, 1,349 s"
 ci-7,5f9e67d,CI,,,,,,,,,"make ci on a fresh clone with an empty HOME: 6 of 7 in 420 s; placement's flow-log check failed on 138 spare flop clock pins"
-sram-power-fast-1,6207404,power,,,,,,,,,"make sram-power-fast: HIST 1.696 mW at 1.32 V (the SRAM's -55 C view), all ten 6.00 mW"
+sram-power-fast-1,7e1bf37,power,,,,,,,,,"make sram-power-fast on the 1.1 RTL: HIST 1.696 mW at 1.32 V (the SRAM's -55 C view), all ten 6.00 mW, the same accesses as on 1.0's RTL"
 ci-8,d5fa877,CI,,,,,,,,,"make ci on a fresh clone with an empty HOME: 7 of 7 steps in 428 s"
 release-build-2,ed5fe28,sign-off,0.984,0.00,0.109,8,0,53.3,5716881,690804,"make signoff SIGNOFF_FLAGS=--record from a clean checkout and an empty build folder, 61 min: SIGNOFF PASS, 30 checks; own checks 5 of 5; 63.50 mW at fast, drop 0.379%; final DEF equal to release-1.1-main's"
+release-check-2,7e1bf37,sign-off release,0.984,0.00,0.109,8,0,53.3,5716881,690804,"signoff run --release on the build of release-build-2: SIGNOFF PASS, 31 checks (record 20 of 20), 31 min"
+release-handoff-2,2df6b32,hand-off,,,,,,53.3,5716881,690804,"make handoff on release-build-2: 36 files, every view read back, models within 16.6 ps of flat timing; flat func slack +0.748 ns setup at slow, +0.092 ns hold at fast"
