@@ -48,3 +48,4 @@ ci-8,d5fa877,CI,,,,,,,,,"make ci on a fresh clone with an empty HOME: 7 of 7 ste
 release-build-2,ed5fe28,sign-off,0.984,0.00,0.109,8,0,53.3,5716881,690804,"make signoff SIGNOFF_FLAGS=--record from a clean checkout and an empty build folder, 61 min: SIGNOFF PASS, 30 checks; own checks 5 of 5; 63.50 mW at fast, drop 0.379%; final DEF equal to release-1.1-main's"
 release-check-2,7e1bf37,sign-off release,0.984,0.00,0.109,8,0,53.3,5716881,690804,"signoff run --release on the build of release-build-2: SIGNOFF PASS, 31 checks (record 20 of 20), 31 min"
 release-handoff-2,2df6b32,hand-off,,,,,,53.3,5716881,690804,"make handoff on release-build-2: 36 files, every view read back, models within 16.6 ps of flat timing; flat func slack +0.748 ns setup at slow, +0.092 ns hold at fast"
+ci-9,8d18323,CI,,,,,,,,,"make ci on a fresh clone with an empty HOME: 7 of 7 steps in 340 s"

@@ -79,8 +79,8 @@ which adds that record and documents only, ended in `SIGNOFF PASS nacre:
 `make handoff` on that build (run release-handoff-2, commit `2df6b32`) wrote
 36 files, read each view back and found the timing models within 16.6 ps of
 flat timing. No item is pending: the project has no `signoff/pending` and no
-`tb/pending`. CI (`.ci/run`) passed 7 of 7 steps in 428 s on a fresh clone of
-commit `d5fa877`. The change from release 1.0, with power before and after,
+`tb/pending`. CI (`.ci/run`) passed 7 of 7 steps in 340 s on a fresh clone of
+commit `8d18323`, the last before this note. The change from release 1.0, with power before and after,
 is in `runs/2026-12-25-release-1.1.rst` and `doc/release.rst`. Release 1.0
 stays buildable from commit `1a9314c` (`doc/release.rst`). The tools that run
 each step are named in `tools/README.rst`.
