@@ -21,7 +21,8 @@ SIM_MODELS = $(SIM_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
              $(SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
 # The kit's input pad has an inout pad pin, which Verilator refuses (ASSIGNIN) where an input port drives it.
-VERILATOR_FLAGS = --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-ASSIGNIN -j $(BENCH_THREADS)
+# An elaboration-time $fatal is only a warning under -Wno-fatal, so it is made an error again.
+VERILATOR_FLAGS = --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-ASSIGNIN -Werror-USERFATAL -j $(BENCH_THREADS)
 
 # Extra build flags and plusargs, for example a random start state:
 #   make bench BENCH_BUILD_FLAGS="--x-initial unique" BENCH_RUN_FLAGS="+verilator+rand+reset+2 +verilator+seed+7"

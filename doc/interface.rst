@@ -169,6 +169,18 @@ start. A frame that starts while the chip is still finishing the previous one
 (vertical blanking below the minimum) is dropped whole, and ``STATUS.DROP`` is
 set.
 
+The input buffer holds 16 entries, each a pixel or a marker for a line end, a
+frame start or a frame end, and it overflows when it is full at any of them.
+So a buffer that is full when ``vin_fval`` falls sets ``STATUS.OVFL`` although
+every pixel was taken, and the frame comes out whole. The same holds for a
+buffer that is full at the end of the frame's last line. The frame end that an
+overflow writes must itself wait until the buffer has room again, which can
+take as long as completing a short line. A frame start that comes while the
+buffer is full, or while such a frame end is waiting, is lost with its whole
+frame. ``STATUS.OVFL`` is then set and ``STATUS.DROP`` is not. This needs
+``vin_fval`` low for far less than the minimum vertical blanking, such as a
+single ``vin_pclk`` cycle after a frame whose last entries filled the buffer.
+
 Processing
 ----------
 
@@ -386,7 +398,7 @@ by writing 1. W1P bits start an action when written 1.
      - ``PAR_COUNT``
      - RO
      - 0
-     - 15:0 words with a parity error, saturating; any write clears it
+     - 15:0 failed parity checks, saturating; any write clears it
    * - 0x0B
      - ``PAR_INJECT``
      - RW
@@ -411,7 +423,7 @@ by writing 1. W1P bits start an action when written 1.
      - ``FRAME_SIZE``
      - RO
      - 0
-     - 9:0 width ``W`` of the last frame started
+     - 9:0 width ``W`` of the last frame whose first line has ended
    * - 0x20 to 0x3F
      - ``RANGE[0..31]``
      - RW
@@ -437,6 +449,11 @@ register in the core clock domain.
 ``BIST_CTRL.DONE`` and ``PASS`` are cleared when a run starts. ``PASS`` is set
 at the end of a run in which ``BIST_FAIL`` stayed 0.
 
+``FRAME_SIZE`` takes a frame's width when the chip has taken the frame's first
+line, shortly after ``vin_lval`` falls, and not when the frame starts. While
+the first line comes in, it still reads the previous frame's width. A core
+reset does not change it.
+
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
 
@@ -460,6 +477,9 @@ Requests that meet
 * ``START`` while a BIST run is busy is ignored. ``CORE_RST`` or
   ``INPUT_RST`` written during a BIST run takes effect as usual, and the video
   pipeline stays held until the run ends.
+* A ``CORE_RST`` write while the core reset runs is ignored, and the reset
+  ends when the 32 cycles of the first write are over. The same holds for
+  ``INPUT_RST``.
 * A soft reset during an SPI access does not affect the access, because the
   SPI port and the registers are not reset by it.
 
@@ -482,6 +502,27 @@ are complementary for a code word, and the two pixels' pairs are merged by a
 two-rail checker (the same thesis, section 3.5.1.2). A word that is not a
 code word sets the buffer's bit in ``PAR_FLAGS``, adds one to ``PAR_COUNT``
 and sets ``STATUS.PAR``. The pixels pass on unchanged.
+
+``PAR_COUNT`` counts failed checks, not distinct words, because a word is
+checked each time it is read. The buffers are read for every row from row 4
+on, and for the four rows ``H`` to ``H + 3`` computed after the frame ends,
+which write nothing. A word written in row ``y`` is therefore read in the rows
+from ``max(y + 1, 4)`` to ``y + 8``, where row ``y + 8`` overwrites it, or to
+``H + 3`` when ``y + 8`` is ``H`` or more. One bad word adds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row of the word
+     - Added to ``PAR_COUNT``
+   * - 0, 1, 2
+     - 5, 6, 7
+   * - 3 to ``H - 9``, and ``H - 5``
+     - 8
+   * - ``H - 8``, ``H - 7``, ``H - 6``
+     - 11, 10, 9
+   * - ``H - 4`` to ``H - 1``
+     - 7, 6, 5, 4
 
 Only words written in the current frame are checked. Words of rows outside
 the frame are never used, because border rows are replicated from row 0 and

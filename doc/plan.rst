@@ -81,6 +81,20 @@ synthesizes to about 37,000 cells against the planned 33,000, and the 18
 more lanes of C = 3 would add about 10,000 (the engine alone grew from 25,700
 to 36,000 cells in a trial synthesis of the two), so C = 2 stays.
 
+The histogram bounds C as well. A pixel reads its bin from HIST in the cycle
+after it reaches the tone unit, the word leaves the wrapper's output register
+two cycles later, and the count plus one is written back in the cycle after
+that, three cycles after the read. HIST has a single port, and the next
+pixel's read must come after that write, so S must be at least 4, which holds
+for C of 1 or 2 only. ``nacre_window`` stops elaboration at any larger C with
+a message that names the limit. At C = 3 the next read would fall in the cycle
+of the write-back, and the tone unit would need one of two changes. Either the
+count is written in the cycle its word arrives, from the output register
+through the increment into the SRAM's data input, which shortens the
+read-modify-write to three cycles. Or the write-back moves one cycle later,
+behind the next pixel's read, and a pixel in the same bin as the one before it
+takes that pixel's count, forwarded, in place of the stale word it read.
+
 A line of width W occupies the engine for (W + 4) x S cycles, since four
 replicated columns finish the right border. At W = 640 that is 3,220 cycles
 or 27.4 us, inside the specification's minimum line spacing of

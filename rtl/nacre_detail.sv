@@ -3,6 +3,7 @@ module nacre_detail (
   input  logic        clk,
   input  logic        rst_pipe_n,
   input  logic        scan_en,
+  input  logic        test_mode,   // checks hold off in scan test
 
   input  logic        tone_valid,
   input  logic [7:0]  tone,
@@ -97,5 +98,13 @@ module nacre_detail (
       det_valid <= cored_valid;
     end
   end
+
+  // CHECKS
+  /* verilator lint_off SYNCASYNCNET */
+  cored_follows_tone: assert property (@(posedge clk) disable iff ((rst_pipe_n !== 1'b1) || (test_mode !== 1'b0))
+    cored_valid == $past(tone_valid));
+  det_follows_cored: assert property (@(posedge clk) disable iff ((rst_pipe_n !== 1'b1) || (test_mode !== 1'b0))
+    det_valid == $past(cored_valid));
+  /* verilator lint_on SYNCASYNCNET */
 
 endmodule

@@ -5,6 +5,7 @@ module nacre_divider #(
   input  logic             clk,
   input  logic             rst_pipe_n,
   input  logic             scan_en,
+  input  logic             test_mode,   // checks hold off in scan test
 
   input  logic             in_valid,
   input  logic [28:0]      in_dividend,
@@ -21,6 +22,8 @@ module nacre_divider #(
   // cycle t+3. The first stage forms four bits, because its operands come through the request multiplexer, and
   // the others five each.
   localparam int STAGES = 3;
+
+  logic [STAGES-1:0] stage_valid;   // checks only
 
   for (genvar stage = 0; stage < STAGES; stage++) begin : g_stage
     localparam int STEPS = stage == 0 ? 4 : 5;
@@ -73,6 +76,8 @@ module nacre_divider #(
       end
     end
 
+    assign stage_valid[stage] = valid;
+
     if (stage == 0) begin : g_first
       assign remainder_in = in_dividend;
       assign divisor_in = in_divisor;
@@ -108,5 +113,13 @@ module nacre_divider #(
   assign out_valid = g_stage[STAGES - 1].valid;
   assign out_quotient = {2'b00, g_stage[STAGES - 1].quotient};
   assign out_tag = g_stage[STAGES - 1].tag;
+
+  // CHECKS
+  // One check for all stages, outside the stage loop. Verilator gives every iteration of a $past inside a generate
+  // loop the first iteration's sample.
+  /* verilator lint_off SYNCASYNCNET */
+  stages_follow: assert property (@(posedge clk) disable iff ((rst_pipe_n !== 1'b1) || (test_mode !== 1'b0))
+    stage_valid == $past({stage_valid[STAGES-2:0], in_valid}));
+  /* verilator lint_on SYNCASYNCNET */
 
 endmodule

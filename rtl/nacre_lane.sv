@@ -1,7 +1,9 @@
 // One filter tap per cycle, from pixel difference to weighted pixel.
 module nacre_lane (
   input  logic        clk,
+  input  logic        rst_pipe_n,  // checks only
   input  logic        scan_en,
+  input  logic        test_mode,   // checks hold off in scan test
   input  logic        tap_valid,
   input  logic [2:0]  tap_class,
   input  logic [13:0] tap_pixel,
@@ -83,5 +85,17 @@ module nacre_lane (
     weight <= tap_weight;
     product_valid <= weight_valid;
   end
+
+  // CHECKS
+  // Each stage's valid is its input valid of the cycle before, which holds only while the stage gate passes the
+  // edge that sets the flag and the edge that clears it.
+  /* verilator lint_off SYNCASYNCNET */
+  index_follows_tap: assert property (@(posedge clk) disable iff ((rst_pipe_n !== 1'b1) || (test_mode !== 1'b0))
+    index_valid == $past(tap_valid));
+  weight_follows_index: assert property (@(posedge clk) disable iff ((rst_pipe_n !== 1'b1) || (test_mode !== 1'b0))
+    weight_valid == $past(index_valid));
+  product_follows_weight: assert property (@(posedge clk) disable iff ((rst_pipe_n !== 1'b1) || (test_mode !== 1'b0))
+    product_valid == $past(weight_valid));
+  /* verilator lint_on SYNCASYNCNET */
 
 endmodule

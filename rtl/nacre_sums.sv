@@ -58,6 +58,8 @@ module nacre_sums #(
   /* verilator lint_off SYNCASYNCNET */
   slot_terms_clocked: assert property (@(posedge clk) disable iff ((rst_pipe_n !== 1'b1) || (test_mode !== 1'b0))
     term_valid | ~(term_first | term_last));
+  sum_follows_last_term: assert property (@(posedge clk) disable iff ((rst_pipe_n !== 1'b1) || (test_mode !== 1'b0))
+    sum_valid == $past(term_last));
   /* verilator lint_on SYNCASYNCNET */
 
 endmodule

@@ -31,6 +31,14 @@ module nacre_window #(
   localparam int SLOT = (9 + COLUMNS - 1) / COLUMNS;
   localparam int LANES = 9 * COLUMNS;
 
+  // SIZE LIMIT
+  // A pixel's histogram bin is read, incremented and written back over four cycles of the single-port HIST SRAM,
+  // and the next pixel's read must come after that write.
+  if (SLOT < 4) begin : g_slot_too_short
+    $fatal(1, "nacre_window: COLUMNS = %0d gives SLOT = %0d cycles, and the histogram needs 4 or more (COLUMNS <= 2)",
+           COLUMNS, SLOT);
+  end
+
   // Distance class of a tap, max(|dx|, |dy|).
   function automatic logic [2:0] class_of(int column, int row);
     int dx;
@@ -170,7 +178,9 @@ module nacre_window #(
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     nacre_lane u_lane (
       .clk(clk),
+      .rst_pipe_n(rst_pipe_n),
       .scan_en(scan_en),
+      .test_mode(test_mode),
       .tap_valid(tap_valid[lane]),
       .tap_class(tap_class[lane]),
       .tap_pixel(tap_pixel[lane]),
