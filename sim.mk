@@ -60,3 +60,20 @@ bench: bench-build
 	  ' _ {}
 	@passed=$$(grep -c '  passed$$' $(BENCH_DIR)/results.txt); total=$$(wc -l < $(BENCH_DIR)/plusargs.txt); \
 	  echo "$$passed passed, $$(( total - passed )) failed"; [ $$passed -eq $$total ]
+
+# RTL PROBES
+# The same bench with internal probes: gated clocks that must stay still in blanking, registers that must load
+# through the test clock multiplexers and open gates in scan shift, and the lost frame start's exact cycle. The
+# sign-off's benches may not look inside the design, so this build is an own check on the RTL alone.
+PROBE_DIR = $(SIM_DIR)/probes
+PROBE_FILES = tb/nacre_tb_pkg.sv tb/nacre_tb_sink.sv tb/nacre_tb_probes.sv tb/nacre_tb.sv
+
+.PHONY: bench-probes
+
+bench-probes:
+	@$(MAKE) --no-print-directory bench BENCH_DIR=$(PROBE_DIR) BENCH_FILES="$(PROBE_FILES)" \
+	  BENCH_BUILD_FLAGS="+define+NACRE_TB_PROBES $(BENCH_BUILD_FLAGS)"
+	@for run in smoke overflow resets; do \
+	  grep -q 'ns] probe: ' $(PROBE_DIR)/logs/test=$$run.log \
+	    || { echo "bench-probes: the run $$run printed no probe summary"; exit 1; }; \
+	done

@@ -71,6 +71,15 @@ ports = []
 stage = "layout"
 reason = "scan flops, chain stitching and lockup latches are added by the layout flow after synthesis"
 
+# RTL-ONLY RUN
+# The RTL has no scan chains, so in test mode its scan outputs stay low, where the netlists show the chain ends.
+# This run of the same bench checks that at RTL alone.
+[[extra_bench]]
+top = "nacre_tb"
+files = ["tb/nacre_tb_pkg.sv", "tb/nacre_tb_sink.sv", "tb/nacre_tb.sv"]
+defines = ["NACRE_TB_RTL_ONLY"]
+plusargs = ["+test=smoke"]
+
 # POWER WINDOW
 # The fast corner draws the most power (release 1.0's layout: 67.96 mW against
 # 55.28 mW at typical), so the grid is judged there. The SRAM's view at 1.32 V

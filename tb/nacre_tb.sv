@@ -55,6 +55,15 @@ module nacre_tb;
     .stat_irq  (stat_irq)
   );
 
+  // RTL PROBES
+  // Checks that look inside the design run in an RTL build only, because the
+  // netlists carry other names and real scan chains:
+  //   make bench BENCH_DIR=build/sim/probes BENCH_BUILD_FLAGS=+define+NACRE_TB_PROBES \
+  //     BENCH_FILES="tb/nacre_tb_pkg.sv tb/nacre_tb_sink.sv tb/nacre_tb_probes.sv tb/nacre_tb.sv"
+`ifdef NACRE_TB_PROBES
+  nacre_tb_probes probes ();
+`endif
+
   // CLOCKS
   localparam real PCLK_PHASE_NS = 3.77;
   localparam real LAUNCH_NS = 2.0;
@@ -75,9 +84,18 @@ module nacre_tb;
     end
   end
 
+  // Scan tests hold vin_pclk low, so that only clk can reach the pixel domain.
+  bit pclk_hold = 1'b0;
+  bit pclk_parked = 1'b0;
+
   initial begin : pixel_clock
     #(PCLK_PHASE_NS);
     forever begin
+      if (pclk_hold) begin
+        pclk_parked = 1'b1;
+        wait (!pclk_hold);
+        pclk_parked = 1'b0;
+      end
       vin_pclk = 1'b1;
       #(PCLK_PERIOD_NS / 2.0);
       vin_pclk = 1'b0;
@@ -101,11 +119,23 @@ module nacre_tb;
   int         rows_sent = 0;
   bit         source_busy = 1'b0;
   video_frame source_frame = null;
+  int         rows_started = 0;
+  real        row_arrival = 0.0;        // arrival of the first pixel of the latest row
 
   task automatic pclk_step();
     @(posedge vin_pclk);
     last_pclk_edge = $realtime;
     #(LAUNCH_NS);
+  endtask
+
+  task automatic hold_pclk();
+    pclk_hold = 1'b1;
+    wait (pclk_parked);
+  endtask
+
+  task automatic release_pclk();
+    pclk_hold = 1'b0;
+    wait (!pclk_parked);
   endtask
 
   function automatic logic [13:0] junk(int cycle);
@@ -125,9 +155,10 @@ module nacre_tb;
   bit source_accept = 1'b0;
 
   task automatic send_frame(video_frame f, bit accept = 1'b1);
+    rows_sent = 0;
+    rows_started = 0;
     source_frame = f;
     source_accept = accept;
-    rows_sent = 0;
     source_busy = 1'b1;
     wait (!source_busy);
   endtask
@@ -182,6 +213,8 @@ module nacre_tb;
         vin_data = 14'(f.raw_pixel(x, y));
         if (x == 0) begin
           first_arrival = last_pclk_edge + PCLK_PERIOD_NS;
+          rows_started = y + 1;
+          row_arrival = first_arrival;
           if (y == f.power_first_row) $display("FIGURE power_start_ns %0d", int'(last_pclk_edge));
         end
       end
@@ -347,6 +380,18 @@ module nacre_tb;
     data = int'(rx[15:0]);
   endtask
 
+  // A read frame samples its register 3 to 5 core cycles after bit 7, about
+  // 800 ns after spi_cs_n falls.
+  localparam real SPI_READ_SAMPLE_NS = 800.0;
+
+  task automatic spi_read_sampled_at(int address, real sample_time, output int data);
+    real remaining;
+    remaining = sample_time - SPI_READ_SAMPLE_NS - $realtime;
+    if (remaining < 0.0) fail($sformatf("a read of 0x%02h was asked for %0.0f ns too late", address, -remaining));
+    #(remaining);
+    spi_read(address, data);
+  endtask
+
   task automatic spi_expect(int address, int expected, string what, int mask = 'hFFFF);
     int data;
     spi_read(address, data);
@@ -420,7 +465,11 @@ module nacre_tb;
     scene_hot_cold(f, 0);
     send_frame(f);
     wait_output_idle();
+
+    // the rest of the blanking, in which the RTL probes count gate edges
+    probe_quiet = 1'b1;
     wait_blanking();
+    probe_quiet = 1'b0;
     f = make_frame("smoke-curve", 32, 16);
     scene_gradient(f, 0);
     send_frame(f);
@@ -447,6 +496,32 @@ module nacre_tb;
   // The last four rows of a 160-pixel frame take about 3,200 core cycles to
   // leave, longer than the shift and the check together.
   localparam int SCAN_SHIFT_CYCLES = 1000;
+  localparam int SCAN_CAPTURE_CYCLES = 150;
+
+  // The clocks switch while clk, vin_pclk and spi_sclk are all low, so the
+  // test clock multiplexers add no edge. The falling edge of clk is reached
+  // from the rising one, because a wait on it slows every run.
+  task automatic clk_low_step();
+    @(posedge clk);
+    #(half_period_ns + LAUNCH_NS);
+  endtask
+
+  task automatic enter_test_mode(bit shift);
+    hold_pclk();
+    if (spi_sclk !== 1'b0) fail("spi_sclk not low as test mode begins");
+    clk_low_step();
+    test_mode = 1'b1;
+    scan_en = shift;
+    scan_test = 1'b1;
+  endtask
+
+  task automatic leave_test_mode();
+    clk_low_step();
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    spi_mosi = 1'b0;
+    release_pclk();
+  endtask
 
   task automatic scan_zeros();
     video_frame f;
@@ -462,14 +537,40 @@ module nacre_tb;
     #(LAUNCH_NS);
     if (pending_frames == 0) fail("smoke-scan had left the chip before scan test began; the test lost its point");
     note("scan test begins while smoke-scan is being sent");
-    test_mode = 1'b1;
-    scan_en = 1'b1;
-    scan_test = 1'b1;
+    enter_test_mode(1'b0);
     irq_check_off = 1'b1;
+
+    // capture first, while the engine still sends smoke-scan
+    probe_video = 1'b1;
+    for (int cycle = 0; cycle < SCAN_CAPTURE_CYCLES; cycle++) begin
+      @(posedge clk);
+`ifdef NACRE_TB_RTL_ONLY
+      // The RTL has no chains, so its scan outputs stay low. The netlists show real chain ends here.
+      #(LAUNCH_NS);
+      if (vout_data !== 8'd0)
+        fail($sformatf("vout_data is %b in test mode capture cycle %0d at RTL, expected 0", vout_data, cycle));
+`endif
+    end
+    probe_video = 1'b0;
+    #(LAUNCH_NS);
+    scan_en = 1'b1;
+
+    // spi_mosi and vin_data[13:8] feed no chain, and change only for the RTL probes
+    probe_shift = 1'b1;
+    for (int cycle = 0; cycle < SCAN_SHIFT_CYCLES; cycle++) begin
+      logic [13:0] noise;
+      @(posedge clk);
+      #(LAUNCH_NS);
+      noise = junk(cycle);
+      spi_mosi = noise[4];
+      vin_data[13:8] = noise[13:8];
+    end
+    probe_shift = 1'b0;
+    vin_data = 14'd0;
+    spi_mosi = 1'b0;
 
     // Samples are taken just after each rising edge. A wait on the falling
     // edge of clk would slow every run of the bench by about a tenth.
-    repeat (SCAN_SHIFT_CYCLES) @(posedge clk);
     for (int cycle = 0; cycle < SCAN_SHIFT_CYCLES; cycle++) begin
       @(posedge clk);
       #(LAUNCH_NS);
@@ -478,10 +579,7 @@ module nacre_tb;
                        SCAN_SHIFT_CYCLES + cycle));
     end
 
-    @(posedge clk);
-    #(LAUNCH_NS);
-    test_mode = 1'b0;
-    scan_en = 1'b0;
+    leave_test_mode();
     apply_rst_n(200.0);
     scan_test = 1'b0;
     irq_check_off = 1'b0;
@@ -511,12 +609,34 @@ module nacre_tb;
   // FRAMES
   localparam real LATE_WRITE_NS = 10000.0;
 
+  // FRAME_SIZE takes the new width as the first line ends. The first read
+  // samples it just before the line end, the second one SPI frame later.
+  localparam real FRAME_SIZE_BEFORE_NS = 300.0;
+  localparam real FRAME_SIZE_AFTER_NS = 3300.0;
+
+  task automatic frame_size_across_first_line(video_frame f, int previous);
+    real line_end;
+    int  data;
+    wait (source_frame == f && rows_started >= 1);
+    line_end = row_arrival + f.length[0] * PCLK_PERIOD_NS;
+    spi_read_sampled_at(ADDR_FRAME_SIZE, line_end - FRAME_SIZE_BEFORE_NS, data);
+    if (data != previous)
+      fail($sformatf("FRAME_SIZE read %0d near the end of the first line of %s, expected the previous width %0d", data,
+                     f.name, previous));
+    spi_read_sampled_at(ADDR_FRAME_SIZE, line_end + FRAME_SIZE_AFTER_NS, data);
+    if (data != f.length[0])
+      fail($sformatf("FRAME_SIZE read %0d after the first line of %s, expected %0d", data, f.name, f.length[0]));
+  endtask
+
   task automatic test_frames();
     video_frame f;
     real last_write;
     f = make_frame("frames-1", 640, 16);
     scene_hot_cold(f, 0);
-    send_frame(f);
+    fork
+      send_frame(f);
+      frame_size_across_first_line(f, 0);
+    join
 
     // blanking at exactly the minimum
     wait_blanking();
@@ -538,7 +658,10 @@ module nacre_tb;
     wait_blanking();
     f = make_frame("frames-3", 64, 16);
     scene_spots(f);
-    send_frame(f);
+    fork
+      send_frame(f);
+      frame_size_across_first_line(f, 640);
+    join
     wait_blanking();
     f = make_frame("frames-4", 48, 20);
     scene_gradient(f, 7);
@@ -864,6 +987,22 @@ module nacre_tb;
   endtask
 
   // PARITY
+  // Every word read from a line buffer is checked, and PAR_COUNT counts the
+  // failed checks. The engine reads the word pair of each even column in all
+  // eight buffers, in live rows 4 to H - 1 and in the four rows of the flush,
+  // and a buffer counts once a row of this frame has been written to it. With
+  // every word of buffer k bad, each read of it fails.
+  function automatic int parity_checks(int width, int height, int buffer);
+    int rows;
+    rows = 4;
+    for (int live = 4; live < height; live++)
+      if (live > buffer) rows++;
+    return rows * ((width + 1) / 2);
+  endfunction
+
+  localparam int PARITY_ROW = 8;
+  localparam int PARITY_ROW_SPACING = 96;    // line gaps of 4 us, longer than an SPI write
+
   task automatic test_parity();
     video_frame f;
     int count;
@@ -881,6 +1020,9 @@ module nacre_tb;
       if (count < 16)
         fail($sformatf("PAR_COUNT %0d after injecting into buffer %0d, expected at least one row of 16 words", count,
                        buffer));
+      if (count != parity_checks(32, 16, buffer))
+        fail($sformatf("PAR_COUNT %0d after injecting into buffer %0d, expected %0d failed checks", count, buffer,
+                       parity_checks(32, 16, buffer)));
       expect_status(STATUS_PAR, 0, "after a parity error");
       if (stat_irq !== 1'b1) fail("stat_irq low with STATUS.PAR set and enabled");
       spi_write(ADDR_PAR_FLAGS, 0);
@@ -905,12 +1047,145 @@ module nacre_tb;
     spi_expect(ADDR_PAR_COUNT, 0, "PAR_COUNT without injection");
     expect_status(STATUS_FRAME, STATUS_PAR, "without injection");
     if (stat_irq !== 1'b0) fail("stat_irq high without a parity error");
+
+    // One bad row. Injection is on only in the line gaps around row 8, so
+    // buffer 0 holds its 8 bad words until row 16 writes over them. They are
+    // read in live rows 9 to 16 and fail 64 checks, eight for each word.
+    spi_write(ADDR_PAR_INJECT, 0);
+    wait_blanking();
+    f = make_frame("parity-row", 16, 24);
+    f.set_spacing_all(PARITY_ROW_SPACING);
+    scene_gradient(f, 40);
+    fork
+      send_frame(f);
+      begin
+        wait (rows_sent == PARITY_ROW);
+        spi_write(ADDR_PAR_INJECT, 8 | (PARITY_ROW % 8));
+        if (rows_started != PARITY_ROW) fail("injection began after the bad row had started; the test lost its point");
+        wait (rows_sent == PARITY_ROW + 1);
+        spi_write(ADDR_PAR_INJECT, 0);
+        if (rows_started != PARITY_ROW + 1)
+          fail("injection ended after the next row had started; the test lost its point");
+      end
+    join
+    wait_output_idle();
+    spi_expect(ADDR_PAR_FLAGS, 1 << (PARITY_ROW % 8), "PAR_FLAGS after one bad row");
+    spi_expect(ADDR_PAR_COUNT, 8 * 8, "PAR_COUNT after one bad row of 8 words");
+    expect_status(STATUS_PAR | STATUS_FRAME, 0, "after one bad row");
+    if (stat_irq !== 1'b1) fail("stat_irq low after one bad row with STATUS.PAR enabled");
   endtask
 
   // RESETS
   // a frame start this long after a soft reset's bit 23, or after rst_n rises
   localparam real SOFT_RESET_ACCESS_NS = 700.0;
   localparam int  RST_N_ACCESS_EDGES = 5;
+
+  // CORE_RST WRITTEN DURING ITS OWN PULSE
+  // Legal SPI frames land bit 23 at least 2.6 us apart, far beyond the 32
+  // cycles of a core reset, so these writes run at 125 MHz and the reads at
+  // 50 MHz, well outside the port's timing. In the first pass a CTRL read
+  // sampled 200 ns after the write's bit 23 finds the reset running. In the
+  // second pass a second write lands there, and a read sampled 420 ns (49
+  // cycles) after the first write finds the reset over, where a restarted
+  // count would run to about 60 cycles.
+  localparam real FAST_WRITE_HALF_NS = 4.0;
+  localparam real FAST_READ_HALF_NS = 10.0;
+  localparam real CORE_RST_SECOND_NS = 200.0;    // bit 23 to bit 23 of two fast writes
+  localparam real CORE_RST_LATE_NS = 420.0;      // bit 23 of the first write to the late read's sample
+
+  task automatic spi_fast_frame(logic [31:0] tx, int bits, real half_ns, output logic [31:0] rx, output real bit7,
+                                output real bit23);
+    if (spi_busy || spi_cs_n !== 1'b1) fail("a fast SPI frame while another frame runs");
+    rx = 32'd0;
+    spi_cs_n = 1'b0;
+    spi_mosi = tx[31];
+    #(half_ns);
+    for (int k = 0; k < bits; k++) begin
+      rx[31 - k] = spi_miso;
+      spi_sclk = 1'b1;
+      if (k == 7) bit7 = $realtime;
+      if (k == 23) bit23 = $realtime;
+      #(half_ns);
+      spi_sclk = 1'b0;
+      if (k < bits - 1) spi_mosi = tx[30 - k];
+      #(half_ns);
+    end
+    spi_cs_n = 1'b1;
+    spi_mosi = 1'b0;
+    #(half_ns);
+  endtask
+
+  task automatic fast_ctrl_read_at(real sample_time, output int data);
+    logic [31:0] rx;
+    real bit7;
+    real bit23;
+    real remaining;
+    // bit 7 at 15 half periods, the register 3 to 5 core cycles later
+    remaining = sample_time - 15.0 * FAST_READ_HALF_NS - 4.0 * clock_period_ns - $realtime;
+    if (remaining < 0.0) fail("a fast read of CTRL was asked for too late");
+    #(remaining);
+    spi_fast_frame({1'b1, 7'(ADDR_CTRL), 24'd0}, 32, FAST_READ_HALF_NS, rx, bit7, bit23);
+    if (rx[31:16] !== 16'd0 || $isunknown(rx)) fail($sformatf("a fast read of CTRL gave %08h on spi_miso", rx));
+    data = int'(rx[15:0]);
+  endtask
+
+  task automatic core_reset_written_again();
+    logic [31:0] rx;
+    real first;
+    real second;
+    real bit7;
+    int  data;
+    spi_fast_frame({1'b0, 7'(ADDR_CTRL), 16'h0001, 8'h00}, 24, FAST_WRITE_HALF_NS, rx, bit7, first);
+    expect_curve_reset("CORE_RST");
+    fast_ctrl_read_at(first + CORE_RST_SECOND_NS, data);
+    if (data != 1) fail($sformatf("CTRL read 0x%0h %0.0f ns after a CORE_RST write, expected the reset running", data,
+                                  CORE_RST_SECOND_NS));
+    #1000;
+    spi_expect(ADDR_CTRL, 0, "CTRL after a core reset");
+
+    spi_fast_frame({1'b0, 7'(ADDR_CTRL), 16'h0001, 8'h00}, 24, FAST_WRITE_HALF_NS, rx, bit7, first);
+    spi_fast_frame({1'b0, 7'(ADDR_CTRL), 16'h0001, 8'h00}, 24, FAST_WRITE_HALF_NS, rx, bit7, second);
+    expect_curve_reset("CORE_RST");
+    if (second - first > CORE_RST_SECOND_NS + 0.01)
+      fail($sformatf("the second CORE_RST write came %0.1f ns after the first; the test lost its point",
+                     second - first));
+    fast_ctrl_read_at(first + CORE_RST_LATE_NS, data);
+    if (data != 0)
+      fail($sformatf("CTRL read 0x%0h %0.0f ns after the first of two CORE_RST writes; the second restarted the count",
+                     data, CORE_RST_LATE_NS));
+    note($sformatf("a CORE_RST write %0.0f ns into a core reset left its end unchanged", second - first));
+  endtask
+
+  // A PIXEL DURING THE HISTOGRAM SWEEP
+  // After a reset the chip clears the histogram in a sweep of about 520
+  // cycles. A frame right after rst_n whose lines of 16 pixels start 17
+  // vin_pclk cycles apart, with vin_lval low for one cycle between them
+  // (outside the input limits), brings its first pixels to the histogram
+  // while the sweep still runs. The RTL probes count 11. Their bins lie
+  // below the sweep's position by then, so their counts must stay and must
+  // not spill into the bins that the sweep clears after them. The ramp frame
+  // that follows is mapped through the curve of the first frame and shows
+  // both.
+  localparam int SWEEP_LINE_SPACING = 17;
+
+  task automatic pixel_during_sweep();
+    video_frame f;
+    apply_rst_n(200.0);
+    repeat (RST_N_ACCESS_EDGES) @(posedge vin_pclk);
+    f = make_frame("resets-sweep-pixel", 16, 16);
+    f.set_spacing_all(SWEEP_LINE_SPACING);
+    f.timed = 1'b0;
+    scene_noise(f, 2500, 400);
+    probe_sweep = 1'b1;
+    send_frame(f);
+    wait_output_idle();
+    probe_sweep = 1'b0;
+    wait_blanking();
+    f = make_frame("resets-after-sweep", 32, 16);
+    scene_ramp(f);
+    send_frame(f);
+    wait_output_idle();
+  endtask
 
   task automatic frame_right_after(video_frame f, real after_time);
     real remaining;
@@ -1038,6 +1313,8 @@ module nacre_tb;
     send_frame(f);
     wait_output_idle();
     expect_status(STATUS_FRAME, STATUS_PAR | STATUS_OVFL | STATUS_SIZE, "after the resets");
+    core_reset_written_again();
+    pixel_during_sweep();
 
     // rst_n released across one vin_pclk period while pixels cross into the core
     for (int step = 0; step < 8; step++) begin
@@ -1434,7 +1711,67 @@ module nacre_tb;
     send_frame(f);
     wait_output_idle();
     expect_status(STATUS_FRAME, STATUS_OVFL | STATUS_DROP, "after the frames that followed");
+    overflow_at_frame_end();
     overflow_on_test_clock();
+  endtask
+
+  // FIFO FULL AS THE FRAME ENDS
+  // Row 14 stops after 16 of 64 pixels, and row 15 waits in the 16-entry
+  // input FIFO while the engine completes row 14. With 14 pixels in row 15
+  // the frame end still fits. With 15, the pixels and the line end fill the
+  // FIFO, so the frame end finds it full and STATUS.OVFL is set although
+  // every pixel got in. Row 15 starts 30 vin_pclk cycles after row 14 ends,
+  // which makes the engine's first pop come one vin_pclk cycle after the
+  // frame end (the RTL probes check this), so the overflow end waits exactly
+  // one cycle. The next frame starts in that cycle, after one cycle of
+  // vin_fval low, and is lost without STATUS.DROP.
+  localparam int FULL_END_WIDTH = 64;
+  localparam int FULL_END_SHORT = 16;
+  localparam int FULL_END_GAP = 30;
+  localparam int FULL_END_PIXELS = 15;
+
+  function automatic video_frame full_end_frame(string name, int last_pixels);
+    video_frame f;
+    f = make_frame(name, FULL_END_WIDTH, 16);
+    f.length[14] = FULL_END_SHORT;
+    f.spacing[14] = FULL_END_SHORT + FULL_END_GAP;
+    f.length[15] = last_pixels;
+    f.timed = 1'b0;
+    scene_gradient(f, 60);
+    return f;
+  endfunction
+
+  task automatic overflow_at_frame_end();
+    video_frame f;
+    video_frame lost;
+    int frames_before;
+    spi_read(ADDR_FRAME_COUNT, frames_before);
+
+    wait_blanking();
+    f = full_end_frame("overflow-end-fits", FULL_END_PIXELS - 1);
+    send_frame(f);
+    wait_output_idle();
+    expect_status(STATUS_FRAME, STATUS_OVFL | STATUS_DROP | STATUS_SIZE, "after a frame end that fits the FIFO");
+
+    wait_blanking();
+    f = full_end_frame("overflow-end-full", FULL_END_PIXELS);
+    lost = make_frame("overflow-start-lost", 32, 16);
+    scene_flat(lost, 9000);
+    send_frame(f);
+    probe_lost_start = 1'b1;
+    send_frame(lost, 1'b0);
+    probe_lost_start = 1'b0;
+    wait_output_idle();
+    expect_status(STATUS_OVFL | STATUS_FRAME, STATUS_DROP | STATUS_SIZE, "after a frame end into a full FIFO");
+    spi_expect(ADDR_FRAME_COUNT, frames_before + 2, "frames completed around the lost frame start");
+    spi_write(ADDR_STATUS, STATUS_OVFL);
+
+    wait_blanking();
+    f = make_frame("overflow-after-lost", 32, 16);
+    scene_hot_cold(f, 90);
+    send_frame(f);
+    wait_output_idle();
+    expect_status(STATUS_FRAME, STATUS_OVFL | STATUS_DROP | STATUS_SIZE, "after the frame that followed the lost one");
   endtask
 
   // PIXEL INPUT ON THE TEST CLOCK
@@ -1445,15 +1782,37 @@ module nacre_tb;
   localparam int TEST_CLOCK_FVAL_LOW = 20;
   localparam int TEST_CLOCK_FVAL_LEAD = 4;
   localparam int TEST_CLOCK_LINE_CYCLES = 400;
+  localparam int TEST_CLOCK_HOLD_CYCLES = 16;
 
   task automatic clk_step();
     @(posedge clk);
     #(LAUNCH_NS);
   endtask
 
+  // In test mode the SPI frame logic leaves reset with test_mode and runs on
+  // clk, so bit k of a frame is taken at the k-th clk edge of test mode. The
+  // caller puts bit 0, a 1 for a read, on spi_mosi before test mode begins.
+  task automatic test_clock_read(int address, output int data);
+    logic [31:0] tx;
+    logic [31:0] rx;
+    tx = {1'b1, address[6:0], 24'd0};
+    if (spi_mosi !== 1'b1 || test_mode !== 1'b1 || spi_cs_n !== 1'b1)
+      fail("a read on the test clock needs test mode, spi_cs_n high and bit 0 already on spi_mosi");
+    for (int k = 0; k < 32; k++) begin
+      rx[31 - k] = spi_miso;
+      clk_step();
+      if (k < 31) spi_mosi = tx[30 - k];
+    end
+    spi_mosi = 1'b0;
+    if (rx[31:16] !== 16'd0 || $isunknown(rx))
+      fail($sformatf("spi_miso carried %08h in a read on the test clock, expected 0 before the data", rx));
+    data = int'(rx[15:0]);
+  endtask
+
   task automatic overflow_on_test_clock();
     video_frame f;
     int irq_cycle;
+    int data;
 
     // functional setup, then an idle chip
     spi_write(ADDR_IRQ_EN, STATUS_OVFL);
@@ -1465,14 +1824,26 @@ module nacre_tb;
     if (vout_fval !== 1'b0 || vout_de !== 1'b0) fail("video output not quiet before the test clock line");
     if (stat_irq !== 1'b0) fail("stat_irq high with STATUS clear before the test clock line");
 
-    // scan test with capture only
-    clk_step();
-    note("test clock line: test_mode high, scan_en low");
-    test_mode = 1'b1;
-    scan_en = 1'b0;
-    scan_test = 1'b1;
+    // Scan test with capture only and vin_pclk and spi_sclk held low, so the
+    // pixel and SPI domains see clk alone. A read frame of 32 clk cycles
+    // returns the chip identifier.
+    note("test clock line: test_mode high, scan_en low, vin_pclk and spi_sclk held");
     vin_fval = 1'b0;
     vin_lval = 1'b0;
+    spi_mosi = 1'b1;
+    enter_test_mode(1'b0);
+    test_clock_read(ADDR_ID, data);
+    if (data != 'h4E42) fail($sformatf("a read of ID on the test clock returned 0x%04h", data));
+
+    // gates whose enables are low hold, for the RTL probes
+    probe_hold = 1'b1;
+    for (int cycle = 0; cycle < TEST_CLOCK_HOLD_CYCLES; cycle++) begin
+      spi_mosi = cycle[0];
+      vin_data = junk(cycle);
+      clk_step();
+    end
+    probe_hold = 1'b0;
+    spi_mosi = 1'b0;
     repeat (TEST_CLOCK_FVAL_LOW) clk_step();
     vin_fval = 1'b1;
     repeat (TEST_CLOCK_FVAL_LEAD) clk_step();
@@ -1493,8 +1864,7 @@ module nacre_tb;
     vin_fval = 1'b0;
     vin_data = 14'd0;
     last_fval_fall = $realtime;
-    clk_step();
-    test_mode = 1'b0;
+    leave_test_mode();
     apply_rst_n(200.0);
     scan_test = 1'b0;
     #200;
@@ -1635,6 +2005,9 @@ module nacre_tb;
     if (expected_q.size() != 0 && !expected_q[expected_q.size() - 1].reset_marker)
       fail("frames still expected at the end of the run");
     #1000;
+`ifdef NACRE_TB_PROBES
+    probes.summary();
+`endif
     note($sformatf("%0d output frames checked", frames_checked));
     if (!failed) $display("BENCH PASS");
     $finish;

@@ -52,6 +52,16 @@ package nacre_tb_pkg;
   int  frames_checked = 0;
   int  shadow[128];
 
+  // RTL PROBE WINDOWS
+  // Set by the tests in every build. Only the RTL build with NACRE_TB_PROBES
+  // looks inside the design while they are open.
+  bit  probe_shift = 1'b0;               // scan shift, vin_pclk and spi_sclk held
+  bit  probe_hold = 1'b0;                // test mode capture, the probed gates' enables low
+  bit  probe_video = 1'b0;               // test mode capture while the engine still sends video
+  bit  probe_quiet = 1'b0;               // vertical blanking with no pixel in flight
+  bit  probe_lost_start = 1'b0;          // a frame start meets a waiting overflow end
+  bit  probe_sweep = 1'b0;               // a frame that reaches the histogram during its sweep
+
   function automatic void fail(string reason);
     if (!failed) begin
       failed = 1'b1;
