@@ -1,0 +1,36 @@
+# STUCK-AT PATTERNS
+ATPG_DIR = build/atpg
+ATPG_NETLIST ?= $(RESULTS)/6_final.v
+ATPG_CHAINS ?= $(RESULTS)/scan_chains.txt
+ATPG_THREADS = 4
+ATPG_SEED = 1
+ATPG_FAULTSIM = $(ATPG_DIR)/faultsim
+
+.PHONY: atpg atpg-selftest
+
+$(ATPG_FAULTSIM): scripts/atpg/faultsim.cpp
+	mkdir -p $(ATPG_DIR)
+	g++ -O2 -std=c++17 -pthread -Wall -o $@ $<
+
+atpg: $(ATPG_FAULTSIM)
+	python3 scripts/atpg/atpg.py --netlist $(ATPG_NETLIST) --chains $(ATPG_CHAINS) --rtl rtl \
+	  --out $(ATPG_DIR) --faultsim $(ATPG_FAULTSIM) --threads $(ATPG_THREADS) --seed $(ATPG_SEED)
+
+# The patterns must match the netlist they came from and miss a copy with one stuck pin.
+atpg-selftest: $(ATPG_FAULTSIM)
+	python3 scripts/atpg/selftest.py --netlist $(ATPG_NETLIST) --chains $(ATPG_CHAINS) --rtl rtl \
+	  --patterns $(ATPG_DIR)/patterns.txt --faults $(ATPG_DIR)/faults.txt.gz --faultsim $(ATPG_FAULTSIM) \
+	  --work $(ATPG_DIR)/selftest $(if $(ATPG_SELFTEST_SITE),--site $(ATPG_SELFTEST_SITE))
+
+# The target binds on the uncollapsed count with the spares excluded, the lower of the two figures.
+ATPG_TEST_COVERAGE_MIN = 95
+
+.PHONY: atpg-target
+atpg-target:
+	@line=$$(grep -E '^ +uncollapsed +spares excluded +fault coverage' $(ATPG_DIR)/report.txt) \
+	  || { echo "atpg-target: $(ATPG_DIR)/report.txt has no test coverage line"; exit 1; }; \
+	coverage=$$(echo "$$line" | sed -nE 's/.*test coverage +([0-9.]+)%.*/\1/p'); \
+	test -n "$$coverage" || { echo "atpg-target: unparsed line: $$line"; exit 1; }; \
+	if awk -v c=$$coverage -v m=$(ATPG_TEST_COVERAGE_MIN) 'BEGIN { exit !(c >= m) }'; then \
+	  echo "atpg-target: test coverage $$coverage% (at least $(ATPG_TEST_COVERAGE_MIN)%)"; \
+	else echo "atpg-target: test coverage $$coverage%, below $(ATPG_TEST_COVERAGE_MIN)%"; exit 1; fi
