@@ -1,0 +1,205 @@
+`timescale 1ns / 1ps
+
+module nacre_pattern_tb;
+
+  `include "patterns.svh"
+
+  localparam real SHIFT_PERIOD_NS = 40.0;
+  localparam real STROBE_NS = 19.0;        // into the low half of a shift cycle
+  localparam real CAPTURE_HIGH_NS = 4.255;
+  localparam real SETTLE_NS = 40.0;
+  localparam int  LISTED = 16;             // mismatches listed on a pattern's line
+
+  // DEVICE
+  logic        clk = 1'b0;
+  logic        rst_n = 1'b1;
+  logic        scan_en = 1'b1;
+  logic        test_mode = SETUP_TEST_MODE;
+  logic        spi_cs_n = 1'b1;
+  logic        spi_sclk = SETUP_SPI_SCLK;
+  logic        spi_mosi = 1'b0;
+  logic        vin_pclk = SETUP_VIN_PCLK;
+  logic        vin_lval = 1'b0;
+  logic        vin_fval = 1'b0;
+  logic [13:0] vin_data = '0;
+  wire  [7:0]  vout_data;
+  wire         vout_clk, vout_de, vout_lval, vout_fval, spi_miso, stat_irq;
+
+  nacre_top dut (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .test_mode (test_mode),
+    .spi_cs_n  (spi_cs_n),
+    .spi_sclk  (spi_sclk),
+    .spi_mosi  (spi_mosi),
+    .spi_miso  (spi_miso),
+    .stat_irq  (stat_irq),
+    .vin_pclk  (vin_pclk),
+    .vin_lval  (vin_lval),
+    .vin_fval  (vin_fval),
+    .vin_data  (vin_data),
+    .vout_clk  (vout_clk),
+    .vout_de   (vout_de),
+    .vout_lval (vout_lval),
+    .vout_fval (vout_fval),
+    .vout_data (vout_data)
+  );
+
+  `include "fault.svh"
+
+  // LOAD CHECK
+  // With +check_loads every scan flop is read after its load. This ties the chain file's flop order to the
+  // netlist, which the pads alone cannot show.
+  wire [LONGEST-1:0] probe [CHAIN_COUNT];
+
+  `include "probes.svh"
+
+  // PATTERN DATA
+  logic [LONGEST-1:0] load_bits    [PATTERN_COUNT * CHAIN_COUNT];
+  logic [LONGEST-1:0] unload_bits  [PATTERN_COUNT * CHAIN_COUNT];
+  logic [19:0]        force_bits   [PATTERN_COUNT];
+  logic [13:0]        measure_bits [PATTERN_COUNT];
+
+  // MISMATCH RECORD
+  int    compares = 0;
+  int    mismatches = 0;
+  int    pattern_mismatches [PATTERN_COUNT];
+  string pattern_notes [PATTERN_COUNT];
+  bit    check_loads = 1'b0;
+  int    flops_probed = 0;
+
+  function automatic void note(int index, string text);
+    pattern_mismatches[index]++;
+    mismatches++;
+    if (pattern_mismatches[index] <= LISTED)
+      pattern_notes[index] = {pattern_notes[index], pattern_mismatches[index] > 1 ? ", " : "", text};
+  endfunction
+
+  function automatic void compare(int index, string place, logic expected, logic seen);
+    if (expected === 1'bx) return;
+    compares++;
+    if (seen !== expected)
+      note(index, $sformatf("%s expected %b seen %b", place, expected, seen));
+  endfunction
+
+  function automatic void report(int index);
+    string listing = pattern_notes[index];
+    if (pattern_mismatches[index] > LISTED)
+      listing = {listing, $sformatf(" and %0d more", pattern_mismatches[index] - LISTED)};
+    $display("pattern %0d %s: %0d mismatches%s%s", PATTERN_NUMBER[index], PATTERN_KIND[index],
+             pattern_mismatches[index], pattern_mismatches[index] > 0 ? ": " : "", listing);
+  endfunction
+
+  // INPUTS
+  task automatic drive(logic [19:0] values);
+    {scan_en, rst_n, spi_cs_n, spi_mosi, vin_lval, vin_fval, vin_data} = values;
+  endtask
+
+  // SHIFT
+  // Each cycle drives the scan inputs as clk falls, strobes the chain ends just before it rises, then shifts.
+  // A shorter chain takes its padding first, so its load ends at position 0 with the others, and its unload
+  // is read in the first cycles.
+  task automatic shift(int load_index, int unload_index);
+    for (int cycle = 0; cycle < LONGEST; cycle++) begin
+      for (int chain = 0; chain < CHAIN_COUNT; chain++)
+        vin_data[chain] = load_index < 0 ? 1'b0 : load_bits[load_index * CHAIN_COUNT + chain][LONGEST - 1 - cycle];
+      #(STROBE_NS);
+      if (unload_index >= 0)
+        for (int chain = 0; chain < CHAIN_COUNT; chain++) begin
+          int position = CHAIN_LENGTH[chain] - 1 - cycle;
+          if (position >= 0)
+            compare(unload_index, $sformatf("chain %0d position %0d", chain, position),
+                    unload_bits[unload_index * CHAIN_COUNT + chain][position], vout_data[chain]);
+        end
+      #(SHIFT_PERIOD_NS / 2 - STROBE_NS) clk = 1'b1;
+      #(SHIFT_PERIOD_NS / 2) clk = 1'b0;
+    end
+  endtask
+
+  task automatic probe_loads(int index);
+    for (int chain = 0; chain < CHAIN_COUNT; chain++)
+      for (int position = 0; position < CHAIN_LENGTH[chain]; position++) begin
+        logic loaded = load_bits[index * CHAIN_COUNT + chain][position];
+        flops_probed++;
+        if (probe[chain][position] !== loaded)
+          note(index, $sformatf("load chain %0d position %0d loaded %b flop holds %b", chain, position, loaded,
+                                probe[chain][position]));
+      end
+  endtask
+
+  // CAPTURE
+  // The forces go on while clk is low after the load and come off while it is low after the pulse, so that a
+  // reset pattern's rst_n is low only with clk low and high again before the unload.
+  task automatic capture(int index);
+    logic [13:0] expected = measure_bits[index];
+    logic [13:0] seen;
+
+    drive(force_bits[index]);
+    #(SETTLE_NS);
+    seen = {stat_irq, spi_miso, vout_clk, vout_de, vout_lval, vout_fval, vout_data[7:0]};
+    compare(index, "measure stat_irq", expected[13], seen[13]);
+    compare(index, "measure spi_miso", expected[12], seen[12]);
+    compare(index, "measure vout_clk", expected[11], seen[11]);
+    compare(index, "measure vout_de", expected[10], seen[10]);
+    compare(index, "measure vout_lval", expected[9], seen[9]);
+    compare(index, "measure vout_fval", expected[8], seen[8]);
+    for (int bit_index = 7; bit_index >= 0; bit_index--)
+      compare(index, $sformatf("measure vout_data[%0d]", bit_index), expected[bit_index], seen[bit_index]);
+
+    if (PATTERN_PULSE[index]) begin
+      clk = 1'b1;
+      #(CAPTURE_HIGH_NS) clk = 1'b0;
+    end else begin
+      #(CAPTURE_HIGH_NS);
+    end
+    #(SETTLE_NS / 2);
+    drive(SETUP_FORCE);
+    #(SETTLE_NS / 2);
+  endtask
+
+  // SEQUENCE
+  initial begin
+    int started;
+    bit complete;
+
+    void'($value$plusargs("check_loads=%b", check_loads));
+    $readmemb(LOADS_FILE, load_bits);
+    $readmemb(UNLOADS_FILE, unload_bits);
+    $readmemb(FORCES_FILE, force_bits);
+    $readmemb(MEASURES_FILE, measure_bits);
+    foreach (pattern_mismatches[index]) pattern_mismatches[index] = 0;
+    $display("patterns: %0d of %0d, longest chain %0d flops, shift period %0.1f ns, capture high %0.3f ns, fault %s%s",
+             PATTERN_COUNT, PATTERN_TOTAL, LONGEST, SHIFT_PERIOD_NS, CAPTURE_HIGH_NS, FAULT,
+             check_loads ? ", flop loads checked" : "");
+
+    // Set-up and reset
+    drive(SETUP_FORCE);
+    #(SETTLE_NS) rst_n = 1'b0;
+    #(2 * SHIFT_PERIOD_NS) rst_n = 1'b1;
+    #(2 * SHIFT_PERIOD_NS);
+
+    started = $time;
+    for (int index = 0; index < PATTERN_COUNT; index++) begin
+      shift(index, index - 1);
+      if (index > 0) report(index - 1);
+      if (check_loads) probe_loads(index);
+      capture(index);
+    end
+    shift(-1, PATTERN_COUNT - 1);
+    report(PATTERN_COUNT - 1);
+
+    // Every bit the file marks must have been compared, or the run proves less than it claims.
+    complete = compares == EXPECTED_COMPARES && compares > 0;
+    if (!complete)
+      $display("patterns: %0d bits compared where the subset marks %0d", compares, EXPECTED_COMPARES);
+    if (complete && mismatches == 0) $display("PATTERNS PASS");
+    else $display("PATTERNS FAIL");
+    $display("patterns %0d, bits compared %0d, mismatches %0d%s, %0d us simulated", PATTERN_COUNT, compares,
+             mismatches, check_loads ? $sformatf(", flops probed %0d", flops_probed) : "",
+             ($time - started) / 1000);
+    if (!complete || mismatches != 0) $error("scan patterns failed");
+    $finish;
+  end
+
+endmodule
