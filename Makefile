@@ -119,3 +119,6 @@ include clock_gating.mk
 include power.mk
 include reports.mk
 include antenna.mk
+include atpg.mk
+include atpg_tools.mk
+include tools/atpg_sim.mk
