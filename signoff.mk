@@ -27,6 +27,8 @@ own-checks:
 	@$(call own_step,scan-sim,$(MAKE) --no-print-directory scan-sim scan-sim-selftest)
 	@$(call own_step,xprop,$(MAKE) --no-print-directory xprop xprop-selftest)
 	@$(call own_step,bench-probes,$(MAKE) --no-print-directory bench-probes)
+	@$(call own_step,atpg,$(MAKE) --no-print-directory atpg atpg-selftest atpg-target)
+	@$(call own_step,pattern-sim,$(MAKE) --no-print-directory pattern-sim pattern-sim-fault)
 	@$(call own_step,floorplan,python3 scripts/check_floorplan.py $(FINAL_DEF) --chains $(RESULTS)/scan_chains.txt)
 	@$(call own_step,tm2-spacing,$(PYTHON_EXE) scripts/check_tm2_spacing.py $(FINAL_GDS))
 	@$(call own_step,current-density,python3 scripts/check_current_density.py $(SIGNOFF_OUT) --scale 1.25 --def $(FINAL_DEF))

@@ -65,6 +65,19 @@ Files
      - supply current density at 1.25 x the peak-load current
      - typical
      - ``scripts/current_density_report.py`` from the sign-off run
+   * - ``nacre_top.patterns.txt``
+     - stuck-at scan patterns with their expected unloads (``test.rst``)
+     - 
+     - ``make atpg`` on the routed netlist
+   * - ``nacre_top.chains.txt``
+     - scan chains: each chain's flops from scan input to output, and the
+       lockup latches
+     - 
+     - the layout flow's stitch step
+   * - ``test.rst``
+     - test pins, set-up sequence, pattern format, coverage and tester time
+     - 
+     - ``doc/test.rst``
    * - ``manifest.txt``
      - size, sha256 and corner or mode of every file, and the commit
      - 
@@ -74,6 +87,11 @@ The two power reports are made from the whole sign-off run in
 ``build/signoff/nacre`` and are looked for under
 ``build/nacre/reports/handoff/`` (make variables ``IR_REPORT`` and
 ``CURRENT_DENSITY_REPORT``). The hand-off stops while either is missing.
+
+The pattern file is read back by the checker of the pattern bench, which
+compares its netlist digest with the routed netlist and its chain lengths with
+the chain file. The patterns were made for ``6_final.v``, which is
+``nacre_top.v`` with the router's one-line header.
 
 The manifest names the commit of the checkout and, when the working tree
 differs from it, says so and lists the paths that differ.
