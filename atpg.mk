@@ -54,3 +54,17 @@ pattern-sdf:
 	  sta -no_init -no_splash -exit tests/atpg/write_sdf.tcl > $(dir $(PATTERN_SDF_FILE))write_sdf.log 2>&1 \
 	  || { tail -20 $(dir $(PATTERN_SDF_FILE))write_sdf.log; exit 1; }
 	@echo "pattern-sdf: wrote $(PATTERN_SDF_FILE)"
+
+# CROSS-CHECK
+# Another tool's full-scan patterns run through the ATPG's own fault simulator. A detection of a fault that the
+# ATPG classed untestable fails the target.
+ATPG_CROSSCHECK_LIST ?= build/atpg_tools/quaigh_patterns.txt
+ATPG_CROSSCHECK_FAULTS ?= $(ATPG_DIR)/faults.txt.gz
+
+.PHONY: atpg-crosscheck
+atpg-crosscheck: $(ATPG_FAULTSIM)
+	@test -f $(ATPG_CROSSCHECK_LIST) \
+	  || { echo "atpg-crosscheck: no $(ATPG_CROSSCHECK_LIST); run make atpg-tools-quaigh"; exit 1; }
+	python3 scripts/atpg/crosscheck.py --netlist $(ATPG_NETLIST) --chains $(ATPG_CHAINS) --rtl rtl \
+	  --patterns $(ATPG_DIR)/patterns.txt --faults $(ATPG_CROSSCHECK_FAULTS) --pattern-list $(ATPG_CROSSCHECK_LIST) \
+	  --faultsim $(ATPG_FAULTSIM) --threads $(ATPG_THREADS) --out $(ATPG_DIR)/crosscheck
