@@ -313,7 +313,7 @@ Sizes, as set in ``flow/config.mk`` and the floorplan scripts:
 * Release 1.0's core was 1,657.92 x 1,655.64 um (2,744,919 um2) and ended
   at 53.4% (release-build-1). Release 1.1 adds the clock gates and the
   spare islands, so its core is the largest that the die-area goal allows:
-  1,669.44 x 1,670.76 um (3,478 sites by 442 rows, 2,789,198 um2). The
+  1,669.44 x 1,670.76 um (3,478 sites by 442 rows, 2,789,234 um2). The
   final layout ends at 53.3% (run release-1.1-main). Utilization counts
   cells, spares and SRAMs over the whole core box, keep-out included, and
   must end within 0.5 points of 53% on the final layout. 53.0% exactly would
@@ -529,6 +529,52 @@ Test
 * Memory BIST as above, started and read over SPI. A register bit inverts
   the parity written into a chosen line buffer.
 
+Stuck-at patterns are generated for the routed netlist and applied through
+the pads (``test.rst``). The capture cycle sees the set-up that scan test
+holds: ``test_mode`` high, ``scan_en`` low, ``vin_pclk`` and ``spi_sclk``
+still, and one pulse of ``clk``, with ``rst_n`` as an input. Our target is
+a test coverage of at least 95% with the spare cells excluded, with the
+fault coverage reported beside it. Test coverage leaves out the faults
+that no pattern can detect: tied, blocked by the held test inputs, unused
+and proven redundant (``test.rst`` gives the definitions). A spare cell is
+tested only once an ECO has used it: an ECO that uses a spare flop stitches
+it into a chain in metal, and the patterns are made again for the changed
+netlist.
+
+The SRAMs are black boxes to the patterns, and the memory BIST works through
+the macros' own BIST port, so neither would test the logic in front of a
+macro's functional port (write data with its parity, address, strobes) or
+the wrapper's output register input. On release 1.1's netlist that was
+5,861 faults, 1.9% (run atpg-1). Each wrapper therefore has a test path: in
+test mode its 32-bit output register loads the functional port's write data
+folded with the address and strobes,
+``din ^ {20'd0, ren, wen, men, addr}``, in place of the macro's output. The
+patterns then observe the port's inputs and control everything behind the
+register. The multiplexer's macro-side input is selected only with
+``test_mode`` low, so its faults stay with the BIST run, which reads the
+arrays through it. The macro's ``A_BM`` and ``A_DLY`` pins are tied in the
+wrapper, and the BIST port's own inputs come from the BIST controller and
+are left to the BIST run as well. Synthesis shares the fold's XOR gates
+among the eight line buffers, whose address and data nets are common, so a
+buffer that repair puts on one buffer's branch after the fold is not
+observed; the ATPG counts such cells in the SRAM shadow.
+
+In functional and BIST mode ``test_mode`` is 0 by case analysis, and the
+multiplexer sits on the macro's read path. The Memories budget above leaves
+1.2 ns for wire and setup after the 6.7 ns clock-to-output (1.9 ns with the
+SRAM clock 0.7 ns early). The multiplexer takes about 0.2 ns of it and the
+register's setup about 0.3 ns, so the path keeps about 1.4 ns, and sign-off
+times it in both modes. The BIST must run with ``test_mode`` low: with it
+high the register loads the idle functional port and every read would
+miscompare.
+
+The path costs 32 multiplexers and 12 XOR gates a memory, 440 cells and
+7,550 um2 before sharing, and about 60 buffers more for the fanout of
+``test_mode`` (320 select pins at the library's limit of eight), about
+450 um2. Synthesis of the new RTL gave 590 more cells than release 1.1's,
+since it maps part of the multiplexers into AND-OR cells. The spare islands
+pay for the area (below).
+
 Spare cells
 -----------
 
@@ -576,22 +622,23 @@ and the tie-high cell holds the two resets.
 
 The count follows from the utilization budget. The die-area goal allows a
 die of at most 2,391 um, so a core of 1,669.44 x 1,670.76 um
-(2,789,198 um2) and 53.5% of it is 1,492,220 um2. Release 1.0's final
-cells and SRAMs took 1,466,631 um2, the gates and enables of release 1.1
-add about 7,000 um2 after scan and repair, which leaves about 18,500 um2.
-We spend about 16,000 um2 of it on spares and keep the rest for the tree
-and repair of the new netlist. That is about 70 islands, one for every 650
-placed cells.
+(2,789,234 um2) and 53.5% of it is 1,492,240 um2. Release 1.1's final
+cells and SRAMs took 1,488,003 um2 (53.35%), 16,275 um2 of it in 69
+islands. Release 1.2's SRAM test path adds up to 7,550 um2, so the islands
+give up about as much: one island for every 1,000 placed cells instead of
+550, about 37 islands and 8,700 um2, which keeps the utilization near
+53.35% with 0.15 points left for the tree and repair.
 
 The islands sit on a square grid over the core. Its pitch gives one island
-to every 550 placed cells over the area of the rows, 150.72 um at 44,842
-cells. Each grid point takes the nearest free spot within a third of the
+to every 1,000 placed cells over the area of the rows, about 203 um
+(150.72 um in release 1.1, at 550 cells an island). Each grid point takes the nearest free spot within a third of the
 pitch, on the rows and clear of the sensor keep-out, the SRAMs and their
 halos, the SRAM channels and the gap between the two line-buffer columns,
 whose logic has no tracks to spare. A point with no such spot is dropped,
-so 69 of the 81 points hold an island. They add 1,035 cells and
-16,275 um2, 0.58 points of utilization (run release-1.1-main, final
-utilization 53.3%).
+so 34 points hold an island. They add 510 cells and 8,020 um2, 0.29
+points of utilization, and the final layout ends at 53.1% (run
+release-1.2-dev). Release 1.1 had 69 islands of 81 points, 1,035 cells and
+16,275 um2, at 53.3%.
 
 The islands enter in the layout flow in the hook after the second global
 placement, ahead of timing repair and detailed placement. The scan chains
@@ -761,7 +808,7 @@ Test and clock tree
 * Every gate is a ``nacre_clock_gate`` with ``test_en`` on ``scan_en``, so
   shift reaches every flop through an open gate, and capture sees the
   functional enables. The gates' latches are not scan cells. Scan keeps
-  eight chains of equal length, and lockup latches join segments of
+  eight chains of 589 or 590 flops, and lockup latches join segments of
   different clock branches as before.
 * A gate drives only the registers of its own stage and lane, so it is
   placed with them and its branch stays local. The tree builder balances

@@ -9,7 +9,7 @@ set spare_rows {
 }
 
 # The count comes from the utilization budget (doc/plan.rst, Spare cells).
-set cells_per_island 550
+set cells_per_island 1000
 
 # No tie cell drives more than the library's fanout limit of eight.
 set tie_fanout 8

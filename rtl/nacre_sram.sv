@@ -3,7 +3,7 @@ module nacre_sram (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
-  input  logic        test_mode,   // checks hold off in scan test
+  input  logic        test_mode,   // test path; checks hold off in scan test
   input  logic        men,
   input  logic        wen,
   input  logic        ren,
@@ -19,6 +19,8 @@ module nacre_sram (
 );
 
   logic [31:0] macro_dout;
+  logic [31:0] test_word;
+  logic [31:0] dout_next;
   logic        read_issued;
   logic        read_pending;
   logic        read_clk;
@@ -69,8 +71,15 @@ module nacre_sram (
     .gclk    (dout_clk)
   );
 
+  // TEST PATH
+  // In scan test the output register takes the functional port's data, address and strobes in place of the
+  // macro's output, which the patterns cannot know. The logic in front of the macro is then observed and the logic
+  // behind the register controlled.
+  assign test_word = din ^ {20'd0, ren, wen, men, addr};
+  assign dout_next = test_mode ? test_word : macro_dout;
+
   always_ff @(posedge dout_clk) begin
-    dout <= macro_dout;
+    dout <= dout_next;
   end
 
   // PORT SWITCH CHECK
