@@ -15,7 +15,7 @@ from atpg import sha256  # noqa: E402
 from simulator import FaultSimulator, SimulatorError  # noqa: E402
 
 # Classes that the project's ATPG gives to faults it found no test for.
-UNTESTABLE = ("tied", "blocked", "unused", "redundant", "sram_shadow", "not_detected")
+UNTESTABLE = ("tied", "blocked", "unused", "redundant", "sram_shadow", "sram_read_path", "not_detected")
 DETECTED = ("detected_capture", "detected_shift", "detected_reset")
 CLASS_ORDER = DETECTED + UNTESTABLE + ("aborted", "spare")
 

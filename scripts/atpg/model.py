@@ -463,10 +463,38 @@ class Builder:
                 raise ModelError(f"chain {chain.index}: no scan output cell {instance_name}")
             scan_out = None
             for output in self.cells[outputs[0].cell].outputs:
-                scan_out = core_port.get((outputs[0].pins.get(output.name) or [None])[0])
+                net = self.past_buffers((outputs[0].pins.get(output.name) or [None])[0], core_port)
+                scan_out = core_port.get(net)
             if scan_in != f"vin_data[{chain.index}]" or scan_out != f"vout_data[{chain.index}]":
                 raise ModelError(f"chain {chain.index} runs from {scan_in} to {scan_out}")
             self.model.chain_ports.append((scan_in, scan_out))
+
+    # Repair may put buffers or pairs of inverters between a scan output multiplexer and its pad.
+    def past_buffers(self, net, core_port):
+        seen = set()
+        inverted = False
+        while net is not None and net not in core_port and net not in seen:
+            seen.add(net)
+            loads = [instance for instance in self.module.instances
+                     if any(net in bits for pin, bits in instance.pins.items()
+                            if pin in {input_pin.name for input_pin in self.cells[instance.cell].inputs})]
+            if len(loads) != 1:
+                break
+            cell = self.cells[loads[0].cell]
+            if len(cell.inputs) != 1 or len(cell.outputs) != 1:
+                break
+            function = (cell.outputs[0].function or "").strip('"')
+            for character in " ()":
+                function = function.replace(character, "")
+            name = cell.inputs[0].name
+            if function in (f"!{name}", f"{name}'"):
+                inverted = not inverted
+            elif function != name:
+                break
+            net = (loads[0].pins.get(cell.outputs[0].name) or [None])[0]
+        if inverted:
+            raise ModelError(f"the scan output path from {net} to its pad inverts")
+        return net
 
     # FANINS
     def resolve(self):

@@ -15,6 +15,7 @@ CLASSES = [
     ("unused", "unused"),
     ("spare", "spare cells"),
     ("sram shadow", "SRAM shadow"),
+    ("sram read path", "SRAM read path"),
     ("redundant", "redundant"),
     ("aborted", "aborted"),
     ("not detected", "not detected"),
@@ -115,6 +116,7 @@ def write(path, model, classes, fault_class, patterns, kinds, args, netlist_sha,
     lines.append("    a value opposite to the stuck value under the set-up, with every unknown free (else tied)")
     lines.append("    a test with the held inputs free (blocked)")
     lines.append("    a test with SRAM outputs free and SRAM inputs observed (SRAM shadow)")
+    lines.append("    a test with both of these free (SRAM read path)")
     lines.append("    a test with held inputs, SRAMs and every unknown free (else redundant)")
     lines.append(f"  budget {args.budget} conflicts and {args.propagations} propagations per query, seed {args.seed}, "
                  f"{args.threads} threads")

@@ -10,6 +10,7 @@ TIED = (False, False, True)
 REDUNDANT = (True, True, True)
 BLOCKED = (True, False, False)
 SHADOW = (False, True, False)
+READ_PATH = (True, True, False)
 
 
 def negate(literal):
@@ -341,8 +342,8 @@ class Encoder:
             return "aborted"
         if not excited:
             return "tied"
-        # Both queries below are narrower than the redundancy query, so a test in either rules redundancy out.
-        for setting, name in ((BLOCKED, "blocked"), (SHADOW, "sram shadow")):
+        # The three queries below are narrower than the redundancy query, so a test in any rules redundancy out.
+        for setting, name in ((BLOCKED, "blocked"), (SHADOW, "sram shadow"), (READ_PATH, "sram read path")):
             found, _ = self.detect(fault, setting)
             if found is None:
                 return "aborted"
