@@ -35,24 +35,30 @@ atpg-target:
 	  echo "atpg-target: test coverage $$coverage% (at least $(ATPG_TEST_COVERAGE_MIN)%)"; \
 	else echo "atpg-target: test coverage $$coverage%, below $(ATPG_TEST_COVERAGE_MIN)%"; exit 1; fi
 
-# SLOW-CORNER DELAYS
-# The pattern bench runs without delays by default. This SDF of the routed netlist at the slow corner, from the
-# sign-off run's extracted parasitics, lets it run with them (make pattern-sim PATTERN_SDF=...).
-PATTERN_SDF_FILE = build/pattern_sim/sdf/nacre_slow.sdf
+# CORNER DELAYS
+# The pattern bench runs without delays by default. An SDF of the routed netlist at the slow or fast corner, from
+# the sign-off run's extracted parasitics, lets it run with them:
+#   make pattern-sdf PATTERN_SDF_CORNER=fast && make pattern-sim PATTERN_SDF=build/pattern_sim/sdf/nacre_fast.sdf
+PATTERN_SDF_CORNER ?= slow
+PATTERN_SDF_FILE = build/pattern_sim/sdf/nacre_$(PATTERN_SDF_CORNER).sdf
 PATTERN_SDF_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
-PATTERN_SDF_LIBS = $(PATTERN_SDF_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-                   $(PATTERN_SDF_KIT)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
-                   $(PATTERN_SDF_KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+PATTERN_SDF_NAMES.slow = slow_1p08V_125C slow_1p08V_3p0V_125C slow_1p08V_125C
+PATTERN_SDF_NAMES.fast = fast_1p32V_m40C fast_1p32V_3p6V_m40C fast_1p32V_m55C
+PATTERN_SDF_NAMES = $(PATTERN_SDF_NAMES.$(PATTERN_SDF_CORNER))
+PATTERN_SDF_LIBS = $(PATTERN_SDF_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$(word 1,$(PATTERN_SDF_NAMES)).lib \
+                   $(PATTERN_SDF_KIT)/sg13g2_io/lib/sg13g2_io_$(word 2,$(PATTERN_SDF_NAMES)).lib \
+                   $(PATTERN_SDF_KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_$(word 3,$(PATTERN_SDF_NAMES)).lib
+PATTERN_SDF_SPEF = $(SIGNOFF_OUT)/parasitics/$(word 1,$(PATTERN_SDF_NAMES)).spef
 
 .PHONY: pattern-sdf
 pattern-sdf:
-	@test -f $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
-	  || { echo "pattern-sdf: $(SIGNOFF_OUT) holds no slow-corner parasitics; run make signoff first"; exit 1; }
+	@test -n "$(PATTERN_SDF_NAMES)" || { echo "pattern-sdf: PATTERN_SDF_CORNER must be slow or fast"; exit 1; }
+	@test -f $(PATTERN_SDF_SPEF) \
+	  || { echo "pattern-sdf: $(PATTERN_SDF_SPEF) is missing; run make signoff first"; exit 1; }
 	@mkdir -p $(dir $(PATTERN_SDF_FILE))
-	SDF_LIBS="$(PATTERN_SDF_LIBS)" SDF_NETLIST=$(RESULTS)/6_final.v \
-	  SDF_SPEF=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef SDF_FILE=$(PATTERN_SDF_FILE) \
-	  sta -no_init -no_splash -exit tests/atpg/write_sdf.tcl > $(dir $(PATTERN_SDF_FILE))write_sdf.log 2>&1 \
-	  || { tail -20 $(dir $(PATTERN_SDF_FILE))write_sdf.log; exit 1; }
+	SDF_LIBS="$(PATTERN_SDF_LIBS)" SDF_NETLIST=$(RESULTS)/6_final.v SDF_SPEF=$(PATTERN_SDF_SPEF) \
+	  SDF_FILE=$(PATTERN_SDF_FILE) sta -no_init -no_splash -exit tests/atpg/write_sdf.tcl \
+	  > $(basename $(PATTERN_SDF_FILE)).log 2>&1 || { tail -20 $(basename $(PATTERN_SDF_FILE)).log; exit 1; }
 	@echo "pattern-sdf: wrote $(PATTERN_SDF_FILE)"
 
 # CROSS-CHECK
