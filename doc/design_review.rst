@@ -15,6 +15,11 @@ their state refers to ``runs/2026-12-25-closure.rst``. DR-28 to DR-37 come
 from the review of the release 1.1 plan (clock gating throughout and spare
 cells), read against the requirements and the plan only, before the RTL was
 changed; their state refers to ``runs/2026-12-25-release-1.1.rst``.
+DR-38 to DR-50 come from two readings of release 1.2's test plan
+(``plan.rst``, Test, and ``test.rst``) and two of its SRAM test path, each
+against the requirements and the plan only, before the RTL changed. DR-51
+to DR-55 are the work items of release 1.2. Their state refers to
+``runs/2026-12-25-release-1.2.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -372,3 +377,176 @@ changed; their state refers to ``runs/2026-12-25-release-1.1.rst``.
      - Both are gated by the pulse rule and listed.
      - ``make clock-gating``
      - passed (clock-gating-2: both behind the framing gate)
+   * - DR-38
+     - A stuck-at 0 on the histogram increment bit that drives ``A_DIN[3]``:
+       the SRAMs are black boxes to the patterns, and the memory BIST works
+       through the macros' own BIST port, so neither test sees it. 5,861 faults
+       (1.9%) in front of and behind the SRAMs are tested by nothing.
+     - high
+     - Test path in each SRAM wrapper: in test mode the output register loads
+       the functional port's data folded with address and strobes. Paid for by
+       fewer spare islands (34 for 69).
+     - ATPG on the new routed netlist; pattern simulation
+     - passed (atpg-3: test coverage 98.48%; SRAM shadow 5,861 faults in
+       atpg-1, 3,587 in atpg-3)
+   * - DR-39
+     - A 590-character unload read in time order rather than chain order, or a
+       589-flop chain loaded from the first shift cycle, fails every pattern on
+       a good die; the file defined neither.
+     - high
+     - ``test.rst`` defines the unload's order like the load's, with a worked
+       example, and the padding of short chains (pad first, last strobe
+       ignored).
+     - ``make pattern-sim`` (the bench applies exactly these rules)
+     - passed (pattern-sim-3: 302,784 bits, no mismatch; pattern-sim-fault-3
+       failed as it must)
+   * - DR-40
+     - The pixel clock pad, the functional inputs of the test clock
+       multiplexers, the reset synchronizers' functional paths and the scan
+       output multiplexers' video inputs are held still in scan test and not
+       used by the BIST: a stuck pixel clock passes production test.
+     - high
+     - A functional test in the production program (``test.rst``): test mode
+       low, a fixed frame twice, output compared with the model.
+     - the bench's ``smoke`` run; its stuck-at coverage is not measured
+     - open: coverage of the functional test not measured
+   * - DR-41
+     - The set-up sequence could not be followed literally: no time to restore
+       inputs after ``pulse none``, no strobe point, no rule for which inputs
+       return to their set-up values.
+     - medium
+     - ``test.rst`` gives the tester cycle (40 ns, inputs at the start, strobe
+       at 19 ns, ``clk`` high from 20 ns) and the capture timing for both
+       pulses.
+     - ``make pattern-sim``
+     - passed (pattern-sim-3: 302,784 bits, no mismatch; pattern-sim-fault-3
+       failed as it must)
+   * - DR-42
+     - In test mode the former crossings are ``clk``-to-``clk`` paths through
+       the test clock multiplexers; a hold race there would fail good dice.
+     - medium
+     - None needed: the scan-mode constraints have one clock and no exception,
+       so sign-off times setup and hold on every such path in scan mode. Stated
+       in ``test.rst``.
+     - sign-off timing, scan mode, slow and fast
+     - passed (release-build-3: hold in scan mode +0.143 ns at fast, +0.422 ns
+       at slow)
+   * - DR-43
+     - The patterns were only simulated without delays, which cannot show the
+       lockup latches or the capture timing working.
+     - medium
+     - The pattern subset also runs with an SDF of the routed netlist from the
+       sign-off's extracted parasitics.
+     - ``make pattern-sdf``, ``make pattern-sim PATTERN_SDF=...``
+     - passed for release 1.1's patterns (pattern-sim-sdf-1, slow);
+       release 1.2's in ``runs/2026-12-25-release-1.2.rst``
+   * - DR-44
+     - No BIST procedure or time for the tester; a BIST run with ``test_mode``
+       high would miscompare every read once the test path exists.
+     - medium
+     - ``test.rst`` gives the BIST procedure (functional mode, time 53,100
+       cycles). ``test_mode`` is 0 by case analysis in the func and bist
+       constraints.
+     - bench ``bist`` run; sign-off timing in bist mode
+     - passed (bench bist; release-build-3 timing in bist mode; the BIST runs
+       on the final netlist in gatesim)
+   * - DR-45
+     - Test coverage was defined differently in the plan and in ``test.rst``
+       (97.83% against 98.05% on the same counts), and a spares-included test
+       coverage contradicted the definition.
+     - low
+     - One definition, in ``test.rst``; the plan refers to it. The spares are
+       reported as a class and in fault coverage.
+     - ``make atpg`` report
+     - passed (definitions in ``test.rst``)
+   * - DR-46
+     - A spare flop used by an ECO would be a register outside every chain.
+     - low
+     - Rule in the plan: such an ECO stitches the flop into a chain in metal
+       and the patterns are made again.
+     - none until an ECO uses a spare
+     - open: no ECO has used a spare
+   * - DR-47
+     - The spare section still gave release 1.1's pitch and 69 islands; a flow
+       set from it would end at 53.62%, past the 53.5% edge.
+     - medium
+     - Section rewritten with the new rate, pitch and the run's figures.
+     - own floorplan check on the final layout
+     - passed (own floorplan check, release-build-3: 53.2%)
+   * - DR-48
+     - The plan said the SRAM read path had over 3 ns of slack; by its own
+       budget it has about 1.9 ns, and the new multiplexer takes about 0.2 ns
+       of it.
+     - medium
+     - Budget restated with the multiplexer and the setup, about 1.4 ns left;
+       sign-off times the path in func and bist mode.
+     - sign-off timing, func and bist, slow
+     - passed (release-build-3: worst setup-side slack +0.709 ns in func and
+       bist at slow)
+   * - DR-49
+     - The test path's cost left out the buffers for 320 select pins; the fold
+       shared among the eight line buffers leaves a buffer on one buffer's
+       branch unobserved.
+     - low
+     - Buffers counted (about 60 cells); cells after the shared fold are
+       counted by the ATPG in the SRAM shadow.
+     - ATPG on the new routed netlist
+     - passed (atpg-3 counts them: SRAM shadow 3,587 faults)
+   * - DR-50
+     - The outputs other than ``vout_data`` had no defined value while
+       shifting, and pattern 0 fitted no stated kind.
+     - low
+     - ``test.rst``: those outputs are not compared while shifting; pattern 0
+       is a shift-kind pattern with one extra edge; the ``measure`` ports are
+       listed.
+     - ``make pattern-sim``
+     - passed (pattern-sim-3: 302,784 bits, no mismatch; pattern-sim-fault-3
+       failed as it must)
+   * - DR-51
+     - Release 1.1 had no test patterns and no fault coverage for its full
+       scan.
+     - high
+     - Own stuck-at ATPG on the routed netlist (``scripts/atpg``), classes and
+       coverage in ``test.rst``; target 95% test coverage. Two open tools tried
+       first and found wanting.
+     - ``make atpg``, ``make atpg-selftest``, ``make atpg-target``, ``make
+       atpg-crosscheck``
+     - passed (atpg-3: test coverage 98.48%; SRAM shadow 5,861 faults in
+       atpg-1, 3,587 in atpg-3)
+   * - DR-52
+     - No pattern had been applied through the pads to the routed netlist.
+     - high
+     - Pattern bench through the pads, a subset of 64 patterns, and a run with
+       a stuck net that must fail.
+     - ``make pattern-sim``, ``make pattern-sim-fault``
+     - passed (pattern-sim-3: 302,784 bits, no mismatch; pattern-sim-fault-3
+       failed as it must)
+   * - DR-53
+     - Release 1.1's mutants 1, 2, 4 and 21 survived; the stage-gate assertions
+       were dropped; three gate-enable terms were needed by no run.
+     - medium
+     - New checks inside the twelve runs, an RTL-only run, an RTL probe build;
+       assertions back; a case for ``hist_write``; the strobe gate's two terms
+       shown to be needed by no input (by reasoning and simulation).
+     - sign-off mutants and bench; ``make bench-probes``
+     - passed, two survivors listed (release-build-3: 28 of 30, 20 of 20;
+       survivors 1 and 21 with reasons)
+   * - DR-54
+     - The specification left four behaviours unstated (``FRAME_SIZE`` timing,
+       what ``PAR_COUNT`` counts, a ``CORE_RST`` write during a core reset, the
+       input buffer at a frame end), and ``COLUMNS`` = 3 would collide on the
+       histogram SRAM.
+     - low
+     - Stated in ``interface.rst`` and checked by the bench; elaboration stops
+       above ``COLUMNS`` = 2, and the plan says what 3 would need.
+     - bench runs ``frames``, ``parity``, ``resets``, ``overflow``; elaboration
+       at ``COLUMNS`` = 3
+     - passed (bench; elaboration stops with the message)
+   * - DR-55
+     - Release 1.2 must sign off with the new RTL and bench.
+     - high
+     - Layout redone from synthesis; whole sign-off, own checks, release check,
+       hand-off with the patterns.
+     - release-build-3, release-check-3, release-handoff-3
+     - passed (release-build-3: SIGNOFF PASS, 30 passed; own checks 8 of 8;
+       release check and hand-off in ``release.rst``)

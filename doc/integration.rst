@@ -10,7 +10,9 @@ Board
 * ``test_mode`` and ``scan_en`` must be tied low. With ``test_mode`` high the
   chip is in scan test: ``vin_data[7:0]`` become scan inputs and
   ``vout_data[7:0]`` scan outputs, and the pixel and SPI logic run on
-  ``clk``.
+  ``clk``. The scan patterns, their set-up and the tester's memory BIST
+  procedure are in ``test.rst``; the board only needs the two pins
+  reachable by the tester.
 * ``vin_pclk`` must run whenever ``rst_n`` is released, because the input's
   reset is released in step with it.
 * Every output drives up to 10 pF through a 16 mA pad.

@@ -554,10 +554,9 @@ register. The multiplexer's macro-side input is selected only with
 ``test_mode`` low, so its faults stay with the BIST run, which reads the
 arrays through it. The macro's ``A_BM`` and ``A_DLY`` pins are tied in the
 wrapper, and the BIST port's own inputs come from the BIST controller and
-are left to the BIST run as well. Synthesis shares the fold's XOR gates
-among the eight line buffers, whose address and data nets are common, so a
-buffer that repair puts on one buffer's branch after the fold is not
-observed; the ATPG counts such cells in the SRAM shadow.
+are left to the BIST run as well. A buffer that repair puts on a macro's
+input branch after the fold is not observed either, and the ATPG counts
+such cells in the SRAM shadow.
 
 In functional and BIST mode ``test_mode`` is 0 by case analysis, and the
 multiplexer sits on the macro's read path. The Memories budget above leaves

@@ -1,6 +1,117 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 of Nacre-BDE is built from commit ``c9a0a88`` and checked at
+the commit that adds the sign-off record of that build and documents only. It adds production test to release 1.1:
+
+* Stuck-at scan patterns for the routed netlist from the project's own
+  generator (``make atpg``), with their coverage by class, the pattern file
+  and the test note ``test.rst`` in the hand-off. Test coverage 98.48%,
+  fault coverage 96.22% (spares left out), 1,070 patterns, 25.4 ms at
+  25 MHz (run atpg-3).
+* A test path in each SRAM wrapper: in test mode the output register loads
+  the functional port's write data folded with its address and strobes, so
+  that the patterns see the logic around the macros. The spare islands went
+  from 69 to 34 to pay for it, and the die and core are release 1.1's.
+* A subset of the patterns applied through the pads to the routed netlist,
+  and the same subset failing with one net stuck (``make pattern-sim``,
+  ``make pattern-sim-fault``).
+* Bench checks for release 1.1's mutant survivors and for four behaviours
+  that ``interface.rst`` now states; the stage-gate assertions back; an
+  elaboration stop above ``COLUMNS`` = 2.
+
+Sign-off
+~~~~~~~~
+
+release-build-3 started from a clean checkout with an empty build folder,
+and the other runs used its build, on one machine at four threads. The
+first clean build of the test path (release-build-3a) failed one hold
+check in scan mode at fast by 0.023 ns; the ECO's trigger was raised and
+the build started again (``runs/2026-12-25-release-1.2.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Command
+     - Result
+   * - release-build-3
+     - ``make signoff SIGNOFF_FLAGS=--record`` (synthesis, layout, views,
+       the sign-off command on every check, the own checks), 60 minutes
+     - ``SIGNOFF PASS nacre: 30 passed``; own checks 8 of 8
+   * - release-check-3
+     - ``signoff run signoff/nacre.toml --release``
+     - run at the commit that adds this record; the result follows it
+   * - release-handoff-3
+     - ``make handoff``
+     - run on the same build; the result follows it
+
+Both antenna decks (the kit's and the strict copy) ran on the same layout
+with no marker (runs antenna-plain-2 and antenna-4).
+
+Figures before and after
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 1.2
+   * - Stuck-at test coverage, fault coverage
+     - none
+     - 98.48%, 96.22%
+   * - Setup at slow, func and bist
+     - +0.984 ns
+     - +0.709 ns
+   * - Hold at fast
+     - +0.109 ns
+     - +0.143 ns
+   * - Power at peak load, fast
+     - 63.50 mW
+     - 63.51 mW
+   * - Static drop at fast, VDD / VSS
+     - 0.379% / 0.353%
+     - 0.379% / 0.302%
+   * - Current density at 1.25 x fast peak
+     - 35.2% of the allowance
+     - 41.5% of the allowance
+   * - Utilization
+     - 53.3%
+     - 53.2%
+   * - Cells, synthesis; spare cells
+     - 37,484; 1,035
+     - 38,074; 510
+   * - Mutants
+     - 26 of 30, 20 of 20
+     - 28 of 30, 20 of 20
+
+Open, listed and not checked
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Two mutants survive (28 of 30 and 20 of 20 caught): a clock gate's test
+  enable, caught only by the RTL probe build, and the SPI request
+  synchronizer's reset, which no port test can see.
+* 1.5% of the faults that a pattern could reach stay undetected (SRAM
+  shadow, the test multiplexers' SRAM-side legs, aborted and not detected);
+  no delay-fault patterns; the functional test's coverage is not measured.
+* Two enable terms of the line-buffer strobe gate are needed by no input,
+  shown by reasoning and simulation, not proved.
+* The equivalence proofs compare scan test with ``scan_en`` at 0 only, and
+  325 of 15,725 compare points of the RTL check rest on random cycles.
+* Power at the slow corner, and blanking power on this layout, were not
+  analysed.
+* No functional ECO has used the spare cells.
+
+No item is pending: the project has no ``signoff/pending`` and no
+``tb/pending``.
+
+Release 1.1 stays buildable: check out commit ``ed5fe28`` (or ``874371c``,
+which adds its notes) and run ``make signoff`` with an empty build folder.
+
 Release 1.1
 -----------
 

@@ -49,3 +49,18 @@ release-build-2,ed5fe28,sign-off,0.984,0.00,0.109,8,0,53.3,5716881,690804,"make 
 release-check-2,7e1bf37,sign-off release,0.984,0.00,0.109,8,0,53.3,5716881,690804,"signoff run --release on the build of release-build-2: SIGNOFF PASS, 31 checks (record 20 of 20), 31 min"
 release-handoff-2,2df6b32,hand-off,,,,,,53.3,5716881,690804,"make handoff on release-build-2: 36 files, every view read back, models within 16.6 ps of flat timing; flat func slack +0.748 ns setup at slow, +0.092 ns hold at fast"
 ci-9,8d18323,CI,,,,,,,,,"make ci on a fresh clone with an empty HOME: 7 of 7 steps in 340 s"
+func-3,1cac016,sign-off bench,,,,,,,,,"signoff run --only design,bench,coverage,mutants with the new bench checks and the RTL-only smoke run: mutants 28 of 30 and 20 of 20 (27 of 30 by the own bench), survivors 1 and 21; lines 97.9%, branches 96.9%"
+gatesim-1,1cac016,sign-off gatesim,,,,,,,,,"signoff run --only gatesim with the new bench on release 1.1's synthesized and final netlists: 24 of 24"
+atpg-1,494f617,ATPG,,,,,,53.3,5716881,690804,"make atpg on release 1.1's routed netlist: 1,052 patterns, test coverage 98.05% (98.40% collapsed), fault coverage 96.09%, SRAM shadow 5,861 faults (1.9%), 284 s"
+atpg-tools-1,a01dca1,ATPG,,,,,,,,,"quaigh 0.0.5 on the full-scan view of release 1.1's netlist: 3,317 patterns in 206 s; Fault 0.9.4 stopped after 20 min in its first batch; each missed a testable fault on the three-gate case (quaigh 0.0.6 does not build here)"
+atpg-crosscheck-1,94392c7,ATPG,,,,,,,,,"quaigh's 3,317 patterns on our fault list: 260,742 detected, none of atpg-1's untestable classes; fails on a relabelled fault list"
+pattern-sim-1,f55adee,pattern simulation,,,,,,,,,"64 of atpg-1's patterns through the pads on release 1.1's routed netlist, no delays: 293,312 bits, 0 mismatches; with _00732_ held at 0: 2 mismatches (pattern-sim-fault-1); with slow-corner SDF: 0 mismatches (pattern-sim-sdf-1)"
+bench-1.2-on-1.1,1c862e5,sign-off,0.984,0.00,0.109,,0,53.3,5716881,690804,"make signoff from a clean checkout, release 1.1's layout with the new bench: SIGNOFF PASS, 30 checks; own checks 8 of 8; not the release"
+release-1.2-dev,e0ade63,final,0.733,0.00,0.027,195,0,53.1,5716881,682906,"SRAM test path, 34 spare islands: flow's own timing after the ECO stage (which did not run), overflow 195 before the last global-route passes; both antenna decks 0 markers on this layout before the ECO change"
+atpg-2,ac487c7,ATPG,,,,,,53.1,5716881,682906,"make atpg on release-1.2-dev's netlist: 1,064 patterns, test coverage 98.53% (98.81% collapsed), SRAM shadow 3,415, SRAM read path 994; pattern-sim-2 0 mismatches, pattern-sim-fault-2 10 mismatches"
+release-build-3a,ac487c7,sign-off,0.709,0.00,-0.023,,,53.1,5716881,682906,"make signoff from a clean checkout: slack failed, hold in scan mode at fast -0.023 ns (vin_fval to u_core.u_vin.sample_fval), where the flow read +0.027; stopped"
+slack-1,c9a0a88,sign-off slack,0.709,0.00,0.143,,,53.2,5716881,686939,"signoff run --only parasitics,slack on the development build after the ECO, which now starts below 0.08 ns: 548 hold buffers, 63 of 63"
+antenna-4,c9a0a88,antenna,,,,,0,53.2,5716881,686939,"strict copy of the kit's antenna deck on the final GDS (GDS equal to release-build-3's but for dates): 0 markers"
+antenna-plain-2,c9a0a88,antenna,,,,,0,53.2,5716881,686939,"the kit's antenna deck on the same GDS: 0 markers"
+release-build-3,c9a0a88,sign-off,0.709,0.00,0.143,,0,53.2,5716881,686940,"make signoff SIGNOFF_FLAGS=--record from a clean checkout and an empty build folder, 60 min: SIGNOFF PASS, 30 checks; own checks 8 of 8; 63.51 mW at fast, drop 0.379%, current density 41.5%; final DEF equal to the development build's"
+atpg-3,c9a0a88,ATPG,,,,,,53.2,5716881,686940,"own check of release-build-3: 1,070 patterns, test coverage 98.48% (98.80% collapsed), fault coverage 96.22%, 25.36 ms, 374 s; self-test 124 mismatching bits on the injected copy; pattern-sim-3 0 mismatches, pattern-sim-fault-3 6"
