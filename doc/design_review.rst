@@ -438,8 +438,9 @@ to DR-55 are the work items of release 1.2. Their state refers to
      - The pattern subset also runs with an SDF of the routed netlist from the
        sign-off's extracted parasitics.
      - ``make pattern-sdf``, ``make pattern-sim PATTERN_SDF=...``
-     - passed for release 1.1's patterns (pattern-sim-sdf-1, slow);
-       release 1.2's in ``runs/2026-12-25-release-1.2.rst``
+     - passed (pattern-sim-sdf-3 at slow and fast: no mismatch; at fast the
+       SRAM models' fixed 1.0 ns hold checks fire, which sign-off's timing
+       does not share)
    * - DR-44
      - No BIST procedure or time for the tester; a BIST run with ``test_mode``
        high would miscompare every read once the test path exists.
@@ -548,5 +549,5 @@ to DR-55 are the work items of release 1.2. Their state refers to
      - Layout redone from synthesis; whole sign-off, own checks, release check,
        hand-off with the patterns.
      - release-build-3, release-check-3, release-handoff-3
-     - passed (release-build-3: SIGNOFF PASS, 30 passed; own checks 8 of 8;
-       release check and hand-off in ``release.rst``)
+     - passed (release-build-3: SIGNOFF PASS, 30 passed, own checks 8 of 8;
+       release-check-3: SIGNOFF PASS; release-handoff-3: 40 files read back)

@@ -5,7 +5,7 @@ Release 1.2
 -----------
 
 Release 1.2 of Nacre-BDE is built from commit ``c9a0a88`` and checked at
-the commit that adds the sign-off record of that build and documents only. It adds production test to release 1.1:
+``09baa2b``, which adds the sign-off record of that build and documents only. It adds production test to release 1.1:
 
 * Stuck-at scan patterns for the routed netlist from the project's own
   generator (``make atpg``), with their coverage by class, the pattern file
@@ -44,10 +44,12 @@ the build started again (``runs/2026-12-25-release-1.2.rst``).
      - ``SIGNOFF PASS nacre: 30 passed``; own checks 8 of 8
    * - release-check-3
      - ``signoff run signoff/nacre.toml --release``
-     - run at the commit that adds this record; the result follows it
+     - ``SIGNOFF PASS nacre: 31 passed; not applicable: frozen, levels, faults`` (commit ``09baa2b``, 30 minutes)
    * - release-handoff-3
      - ``make handoff``
-     - run on the same build; the result follows it
+     - 40 files, the patterns, chain file and test note among them, every
+       view read back, models within 16.7 ps of flat timing (commit
+       ``09baa2b``)
 
 Both antenna decks (the kit's and the strict copy) ran on the same layout
 with no marker (runs antenna-plain-2 and antenna-4).
@@ -94,7 +96,9 @@ Open, listed and not checked
 
 * Two mutants survive (28 of 30 and 20 of 20 caught): a clock gate's test
   enable, caught only by the RTL probe build, and the SPI request
-  synchronizer's reset, which no port test can see.
+  synchronizer's reset, which no port test can see. At the release check,
+  which counts the own bench alone, the scan output multiplexer's select
+  survives too (27 of 30).
 * 1.5% of the faults that a pattern could reach stay undetected (SRAM
   shadow, the test multiplexers' SRAM-side legs, aborted and not detected);
   no delay-fault patterns; the functional test's coverage is not measured.

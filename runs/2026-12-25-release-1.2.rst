@@ -25,8 +25,13 @@ failing fault run, floorplan targets, TM2.bR and current density. Both
 antenna decks found no marker on the same layout (runs antenna-4 and
 antenna-plain-2, on the development build, whose final DEF equals the
 release build's byte for byte and whose GDS equals it but for the date
-fields). The release check and the hand-off on this build are in
-``doc/release.rst``.
+fields). On the same build, ``signoff run signoff/nacre.toml --release`` at
+``09baa2b`` (release-check-3, 30 minutes) ended in ``SIGNOFF PASS nacre: 31 passed; not applicable: frozen, levels, faults``, and ``make
+handoff`` (release-handoff-3) wrote 40 files with every view read back,
+the patterns, chain file and test note among them, and found the timing
+models within 16.7 ps of flat timing (flat func slack +0.477 ns setup at
+slow, +0.132 ns hold at fast). CI (``.ci/run`` with an empty HOME) passed
+7 of 7 steps in 375 s on ``09baa2b`` (run ci-10).
 
 .. list-table::
    :header-rows: 1
@@ -317,7 +322,13 @@ Cells have no delays (``-nospecify``) unless an SDF is given.
        ``_00732_`` held at 0, ``PATTERNS FAIL`` with 6 mismatches
    * - pattern-sim-sdf-3 (slow corner), pattern-sim-sdf-fast-3 (fast corner)
      - release 1.2, atpg-3, SDF from release-build-3's parasitics
-     - run after this record's first version; the result follows it
+     - ``PATTERNS PASS`` at both corners: 302,784 bits, 0 mismatches (428 s at
+       slow). The simulator's report-only timing checks found none at slow;
+       at fast the SRAM models flag hold against their own fixed 1.0 ns
+       limits (2,814,445 times on 10 macros, all on line buffers in the
+       300 listed): the SDF's 6,000 SRAM check entries do not fit the
+       models' checks and were not applied, and sign-off holds those pins to
+       the Liberty's limits in scan mode at fast, where they pass
 
 The bench's checker refuses a pattern file with a wrong length, count,
 line, kind or netlist digest (18 broken files tried), and a shift-only
@@ -375,8 +386,10 @@ design,bench,coverage,mutants``, before the SRAM test path): 28 of 30
 caught (one more proved equivalent) and 20 of 20 in control logic; by the
 design's own bench alone, which binds at a release, 27 of 30. The draw of
 release-build-3, on the RTL with the test path, gave the same: 28 of 30,
-20 of 20, survivors 1 and 21. Release 1.1 had 26 of 30 with survivors 1, 2,
-4 and 21.
+20 of 20, survivors 1 and 21. The release check counts the design's own
+bench alone, without the RTL-only run, and there mutant 4 survives too (27
+of 30, as the draws above say). Release 1.1 had 26 of 30 with survivors 1,
+2, 4 and 21.
 
 .. list-table::
    :header-rows: 1

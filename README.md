@@ -79,10 +79,13 @@ record`, with `--record` writing `runs/signoff.csv`,
 and the own checks passed after it: scan shift, four-state check, RTL probes, ATPG with its self-test and
 target, pattern simulation with its failing fault run, floorplan targets,
 TM2.bR and current density (8 of 8). The release check `signoff run
-signoff/nacre.toml --release` (run release-check-3) and `make handoff`
-(release-handoff-3) run on that build at the commit that adds this record
-and these notes, and their results are added after them. No item is pending: the project has no `signoff/pending` and no
-`tb/pending`. What changed from release 1.1, and why,
+signoff/nacre.toml --release` on commit `09baa2b` (run release-check-3),
+which adds that record and documents only, ended in `SIGNOFF PASS nacre: 31 passed; not applicable: frozen, levels, faults` on the same
+build. `make handoff` on that build (run release-handoff-3) wrote 40 files,
+the scan patterns, chain file and test note among them, read each view
+back and found the timing models within 16.7 ps of flat timing. No item is pending: the project has no `signoff/pending` and no
+`tb/pending`. CI (`.ci/run`) passed 7 of 7 steps in 375 s on a fresh
+clone of commit `09baa2b`. What changed from release 1.1, and why,
 is in `runs/2026-12-25-release-1.2.rst` and `doc/release.rst`; production
 test is described in `doc/test.rst`. Release 1.1 stays buildable from
 commit `ed5fe28` and release 1.0 from `1a9314c` (`doc/release.rst`). The
@@ -103,7 +106,9 @@ Open and not checked:
   `runs/2026-12-25-release-1.2.rst`: a clock gate's test enable, which acts
   only in scan shift and which the RTL probe build (`make bench-probes`)
   catches, and the SPI request synchronizer's reset, which no port test
-  can see.
+  can see. The release check counts the design's own bench alone, and there
+  the scan output multiplexer's select, which the RTL-only run catches,
+  survives as well (27 of 30).
 * 1.5% of the stuck-at faults that a pattern could reach stay
   undetected: mostly buffers between the SRAM test path and the macros, the test
   multiplexers' macro-side legs (read by the memory BIST), and faults that
