@@ -44,7 +44,7 @@ Test pins
 The chains hold 589 or 590 scan flops each, 4,717 in all, in the order of
 ``build/nacre/results/scan_chains.txt``, which the layout flow writes when it
 stitches them. Ten lockup latches join chain segments on different clock
-branches; they are not chain positions. The 138 spare scan flops are in no
+branches; they are not chain positions. The 68 spare scan flops are in no
 chain.
 
 Set-up sequence
