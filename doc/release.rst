@@ -48,8 +48,8 @@ the build started again (``runs/2026-12-25-release-1.2.rst``).
    * - release-handoff-3
      - ``make handoff``
      - 40 files, the patterns, chain file and test note among them, every
-       view read back, models within 16.7 ps of flat timing (commit
-       ``09baa2b``)
+       view read back, models within 16.7 ps of flat timing (first at
+       ``09baa2b``, then again at ``1300add`` for a corrected test note)
 
 Both antenna decks (the kit's and the strict copy) ran on the same layout
 with no marker (runs antenna-plain-2 and antenna-4).

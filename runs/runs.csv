@@ -66,5 +66,5 @@ release-build-3,c9a0a88,sign-off,0.709,0.00,0.143,,0,53.2,5716881,686940,"make s
 atpg-3,c9a0a88,ATPG,,,,,,53.2,5716881,686940,"own check of release-build-3: 1,070 patterns, test coverage 98.48% (98.80% collapsed), fault coverage 96.22%, 25.36 ms, 374 s; self-test 124 mismatching bits on the injected copy; pattern-sim-3 0 mismatches, pattern-sim-fault-3 6"
 pattern-sim-sdf-3,09baa2b,pattern simulation,,,,,,53.2,5716881,686940,"atpg-3's 64-pattern subset with SDF from release-build-3's parasitics: 0 mismatches at slow (428 s) and at fast; at fast the SRAM models' fixed 1.0 ns hold checks report 2,814,445 violations, which sign-off's Liberty timing does not share"
 release-check-3,09baa2b,sign-off release,0.709,0.00,0.143,,0,53.2,5716881,686940,"signoff run --release on the build of release-build-3: SIGNOFF PASS, 31 checks (record passed), 30 min"
-release-handoff-3,09baa2b,hand-off,,,,,,53.2,5716881,686940,"make handoff on release-build-3: 40 files with patterns, chains and test note, every view read back, models within 16.7 ps of flat timing; flat func slack +0.477 ns setup at slow, +0.132 ns hold at fast"
+release-handoff-3,1300add,hand-off,,,,,,53.2,5716881,686940,"make handoff on release-build-3: 40 files with patterns, chains and test note, every view read back, models within 16.7 ps of flat timing; flat func slack +0.477 ns setup at slow, +0.132 ns hold at fast; first run at 09baa2b, repeated for a corrected test note"
 ci-10,09baa2b,CI,,,,,,,,,"make ci on a fresh clone with an empty HOME: 7 of 7 steps in 375 s"
