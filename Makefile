@@ -121,4 +121,5 @@ include reports.mk
 include antenna.mk
 include atpg.mk
 include atpg_tools.mk
+include atspeed.mk
 include tools/atpg_sim.mk

@@ -6,7 +6,7 @@ HANDOFF_DIR = $(BUILD_DIR)/handoff
 HANDOFF_CHECKS = $(HANDOFF_DIR)/checks
 HANDOFF_VIEWS = $(BUILD_DIR)/views
 HANDOFF_CORNERS = slow typ fast
-HANDOFF_MODES = func scan bist
+HANDOFF_MODES = func scan bist atspeed
 
 # POWER REPORTS
 # The drop and current-density reports are written afresh from the sign-off

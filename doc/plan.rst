@@ -574,6 +574,70 @@ The path costs 32 multiplexers and 12 XOR gates a memory, 440 cells and
 since it maps part of the multiplexers into AND-OR cells. The spare islands
 pay for the area (below).
 
+At-speed test
+-------------
+
+Stuck-at patterns pass a die whose slowest path misses the core clock, so
+production test adds transition-delay patterns with launch on capture. They
+use a fourth timing mode, ``atspeed``:
+
+* ``test_mode`` is high throughout, and the chains are loaded and unloaded
+  at 25 MHz as in the scan mode.
+* ``scan_en`` falls one tester cycle (40 ns) before the first pulse and rises
+  again no sooner than one tester cycle after the second.
+* ``clk`` gives two rising edges 8.51 ns apart, each pulse high for
+  4.255 ns. The first (launch) loads the functional next state, which makes
+  the transitions. The second (capture) samples their effect.
+* The pixel and SPI domains run on ``clk`` through the test clock
+  multiplexers, and each clock gate follows its functional enable, since its
+  test enable is ``scan_en``.
+* ``rst_n`` is held high, so no reset is active, and ``vin_pclk`` and
+  ``spi_sclk`` are still. Every other input keeps the pattern's value from
+  one tester cycle before the launch to one tester cycle after the capture.
+  No output is strobed between launch and capture. Outputs are compared
+  only while unloading.
+
+In ``atspeed`` the core clock has the functional period and uncertainty:
+8.51 ns, 0.256 ns for setup and 0.05 ns for hold. A path is then judged at
+speed against the same clock that it meets in the camera, so a die that
+fails the functional clock cannot pass the patterns. The locked limits name
+no at-speed mode, and ``signoff/nacre.toml`` states the mode's clock and
+port entries beside them.
+
+The ports get the scan mode's budget, a quarter of the period at each side
+(2.13 ns), counted from ``clk``. Since the tester holds every input from
+40 ns before the launch and strobes no output until 40 ns after the
+capture, the constraints give every input and output a multicycle of four
+periods for setup and keep hold at the launch edge. The pattern bench
+asserts both tester rules. No port path is therefore judged at speed, and
+the ATPG holds each input at one value in both frames and observes no
+output at speed.
+
+The mode has no other exception. Every register in the core, the pixel and
+SPI domains included, is timed at 8.51 ns, and the list of endpoints left
+out of at-speed timing holds the outputs alone. The ATPG masks exactly the
+endpoints in that list, and a check compares its masks with the list that
+static timing gives. On release 1.2's layout (run atspeed-1), the mode's
+worst setup slack at the slow corner is +0.212 ns, on a lockup latch into
+the scan input of the next chain segment, a path that only shift uses and
+that the timer also times with ``scan_en`` low. The worst capture path
+(a lane's product into the sum tree) has +1.089 ns. Hold is +0.143 ns at
+the fast corner and +0.422 ns at the slow one. The layout therefore needs
+no change for the mode. The SRAM read path is not timed at speed, because
+``test_mode`` selects the fold in front of each wrapper's output register,
+and the memory BIST tests that path at the core clock.
+
+Transition faults are slow-to-rise and slow-to-fall faults on the same cell
+pins as the stuck-at faults. A fault is detected when the pin takes the
+initial value in the launch frame, the final value without the fault in the
+capture frame, and keeping its launch-frame value in the capture frame
+changes a captured bit that is compared. The stuck-at classes carry over,
+and launch on capture adds its own: no transition that one functional clock
+can launch, held by the test set-up (the held inputs and ``rst_n``), and
+observable only at a masked endpoint. Our target is a transition test
+coverage of at least 85%, spare cells excluded, with the fault coverage
+reported beside it.
+
 Spare cells
 -----------
 

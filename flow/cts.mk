@@ -1,7 +1,7 @@
 # TIMING MODES
 # Every mode is timed at every corner from the tree on.
 export MODE_SDC_DIR = $(NACRE_ROOT)/constraints
-export TIMING_MODES = func scan bist
+export TIMING_MODES = func scan bist atspeed
 
 # CLOCK TREE
 # Repair waits for the hook after the tree, which taps the SRAM clocks and

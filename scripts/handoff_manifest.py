@@ -8,7 +8,7 @@ import sys
 
 CORNERS = {"slow": "slow, 1.08 V 125 C, max RC", "typ": "typical, 1.2 V 25 C, nominal RC",
            "fast": "fast, 1.32 V -40 C, min RC"}
-MODES = {"func": "mode func", "scan": "mode scan", "bist": "mode bist"}
+MODES = {"func": "mode func", "scan": "mode scan", "bist": "mode bist", "atspeed": "mode atspeed"}
 
 
 def label(name):

@@ -21,6 +21,30 @@ sdc = ["constraints/scan.sdc"]
 name = "bist"
 sdc = ["constraints/bist.sdc"]
 
+# At-speed capture for transition-delay patterns: launch and capture on clk at the functional period.
+[[mode]]
+name = "atspeed"
+sdc = ["constraints/atspeed.sdc"]
+
+# AT-SPEED LIMITS
+# The locked limits name no at-speed mode, so the project states its entries here (doc/plan.rst, Test, At-speed
+# mode). The core clock keeps the functional period and uncertainty: a transition pattern then judges each path
+# against the same clock that it meets in mission mode, and a die that fails it would fail in the camera.
+[[timing.clock]]
+name = ["clk"]
+modes = ["atspeed"]
+period_ns = 8.51
+uncertainty_ns = [0.05, 0.256]
+
+# The tester holds the inputs and reads the outputs at its own 25 MHz rate, so port paths get the scan mode's
+# budget of a quarter of the clock's period at each side, counted from the pin.
+[[timing.port]]
+name = ["*"]
+modes = ["atspeed"]
+input_pct = [0, 25]
+output_pct = [0, 25]
+against = "pin"
+
 # CORNERS
 [[corner]]
 name = "slow_1p08V_125C"
