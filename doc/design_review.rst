@@ -19,7 +19,11 @@ DR-38 to DR-50 come from two readings of release 1.2's test plan
 (``plan.rst``, Test, and ``test.rst``) and two of its SRAM test path, each
 against the requirements and the plan only, before the RTL changed. DR-51
 to DR-55 are the work items of release 1.2. Their state refers to
-``runs/2026-12-25-release-1.2.rst``.
+``runs/2026-12-25-release-1.2.rst``. DR-56 to DR-70 come from two readings
+of release 1.3's at-speed plan (``plan.rst``, Test and At-speed test), each
+against the requirements and that part of the plan only, before the
+patterns were made. DR-71 to DR-75 are the work items of release 1.3. Their
+state refers to ``runs/2026-12-26-release-1.3.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -551,3 +555,183 @@ to DR-55 are the work items of release 1.2. Their state refers to
      - release-build-3, release-check-3, release-handoff-3
      - passed (release-build-3: SIGNOFF PASS, 30 passed, own checks 8 of 8;
        release-check-3: SIGNOFF PASS; release-handoff-3: 40 files read back)
+   * - DR-56
+     - The plan said that a die failing the functional clock cannot pass the
+       patterns, but gave no test supply or temperature. The worst capture path
+       takes about 7.2 ns at the slow corner and 4.8 ns at 1.2 V and 25 C, so
+       8.51 ns on a room-temperature tester passes a die up to about 12 ns at
+       slow.
+     - high
+     - The plan states that the patterns are timed at the slow corner, and that
+       a tester at 1.2 V and 25 C needs about 5.3 ns between the edges to be as
+       strict (ratio 0.62 of the worst capture paths). The claim is gone.
+     - STA of the worst capture paths at slow and typical (atspeed-2)
+     - open (not run yet)
+   * - DR-57
+     - Transition faults are detected through any path, often a short one, so a
+       small delay on one of the longest paths can pass. The reset release
+       (``rst_n`` held), the port paths and the macros' inputs switch in no at-
+       speed pattern.
+     - high
+     - None in release 1.3. The plan lists what the patterns leave; no path-
+       delay or timing-aware patterns are made. These paths keep their static
+       timing.
+     - none
+     - open
+   * - DR-58
+     - Nothing showed that the patterns test delay: a zero-delay simulation
+       passes at any spacing, and a late gate enable or a race shows only with
+       delays.
+     - medium
+     - The subset runs on the routed netlist with SDF at slow and fast, and
+       once at slow with one cell's delay raised by more than its path's slack,
+       which must fail.
+     - ``make pattern-sim-atspeed``, ``make pattern-sim-atspeed-delay``
+     - open (not run yet)
+   * - DR-59
+     - The test path observes an SRAM's address, data and strobes at the fold,
+       against the register's setup, while the macro pin needs them earlier
+       (SRAM clock 0.7 ns early plus its setup). A 0.5 ns defect after the fold
+       tap passes the patterns.
+     - medium
+     - None in the RTL. The plan states the gap. The macro pins keep their
+       static timing in every mode.
+     - sign-off timing of the macro pins
+     - open
+   * - DR-60
+     - Launch from a random load switches several times more registers than the
+       camera, and all ten SRAMs are enabled at random. The grid was judged at
+       1.25 times the functional peak only.
+     - medium
+     - None in release 1.3: no low-toggle fill, no toggle limit, no drop
+       analysis of the launch. Listed in the plan.
+     - none
+     - open
+   * - DR-61
+     - If any register were clocked by the core/4 divider, shift would clock it
+       from scan data and capture from a loaded phase, and no test multiplexer
+       covers it.
+     - medium
+     - No change needed: the output stage runs on ``clk`` behind a clock gate
+       that the divider enables, and ``vout_clk`` is a register output. Stated
+       in the plan.
+     - sign-off clocks and timing in ``atspeed`` (every register on ``clk``)
+     - open (not run yet)
+   * - DR-62
+     - The coverage definition could leave out faults that the ATPG only gave
+       up on, and kept unclear whether the SRAM shadow counts. The set-up
+       classes (reset, scan enable and scan input pins) are several percent of
+       the list.
+     - medium
+     - Test coverage leaves out only classes proven untestable by any pattern
+       of the procedure. Masked, SRAM shadow and read path, aborted and
+       undetected faults stay in. A stricter figure keeping the set-up classes
+       in, and each class's count, are reported beside it.
+     - ``make atpg-transition``
+     - open (not run yet)
+   * - DR-63
+     - 85% transition and 95% stuck-at coverage are low for an automotive part
+       (about 5,000 defects per million at 90% yield and 95% coverage).
+     - medium
+     - None. The targets stay floors and the measured figures are reported. A
+       defect-level goal needs the yield, which is not known.
+     - none
+     - open
+   * - DR-64
+     - The tester rules were in tester cycles. A tester that makes the pulse
+       pair with an 8.51 ns timing set would hold the inputs only 8.51 ns,
+       below the 34.04 ns multicycle, and the bench would still pass. ``clk``
+       between the pulses was not stated.
+     - medium
+     - The rules are in nanoseconds at the pads, ``clk`` stays low but for the
+       two pulses, and a cycle table is given. The pattern bench asserts the 40
+       ns rules in absolute time, and a self-test shows the assertion firing.
+     - pattern bench assertion and its self-test
+     - open (not run yet)
+   * - DR-65
+     - Nothing kept the mode closed: repair did not see it, so a later change
+       could open it unseen.
+     - low
+     - The flow repairs and times ``atspeed`` with the other three modes, and
+       sign-off times it at every corner.
+     - flow repair report (four modes); sign-off timing
+     - open (not run yet)
+   * - DR-66
+     - The pixel and SPI domains run at 50 and 100 ns in the camera but are
+       tested at 8.51 ns, and their crossings as single-cycle paths. The plan's
+       sentence that each path meets its camera clock was wrong for them.
+     - low
+     - Sentence corrected. Testing them faster is kept: they meet 8.51 ns at
+       slow, and the functional crossings are bounded at 8.5 ns anyway.
+     - sign-off timing in ``atspeed``
+     - open (not run yet)
+   * - DR-67
+     - The ATPG model of the clock-gate latch, the lockup latches and the SRAMs
+       was not stated. A gate modelled without its latch would predict an extra
+       pulse when its enable rises during the launch pulse.
+     - medium
+     - The plan states the model: the gate latch is open while ``clk`` is low,
+       lockup latches lie on the scan paths only, SRAM outputs are unknown. The
+       SDF pattern runs check the expected values.
+     - ``make pattern-sim-atspeed``
+     - open (not run yet)
+   * - DR-68
+     - The detection rule named the launch and capture frames so that it could
+       be read as a transition at the capture edge.
+     - low
+     - Restated by when the pin settles: before the launch edge, and between
+       launch and capture.
+     - none (text)
+     - closed
+   * - DR-69
+     - The port budget was called the scan mode's quarter, which is 10 ns there
+       and 2.13 ns here.
+     - low
+     - Reworded: a quarter of each mode's own period.
+     - sign-off port budgets
+     - open (not run yet)
+   * - DR-70
+     - The mode's worst slack is on a lockup latch into a scan input, a path
+       that only shift uses.
+     - low
+     - None. It stays timed as the stricter choice, and the worst capture path
+       is reported beside it.
+     - sign-off timing in ``atspeed``
+     - open (not run yet)
+   * - DR-71
+     - Release 1.2 had no at-speed mode, so delay faults had no patterns.
+     - high
+     - Mode ``atspeed`` in the constraints and sign-off configuration, at the
+       functional clock.
+     - whole sign-off in four modes
+     - open (not run yet)
+   * - DR-72
+     - No transition-delay patterns or coverage.
+     - high
+     - Two-frame ATPG with its classes, masks from the at-speed timing, self-
+       test and 85% target.
+     - ``make atpg-transition``, ``make atpg-transition-selftest``, ``make
+       atpg-transition-target``, ``make atspeed-untimed``
+     - open (not run yet)
+   * - DR-73
+     - The stuck-at classes had not been cross-checked on release 1.2's
+       netlist.
+     - low
+     - The open tool's view keeps the SRAM outputs as unknown inputs.
+     - ``make atpg-crosscheck``
+     - open (not run yet)
+   * - DR-74
+     - The integration review's two input corners had no bench case: a one-
+       pixel last line with the minimum vertical blanking, and the latency of
+       row H-4 at the minimum line period.
+     - medium
+     - Bench cases with their figures, and the readout period as a plusarg.
+     - bench
+     - open (not run yet)
+   * - DR-75
+     - Release 1.3 must sign off with the new mode and patterns.
+     - high
+     - Whole sign-off, own checks, release check, hand-off with the at-speed
+       constraints and patterns.
+     - release-build, release-check and release-handoff of 1.3
+     - open (not run yet)

@@ -579,64 +579,140 @@ At-speed test
 
 Stuck-at patterns pass a die whose slowest path misses the core clock, so
 production test adds transition-delay patterns with launch on capture. They
-use a fourth timing mode, ``atspeed``:
+use a fourth timing mode, ``atspeed``. The chains are loaded and unloaded at
+25 MHz as in the scan mode, with ``test_mode`` high throughout. Between the
+load and the unload the tester applies the rules below, which are stated at
+the pads in nanoseconds, whatever the tester's own period:
 
-* ``test_mode`` is high throughout, and the chains are loaded and unloaded
-  at 25 MHz as in the scan mode.
-* ``scan_en`` falls one tester cycle (40 ns) before the first pulse and rises
-  again no sooner than one tester cycle after the second.
+* ``scan_en`` falls, and every other input takes the pattern's value, at
+  least 40 ns before the launch edge. Nothing changes again until at least
+  40 ns after the capture edge.
 * ``clk`` gives two rising edges 8.51 ns apart, each pulse high for
-  4.255 ns. The first (launch) loads the functional next state, which makes
-  the transitions. The second (capture) samples their effect.
-* The pixel and SPI domains run on ``clk`` through the test clock
-  multiplexers, and each clock gate follows its functional enable, since its
-  test enable is ``scan_en``.
+  4.255 ns, and stays low otherwise. The first (launch) loads the
+  functional next state, which makes the transitions. The second (capture)
+  samples their effect.
 * ``rst_n`` is held high, so no reset is active, and ``vin_pclk`` and
-  ``spi_sclk`` are still. Every other input keeps the pattern's value from
-  one tester cycle before the launch to one tester cycle after the capture.
-  No output is strobed between launch and capture. Outputs are compared
-  only while unloading.
+  ``spi_sclk`` are held low.
+* No output is strobed between the load and the unload.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tester cycles (40 ns)
+     - ``scan_en``
+     - ``clk``
+   * - chain length plus one: shift in (and shift out the previous pattern)
+     - 1
+     - one pulse a cycle
+   * - 1: inputs settle
+     - 0
+     - low
+   * - 1: launch at 10 ns, capture at 18.51 ns
+     - 0
+     - two pulses
+   * - 1: outputs settle
+     - 0
+     - low
+
+The pixel and SPI domains run on ``clk`` through the test clock
+multiplexers, and each clock gate follows its functional enable, since its
+test enable is ``scan_en``. The forwarded output clock needs no test
+multiplexer: the output stage runs on ``clk`` behind a clock gate that the
+divider enables once in four cycles, and ``vout_clk`` is a register output
+like the video data.
 
 In ``atspeed`` the core clock has the functional period and uncertainty:
-8.51 ns, 0.256 ns for setup and 0.05 ns for hold. A path is then judged at
-speed against the same clock that it meets in the camera, so a die that
-fails the functional clock cannot pass the patterns. The locked limits name
-no at-speed mode, and ``signoff/nacre.toml`` states the mode's clock and
-port entries beside them.
+8.51 ns, 0.256 ns for setup and 0.05 ns for hold. Every register in the core
+is then judged against the clock that it meets in the camera. The pixel and
+SPI domains are judged against a faster clock than their own, and their
+crossings into and out of ``clk`` as single-cycle paths, which the 8.5 ns
+bound on those crossings in the functional mode already asks. The locked
+limits name no at-speed mode, and ``signoff/nacre.toml`` states the mode's
+clock and port entries beside them. The flow repairs and times the mode with
+the other three, so a later change cannot open it unseen.
 
-The ports get the scan mode's budget, a quarter of the period at each side
-(2.13 ns), counted from ``clk``. Since the tester holds every input from
+The ports get a quarter of the clock period at each side, 2.13 ns, as the
+scan mode does with its own period. Since the tester holds every input from
 40 ns before the launch and strobes no output until 40 ns after the
 capture, the constraints give every input and output a multicycle of four
-periods for setup and keep hold at the launch edge. The pattern bench
-asserts both tester rules. No port path is therefore judged at speed, and
-the ATPG holds each input at one value in both frames and observes no
-output at speed.
+periods (34.04 ns) for setup and keep hold at the launch edge. The pattern
+bench asserts both rules in nanoseconds. No port path is therefore judged
+at speed, and the ATPG holds each input at one value in both frames and
+observes no output.
 
-The mode has no other exception. Every register in the core, the pixel and
-SPI domains included, is timed at 8.51 ns, and the list of endpoints left
-out of at-speed timing holds the outputs alone. The ATPG masks exactly the
-endpoints in that list, and a check compares its masks with the list that
-static timing gives. On release 1.2's layout (run atspeed-1), the mode's
-worst setup slack at the slow corner is +0.212 ns, on a lockup latch into
-the scan input of the next chain segment, a path that only shift uses and
-that the timer also times with ``scan_en`` low. The worst capture path
-(a lane's product into the sum tree) has +1.089 ns. Hold is +0.143 ns at
-the fast corner and +0.422 ns at the slow one. The layout therefore needs
-no change for the mode. The SRAM read path is not timed at speed, because
-``test_mode`` selects the fold in front of each wrapper's output register,
-and the memory BIST tests that path at the core clock.
+A register whose capture input has no path from another register (the
+input samplers of the pixel and SPI ports, fed by held inputs alone) is then
+left without an at-speed check. ``constraints/atspeed_untimed.txt`` lists
+these registers and the outputs, as static timing gives them
+(``make atspeed-untimed-list``). The ATPG masks exactly these endpoints, and
+``make atspeed-untimed`` fails where the list, the timing and the ATPG's
+masks differ.
+
+On release 1.2's layout (run atspeed-1) the mode's worst setup slack at the
+slow corner is +0.212 ns, on a lockup latch into the scan input of the next
+chain segment, a path that only shift uses and that the timer also times
+with ``scan_en`` low. We keep it timed. The worst capture path, a lane's
+product into the sum tree, has +1.089 ns. Hold is +0.143 ns
+at the fast corner and +0.422 ns at the slow one. The SRAM read path is not
+timed at speed, because ``test_mode`` selects the fold in front of each
+wrapper's output register, and the memory BIST tests that path at the core
+clock.
+
+The patterns are timed at the slow corner, 1.08 V and 125 C. A tester at
+other conditions must shorten the spacing of the two pulses to be as
+strict. At 1.2 V and 25 C the worst capture paths take 0.62 of their
+slow-corner delay (4.30 against 6.90 ns from clock edge to register with
+ideal clocks, run atspeed-2), so
+a room-temperature test at nominal supply needs about 5.3 ns between the
+edges, and with 8.51 ns there it screens only gross delay defects. The
+ratio differs from path to path, so the production programme sets the
+spacing from its own characterization.
+
+ATPG model
+~~~~~~~~~~
+
+The ATPG unrolls the full-scan frame twice. The launch frame starts from the
+loaded state, the capture frame from the state that the launch edge left.
+Each clock gate is a latch that is open while ``clk`` is low, so the
+enable that it passes to an edge is the one settled before that edge. A
+register behind a closed gate keeps its value in that frame. The lockup
+latches lie only on the scan paths, which capture does not use. The SRAMs
+are black boxes, their outputs unknown in both frames.
 
 Transition faults are slow-to-rise and slow-to-fall faults on the same cell
-pins as the stuck-at faults. A fault is detected when the pin takes the
-initial value in the launch frame, the final value without the fault in the
-capture frame, and keeping its launch-frame value in the capture frame
-changes a captured bit that is compared. The stuck-at classes carry over,
-and launch on capture adds its own: no transition that one functional clock
-can launch, held by the test set-up (the held inputs and ``rst_n``), and
-observable only at a masked endpoint. Our target is a transition test
-coverage of at least 85%, spare cells excluded, with the fault coverage
-reported beside it.
+pins as the stuck-at faults. A fault is detected when the pin settles to
+the initial value before the launch edge, to the final value between the
+launch and the capture edge, and keeping its initial value through the
+capture edge changes a captured bit that is compared. The stuck-at classes
+carry over, and launch on capture adds its own: held by the test set-up
+(testable only if a held input, ``rst_n`` or ``scan_en`` changed between
+the frames), no launch (no loaded state gives the transition with one
+functional edge), and masked (observable only at an endpoint in the list
+above).
+
+Test coverage leaves out only the faults proven untestable by any pattern of
+this procedure: tied, held by the test set-up, no launch, unused and
+redundant. Masked faults, the SRAM shadow and read path, aborted and
+undetected faults stay in it. We report beside it a stricter figure that
+keeps the set-up classes in as well, and the fault coverage. Our target is
+a transition test coverage of at least 85%, spare cells excluded. We do not
+derive it from a defect level, since the yield is not known.
+
+What the patterns leave
+~~~~~~~~~~~~~~~~~~~~~~~
+
+* Transition faults are detected through whatever path a pattern finds,
+  often a short one. A small delay defect on one of the longest paths can
+  pass. The ATPG does not choose paths by their delay, and no path-delay
+  patterns are made.
+* The port paths, the reset release (held by ``rst_n``) and the macros'
+  functional inputs are timed but not tested at speed. The test path
+  observes an SRAM's address, data and strobes at the fold, ahead of the
+  wire and any repair buffer to the macro pin, and against the register's
+  setup rather than the macro's.
+* Launch from a random load switches more registers at once than the
+  camera does. The power grid was not analysed for that launch, and no
+  low-toggle fill is used.
 
 Spare cells
 -----------
