@@ -73,4 +73,4 @@ atpg-crosscheck: $(ATPG_FAULTSIM)
 	  || { echo "atpg-crosscheck: no $(ATPG_CROSSCHECK_LIST); run make atpg-tools-quaigh"; exit 1; }
 	python3 scripts/atpg/crosscheck.py --netlist $(ATPG_NETLIST) --chains $(ATPG_CHAINS) --rtl rtl \
 	  --patterns $(ATPG_DIR)/patterns.txt --faults $(ATPG_CROSSCHECK_FAULTS) --pattern-list $(ATPG_CROSSCHECK_LIST) \
-	  --faultsim $(ATPG_FAULTSIM) --threads $(ATPG_THREADS) --out $(ATPG_DIR)/crosscheck
+	  --faultsim $(ATPG_FAULTSIM) --threads $(ATPG_THREADS) --out $(ATPG_TOOLS_DIR)/crosscheck

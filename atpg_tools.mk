@@ -44,6 +44,9 @@ FAULT = . $(abspath $(FAULT_VENV))/bin/activate && stdbuf -oL -eL fault
         atpg-tools-fault
 
 # FULL-SCAN VIEW
+# Every SRAM output is an input of the view (macro:INSTANCE/PIN), kept even
+# where test mode holds it off, since the cell view still reads it. The tools
+# may set these inputs, and make atpg-crosscheck replays them as unknown.
 atpg-tools-view:
 	@mkdir -p $(ATPG_TOOLS_DIR)
 	$(EXPORT_VIEW) $(ATPG_TOOLS_NETLIST) $(ATPG_TOOLS_LIBERTY) $(ATPG_TOOLS_HOLD) \
@@ -110,3 +113,8 @@ atpg-tools-fault: atpg-tools-view
 	@rm -rf $(ATPG_TOOLS_DIR)/$(FAULT_RUN) && mkdir -p $(ATPG_TOOLS_DIR)/$(FAULT_RUN)
 	cd $(ATPG_TOOLS_DIR)/$(FAULT_RUN) && $(abspath $(firstword $(TIMED_RUN))) $(wordlist 2,4,$(TIMED_RUN)) fault.log \
 	  bash -c '$(FAULT) atpg $(ATPG_TOOLS_MODELS) $(FAULT_OPTIONS) ../nacre.cut.v --clock clk -o fault.tv.json'
+
+# TESTS
+.PHONY: atpg-tools-test
+atpg-tools-test:
+	QUAIGH=$(abspath $(QUAIGH)) python3 -m pytest -q tests/test_atpg_tools.py

@@ -28,9 +28,11 @@ ci_step = echo "ci: $(1)"; start=$$(date +%s); \
   if ( $(2) ) > $(CI_DIR)/$(1).log 2>&1; then result=passed; else result=failed; tail -n 20 $(CI_DIR)/$(1).log; fi; \
   printf '%-10s %s in %d s\n' $(1) $$result $$(( $$(date +%s) - start )) | tee -a $(CI_DIR)/steps.txt
 
+# The open ATPG tools' tests need the tools that make atpg-tools-install builds, which CI does not, so they run
+# by make atpg-tools-test.
 ci:
 	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR) && date +%s > $(CI_DIR)/start
-	@$(call ci_step,tests,python3 -m pytest -q model tests)
+	@$(call ci_step,tests,python3 -m pytest -q model tests --ignore=tests/test_atpg_tools.py)
 	@$(call ci_step,cases,python3 tests/cases/gen_cases.py --check)
 	@$(call ci_step,bench,$(SIGNOFF) --only $(BENCH_CHECKS) --out build/signoff/ci-bench \
 	  && $(call signoff_verdict,bench,build/signoff/ci-bench))

@@ -22,6 +22,7 @@ CLASS_ORDER = DETECTED + UNTESTABLE + ("aborted", "spare")
 COUNT_RE = re.compile(r"^# (\d+) patterns of (\d+) inputs$")
 COLUMN_RE = re.compile(r"^# column (\d+) (\S+) (\S+) (\S+)$")
 PATTERN_RE = re.compile(r"^[01]+$")
+MACRO_PREFIX = "macro:"
 
 
 class CrosscheckError(Exception):
@@ -75,6 +76,8 @@ class Conversion:
         self.index = {name: position for position, name in enumerate(model.inputs)}
         self.mapped = []        # (list column, model input)
         self.dropped = Counter()
+        self.unknown = {node.name for node in model.nodes
+                        if node.kind == "input" and node.source < 0 and node.value == "X"}
         self.check_setup()
         self.map_columns()
 
@@ -105,8 +108,9 @@ class Conversion:
                         continue
                     raise CrosscheckError(f"column {column}: flop {origin} is in no scan chain")
                 target = self.index[f"load {place[0]} {place[1]}"]
-            elif gate_model.SRAM_CELLS.match(kind):
-                self.dropped["SRAM output"] += 1
+            elif kind == "macro":
+                self.check_macro(column, name, origin)
+                self.dropped["macro outputs left unknown"] += 1
                 continue
             else:
                 raise CrosscheckError(f"column {column}: {name} of kind {kind} has no place in the model")
@@ -121,6 +125,14 @@ class Conversion:
         if missing:
             raise CrosscheckError(f"{len(missing)} model inputs have no column, e.g. {missing[:5]}")
         self.rst_n_column = next((column for column, target in self.mapped if target == self.index["rst_n"]), None)
+
+    # A macro output column is left out, so the model's own unknown value stands. The model must have that
+    # value, else a pattern could be credited with a detection through a known macro output.
+    def check_macro(self, column, name, origin):
+        if not name.startswith(MACRO_PREFIX + origin + "/"):
+            raise CrosscheckError(f"column {column}: macro output {name} is not named after its macro {origin}")
+        if name[len(MACRO_PREFIX):] not in self.unknown:
+            raise CrosscheckError(f"column {column}: {name} is not an unknown input of the model")
 
     # scan_en low and one clk pulse, so every pattern is a capture frame, or a reset frame where rst_n is low.
     def convert(self, rst_n_high):

@@ -18,7 +18,7 @@ def fail(message):
 def read_view(bench_path, map_path, verilog_path):
     with open(bench_path) as bench:
         outputs = re.findall(r"^OUTPUT\((.+)\)$", bench.read(), re.M)
-    inputs, output_ports = [], {}
+    inputs, output_ports, constants = [], {}, {}
     with open(map_path) as map_file:
         for line in map_file:
             if line.startswith("#"):
@@ -28,13 +28,16 @@ def read_view(bench_path, map_path, verilog_path):
                 inputs.append(verilog_name)
             elif role == "output":
                 output_ports[bench_name] = verilog_name
+            elif role in ("constant_0", "constant_1") and verilog_name != "-":
+                constants[verilog_name] = role[-1]
     with open(verilog_path) as verilog:
         match = re.search(r"^module (\w+) \(([^)]*)\);", verilog.read(), re.M)
     if not match:
         fail(f"{verilog_path}: no module header")
     ports = [port.strip() for port in match[2].split(",")]
-    extra = [port for port in ports if port not in inputs and port not in output_ports.values()]
-    return match[1], inputs, [output_ports[net] for net in outputs], extra
+    extra = [port for port in ports
+             if port not in inputs and port not in output_ports.values() and port not in constants]
+    return match[1], inputs, [output_ports[net] for net in outputs], constants, extra
 
 
 def run(command, **options):
@@ -55,7 +58,8 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     args = parser.parse_args()
 
-    module, inputs, outputs, extra = read_view(args.bench, args.map, args.verilog)
+    module, inputs, outputs, constants, extra = read_view(args.bench, args.map, args.verilog)
+    fixed = sorted(constants)
     generator = random.Random(args.seed)
     patterns = ["".join(generator.choice("01") for _ in inputs) for _ in range(args.patterns)]
 
@@ -71,19 +75,21 @@ def main():
             memory.writelines(pattern + "\n" for pattern in patterns)
         hookup = ", ".join([f".{port}(pattern[{len(inputs) - 1 - index}])" for index, port in enumerate(inputs)]
                            + [f".{port}(result[{len(outputs) - 1 - index}])" for index, port in enumerate(outputs)]
+                           + [f".{port}(fixed[{len(fixed) - 1 - index}])" for index, port in enumerate(fixed)]
                            + [f".{port}(1'b0)" for port in extra])
         with open(os.path.join(work, "tb.v"), "w") as testbench:
             testbench.write(f"""module check_views_tb;
   reg [{len(inputs) - 1}:0] patterns [0:{len(patterns) - 1}];
   reg [{len(inputs) - 1}:0] pattern;
   wire [{len(outputs) - 1}:0] result;
+  wire [{max(len(fixed), 1) - 1}:0] fixed;
   integer index;
   {module} view ({hookup});
   initial begin
     $readmemb("{os.path.join(work, 'in.mem')}", patterns);
     for (index = 0; index < {len(patterns)}; index = index + 1) begin
       pattern = patterns[index];
-      #1 $display("%b", result);
+      #1 $display("%b %b", result, fixed);
     end
     $finish;
   end
@@ -91,17 +97,24 @@ endmodule
 """)
         run(["iverilog", "-o", os.path.join(work, "tb.vvp"), "-s", "check_views_tb",
              os.path.join(work, "tb.v"), args.verilog] + args.model)
-        simulated = [line for line in run(["vvp", "-n", os.path.join(work, "tb.vvp")]).splitlines()
-                     if re.fullmatch(r"[01xz]+", line)]
+        lines = [line.split() for line in run(["vvp", "-n", os.path.join(work, "tb.vvp")]).splitlines()
+                 if re.fullmatch(r"[01xz]+ [01xz]+", line)]
 
-    if len(expected) != len(patterns) or len(simulated) != len(patterns):
-        fail(f"{len(expected)} quaigh and {len(simulated)} Icarus results for {len(patterns)} patterns")
+    if len(expected) != len(patterns) or len(lines) != len(patterns):
+        fail(f"{len(expected)} quaigh and {len(lines)} Icarus results for {len(patterns)} patterns")
+    simulated = [line[0] for line in lines]
     mismatches = [(index, bit) for index in range(len(patterns)) for bit in range(len(outputs))
                   if expected[index][bit] != simulated[index][bit]]
-    print(f"{len(patterns)} patterns, {len(inputs)} inputs, {len(outputs)} outputs, {len(mismatches)} mismatching bits")
+    wrong_constants = [(index, bit) for index in range(len(patterns)) for bit in range(len(fixed))
+                       if lines[index][1][bit] != constants[fixed[bit]]]
+    print(f"{len(patterns)} patterns, {len(inputs)} inputs, {len(outputs)} outputs, {len(mismatches)} mismatching "
+          f"bits; {len(fixed)} constant outputs of the cell view, {len(wrong_constants)} bits off their value")
     for index, bit in mismatches[:10]:
         print(f"pattern {index} output {outputs[bit]}: BENCH {expected[index][bit]}, cells {simulated[index][bit]}")
-    sys.exit(1 if mismatches else 0)
+    for index, bit in wrong_constants[:10]:
+        print(f"pattern {index} constant output {fixed[bit]}: {constants[fixed[bit]]} in BENCH, "
+              f"cells {lines[index][1][bit]}")
+    sys.exit(1 if mismatches or wrong_constants else 0)
 
 
 if __name__ == "__main__":

@@ -9,6 +9,7 @@ from netlist import parse_function, read_liberty, read_netlist
 
 INVERSE = {"and": "NAND", "or": "NOR", "xor": "XNOR"}
 PLAIN = {"and": "AND", "or": "OR", "xor": "XOR"}
+MACRO_PREFIX = "macro:"
 
 
 class View:
@@ -71,12 +72,20 @@ def build_view(netlist, cells, holds, scan_patterns):
             view.outputs.append((instance.pins["D"], "flop", instance.name))
             view.dropped["scan flop"] += 1
         elif cell.sequential or not cell.functions:
-            # Latches, clock gates and black boxes: outputs are free inputs,
-            # inputs are not observed.
+            # Latches, clock gates and macros: outputs are free inputs, inputs
+            # are not observed. A macro output is an unknown value when the
+            # patterns are replayed, so it carries a prefix of its own.
+            macro = not cell.sequential
             for pin, net in instance.pins.items():
                 if cell.directions.get(base_pin(pin)) == "output":
-                    names[net] = f"{instance.name}/{pin}"
-                    view.inputs.append((names[net], cell.name, instance.name))
+                    if net in names:
+                        fail(f"net {net} has a second driver in {instance.name}")
+                    if macro:
+                        names[net] = f"{MACRO_PREFIX}{instance.name}/{pin}"
+                        view.inputs.append((names[net], "macro", instance.name))
+                    else:
+                        names[net] = f"{instance.name}/{pin}"
+                        view.inputs.append((names[net], cell.name, instance.name))
             view.dropped[f"cut {cell.name}"] += 1
         else:
             combinational.append((instance, cell))
@@ -92,7 +101,24 @@ def build_view(netlist, cells, holds, scan_patterns):
             view.cells[net] = instance
 
     view.outputs = [(name(net), kind, origin) for net, kind, origin in view.outputs]
+    check_drivers(view)
     return view, names
+
+
+def check_drivers(view):
+    driven = set(view.gates) | set(view.constants) | {net for net, _, _ in view.inputs}
+    undriven = {}
+    for target, (_, sources) in view.gates.items():
+        for source in sources:
+            if isinstance(source, str) and source not in driven:
+                reader = view.cells[target].name if target in view.cells else target.split("~")[0].rsplit("/", 1)[0]
+                undriven.setdefault(source, reader)
+    for net, _, origin in view.outputs:
+        if net not in driven:
+            undriven.setdefault(net, origin)
+    if undriven:
+        net, reader = next(iter(undriven.items()))
+        fail(f"nets without a driver: {len(undriven)}, first {net} (read by {reader})")
 
 
 def add_function(view, instance, pin, tree, name):
@@ -296,12 +322,14 @@ def write_map(view, ports, holds, path):
     with open(path, "w") as map_file:
         map_file.write("# written by scripts/atpg_export/export_view.py\n")
         map_file.write("# role\tbench_name\tverilog_name\tkind\torigin\n")
+        map_file.write("# constant_0 and constant_1 are outputs at a constant, held gives the value as origin\n")
         for role, rows in (("input", view.inputs), ("output", view.outputs)):
             for net, kind, origin in rows:
                 if net in view.constants and net not in view.gates and role == "output":
-                    map_file.write(f"constant_output\t{net}\t-\t{kind}\t{origin}\n")
+                    role_here = f"constant_{view.constants[net]}"
                 else:
-                    map_file.write(f"{role}\t{net}\t{ports.get(role, {}).get(net, '-')}\t{kind}\t{origin}\n")
+                    role_here = role
+                map_file.write(f"{role_here}\t{net}\t{ports.get(role, {}).get(net, '-')}\t{kind}\t{origin}\n")
         for port, value in holds.items():
             map_file.write(f"held\t{port}\t-\tport\t{value}\n")
 
@@ -336,7 +364,8 @@ def main():
     swept = propagate(view)
     used = {source for _, sources in view.gates.values() for source in sources}
     used.update(net for net, _, _ in view.outputs)
-    unused = [row for row in view.inputs if row[1] not in ("port", "flop") and row[0] not in used]
+    # Macro outputs stay, since the cell view keeps the cells that read them.
+    unused = [row for row in view.inputs if row[1] not in ("port", "flop", "macro") and row[0] not in used]
     view.inputs = [row for row in view.inputs if row not in unused]
     write_bench(view, args.bench)
     ports, live_cells = {}, 0
@@ -351,6 +380,8 @@ def main():
         print(f"  {reason}: {count}")
     print(f"inputs {len(view.inputs)}, {len(unused)} unused cut-cell outputs left out "
           f"({', '.join(f'{kind} {count}' for kind, count in sorted(kinds.items()))})")
+    macros = [net for net, kind, _ in view.inputs if kind == "macro"]
+    print(f"macro outputs {len(macros)}, {sum(1 for net in macros if net in used)} read by kept gates")
     print(f"outputs {len(view.outputs)} ({sum(1 for net, _, _ in view.outputs if net in view.constants and net not in view.gates)} constant)")
     print(f"gates {gates_before} before constants, {len(view.gates)} kept, "
           f"{gates_before - len(view.gates) - swept} constant, {swept} unobserved")
