@@ -61,10 +61,57 @@ bench: bench-build
 	@passed=$$(grep -c '  passed$$' $(BENCH_DIR)/results.txt); total=$$(wc -l < $(BENCH_DIR)/plusargs.txt); \
 	  echo "$$passed passed, $$(( total - passed )) failed"; [ $$passed -eq $$total ]
 
+# OWN CASES
+# Runs beside those of design.json, each with the figures that it must print: a frame start at the minimum blanking
+# behind a one-pixel last line, the last rows' latency at the minimum line period, and the workload with a 24 MHz
+# readout and a 135 MHz core. A case passes as a bench run does, and only if it printed every figure listed for it.
+BENCH_CASES ?= short_last_line flush_latency workload_24mhz
+CASE_ARGS_short_last_line = +test=short_last_line
+CASE_FIGURES_short_last_line = short_end_margin_pclk_cycles short_end_margin_cycles_min
+CASE_ARGS_flush_latency = +test=flush_latency
+CASE_FIGURES_flush_latency = flush_latency_cycles_w640 flush_latency_cycles_w16
+CASE_ARGS_workload_24mhz = +test=workload +pclk_period_ns=41.667 +period_ns=7.407
+CASE_FIGURES_workload_24mhz = mpixels_per_s latency_cycles
+
+.PHONY: bench-cases bench-cases-run
+
+bench-cases: bench-build
+	@$(MAKE) --no-print-directory bench-cases-run
+
+# A case's own plusargs come before the clock period of design.json, and the first match of a plusarg is taken, so
+# a case may set its own core clock.
+bench-cases-run:
+	@test -x $(BENCH_DIR)/obj/V$(BENCH_TOP) || { echo "bench-cases: no bench built in $(BENCH_DIR)"; exit 1; }
+	@test -n "$(strip $(BENCH_CASES))" || { echo "bench-cases: no case selected"; exit 1; }
+	@mkdir -p $(BENCH_DIR)/logs
+	@rm -f $(BENCH_DIR)/logs/case-*.log $(BENCH_DIR)/case-results.txt
+	@printf '%s\n' $(foreach case,$(BENCH_CASES),"$(case)|$(CASE_ARGS_$(case))|$(CASE_FIGURES_$(case))") \
+	  > $(BENCH_DIR)/cases.txt
+	@tr '\n' '\0' < $(BENCH_DIR)/cases.txt | xargs -0 -P $(BENCH_THREADS) -I{} sh -c ' \
+	  name=$$(echo "$$1" | cut -d "|" -f 1); args=$$(echo "$$1" | cut -d "|" -f 2); \
+	  figures=$$(echo "$$1" | cut -d "|" -f 3); log=$(BENCH_DIR)/logs/case-$$name.log; start=$$(date +%s); \
+	  if [ -z "$$args" ] || [ -z "$$figures" ]; then \
+	    printf "%-24s %4d s  failed: no plusargs or figures for this case\n" "$$name" 0 \
+	      | tee -a $(BENCH_DIR)/case-results.txt; exit 0; fi; \
+	  timeout $(BENCH_RUN_SECONDS) $(BENCH_DIR)/obj/V$(BENCH_TOP) $$args $(BENCH_RUN_FLAGS) \
+	    +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; status=$$?; last=$$(grep -v "^- " $$log | tail -n 1); \
+	  missing=""; for figure in $$figures; do grep -q "^FIGURE $$figure " $$log || missing="$$missing $$figure"; done; \
+	  if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
+	    if [ -z "$$missing" ]; then result=passed; else result="failed: no figure$$missing"; fi; \
+	  else result="failed (exit $$status): $$(grep -m 1 "BENCH FAIL\|%Error" $$log || echo "$$last")"; fi; \
+	  printf "%-24s %4d s  %s\n" "$$name" $$(( $$(date +%s) - start )) "$$result" | tee -a $(BENCH_DIR)/case-results.txt \
+	  ' _ {}
+	@for case in $(BENCH_CASES); do \
+	  grep -s "^FIGURE " $(BENCH_DIR)/logs/case-$$case.log | sed "s/^FIGURE /$$case: /"; \
+	done; true
+	@passed=$$(grep -c '  passed$$' $(BENCH_DIR)/case-results.txt); total=$(words $(BENCH_CASES)); \
+	  echo "$$passed cases passed, $$(( total - passed )) failed"; [ $$passed -eq $$total ]
+
 # RTL PROBES
 # The same bench with internal probes: gated clocks that must stay still in blanking, registers that must load
 # through the test clock multiplexers and open gates in scan shift, and the lost frame start's exact cycle. The
-# sign-off's benches may not look inside the design, so this build is an own check on the RTL alone.
+# sign-off's benches may not look inside the design, so this build is an own check on the RTL alone. The case of the
+# one-pixel last line runs here too, and prints its frame start margin to the core cycle.
 PROBE_DIR = $(SIM_DIR)/probes
 PROBE_FILES = tb/nacre_tb_pkg.sv tb/nacre_tb_sink.sv tb/nacre_tb_probes.sv tb/nacre_tb.sv
 
@@ -77,3 +124,5 @@ bench-probes:
 	  grep -q 'ns] probe: ' $(PROBE_DIR)/logs/test=$$run.log \
 	    || { echo "bench-probes: the run $$run printed no probe summary"; exit 1; }; \
 	done
+	@$(MAKE) --no-print-directory bench-cases-run BENCH_DIR=$(PROBE_DIR) BENCH_CASES=short_last_line \
+	  CASE_FIGURES_short_last_line="short_end_margin_probe_cycles short_end_margin_pclk_cycles"

@@ -87,8 +87,22 @@ module nacre_tb;
   // Scan tests hold vin_pclk low, so that only clk can reach the pixel domain.
   bit pclk_hold = 1'b0;
   bit pclk_parked = 1'b0;
+  int pclk_edges = 0;
+
+  // The readout launches its outputs 2 ns after the edge at a 50 ns period, and the bench keeps that fraction of
+  // the period at any other. The high time is cut to whole picoseconds so that the period itself stays exact.
+  real pclk_launch_ns = 2.0;
+  real pclk_high_ns = 25.0;
 
   initial begin : pixel_clock
+    real period;
+    period = 50.0;
+    if ($value$plusargs("pclk_period_ns=%f", period)) begin
+      if (period <= 0.0) period = 50.0;
+    end
+    pclk_period_ns = period;
+    pclk_launch_ns = 2.0 * period / 50.0;
+    pclk_high_ns = $floor(period * 500.0) / 1000.0;
     #(PCLK_PHASE_NS);
     forever begin
       if (pclk_hold) begin
@@ -97,9 +111,10 @@ module nacre_tb;
         pclk_parked = 1'b0;
       end
       vin_pclk = 1'b1;
-      #(PCLK_PERIOD_NS / 2.0);
+      pclk_edges++;
+      #(pclk_high_ns);
       vin_pclk = 1'b0;
-      #(PCLK_PERIOD_NS / 2.0);
+      #(pclk_period_ns - pclk_high_ns);
     end
   end
 
@@ -116,6 +131,7 @@ module nacre_tb;
   // VIDEO SOURCE
   real        last_pclk_edge = 0.0;
   real        last_fval_fall = -1.0e9;
+  int         fval_fall_edge = 0;       // vin_pclk edge that launched the last vin_fval fall
   int         rows_sent = 0;
   bit         source_busy = 1'b0;
   video_frame source_frame = null;
@@ -125,7 +141,7 @@ module nacre_tb;
   task automatic pclk_step();
     @(posedge vin_pclk);
     last_pclk_edge = $realtime;
-    #(LAUNCH_NS);
+    #(pclk_launch_ns);
   endtask
 
   task automatic hold_pclk();
@@ -212,7 +228,7 @@ module nacre_tb;
         vin_lval = 1'b1;
         vin_data = 14'(f.raw_pixel(x, y));
         if (x == 0) begin
-          first_arrival = last_pclk_edge + PCLK_PERIOD_NS;
+          first_arrival = last_pclk_edge + pclk_period_ns;
           rows_started = y + 1;
           row_arrival = first_arrival;
           if (y == f.power_first_row) $display("FIGURE power_start_ns %0d", int'(last_pclk_edge));
@@ -223,7 +239,7 @@ module nacre_tb;
       if (f.fval_cut && y == f.lines - 1) vin_fval = 1'b0;
       else vin_lval = 1'b0;
       vin_data = junk(cycle);
-      f.receive_row(y, first_arrival, PCLK_PERIOD_NS);
+      f.receive_row(y, first_arrival, pclk_period_ns);
       rows_sent = y + 1;
       if (y == f.power_last_row) $display("FIGURE power_end_ns %0d", int'(last_pclk_edge));
       line_begin += f.spacing[y];
@@ -231,6 +247,7 @@ module nacre_tb;
     // a cut last line keeps vin_lval high past the vin_fval fall
     if (f.fval_cut) begin
       last_fval_fall = $realtime;
+      fval_fall_edge = pclk_edges;
       repeat (3) begin
         pclk_step();
         cycle++;
@@ -245,6 +262,7 @@ module nacre_tb;
       end
       vin_fval = 1'b0;
       last_fval_fall = $realtime;
+      fval_fall_edge = pclk_edges;
     end
     f.complete = 1'b1;
   endtask
@@ -262,6 +280,21 @@ module nacre_tb;
     real remaining;
     remaining = last_fval_fall + BLANKING_MIN_NS + extra_ns - $realtime;
     if (remaining > 0.0) #(remaining);
+  endtask
+
+  // the specification's minimum in whole vin_pclk cycles
+  function automatic int blanking_min_cycles();
+    return int'($ceil(BLANKING_MIN_NS / pclk_period_ns - 1.0e-6));
+  endfunction
+
+  // Returns just after the edge before the one that is to launch the vin_fval rise, so that a frame sent at once
+  // raises vin_fval the given number of vin_pclk cycles after the last fall.
+  task automatic wait_blanking_cycles(int cycles);
+    if (pclk_edges > fval_fall_edge + cycles - 1)
+      fail($sformatf("a blanking of %0d vin_pclk cycles was asked for %0d cycles too late", cycles,
+                     pclk_edges - fval_fall_edge - cycles + 1));
+    wait (pclk_edges == fval_fall_edge + cycles - 1);
+    #(pclk_launch_ns);
   endtask
 
   task automatic wait_output_idle(real timeout_ns = 3.0e6);
@@ -618,7 +651,7 @@ module nacre_tb;
     real line_end;
     int  data;
     wait (source_frame == f && rows_started >= 1);
-    line_end = row_arrival + f.length[0] * PCLK_PERIOD_NS;
+    line_end = row_arrival + f.length[0] * pclk_period_ns;
     spi_read_sampled_at(ADDR_FRAME_SIZE, line_end - FRAME_SIZE_BEFORE_NS, data);
     if (data != previous)
       fail($sformatf("FRAME_SIZE read %0d near the end of the first line of %s, expected the previous width %0d", data,
@@ -1319,7 +1352,7 @@ module nacre_tb;
     // rst_n released across one vin_pclk period while pixels cross into the core
     for (int step = 0; step < 8; step++) begin
       real phase;
-      phase = 0.37 + step * (PCLK_PERIOD_NS / 8.0);
+      phase = 0.37 + step * (pclk_period_ns / 8.0);
       wait_blanking();
       f = make_frame($sformatf("resets-sweep-%0d", step), 16, 16);
       scene_hot_cold(f, step * 16);
@@ -1882,6 +1915,96 @@ module nacre_tb;
                   "after the frame that followed the test clock line");
   endtask
 
+  // SHORT LAST LINE
+  // A full-width frame whose last line is one pixel long keeps the chip busy far into the blanking: it completes
+  // the line to W pixels, computes the last four rows and builds the curve before it can take a frame start. The
+  // next frame comes after exactly the minimum blanking and must be taken whole. Each later frame comes one vin_pclk
+  // cycle sooner, below the minimum, until one is dropped. That brackets the margin to one vin_pclk period.
+  localparam int SHORT_END_WIDTH = 640;
+  localparam int SHORT_END_TRIALS = 12;
+
+  function automatic video_frame short_end_frame(int index);
+    video_frame f;
+    f = make_frame($sformatf("short-end-%0d", index), SHORT_END_WIDTH, 16);
+    f.length[15] = 1;
+    scene_hot_cold(f, 20 * index);
+    return f;
+  endfunction
+
+  task automatic test_short_last_line();
+    video_frame f;
+    int minimum;
+    int kept;
+    bit dropped;
+    int data;
+    minimum = blanking_min_cycles();
+    f = short_end_frame(0);
+    send_frame(f);
+    probe_margin = 1'b1;
+    kept = -1;
+    dropped = 1'b0;
+    for (int early = 0; early < SHORT_END_TRIALS && !dropped; early++) begin
+      f = short_end_frame(early + 1);
+      wait_blanking_cycles(minimum - early);
+
+      // The frame start is taken or dropped within a few cycles, long before the first output row.
+      fork
+        send_frame(f, 1'b0);
+        begin
+          wait (source_frame == f && rows_sent >= 1);
+          spi_read(ADDR_STATUS, data);
+          if ((data & (STATUS_OVFL | STATUS_SIZE | STATUS_PAR)) != 0)
+            fail($sformatf("STATUS is 0x%02h after the first line of %s", data, f.name));
+          if ((data & STATUS_DROP) != 0) dropped = 1'b1;
+          else begin
+            f.take_registers();
+            expect_frame(f);
+            kept = early;
+          end
+        end
+      join
+      probe_margin = 1'b0;
+      if (dropped && early == 0)
+        fail($sformatf("STATUS.DROP set by %s, which started exactly %0d vin_pclk cycles after a one-pixel last line",
+                       f.name, minimum));
+      if (dropped) note($sformatf("%s dropped after %0d vin_pclk cycles of blanking", f.name, minimum - early));
+      else note($sformatf("%s taken after %0d vin_pclk cycles of blanking", f.name, minimum - early));
+    end
+    if (!dropped)
+      fail($sformatf("no frame dropped down to %0d vin_pclk cycles of blanking, so the margin is not bracketed",
+                     minimum - SHORT_END_TRIALS + 1));
+    wait_output_idle();
+    expect_status(STATUS_FRAME | STATUS_DROP, STATUS_OVFL | STATUS_SIZE | STATUS_PAR, "after the short last lines");
+    spi_expect(ADDR_FRAME_COUNT, kept + 2, "frames completed behind one-pixel last lines");
+    note($sformatf("frame starts up to %0d vin_pclk cycles inside the minimum blanking were taken, one at %0d dropped",
+                   kept, kept + 1));
+    $display("FIGURE short_end_margin_pclk_cycles %0d", kept);
+    $display("FIGURE short_end_margin_cycles_min %0.1f", kept * pclk_period_ns / clock_period_ns);
+    $display("FIGURE short_end_margin_cycles_below %0.1f", (kept + 1) * pclk_period_ns / clock_period_ns);
+  endtask
+
+  // LAST ROWS AT THE MINIMUM LINE PERIOD
+  // With lines W + 16 vin_pclk cycles apart and vin_fval falling 16 cycles after the last line, the specified
+  // arrival of pixel (0, H - 4) is the edge that samples the frame end, so the whole start of the flush counts
+  // against its budget. The full and the smallest width are run.
+  task automatic test_flush_latency();
+    video_frame f;
+    int widths[2];
+    widths = '{MAX_WIDTH, 16};
+    foreach (widths[i]) begin
+      if (i > 0) wait_blanking();
+      f = make_frame($sformatf("flush-latency-%0d", widths[i]), widths[i], 16);
+      scene_hot_cold(f, 30 * i);
+      f.set_spacing_all(widths[i] + 16);
+      f.fval_tail = 16;
+      f.flush_figure = 1'b1;
+      send_frame(f);
+      wait_output_idle();
+    end
+    expect_status(STATUS_FRAME, STATUS_OVFL | STATUS_DROP | STATUS_SIZE | STATUS_PAR,
+                  "after the last rows at the minimum line period");
+  endtask
+
   // RUN SELECTION
   // Each test runs in a process of its own, which keeps the simulator's
   // generated code small.
@@ -1985,16 +2108,33 @@ module nacre_tb;
     end
   end
 
+  initial begin : run_short_last_line
+    wait (test_start);
+    if (test_name == "short_last_line") begin
+      test_short_last_line();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin : run_flush_latency
+    wait (test_start);
+    if (test_name == "flush_latency") begin
+      test_flush_latency();
+      test_done = 1'b1;
+    end
+  end
+
   initial begin : run
     int seed;
     if (!$value$plusargs("test=%s", test_name)) test_name = "smoke";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     rng_seed(seed);
     #1;
-    note($sformatf("test %s, seed %0d, clk period %0.3f ns", test_name, seed, clock_period_ns));
+    note($sformatf("test %s, seed %0d, clk period %0.3f ns, vin_pclk period %0.3f ns", test_name, seed,
+                   clock_period_ns, pclk_period_ns));
     case (test_name)
       "smoke", "workload", "frames", "spi", "bist", "parity", "resets", "histogram", "borders", "random", "model",
-      "overflow": ;
+      "overflow", "short_last_line", "flush_latency": ;
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     start_up();

@@ -37,13 +37,13 @@ package nacre_tb_pkg;
   localparam int MAX_WIDTH  = 640;
   localparam int MAX_HEIGHT = 512;
   localparam int RAW_STRIDE = 1024;
-  localparam real PCLK_PERIOD_NS = 50.0;
   localparam real BLANKING_MIN_NS = 150000.0;
   localparam real LATENCY_MAX_CYCLES = 80.0;
   localparam real RATE_MIN_MPIXELS = 19.9;
 
   // RUN STATE
   real clock_period_ns = 8.51;
+  real pclk_period_ns = 50.0;
   bit  failed = 1'b0;
   bit  monitor_on = 1'b0;
   bit  scan_test = 1'b0;                 // from test_mode rising to the end of the rst_n pulse after it
@@ -61,6 +61,7 @@ package nacre_tb_pkg;
   bit  probe_quiet = 1'b0;               // vertical blanking with no pixel in flight
   bit  probe_lost_start = 1'b0;          // a frame start meets a waiting overflow end
   bit  probe_sweep = 1'b0;               // a frame that reaches the histogram during its sweep
+  bit  probe_margin = 1'b0;              // a frame start behind a one-pixel last line
 
   function automatic void fail(string reason);
     if (!failed) begin
@@ -196,6 +197,7 @@ package nacre_tb_pkg;
     int search_max_rows;
     bit timed;
     bit measure;
+    bit flush_figure;                    // print the latency of pixel (0, H - 4)
     int power_first_row;
     int power_last_row;
 
@@ -233,6 +235,7 @@ package nacre_tb_pkg;
       search_max_rows = MAX_HEIGHT;
       timed = 1'b1;
       measure = 1'b0;
+      flush_figure = 1'b0;
       power_first_row = -1;
       power_last_row = -1;
       rows_out = 0;

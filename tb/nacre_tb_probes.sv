@@ -197,6 +197,45 @@ module nacre_tb_probes;
     if (sweep_pixels == window_sweep_pixels) fail("probe: no pixel reached the histogram during its sweep");
   end
 
+  // FRAME START MARGIN
+  // Core cycles from the first cycle in which the line buffer could take a frame (idle, no curve build) to the
+  // cycle in which it meets the frame start at the head of the input FIFO. The figure is negative when the start
+  // came that many cycles too soon and was dropped. Cycles count from the vin_fval fall of the frame before.
+  localparam int MODE_FLUSH = 3;
+  localparam int MODE_TONE = 4;
+
+  int margin_cycle = 0;
+  int margin_ready = -1;
+  int margin_start = -1;
+  int margin_flush = -1;
+  int margin_tone = -1;
+  bit margin_busy = 1'b0;
+
+  always @(posedge nacre_tb.clk) begin
+    int  mode;
+    bit  ready;
+    if (probe_margin) begin
+      #1;
+      margin_cycle++;
+      mode = int'(nacre_tb.dut.u_core.u_linebuf.mode);
+      ready = mode == 0 && nacre_tb.dut.u_core.u_linebuf.tone_busy === 1'b0;
+      if (mode == MODE_FLUSH && margin_flush < 0) margin_flush = margin_cycle;
+      if (mode == MODE_TONE && margin_tone < 0) margin_tone = margin_cycle;
+      if (!ready) margin_busy = 1'b1;
+      else if (margin_busy && margin_ready < 0) margin_ready = margin_cycle;
+      if (margin_start < 0 && (nacre_tb.dut.u_core.u_linebuf.accept || nacre_tb.dut.u_core.u_linebuf.drop_frame))
+        margin_start = margin_cycle;
+    end
+  end
+
+  always @(negedge probe_margin) begin
+    if (!margin_busy || margin_ready < 0 || margin_start < 0 || margin_flush < 0 || margin_tone < 0)
+      fail("probe: the margin window missed the flush, the curve build, the idle line buffer or the frame start");
+    note($sformatf("probe: from the vin_fval fall, flush at cycle %0d, curve build at %0d, idle at %0d, start at %0d",
+                   margin_flush, margin_tone, margin_ready, margin_start));
+    $display("FIGURE short_end_margin_probe_cycles %0d", margin_start - margin_ready);
+  end
+
   function automatic void summary();
     note($sformatf("probe: strobe gate opened only by fifo_pop or |write_select in %0d cycles", strobe_terms_alone));
     note($sformatf("probe: %0d pixels counted during the histogram sweep", sweep_pixels));

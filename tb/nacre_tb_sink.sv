@@ -299,6 +299,9 @@ module nacre_tb_sink (
     int  worst_x;
     int  worst_y;
     bit  flush_timed;
+    real flush_worst;
+    int  flush_worst_x;
+    int  flush_worst_y;
     line_period = f.row_start[h - 1] - f.row_start[h - 2];
     worst_latency = 0.0;
     worst_rate = 1.0e9;
@@ -308,6 +311,9 @@ module nacre_tb_sink (
     // last line. Lines beyond the 512th, or a last line longer than W, end it
     // later, so those rows are not timed then.
     flush_timed = f.lines == h && f.length[h - 1] <= f.width;
+    flush_worst = 0.0;
+    flush_worst_x = 0;
+    flush_worst_y = 0;
     for (int y = 0; y < h; y++) begin
       real span;
       for (int x = 0; x < f.width; x++) begin
@@ -326,6 +332,11 @@ module nacre_tb_sink (
             worst_x = x;
             worst_y = y;
           end
+          if (y >= h - 4 && latency > flush_worst) begin
+            flush_worst = latency;
+            flush_worst_x = x;
+            flush_worst_y = y;
+          end
         end
       end
       span = (f.got_time[y * f.width + f.width - 1] - f.got_time[y * f.width]) / 1000.0;
@@ -333,6 +344,22 @@ module nacre_tb_sink (
     end
     note($sformatf("frame %s: largest latency %0.2f cycles at (%0d, %0d), lowest line rate %0.3f Mpixel/s",
                    f.name, worst_latency, worst_x, worst_y, worst_rate));
+    if (f.flush_figure) begin
+      real flush_arrival;
+      real flush_latency;
+      if (!flush_timed || h < 5)
+        fail($sformatf("frame %s: the last rows are not timed, so pixel (0, H - 4) has no figure", f.name));
+      flush_arrival = f.arrival[(h - 1) * f.width] + line_period;
+      flush_latency = (f.got_time[(h - 4) * f.width] - flush_arrival) / clock_period_ns;
+      note($sformatf("frame %s: pixel (0, %0d) left %0.2f core cycles after its arrival, budget %0.0f", f.name, h - 4,
+                     flush_latency, LATENCY_MAX_CYCLES));
+      $display("FIGURE flush_latency_cycles_w%0d %0.2f", f.width, flush_latency);
+      note($sformatf("frame %s: largest latency in the last four rows %0.2f cycles at (%0d, %0d)", f.name,
+                     flush_worst, flush_worst_x, flush_worst_y));
+      if (flush_latency > LATENCY_MAX_CYCLES)
+        fail($sformatf("frame %s: pixel (0, %0d) left %0.2f core cycles after its arrival, above %0.0f", f.name, h - 4,
+                       flush_latency, LATENCY_MAX_CYCLES));
+    end
     if (f.timed && worst_latency > LATENCY_MAX_CYCLES)
       fail($sformatf("frame %s: pixel (%0d, %0d) left %0.2f core cycles after its arrival, above %0.0f",
                      f.name, worst_x, worst_y, worst_latency, LATENCY_MAX_CYCLES));
