@@ -39,7 +39,7 @@ corner of highest power, 12.6 mW of it in the pads, with a static drop of
 the same load draws about 51.7 mW, and in vertical blanking about 6.8 mW.
 The views and checks that integration receives are described in ``handoff.rst``.
 
-The layout carries 69 islands of spare cells for fixes in metal alone,
+The layout carries 34 islands of spare cells for fixes in metal alone,
 named ``spare_<island>_<cell>`` in the final netlist and the hand-off's
 netlists. Each holds two NAND2, two NOR2, two inverters, a MUX2, a 1x and a
 4x buffer and two scan flops (``sg13g2_sdfrbpq_1``), with inputs on the
@@ -67,6 +67,15 @@ at least ``W`` + 16 pixel clocks apart, ``vin_fval`` falling within 16 pixel
 clocks of the last line, and at least 150 us of vertical blanking. At
 640x512 and 50 Hz with a 20 MHz pixel clock, the lines are 38.4 us apart and
 the blanking is about 340 us, so the limits hold with margin.
+
+The 150 us minimum is tight for one frame shape. Behind a last line of one
+pixel at full width, the chip completes that line, flushes the last four
+rows and builds the tone curve before it can take the next frame start, and
+at exactly 150 us it has 14 core cycles to spare (bench case
+``short_last_line``, RTL probe build, release 1.3). That is 0.08% of the
+blanking, so ``clk`` must not run more than 0.08% below 117.5 MHz when the
+readout IC uses the minimum. With the usual blanking of several hundred
+microseconds the margin is large.
 
 The encoder samples ``vout_*`` on the rising edge of ``vout_clk``. The output
 carries a pixel in at most one ``vout_clk`` period in four core cycles, and in
