@@ -36,14 +36,13 @@ modes = ["atspeed"]
 period_ns = 8.51
 uncertainty_ns = [0.05, 0.256]
 
-# The tester holds the inputs and reads the outputs at its own 25 MHz rate, so port paths get the scan mode's
-# budget of a quarter of the clock's period at each side, counted from the pin.
+# The tester holds the inputs and reads the outputs at its own 25 MHz rate, so the ports get a quarter of the
+# clock's period at each side, as in the scan mode.
 [[timing.port]]
 name = ["*"]
 modes = ["atspeed"]
 input_pct = [0, 25]
 output_pct = [0, 25]
-against = "pin"
 
 # CORNERS
 [[corner]]
