@@ -74,3 +74,35 @@ atpg-crosscheck: $(ATPG_FAULTSIM)
 	python3 scripts/atpg/crosscheck.py --netlist $(ATPG_NETLIST) --chains $(ATPG_CHAINS) --rtl rtl \
 	  --patterns $(ATPG_DIR)/patterns.txt --faults $(ATPG_CROSSCHECK_FAULTS) --pattern-list $(ATPG_CROSSCHECK_LIST) \
 	  --faultsim $(ATPG_FAULTSIM) --threads $(ATPG_THREADS) --out $(ATPG_TOOLS_DIR)/crosscheck
+
+# AT-SPEED PATTERNS
+# Transition-delay faults, launch on capture. The mask list comes from static timing of the at-speed mode.
+ATPG_TRANSITION_DIR = $(ATPG_DIR)/transition
+ATPG_MASKS ?= constraints/atspeed_untimed.txt
+
+.PHONY: atpg-transition atpg-transition-selftest atpg-transition-target
+
+atpg-transition: $(ATPG_FAULTSIM)
+	@test -f $(ATPG_MASKS) || { echo "atpg-transition: no mask list $(ATPG_MASKS)"; exit 1; }
+	python3 scripts/atpg/transition_atpg.py --netlist $(ATPG_NETLIST) --chains $(ATPG_CHAINS) --rtl rtl \
+	  --masks $(ATPG_MASKS) --out $(ATPG_TRANSITION_DIR) --faultsim $(ATPG_FAULTSIM) --threads $(ATPG_THREADS) \
+	  --seed $(ATPG_SEED)
+
+# The set must match its netlist and miss a copy whose pin keeps its launch value in the capture frame. Register
+# names hold a $, so ATPG_TRANSITION_SITE is passed unexpanded.
+atpg-transition-selftest: $(ATPG_FAULTSIM)
+	python3 scripts/atpg/transition_selftest.py --netlist $(ATPG_NETLIST) --chains $(ATPG_CHAINS) --rtl rtl \
+	  --masks $(ATPG_MASKS) --patterns $(ATPG_TRANSITION_DIR)/patterns.txt \
+	  --faults $(ATPG_TRANSITION_DIR)/faults.txt.gz --faultsim $(ATPG_FAULTSIM) --work $(ATPG_TRANSITION_DIR)/selftest \
+	  $(if $(ATPG_TRANSITION_SITE),--site '$(value ATPG_TRANSITION_SITE)')
+
+ATPG_TRANSITION_COVERAGE_MIN = 85
+
+atpg-transition-target:
+	@line=$$(grep -E '^ +uncollapsed +spares excluded +fault coverage' $(ATPG_TRANSITION_DIR)/report.txt) \
+	  || { echo "atpg-transition-target: $(ATPG_TRANSITION_DIR)/report.txt has no test coverage line"; exit 1; }; \
+	coverage=$$(echo "$$line" | sed -nE 's/.*test coverage +([0-9.]+)%.*/\1/p'); \
+	test -n "$$coverage" || { echo "atpg-transition-target: unparsed line: $$line"; exit 1; }; \
+	if awk -v c=$$coverage -v m=$(ATPG_TRANSITION_COVERAGE_MIN) 'BEGIN { exit !(c >= m) }'; then \
+	  echo "atpg-transition-target: test coverage $$coverage% (at least $(ATPG_TRANSITION_COVERAGE_MIN)%)"; \
+	else echo "atpg-transition-target: test coverage $$coverage%, below $(ATPG_TRANSITION_COVERAGE_MIN)%"; exit 1; fi

@@ -296,3 +296,234 @@ detected net forced to its stuck value, which must fail. Both run without
 cell delays. ``make pattern-sdf`` writes an SDF of the routed netlist at the
 slow or the fast corner from the sign-off's extracted parasitics, and
 ``make pattern-sim PATTERN_SDF=...`` runs the subset with it.
+
+At-speed patterns
+-----------------
+
+A second pattern set tests the core's paths for transition-delay faults at
+the core clock, with launch on capture. It uses the chains, pins and shift
+of the stuck-at set and differs only between the load and the unload. The
+figures below come from run atpg-transition-1 on the routed netlist of
+release 1.3, whose layout is release 1.2's (sha256 ``da643410b9eedf23...``).
+
+Pins and pulses
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - In at-speed test
+   * - ``test_mode``
+     - High throughout, so the pixel and SPI domains run on ``clk``.
+   * - ``scan_en``
+     - High to shift. Low from one tester cycle before the launch to one
+       tester cycle after the capture, so every scan flop takes its
+       functional input and every clock gate follows its functional enable.
+   * - ``clk``
+     - Shift clock (25 MHz), then two pulses 4.255 ns high whose rising
+       edges are 8.51 ns apart: the launch and the capture.
+   * - ``rst_n``
+     - High throughout.
+   * - ``vin_pclk``, ``spi_sclk``
+     - Low.
+   * - ``spi_cs_n``, ``spi_mosi``, ``vin_lval``, ``vin_fval``,
+       ``vin_data[13:0]``
+     - The pattern's value, held from one tester cycle before the launch to
+       one tester cycle after the capture, the same in both frames.
+   * - Outputs
+     - Not strobed between the load and the unload. ``vout_data[7:0]``
+       carry the unload.
+
+The test starts and ends as the stuck-at set does (steps 1 and 4 of its
+set-up sequence). A pattern takes these tester cycles of 40 ns:
+
+1. The load, 590 shift cycles, overlapped with the previous unload as in
+   the stuck-at set.
+2. One cycle with ``clk`` low, ``scan_en`` low and the ``force`` line
+   applied.
+3. One cycle that holds the launch and the capture pulse.
+4. One cycle with ``clk`` low and the inputs still held.
+5. ``scan_en`` rises and the unload starts with the next pattern's load.
+
+The launch loads the functional next state (frame 1, from the loaded state
+S0 to S1), which makes the transitions, and the capture samples their
+effect (frame 2, S1 to S2). The unload compares S2. The at-speed mode of
+static timing (``plan.rst``, At-speed test) times every register-to-register
+path at 8.51 ns and no port path.
+
+At-speed pattern file
+~~~~~~~~~~~~~~~~~~~~~
+
+``make atpg-transition`` writes ``build/atpg/transition/patterns.txt`` in
+the stuck-at format with these changes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Meaning
+   * - ``nacre-scan-patterns 2``
+     - Format and version, first line.
+   * - ``pattern K atspeed``
+     - An at-speed pattern, the only kind in the file. There is no chain
+       flush pattern, since the stuck-at set has one.
+   * - ``force PORT=VALUE ...``
+     - Starts with ``test_mode=1 scan_en=0 rst_n=1 vin_pclk=0 spi_sclk=0``,
+       then the held inputs. Applied one tester cycle before the launch and
+       held to one tester cycle after the capture.
+   * - ``pulse clk clk``
+     - The launch and the capture, rising edges 8.51 ns apart, each pulse
+       4.255 ns high.
+   * - ``unload I BITS``
+     - S2, ``X`` for a masked register or an unknown bit.
+
+There is no ``measure`` line. A reader accepts one only if every output in
+it is ``X``.
+
+Transition faults and classes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Faults are slow-to-rise and slow-to-fall faults on the pins that carry the
+stuck-at faults, spare cells counted apart. A slow-to-rise fault on a pin is
+detected by a pattern when the pin is 0 in frame 1 and 1 in frame 2 without
+the fault, and holding it at 0 in frame 2 changes a compared bit of S2.
+Slow-to-fall is the same with 1 and 0 exchanged. A pin on the clock network
+is judged by its value during the pulse, so a gate's output that opens or
+closes between the frames can be slow, while a free-running clock pin
+never changes between frames.
+
+The model is two copies of the stuck-at frame. Frame 2's flops load frame
+1's next state. A clock gate's latch is open while ``clk`` is low, so each
+frame's gate enable comes from that frame's state, and a register behind a
+gate whose enable is 0 holds in that frame. A register that holds keeps its
+own state, which a slow Q pin does not change, and the unload shifts
+through Q at 25 MHz, so the load and the unload are taken as fault-free.
+The SRAMs are black boxes in both frames. Equivalent faults are collapsed
+only where the stuck-at rules hold over two frames: the input and output of
+a buffer or an inverter, and the two ends of a net with one load. The
+stuck-at rule for other cells (an AND input and its output) is not used.
+
+The endpoints left out of at-speed timing are listed in
+``constraints/atspeed_untimed.txt``, one name a line with ``*`` as a
+wildcard. The ATPG never compares a listed register's S2 bit and never
+observes an output, listed or not. A name that matches no port or register
+stops the run, and the matches are written to
+``build/atpg/transition/masks_used.txt`` for comparison with the list. In
+atpg-transition-1 the list masks 33 endpoints: the 14 outputs and
+19 registers that only held inputs feed.
+
+Classes are taken in the order of the table. The tied, unused, SRAM and
+redundant classes are the stuck-at ones. Held, no launch and masked are
+added by the two frames.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Faults
+     - Collapsed
+   * - Detected
+     - 257,169
+     - 206,829
+   * - Tied (the pin has one value in the stuck-at frame: tie cells,
+       ``test_mode``)
+     - 12,308
+     - 11,694
+   * - Held by the test set-up (testable once ``rst_n``, the other held
+       inputs and the test pins may change between frames, and, where a
+       launch exists, ``scan_en``)
+     - 23,149
+     - 20,017
+   * - No launch (proven: no scan load gives the transition with one
+       functional clock)
+     - 16,740
+     - 13,742
+   * - Unused (no path to a captured bit or an SRAM input)
+     - 2
+     - 2
+   * - Spare cells
+     - 2,720
+     - 2,448
+   * - Masked (testable only at a masked endpoint or an output)
+     - 161
+     - 54
+   * - SRAM shadow (testable with the SRAMs' outputs free and inputs observed)
+     - 2,436
+     - 796
+   * - SRAM read path (testable only with the held inputs and the SRAMs free)
+     - 1,425
+     - 829
+   * - Redundant (proven untestable with everything free)
+     - 779
+     - 684
+   * - Aborted (not decided within the SAT budget)
+     - 673
+     - 471
+   * - Not detected (any other)
+     - 502
+     - 384
+   * - All
+     - 318,064
+     - 257,950
+
+Fault coverage is the detected faults over all faults. Test coverage leaves
+out, as for the stuck-at set, the classes that no pattern in this set-up
+can detect: tied, held, no launch, unused and redundant. Masked,
+SRAM-shadow, SRAM-read-path, aborted and not-detected faults count against
+both. Spare cells are counted apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (spares left out)
+     - Faults
+     - Collapsed
+   * - Test coverage
+     - 98.02%
+     - 98.79%
+   * - Fault coverage
+     - 81.55%
+     - 80.95%
+
+Our target is a test coverage of at least 85% on the uncollapsed count,
+spares excluded (``make atpg-transition-target``). Counted against the
+coverage instead, the held and no-launch classes would give 85.08%
+(257,169 of 302,255). The masks cost 161 faults (masked class), 0.06% of
+the test coverage.
+
+The held class holds the scan data pins (9,320 faults), which only a
+capture with ``scan_en`` high would use, gated clock pins (1,413), reset
+pins (692) and 11,724 faults of logic whose launch or capture needs a held
+input to change. The no-launch class holds the scan enable pins (9,824),
+which the set-up keeps at 0, free-running clock pins (400), reset pins
+(750) and 5,766 other faults: the ``scan_en`` buffer tree, and logic
+whose registers one functional clock cannot move the needed way.
+
+At-speed pattern count and tester time
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+3,596 patterns. At 25 MHz, each pattern shifts 590 cycles, overlapped
+with the previous unload, and takes three tester cycles between the load
+and the unload: (3,596 + 1) x 590 + 3,596 x 3 = 2,133,018 cycles, or
+85.32 ms.
+
+What nothing covers
+~~~~~~~~~~~~~~~~~~~
+
+* The held and no-launch classes: the scan path and ``scan_en`` tree at
+  speed, the reset tree, the free-running clock pins and logic that only a
+  change of a held input launches or observes. Launch on shift would
+  reach part of them.
+* Paths from and to ports, which the set-up times at four core periods on
+  purpose.
+* The SRAM macros and the read path from them, which only the memory BIST
+  runs at the core clock (its delay-fault coverage is not measured), and
+  the logic that is seen only through the macros (the SRAM classes).
+* Small delay defects. The gross-delay model says nothing about a path's
+  slack, and the patterns do not target the longest paths.
+
+``make atpg-transition-selftest`` replays the set on the netlist and on a
+copy in which one detected pin keeps its frame-1 value in frame 2 (a buffer
+named ``atspeed_hold`` in front of the pin, which the simulator holds), and
+the copy must fail.

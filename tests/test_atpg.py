@@ -187,3 +187,179 @@ def test_selftest_fails_on_wrong_responses(faultsim, results, tmp_path):
     result = selftest(faultsim, out, "clock_gate", tmp_path, patterns=str(tampered))
     assert result.returncode == 1
     assert "the unchanged netlist mismatches" in result.stdout
+
+
+# AT-SPEED PATTERNS
+
+def run_transition(faultsim, case, out, masks="outputs_masks.txt", expect_pass=True):
+    result = subprocess.run([PYTHON, os.path.join(ATPG, "transition_atpg.py"),
+                             "--netlist", os.path.join(CASES, f"{case}.v"),
+                             "--chains", os.path.join(CASES, f"{case}_chains.txt"),
+                             "--masks", os.path.join(CASES, masks), "--out", str(out), "--faultsim", faultsim,
+                             "--threads", "2", "--seed", "1", "--random-blocks", "4"],
+                            capture_output=True, text=True, timeout=300)
+    if not expect_pass:
+        return result
+    assert result.returncode == 0, result.stdout + result.stderr
+    classes = {}
+    with gzip.open(os.path.join(out, "faults.txt.gz"), "rt") as faults:
+        for line in faults:
+            if not line.startswith("#"):
+                label, kind, name = line.split()[:3]
+                classes[f"{label} {kind}"] = name
+    return classes
+
+
+@pytest.fixture(scope="session")
+def transitions(faultsim, tmp_path_factory):
+    found = {}
+    for case, masks in (("launch", "outputs_masks.txt"), ("gated_frames", "outputs_masks.txt"),
+                        ("launch_masked", "launch_masks.txt")):
+        out = tmp_path_factory.mktemp(case)
+        found[case] = (out, run_transition(faultsim, case.replace("_masked", ""), out, masks))
+    return found
+
+
+TRANSITION_EXPECTED = {
+    "launch": {
+        # a toggles and b holds, so a's transitions pass the AND and b never launches one.
+        "and_ab/A str": "detected",
+        "and_ab/A stf": "detected",
+        "and_ab/B str": "no_launch",
+        "and_ab/B stf": "no_launch",
+        # c loads 0 at launch, so it can fall but never rise.
+        "copy_c/X stf": "detected",
+        "copy_c/X str": "no_launch",
+        "in_a/SCE str": "no_launch",
+        # The output multiplexer's data only reaches an output, which is never strobed at speed.
+        "u_scan_mux3/A1 str": "masked",
+    },
+    "gated_frames": {
+        "u_gate/GATE str": "detected",
+        "u_gate/GATE stf": "detected",
+        "u_gate/GCLK str": "detected",
+        "u_gate/GCLK stf": "detected",
+        "u_gate/SCE stf": "no_launch",
+        "u_gate/CLK str": "no_launch",
+        "gated_flop/D str": "detected",
+    },
+    "launch_masked": {
+        "and_ab/A str": "masked",
+        "and_ab/A stf": "masked",
+        "copy_c/X stf": "detected",
+    },
+}
+
+
+@pytest.mark.parametrize("case", sorted(TRANSITION_EXPECTED))
+def test_transition_classes(transitions, case):
+    _, classes = transitions[case]
+    for fault, expected in TRANSITION_EXPECTED[case].items():
+        assert classes[fault] == expected, fault
+
+
+def test_gated_register_holds_across_frames(faultsim, tmp_path):
+    import model as gate_model
+    import transition
+    from simulator import FaultSimulator
+
+    base = gate_model.build(os.path.join(CASES, "gated_frames.v"), os.path.join(CASES, "gated_frames_chains.txt"),
+                            os.environ.get("PDK_ROOT", "/opt/pdk"))
+    built = transition.unroll(base, os.path.join(CASES, "outputs_masks.txt"))
+    path = str(tmp_path / "model.txt")
+    transition.write_model(built, path, [])
+    index = {name: position for position, name in enumerate(built.inputs)}
+    place = {name: place for name, _, _, place in base.flops}
+    observed = [label for _, kind, label in built.observed if kind == "flop"]
+
+    def unload(enable, data, gated):
+        pattern = ["0"] * len(built.inputs)
+        for name, value in (("enable", enable), ("data", data), ("gated_flop", gated)):
+            pattern[index[f"load {place[name][0]} {place[name][1]}"]] = str(value)
+        for name, value in transition.ATSPEED_VALUES.items():
+            pattern[index[name]] = value
+        simulator = FaultSimulator(faultsim, path, 1)
+        try:
+            response = simulator.responses(["".join(pattern)])[0]
+        finally:
+            simulator.close()
+        return {name: response[observed.index(place[name])] for name in ("enable", "data", "gated_flop")}
+
+    # Open at launch, closed at capture: the launch takes data's load and the capture holds it.
+    assert unload(enable=1, data=0, gated=1) == {"enable": "1", "data": "0", "gated_flop": "0"}
+    # Closed at launch, open at capture: the flop holds its load, then takes data's launch value.
+    assert unload(enable=0, data=0, gated=0) == {"enable": "0", "data": "0", "gated_flop": "1"}
+
+
+def test_masks_used_and_unloaded_as_x(transitions):
+    out, _ = transitions["launch_masked"]
+    used = open(os.path.join(out, "masks_used.txt")).read().split()
+    outputs = ["spi_miso", "stat_irq", "vout_clk", "vout_de", "vout_fval", "vout_lval"] + \
+        [f"vout_data[{bit}]" for bit in range(8)]
+    assert used == sorted(outputs + ["out_ab"])
+    lines = open(os.path.join(out, "patterns.txt")).read().splitlines()
+    # out_ab is the only flop of chain 3.
+    assert {line for line in lines if line.startswith("unload 3 ")} == {"unload 3 X"}
+    report = open(os.path.join(out, "report.txt")).read()
+    assert "cost of the masks: " in report
+
+
+def test_unknown_mask_stops_the_run(faultsim, tmp_path):
+    result = run_transition(faultsim, "launch", tmp_path, "unknown_masks.txt", expect_pass=False)
+    assert result.returncode != 0
+    assert "no_such_register matches no port or register of the netlist" in result.stderr
+    assert not os.path.exists(tmp_path / "patterns.txt")
+
+
+def test_atspeed_pattern_file(transitions):
+    out, _ = transitions["gated_frames"]
+    lines = [line for line in open(os.path.join(out, "patterns.txt")).read().splitlines()
+             if not line.startswith("#")]
+    assert lines[0] == "nacre-scan-patterns 2"
+    first = lines[lines.index("pattern 0 atspeed"):lines.index("end") + 1]
+    assert [line.split()[0] for line in first] == ["pattern"] + ["load"] * 8 + ["force", "pulse"] + \
+        ["unload"] * 8 + ["end"]
+    assert first[9].startswith("force test_mode=1 scan_en=0 rst_n=1 vin_pclk=0 spi_sclk=0 ")
+    assert first[10] == "pulse clk clk"
+    assert not any(line.startswith("measure") for line in lines)
+
+
+def transition_selftest(faultsim, out, case, work, *extra, patterns=None):
+    return subprocess.run([PYTHON, os.path.join(ATPG, "transition_selftest.py"),
+                           "--netlist", os.path.join(CASES, f"{case}.v"),
+                           "--chains", os.path.join(CASES, f"{case}_chains.txt"),
+                           "--masks", os.path.join(CASES, "outputs_masks.txt"),
+                           "--patterns", patterns or os.path.join(out, "patterns.txt"),
+                           "--faults", os.path.join(out, "faults.txt.gz"), "--faultsim", faultsim,
+                           "--work", str(work), *extra], capture_output=True, text=True, timeout=300)
+
+
+def test_transition_selftest_sees_a_held_pin(faultsim, transitions, tmp_path):
+    out, _ = transitions["launch"]
+    result = transition_selftest(faultsim, out, "launch", tmp_path)
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "selftest: PASS" in result.stdout
+
+
+def test_transition_selftest_fails_on_a_pin_without_launch(faultsim, transitions, tmp_path):
+    out, _ = transitions["launch"]
+    # b never changes, so holding its AND input changes nothing.
+    result = transition_selftest(faultsim, out, "launch", tmp_path, "--site", "and_ab/B")
+    assert result.returncode == 1
+    assert "the injected fault is not seen" in result.stdout
+
+
+def test_transition_selftest_fails_on_wrong_responses(faultsim, transitions, tmp_path):
+    out, _ = transitions["launch"]
+    lines = open(os.path.join(out, "patterns.txt")).read().splitlines()
+    for number, line in enumerate(lines):
+        if line.startswith("unload 3 ") and line[-1] in "01":
+            lines[number] = line[:-1] + ("1" if line[-1] == "0" else "0")
+            break
+    else:
+        pytest.fail("no compared bit in chain 3")
+    tampered = tmp_path / "patterns.txt"
+    tampered.write_text("\n".join(lines) + "\n")
+    result = transition_selftest(faultsim, out, "launch", tmp_path, patterns=str(tampered))
+    assert result.returncode == 1
+    assert "the unchanged netlist mismatches" in result.stdout

@@ -27,12 +27,18 @@ constexpr uint64_t kAll = ~uint64_t(0);
 
 struct Site {
   int node, position;
+  int twin = -1;  // launch-frame copy of the node, for a transition fault
 };
 
+// A transition fault holds each site at its launch-frame value in the capture frame. Its stuck value is the
+// initial one: 0 for slow-to-rise, 1 for slow-to-fall.
 struct Fault {
   int id, stuck;
+  bool transition = false;
   std::vector<Site> sites;
 };
+
+constexpr size_t kMaxSites = 64;
 
 struct Model {
   int input_count = 0;
@@ -119,14 +125,18 @@ Model read_model(const std::string &path) {
     model.observed_nodes.push_back(node);
   }
   in >> word >> count;
-  if (word != "faults") fail("model file has no faults line");
+  if (word != "faults" && word != "transitions") fail("model file has no faults line");
+  bool transition = word == "transitions";
   for (size_t i = 0; i < count; ++i) {
     Fault fault;
     int sites;
     in >> fault.id >> fault.stuck >> sites;
+    fault.transition = transition;
+    if (sites < 1 || size_t(sites) > kMaxSites) fail("fault " + std::to_string(fault.id) + " has a bad site count");
     for (int s = 0; s < sites; ++s) {
       Site site;
       in >> site.node >> site.position;
+      if (transition) in >> site.twin;
       fault.sites.push_back(site);
     }
     model.faults.push_back(fault);
@@ -226,7 +236,29 @@ struct Scratch {
       : faulty(model.size()), stamp(model.size(), 0), scheduled(model.size(), 0), buckets(model.max_level + 1) {}
 };
 
+Value net_value(const Model &model, const Simulator &sim, int node, int position) {
+  if (position < 0) return sim.good[node];
+  return sim.good[model.fanins[model.fanin_start[node] + position]];
+}
+
 uint64_t simulate_fault(const Model &model, const Simulator &sim, const Fault &fault, Scratch &scratch) {
+  Value forced_values[kMaxSites];
+  if (fault.transition) {
+    // Only patterns with the launch transition at a site see the fault there.
+    uint64_t launched = 0;
+    for (size_t s = 0; s < fault.sites.size(); ++s) {
+      const Site &site = fault.sites[s];
+      Value capture = net_value(model, sim, site.node, site.position);
+      Value launch = net_value(model, sim, site.twin, site.position);
+      uint64_t moved = fault.stuck ? (launch.high & capture.low) : (launch.low & capture.high);
+      forced_values[s] = fault.stuck ? Value{capture.high | moved, capture.low & ~moved}
+                                     : Value{capture.high & ~moved, capture.low | moved};
+      launched |= moved;
+    }
+    if (!(launched & sim.valid)) return 0;
+  } else {
+    for (size_t s = 0; s < fault.sites.size(); ++s) forced_values[s] = constant(fault.stuck);
+  }
   uint32_t now = ++scratch.current;
   int lowest = model.max_level + 1, highest = -1;
   auto schedule = [&](int node) {
@@ -238,25 +270,24 @@ uint64_t simulate_fault(const Model &model, const Simulator &sim, const Fault &f
     highest = std::max(highest, level);
   };
   for (const Site &site : fault.sites) schedule(site.node);
-  Value stuck = constant(fault.stuck);
   uint64_t detected = 0;
   for (int level = lowest; level <= highest; ++level) {
     auto &bucket = scratch.buckets[level];
     for (size_t i = 0; i < bucket.size(); ++i) {
       int node = bucket[i];
       Value value;
-      bool forced = false;
-      for (const Site &site : fault.sites)
-        if (site.node == node && site.position < 0) forced = true;
-      if (forced) {
-        value = stuck;
+      int forced = -1;
+      for (size_t s = 0; s < fault.sites.size(); ++s)
+        if (fault.sites[s].node == node && fault.sites[s].position < 0) forced = s;
+      if (forced >= 0) {
+        value = forced_values[forced];
       } else if (model.program_length[node] == 0) {
         value = sim.good[node];
       } else {
         const int *fanins = &model.fanins[model.fanin_start[node]];
         value = run_program(model, node, [&](int k) {
-          for (const Site &site : fault.sites)
-            if (site.node == node && site.position == k) return stuck;
+          for (size_t s = 0; s < fault.sites.size(); ++s)
+            if (fault.sites[s].node == node && fault.sites[s].position == k) return forced_values[s];
           int fanin = fanins[k];
           return scratch.stamp[fanin] == now ? scratch.faulty[fanin] : sim.good[fanin];
         });
@@ -413,6 +444,52 @@ int main(int argc, char **argv) {
         }
       }
       std::cout << out << std::flush;
+    } else if (command == "seen") {
+      // For every node, whether any pattern gave it 0 (bit 0) or 1 (bit 1), as a digit.
+      size_t count;
+      words >> count;
+      auto patterns = read_patterns(std::cin, count, model.input_count);
+      std::vector<Value> seen(model.size());
+      for (size_t first = 0; first < count; first += 64) {
+        size_t block = std::min<size_t>(64, count - first);
+        sim.simulate_good(patterns, first, block);
+        for (size_t node = 0; node < model.size(); ++node) {
+          seen[node].high |= sim.good[node].high & sim.valid;
+          seen[node].low |= sim.good[node].low & sim.valid;
+        }
+      }
+      std::string out(model.size(), '0');
+      for (size_t node = 0; node < model.size(); ++node)
+        out[node] = char('0' + (seen[node].low ? 1 : 0) + (seen[node].high ? 2 : 0));
+      std::cout << out << "\n" << std::flush;
+    } else if (command == "launched") {
+      // Active transition faults whose launch some pattern makes, detected or not.
+      size_t count;
+      words >> count;
+      auto patterns = read_patterns(std::cin, count, model.input_count);
+      std::vector<char> launched(model.faults.size(), 0);
+      for (size_t first = 0; first < count; first += 64) {
+        size_t block = std::min<size_t>(64, count - first);
+        sim.simulate_good(patterns, first, block);
+        for (int index : active) {
+          const Fault &fault = model.faults[index];
+          if (!fault.transition || launched[index]) continue;
+          for (const Site &site : fault.sites) {
+            Value capture = net_value(model, sim, site.node, site.position);
+            Value launch = net_value(model, sim, site.twin, site.position);
+            uint64_t moved = fault.stuck ? (launch.high & capture.low) : (launch.low & capture.high);
+            if (moved & sim.valid) launched[index] = 1;
+          }
+        }
+      }
+      std::string out;
+      size_t listed = 0;
+      for (int index : active)
+        if (launched[index]) {
+          ++listed;
+          out += std::to_string(model.faults[index].id) + "\n";
+        }
+      std::cout << "launched " << listed << "\n" << out << std::flush;
     } else if (command == "values") {
       auto patterns = read_patterns(std::cin, 1, model.input_count);
       sim.simulate_good(patterns, 0, 1);

@@ -169,6 +169,7 @@ class Model:
         self.spare_instances = 0
         self.pin_nets = {}          # (instance, pin) -> net
         self.chain_ports = []       # (scan-in port, scan-out port) of each chain
+        self.flops = []             # (instance, load node, next-state node, chain place or None)
 
     def add(self, node):
         self.nodes.append(node)
@@ -414,6 +415,7 @@ class Builder:
                 self.site(instance, "SET_B", following, 7)
             if place is not None:
                 model.observed.append((following, "flop", place))
+            model.flops.append((name, load, following, place))
             return
         if LATCH_CELLS.match(instance.cell):
             node = self.gate(f"{name}/Q", LATCH_OUTPUT,
@@ -552,6 +554,8 @@ class Builder:
         for node in model.nodes:
             node.fanins = [renumber[fanin] for fanin in node.fanins]
         model.observed = [(renumber[node], kind, label) for node, kind, label in model.observed]
+        model.flops = [(name, renumber[load], renumber[following], place)
+                       for name, load, following, place in model.flops]
         self.pin_sites = {key: [(renumber[node], position) for node, position in sites]
                           for key, sites in self.pin_sites.items()}
         self.net_node = {key: renumber[node] for key, node in self.net_node.items()}
@@ -659,6 +663,13 @@ class Builder:
 
     def collapse(self):
         model = self.model
+        model.representative = self.equivalence_classes(single_input_only=False)
+        model.transition_representative = self.equivalence_classes(single_input_only=True)
+
+    # Transition faults keep only the rules that hold over two frames: a buffer or an inverter, and the two ends of
+    # a fanout-free net. An AND input and its output do not rise and fall together.
+    def equivalence_classes(self, single_input_only):
+        model = self.model
         parent = list(range(len(model.faults)))
 
         def find(item):
@@ -685,6 +696,8 @@ class Builder:
             outputs = cell.outputs
             inputs = [pin.name for pin in cell.inputs]
             if len(outputs) != 1 or not inputs or len(inputs) > 6:
+                continue
+            if single_input_only and len(inputs) != 1:
                 continue
             key = instance.cell
             if key not in tables:
@@ -715,7 +728,7 @@ class Builder:
                 if first is not None and second is not None:
                     union(first, second)
 
-        model.representative = [find(fault.index) for fault in model.faults]
+        return [find(fault.index) for fault in model.faults]
 
 
 # MODEL FILE FOR THE FAULT SIMULATOR

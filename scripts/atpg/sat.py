@@ -103,6 +103,8 @@ def binary(value):
 
 
 class Encoder:
+    base_setting = BASE
+
     def __init__(self, model):
         self.model = model
         count = len(model.nodes)
@@ -329,7 +331,7 @@ class Encoder:
 
     # CLASSIFICATION
     def target(self, fault):
-        found, cube = self.detect(fault, BASE)
+        found, cube = self.detect(fault, self.base_setting)
         if found:
             return "test", cube
         if found is None:
@@ -358,7 +360,7 @@ class Encoder:
     # Each pattern starts from the first fault left in the group, and every later fault whose test agrees with
     # the inputs set so far joins it. Returns [(cube, member faults)] and the class of each fault without a test.
     def compact(self, indices):
-        queries = {index: self.open(*self.miter(self.model.faults[index], BASE)) for index in indices}
+        queries = {index: self.open(*self.miter(self.model.faults[index], self.base_setting)) for index in indices}
         classes = {}
         patterns = []
         pending = list(indices)

@@ -64,6 +64,23 @@ class FaultSimulator:
         self.send(f"good {len(patterns)}\n" + "\n".join(patterns) + "\n")
         return [self.read_line() for _ in patterns]
 
+    # Returns a digit a node: bit 0 set where some pattern gave it 0, bit 1 where some gave it 1.
+    def seen(self, patterns):
+        if not patterns:
+            return None
+        self.send(f"seen {len(patterns)}\n" + "\n".join(patterns) + "\n")
+        return self.read_line()
+
+    # Returns the active transition faults that some pattern launches.
+    def launched(self, patterns):
+        if not patterns:
+            return set()
+        self.send(f"launched {len(patterns)}\n" + "\n".join(patterns) + "\n")
+        words = self.read_line().split()
+        if words[0] != "launched":
+            raise SimulatorError(f"unexpected answer {words}")
+        return {int(self.read_line()) for _ in range(int(words[1]))}
+
     def values(self, pattern):
         self.send("values\n" + pattern + "\n")
         return self.read_line()

@@ -170,8 +170,43 @@ def odd_clock():
     return design
 
 
+# TWO-FRAME CASES
+
+def launch():
+    design = Design()
+    # a toggles at every clock, b keeps its value and c can only fall.
+    design.add("sg13g2_inv_1", "toggle_a", A="in_a_q", Y="a_next")
+    a = design.flop("in_a", "a_next")
+    design.add("sg13g2_buf_1", "keep_b", A="in_b_q", X="b_next")
+    b = design.flop("in_b", "b_next")
+    c = design.flop("in_c", "frame_low")
+    design.add("sg13g2_and2_1", "and_ab", A=a, B=b, X="ab")
+    design.flop("out_ab", "ab")
+    design.add("sg13g2_buf_1", "copy_c", A=c, X="c_copy")
+    design.flop("out_c", "c_copy")
+    return design
+
+
+def gated_frames():
+    design = Design()
+    # The enable toggles, so a gate open at launch is closed at capture and the other way round.
+    design.add("sg13g2_inv_1", "toggle_enable", A="enable_q", Y="enable_next")
+    enable = design.flop("enable", "enable_next")
+    design.add("sg13g2_inv_1", "toggle_data", A="data_q", Y="data_next")
+    data = design.flop("data", "data_next")
+    design.add("sg13g2_slgcp_1", "u_gate", GATE=enable, SCE=core("scan_en"), CLK=core("clk"), GCLK="gated_clk")
+    design.flop("gated_flop", data, clock="gated_clk")
+    return design
+
+
 CASES = {"redundant": redundant, "reconvergent_xor": reconvergent_xor, "clock_gate": clock_gate,
-         "tie_cell": tie_cell, "black_box": black_box, "odd_clock": odd_clock}
+         "tie_cell": tie_cell, "black_box": black_box, "odd_clock": odd_clock, "launch": launch,
+         "gated_frames": gated_frames}
+
+# Lists of endpoints left out of at-speed timing.
+OUTPUTS_MASK = ["spi_miso", "stat_irq", "vout_clk", "vout_de", "vout_fval", "vout_lval", "vout_data[*]"]
+MASKS = {"outputs_masks.txt": OUTPUTS_MASK, "launch_masks.txt": OUTPUTS_MASK + ["out_a*"],
+         "unknown_masks.txt": OUTPUTS_MASK + ["no_such_register"]}
 
 
 def write(folder):
@@ -182,6 +217,9 @@ def write(folder):
             out.write(design.verilog())
         with open(os.path.join(folder, f"{name}_chains.txt"), "w") as out:
             out.write("\n".join(chains) + "\n")
+    for name, entries in MASKS.items():
+        with open(os.path.join(folder, name), "w") as out:
+            out.write(f"# {NOTE}\n" + "\n".join(entries) + "\n")
 
 
 def main():
