@@ -363,3 +363,12 @@ def test_transition_selftest_fails_on_wrong_responses(faultsim, transitions, tmp
     result = transition_selftest(faultsim, out, "launch", tmp_path, patterns=str(tampered))
     assert result.returncode == 1
     assert "the unchanged netlist mismatches" in result.stdout
+
+
+def test_transition_detected_sites_name_nets(transitions):
+    out, classes = transitions["launch"]
+    lines = [line.split() for line in open(os.path.join(out, "detected_sites.txt")) if not line.startswith("#")]
+    assert lines
+    for net, kind, site, pattern, pattern_kind in lines:
+        assert kind in ("str", "stf") and pattern_kind == "atspeed" and int(pattern) >= 0
+        assert classes[f"{site} {kind}"] == "detected"

@@ -244,6 +244,7 @@ def run(args):
             tags = ",".join(fault.tags) or "-"
             out.write(f"{fault.label} {transition_report.KIND[fault.stuck]} {name.replace(' ', '_')} "
                       f"{representative[fault.index]} {tags}\n")
+    write_detected_sites(os.path.join(args.out, "detected_sites.txt"), base, final)
     timings["total"] = time.time() - started
     transition_report.write(os.path.join(args.out, "report.txt"), model=model, classes=classes,
                             fault_class=fault_class, patterns=patterns, args=args, netlist_sha=netlist_sha,
@@ -256,6 +257,24 @@ def run(args):
             f"{changed} proven untestable but detected")
         return 1
     return 0
+
+
+def write_detected_sites(path, base, final, count=48):
+    # Output pins off the clock network, spread over the design, each with the first pattern that detects it, for
+    # the pattern bench's run with one cell slowed.
+    candidates = []
+    for index, pattern in sorted(final.items()):
+        fault = base.faults[index]
+        net = base.pin_nets.get((fault.instance, fault.pin))
+        if net is None or net in base.clock_nets or fault.cell.startswith("sg13g2_IOPad"):
+            continue
+        if fault.pin in ("Y", "X", "Q"):
+            candidates.append((fault, net, pattern))
+    step = max(1, len(candidates) // count)
+    with open(path, "w") as out:
+        out.write("# net transition instance/pin first-detecting-pattern kind\n")
+        for fault, net, pattern in candidates[::step][:count]:
+            out.write(f"{net} {transition_report.KIND[fault.stuck]} {fault.label} {pattern} atspeed\n")
 
 
 def main():
