@@ -601,13 +601,13 @@ the pads in nanoseconds, whatever the tester's own period:
    * - Tester cycles (40 ns)
      - ``scan_en``
      - ``clk``
-   * - chain length plus one: shift in (and shift out the previous pattern)
+   * - 590: shift in, and out the previous pattern
      - 1
-     - one pulse a cycle
+     - a pulse in the second half of each cycle
    * - 1: inputs settle
      - 0
      - low
-   * - 1: launch at 10 ns, capture at 18.51 ns
+   * - 1: launch 20 ns into the cycle, capture 8.51 ns later
      - 0
      - two pulses
    * - 1: outputs settle
