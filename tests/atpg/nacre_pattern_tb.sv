@@ -7,6 +7,7 @@ module nacre_pattern_tb;
   localparam real SHIFT_PERIOD_NS = 40.0;
   localparam real STROBE_NS = 19.0;        // into the low half of a shift cycle
   localparam real CAPTURE_HIGH_NS = 4.255;
+  localparam real LAUNCH_TO_CAPTURE_NS = 8.51;
   localparam real SETTLE_NS = 40.0;
   localparam int  LISTED = 16;             // mismatches listed on a pattern's line
 
@@ -69,6 +70,56 @@ module nacre_pattern_tb;
   bit    check_loads = 1'b0;
   int    flops_probed = 0;
 
+  // AT-SPEED TIMING
+  // The at-speed constraints give every port path four core periods, which holds only while no input changes
+  // from 40 ns before a launch pulse to its capture pulse and no output is compared within 40 ns after the
+  // capture pulse ends. Two rising clk edges closer than half a shift period are taken as a launch and its
+  // capture, whatever the sequence below meant them to be.
+  localparam longint TESTER_HOLD_PS = 40000;
+  localparam longint PAIR_LIMIT_PS = 20000;
+  localparam longint LAUNCH_TO_CAPTURE_PS = 8510;
+  localparam int     RULES_LISTED = 10;
+
+  longint input_change_ps = -1;
+  longint rise_ps = -PAIR_LIMIT_PS;
+  longint capture_ps = -1;
+  longint capture_end_ps = -1;
+  int     atspeed_pairs = 0;
+  int     rule_violations = 0;
+
+  function automatic longint now_ps();
+    return longint'($realtime * 1000.0);
+  endfunction
+
+  function automatic void tester_rule(string text);
+    rule_violations++;
+    if (rule_violations <= RULES_LISTED)
+      $display("tester rule at %0.3f ns: %s", $realtime, text);
+  endfunction
+
+  always @(rst_n, scan_en, test_mode, spi_cs_n, spi_sclk, spi_mosi, vin_pclk, vin_lval, vin_fval, vin_data) begin
+    input_change_ps = now_ps();
+    if (input_change_ps == capture_ps)
+      tester_rule("an input changes with the capture edge");
+  end
+
+  always @(posedge clk) begin
+    longint now;
+    now = now_ps();
+    if (now - rise_ps < PAIR_LIMIT_PS) begin
+      atspeed_pairs++;
+      capture_ps = now;
+      if (now - rise_ps != LAUNCH_TO_CAPTURE_PS)
+        tester_rule($sformatf("launch and capture %0.3f ns apart", (now - rise_ps) / 1000.0));
+      if (input_change_ps > rise_ps - TESTER_HOLD_PS)
+        tester_rule($sformatf("an input changed %0.3f ns before the launch", (rise_ps - input_change_ps) / 1000.0));
+    end
+    rise_ps = now;
+  end
+
+  always @(negedge clk)
+    if (capture_ps > capture_end_ps) capture_end_ps = now_ps();
+
   function automatic void note(int index, string text);
     pattern_mismatches[index]++;
     mismatches++;
@@ -78,6 +129,9 @@ module nacre_pattern_tb;
 
   function automatic void compare(int index, string place, logic expected, logic seen);
     if (expected === 1'bx) return;
+    if (capture_end_ps >= 0 && now_ps() - capture_end_ps < TESTER_HOLD_PS)
+      tester_rule($sformatf("%s compared %0.3f ns after the capture pulse", place,
+                            (now_ps() - capture_end_ps) / 1000.0));
     compares++;
     if (seen !== expected)
       note(index, $sformatf("%s expected %b seen %b", place, expected, seen));
@@ -158,12 +212,39 @@ module nacre_pattern_tb;
     #(SETTLE_NS / 2);
   endtask
 
+  // LAUNCH AND CAPTURE
+  // scan_en falls with the held inputs as the tester cycle after the load starts. The launch rises 20 ns into
+  // the next cycle, like a shift edge, and the capture 8.51 ns later. A whole tester cycle follows before the
+  // inputs return to the set-up and the unload starts. A rule break moves one change into a guarded window, so
+  // that the selftest sees the checker above fire.
+  string rule_break = "";
+  bit    rule_broken = 1'b0;
+
+  task automatic launch_capture(int index);
+    bit late_force = rule_break == "late_force" && !rule_broken;
+    bit early_unload = rule_break == "early_unload" && !rule_broken;
+
+    rule_broken |= late_force | early_unload;
+    if (late_force) #(SHIFT_PERIOD_NS);
+    drive(force_bits[index]);
+    #(late_force ? SHIFT_PERIOD_NS / 2 : SHIFT_PERIOD_NS * 1.5) clk = 1'b1;
+    #(CAPTURE_HIGH_NS) clk = 1'b0;
+    #(LAUNCH_TO_CAPTURE_NS - CAPTURE_HIGH_NS) clk = 1'b1;
+    #(CAPTURE_HIGH_NS) clk = 1'b0;
+    #(SHIFT_PERIOD_NS / 2 - LAUNCH_TO_CAPTURE_NS - CAPTURE_HIGH_NS);
+    if (!early_unload) #(SHIFT_PERIOD_NS);
+    drive(SETUP_FORCE);
+  endtask
+
   // SEQUENCE
   initial begin
     int started;
     bit complete;
 
     void'($value$plusargs("check_loads=%b", check_loads));
+    void'($value$plusargs("tester_rule_break=%s", rule_break));
+    if (!(rule_break inside {"", "late_force", "early_unload"}))
+      $fatal(1, "unknown +tester_rule_break=%s", rule_break);
     $readmemb(LOADS_FILE, load_bits);
     $readmemb(UNLOADS_FILE, unload_bits);
     $readmemb(FORCES_FILE, force_bits);
@@ -184,21 +265,32 @@ module nacre_pattern_tb;
       shift(index, index - 1);
       if (index > 0) report(index - 1);
       if (check_loads) probe_loads(index);
-      capture(index);
+      if (PATTERN_ATSPEED[index]) launch_capture(index);
+      else capture(index);
     end
     shift(-1, PATTERN_COUNT - 1);
     report(PATTERN_COUNT - 1);
 
-    // Every bit the file marks must have been compared, or the run proves less than it claims.
+    // Every bit the file marks must have been compared, or the run proves less than it claims. The same goes
+    // for the tester rules, which the checker can only have judged on the pulse pairs it saw.
     complete = compares == EXPECTED_COMPARES && compares > 0;
     if (!complete)
       $display("patterns: %0d bits compared where the subset marks %0d", compares, EXPECTED_COMPARES);
-    if (complete && mismatches == 0) $display("PATTERNS PASS");
+    if (atspeed_pairs != ATSPEED_COUNT) begin
+      $display("patterns: %0d launch and capture pairs seen where the subset has %0d at-speed patterns",
+               atspeed_pairs, ATSPEED_COUNT);
+      complete = 1'b0;
+    end
+    if (rule_violations > 0)
+      $display("patterns: %0d tester rule violations", rule_violations);
+    if (complete && mismatches == 0 && rule_violations == 0) $display("PATTERNS PASS");
     else $display("PATTERNS FAIL");
-    $display("patterns %0d, bits compared %0d, mismatches %0d%s, %0d us simulated", PATTERN_COUNT, compares,
+    $display("patterns %0d, bits compared %0d, mismatches %0d%s%s, %0d us simulated", PATTERN_COUNT, compares,
              mismatches, check_loads ? $sformatf(", flops probed %0d", flops_probed) : "",
+             ATSPEED_COUNT > 0 ? $sformatf(", launch and capture pairs %0d, tester rule violations %0d",
+                                           atspeed_pairs, rule_violations) : "",
              ($time - started) / 1000);
-    if (!complete || mismatches != 0) $error("scan patterns failed");
+    if (!complete || mismatches != 0 || rule_violations != 0) $error("scan patterns failed");
     $finish;
   end
 

@@ -10,8 +10,9 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), os.p
 import scan_chains  # noqa: E402
 
 CHAIN_COUNT = scan_chains.CHAIN_COUNT
-VERSION = "nacre-scan-patterns 1"
-KINDS = ("capture", "shift", "reset")
+VERSIONS = {"nacre-scan-patterns 1": 1, "nacre-scan-patterns 2": 2}
+KINDS = ("capture", "shift", "reset", "atspeed")
+VERSION_KINDS = {1: KINDS[:3], 2: KINDS}
 
 # Port widths, in the order the bench packs them
 SETUP_PORTS = {"test_mode": 1, "scan_en": 1, "rst_n": 1, "spi_cs_n": 1, "spi_sclk": 1, "spi_mosi": 1,
@@ -20,6 +21,9 @@ FORCE_PORTS = {"scan_en": 1, "rst_n": 1, "spi_cs_n": 1, "spi_mosi": 1, "vin_lval
                "vin_data": 14}
 MEASURE_PORTS = {"stat_irq": 1, "spi_miso": 1, "vout_clk": 1, "vout_de": 1, "vout_lval": 1, "vout_fval": 1,
                  "vout_data": 8}
+
+# Version 2 may repeat these in a force line, at their set-up values only, since the bench holds them there.
+HELD_PORTS = {"test_mode": 1, "spi_sclk": 1, "vin_pclk": 1}
 
 FORCE_WIDTH = sum(FORCE_PORTS.values())
 
@@ -50,6 +54,7 @@ class PatternFile:
         self.lengths = []
         self.setup = {}
         self.patterns = []
+        self.version = None
 
 
 class Reader:
@@ -66,6 +71,9 @@ class Reader:
 
     def done(self):
         return self.index >= len(self.lines)
+
+    def peek(self):
+        return "" if self.done() else self.lines[self.index][1]
 
     def expect(self, pattern, what):
         if self.done():
@@ -103,7 +111,10 @@ def read_patterns(path):
     result = PatternFile()
 
     # HEADER
-    reader.expect(re.escape(VERSION), f"the version line {VERSION!r}")
+    _, match = reader.expect("|".join(re.escape(line) for line in VERSIONS), "the version line "
+                             + " or ".join(repr(line) for line in VERSIONS))
+    result.version = VERSIONS[match[0]]
+    kinds = VERSION_KINDS[result.version]
     _, match = reader.expect(r"netlist (\S+) sha256 ([0-9a-f]{64})", "the netlist line")
     result.netlist, result.sha256 = match[1], match[2]
     number, match = reader.expect(r"chains (\d+)", "the chain count")
@@ -132,8 +143,8 @@ def read_patterns(path):
         number, match = reader.expect(r"pattern (\d+) (\w+)", f"pattern {expected}")
         if int(match[1]) != expected:
             raise reader.error(number, f"pattern {match[1]} where pattern {expected} was expected")
-        if match[2] not in KINDS:
-            raise reader.error(number, f"kind {match[2]} is not one of {', '.join(KINDS)}")
+        if match[2] not in kinds:
+            raise reader.error(number, f"kind {match[2]} is not one of {', '.join(kinds)}")
         pattern = Pattern(expected, match[2], number)
 
         for chain in range(CHAIN_COUNT):
@@ -146,7 +157,12 @@ def read_patterns(path):
             pattern.loads.append(match[2])
 
         number, match = reader.expect(r"force (.*)", f"the force line of pattern {expected}")
-        pattern.forces = read_assignments(reader, number, match[1], FORCE_PORTS, "01")
+        force_ports = FORCE_PORTS if result.version == 1 else {**FORCE_PORTS, **HELD_PORTS}
+        pattern.forces = read_assignments(reader, number, match[1], force_ports, "01")
+        for port in HELD_PORTS:
+            if pattern.forces.get(port, result.setup[port]) != result.setup[port]:
+                raise reader.error(number, f"{port} must stay at its set-up value {result.setup[port]}")
+            pattern.forces.pop(port, None)
         scan_en = pattern.forces.get("scan_en")
         rst_n = pattern.forces.get("rst_n", result.setup["rst_n"])
         if scan_en is None:
@@ -157,12 +173,23 @@ def read_patterns(path):
             raise reader.error(number, "a shift pattern forces scan_en=1 and rst_n=1")
         if pattern.kind == "reset" and rst_n != "0":
             raise reader.error(number, "a reset pattern forces rst_n=0")
+        atspeed = pattern.kind == "atspeed"
+        if atspeed and (scan_en != "0" or rst_n != "1"):
+            raise reader.error(number, "an atspeed pattern forces scan_en=0 and rst_n=1")
 
-        number, match = reader.expect(r"measure( .*)?", f"the measure line of pattern {expected}")
-        pattern.measures = read_assignments(reader, number, match[1] or "", MEASURE_PORTS, "01X")
+        # An at-speed pattern strobes no output, so its measure line is optional and all X.
+        if not (atspeed and reader.peek().startswith("pulse ")):
+            number, match = reader.expect(r"measure( .*)?", f"the measure line of pattern {expected}")
+            pattern.measures = read_assignments(reader, number, match[1] or "", MEASURE_PORTS, "01X")
+            if atspeed and any(set(value) != {"X"} for value in pattern.measures.values()):
+                raise reader.error(number, "an atspeed pattern measures no output")
 
-        number, match = reader.expect(r"pulse (clk|none)", f"the pulse line of pattern {expected}")
-        pattern.pulse = match[1] == "clk"
+        number, match = reader.expect(r"pulse (clk clk|clk|none)", f"the pulse line of pattern {expected}")
+        pattern.pulse = match[1] != "none"
+        if atspeed and match[1] != "clk clk":
+            raise reader.error(number, "an atspeed pattern needs the launch and capture pulses (pulse clk clk)")
+        if not atspeed and match[1] == "clk clk":
+            raise reader.error(number, f"a {pattern.kind} pattern has one clk pulse")
         if pattern.kind != "reset" and not pattern.pulse:
             raise reader.error(number, f"a {pattern.kind} pattern needs one clk pulse")
 
@@ -179,11 +206,13 @@ def read_patterns(path):
         result.patterns.append(pattern)
 
     # FLUSH PATTERN
+    # A version-2 file of at-speed patterns may go without it, since the stuck-at set tests the chains.
     if not result.patterns:
         raise PatternError(f"{path}: no patterns")
     flush = result.patterns[0]
     flush_loads = [("0011" * length)[:length] for length in result.lengths]
-    if flush.kind != "shift" or flush.loads != flush_loads:
+    needed = result.version == 1 or flush.kind == "shift"
+    if needed and (flush.kind != "shift" or flush.loads != flush_loads):
         raise PatternError(f"{path}:{flush.line}: pattern 0 must be the shift pattern that loads 0011 repeated")
     return result
 
@@ -304,6 +333,9 @@ def write_run(args, patterns, chosen, folder):
         include.write(f"localparam string PATTERN_KIND [PATTERN_COUNT] = {kinds};\n")
         include.write("localparam bit PATTERN_PULSE [PATTERN_COUNT] = "
                       f"{array(str(int(pattern.pulse)) for pattern in selected)};\n")
+        include.write("localparam bit PATTERN_ATSPEED [PATTERN_COUNT] = "
+                      f"{array(str(int(pattern.kind == 'atspeed')) for pattern in selected)};\n")
+        include.write(f"localparam int ATSPEED_COUNT = {sum(pattern.kind == 'atspeed' for pattern in selected)};\n")
         include.write(f"localparam int EXPECTED_COMPARES = {compared};\n")
         include.write(f"localparam logic [{FORCE_WIDTH - 1}:0] SETUP_FORCE = {FORCE_WIDTH}'b{setup_force};\n")
         for port in ("test_mode", "spi_sclk", "vin_pclk"):
@@ -380,7 +412,8 @@ def main():
                 raise PatternError(f"fault site {args.fault_site} has no stuck-at value")
             args.fault_target = fault_target(args.netlist, args.fault_site)
 
-        kinds = {kind: sum(pattern.kind == kind for pattern in patterns.patterns) for kind in KINDS}
+        kinds = {kind: sum(pattern.kind == kind for pattern in patterns.patterns)
+                 for kind in VERSION_KINDS[patterns.version]}
         print(f"pattern_subset: {args.patterns}: {len(patterns.patterns)} patterns "
               f"({', '.join(f'{count} {kind}' for kind, count in kinds.items())}), chains "
               f"{' '.join(str(length) for length in patterns.lengths)}")
