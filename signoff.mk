@@ -29,11 +29,38 @@ own-checks:
 	@$(call own_step,bench-probes,$(MAKE) --no-print-directory bench-probes)
 	@$(call own_step,atpg,$(MAKE) --no-print-directory atpg atpg-selftest atpg-target)
 	@$(call own_step,pattern-sim,$(MAKE) --no-print-directory pattern-sim pattern-sim-fault)
+	@$(call own_step,bench-cases,$(MAKE) --no-print-directory bench-cases)
+	@$(call own_step,atpg-transition,$(MAKE) --no-print-directory atpg-transition atpg-transition-selftest \
+	  atpg-transition-target atspeed-untimed)
+	@$(call own_step,pattern-atspeed,$(MAKE) --no-print-directory pattern-atspeed-all)
 	@$(call own_step,floorplan,python3 scripts/check_floorplan.py $(FINAL_DEF) --chains $(RESULTS)/scan_chains.txt)
 	@$(call own_step,tm2-spacing,$(PYTHON_EXE) scripts/check_tm2_spacing.py $(FINAL_GDS))
 	@$(call own_step,current-density,python3 scripts/check_current_density.py $(SIGNOFF_OUT) --scale 1.25 --def $(FINAL_DEF))
 	@cat $(OWN_DIR)/steps.txt; failed=$$(grep -c ' failed$$' $(OWN_DIR)/steps.txt); \
 	  passed=$$(grep -c ' passed$$' $(OWN_DIR)/steps.txt); echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+
+# AT-SPEED PATTERN RUNS
+# The subset without delays and with SDF at slow and fast, the run with one cell slowed, which must fail, and the
+# self-test of the tester rules. The four simulations run side by side, four threads each.
+PATTERN_SDF_SLOW = build/pattern_sim/sdf/nacre_slow.sdf
+PATTERN_SDF_FAST = build/pattern_sim/sdf/nacre_fast.sdf
+
+.PHONY: pattern-atspeed-all
+pattern-atspeed-all:
+	$(MAKE) --no-print-directory pattern-sdf PATTERN_SDF_CORNER=slow
+	$(MAKE) --no-print-directory pattern-sdf PATTERN_SDF_CORNER=fast
+	@$(MAKE) --no-print-directory pattern-sim-atspeed > build/pattern_sim/atspeed-zero.log 2>&1 & zero=$$!; \
+	$(MAKE) --no-print-directory pattern-sim-atspeed PATTERN_SDF=$(PATTERN_SDF_SLOW) \
+	  > build/pattern_sim/atspeed-slow.log 2>&1 & slow=$$!; \
+	$(MAKE) --no-print-directory pattern-sim-atspeed PATTERN_SDF=$(PATTERN_SDF_FAST) \
+	  > build/pattern_sim/atspeed-fast.log 2>&1 & fast=$$!; \
+	$(MAKE) --no-print-directory pattern-sim-atspeed-delay > build/pattern_sim/atspeed-delay.log 2>&1 & delay=$$!; \
+	failed=0; \
+	for run in zero:$$zero slow:$$slow fast:$$fast delay:$$delay; do \
+	  wait $${run#*:} || failed=1; echo "== $${run%%:*}"; tail -n 12 build/pattern_sim/atspeed-$${run%%:*}.log; \
+	done; \
+	[ $$failed -eq 0 ]
+	$(MAKE) --no-print-directory pattern-sim-atspeed-selftest
 
 # PICTURES
 # The README's layout picture and the global-route congestion map, drawn from
