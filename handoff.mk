@@ -24,7 +24,8 @@ PORT_OUTPUTS = vout_data[0]:clk vout_data[7]:clk vout_de:clk vout_clk:vout_clk s
 HANDOFF_FILES = $(DESIGN_TOP).gds $(DESIGN_TOP).lef $(DESIGN_TOP).v $(DESIGN_TOP).physical.v $(DESIGN_TOP).pads.txt \
   $(foreach corner,$(HANDOFF_CORNERS),$(DESIGN_TOP).$(corner).lib $(DESIGN_TOP).$(corner).spef) \
   $(foreach mode,$(HANDOFF_MODES),$(DESIGN_TOP).$(mode).sdc) \
-  ir_report.txt current_density.txt $(DESIGN_TOP).patterns.txt $(DESIGN_TOP).chains.txt test.rst
+  ir_report.txt current_density.txt $(DESIGN_TOP).patterns.txt $(DESIGN_TOP).atspeed.patterns.txt \
+  $(DESIGN_TOP).chains.txt test.rst
 HANDOFF_ABS = $(abspath $(HANDOFF_DIR))
 HANDOFF_READBACK = $(FLOW) run RUN_SCRIPT=$(abspath flow/readback_$(1).tcl) RUN_LOG_NAME_STEM=8_readback_$(1)_$$corner \
   READBACK_CELL=$(DESIGN_TOP) READBACK_SDC=$(HANDOFF_ABS)/$(DESIGN_TOP).func.sdc \
@@ -46,6 +47,7 @@ handoff-run: ir-report current-density-report
 	cp $(IR_REPORT) $(HANDOFF_DIR)/ir_report.txt
 	cp $(CURRENT_DENSITY_REPORT) $(HANDOFF_DIR)/current_density.txt
 	cp $(ATPG_DIR)/patterns.txt $(HANDOFF_DIR)/$(DESIGN_TOP).patterns.txt
+	cp $(ATPG_TRANSITION_DIR)/patterns.txt $(HANDOFF_DIR)/$(DESIGN_TOP).atspeed.patterns.txt
 	cp $(RESULTS)/scan_chains.txt $(HANDOFF_DIR)/$(DESIGN_TOP).chains.txt
 	cp doc/test.rst $(HANDOFF_DIR)/test.rst
 
@@ -67,6 +69,9 @@ handoff-run: ir-report current-density-report
 	python3 tests/atpg/pattern_subset.py $(HANDOFF_DIR)/$(DESIGN_TOP).patterns.txt $(HANDOFF_CHECKS)/patterns \
 	  --chains $(HANDOFF_DIR)/$(DESIGN_TOP).chains.txt --netlist $(RESULTS)/6_final.v --check-only \
 	  > $(HANDOFF_CHECKS)/patterns.txt 2>&1 || { cat $(HANDOFF_CHECKS)/patterns.txt; exit 1; }
+	python3 tests/atpg/pattern_subset.py $(HANDOFF_DIR)/$(DESIGN_TOP).atspeed.patterns.txt $(HANDOFF_CHECKS)/atspeed \
+	  --chains $(HANDOFF_DIR)/$(DESIGN_TOP).chains.txt --netlist $(RESULTS)/6_final.v --check-only \
+	  > $(HANDOFF_CHECKS)/atspeed_patterns.txt 2>&1 || { cat $(HANDOFF_CHECKS)/atspeed_patterns.txt; exit 1; }
 
 	# MANIFEST
 	python3 scripts/handoff_manifest.py $(HANDOFF_DIR) --require $(HANDOFF_FILES)

@@ -49,7 +49,7 @@ Files
      - parasitics of the routed nets
      - one corner each
      - extraction, see below
-   * - ``nacre_top.{func,scan,bist}.sdc``
+   * - ``nacre_top.{func,scan,bist,atspeed}.sdc``
      - constraints of each mode as timed at sign-off
      - one mode each
      - ``write_sdc`` after the modes are read
@@ -69,6 +69,11 @@ Files
      - stuck-at scan patterns with their expected unloads (``test.rst``)
      - 
      - ``make atpg`` on the routed netlist
+   * - ``nacre_top.atspeed.patterns.txt``
+     - at-speed (transition-delay, launch on capture) patterns with their
+       expected unloads (``test.rst``)
+     - mode atspeed
+     - ``make atpg-transition`` on the routed netlist
    * - ``nacre_top.chains.txt``
      - scan chains: each chain's flops from scan input to output, and the
        lockup latches
@@ -88,9 +93,9 @@ The two power reports are made from the whole sign-off run in
 ``build/nacre/reports/handoff/`` (make variables ``IR_REPORT`` and
 ``CURRENT_DENSITY_REPORT``). The hand-off stops while either is missing.
 
-The pattern file is read back by the checker of the pattern bench, which
-compares its netlist digest with the routed netlist and its chain lengths with
-the chain file. The patterns were made for ``6_final.v``, which is
+Both pattern files are read back by the checker of the pattern bench, which
+compares each file's netlist digest with the routed netlist and its chain
+lengths with the chain file. The patterns were made for ``6_final.v``, which is
 ``nacre_top.v`` with the router's one-line header.
 
 The manifest names the commit of the checkout and, when the working tree
