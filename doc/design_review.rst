@@ -566,7 +566,7 @@ state refers to ``runs/2026-12-26-release-1.3.rst``.
        a tester at 1.2 V and 25 C needs about 5.3 ns between the edges to be as
        strict (ratio 0.62 of the worst capture paths). The claim is gone.
      - STA of the worst capture paths at slow and typical (atspeed-2)
-     - open (not run yet)
+     - closed (atspeed-2: 0.62 at typical)
    * - DR-57
      - Transition faults are detected through any path, often a short one, so a
        small delay on one of the longest paths can pass. The reset release
@@ -587,7 +587,7 @@ state refers to ``runs/2026-12-26-release-1.3.rst``.
        once at slow with one cell's delay raised by more than its path's slack,
        which must fail.
      - ``make pattern-sim-atspeed``, ``make pattern-sim-atspeed-delay``
-     - open (not run yet)
+     - passed (pattern-sim-atspeed-2: 0 mismatches at slow and fast; pattern-sim-atspeed-delay-2 failed as it must)
    * - DR-59
      - The test path observes an SRAM's address, data and strobes at the fold,
        against the register's setup, while the macro pin needs them earlier
@@ -616,7 +616,7 @@ state refers to ``runs/2026-12-26-release-1.3.rst``.
        that the divider enables, and ``vout_clk`` is a register output. Stated
        in the plan.
      - sign-off clocks and timing in ``atspeed`` (every register on ``clk``)
-     - open (not run yet)
+     - passed (release-build-4: clocks and timing in ``atspeed``)
    * - DR-62
      - The coverage definition could leave out faults that the ATPG only gave
        up on, and kept unclear whether the SRAM shadow counts. The set-up
@@ -628,7 +628,7 @@ state refers to ``runs/2026-12-26-release-1.3.rst``.
        undetected faults stay in. A stricter figure keeping the set-up classes
        in, and each class's count, are reported beside it.
      - ``make atpg-transition``
-     - open (not run yet)
+     - passed (atpg-transition-2: 98.19%, 85.13% with the set-up classes counted)
    * - DR-63
      - 85% transition and 95% stuck-at coverage are low for an automotive part
        (about 5,000 defects per million at 90% yield and 95% coverage).
@@ -647,7 +647,7 @@ state refers to ``runs/2026-12-26-release-1.3.rst``.
        two pulses, and a cycle table is given. The pattern bench asserts the 40
        ns rules in absolute time, and a self-test shows the assertion firing.
      - pattern bench assertion and its self-test
-     - open (not run yet)
+     - passed (pattern-sim-atspeed-selftest-2: both rules fire alone)
    * - DR-65
      - Nothing kept the mode closed: repair did not see it, so a later change
        could open it unseen.
@@ -655,7 +655,7 @@ state refers to ``runs/2026-12-26-release-1.3.rst``.
      - The flow repairs and times ``atspeed`` with the other three modes, and
        sign-off times it at every corner.
      - flow repair report (four modes); sign-off timing
-     - open (not run yet)
+     - passed (release-build-4: repair in four modes, sign-off timing)
    * - DR-66
      - The pixel and SPI domains run at 50 and 100 ns in the camera but are
        tested at 8.51 ns, and their crossings as single-cycle paths. The plan's
@@ -664,7 +664,7 @@ state refers to ``runs/2026-12-26-release-1.3.rst``.
      - Sentence corrected. Testing them faster is kept: they meet 8.51 ns at
        slow, and the functional crossings are bounded at 8.5 ns anyway.
      - sign-off timing in ``atspeed``
-     - open (not run yet)
+     - passed (release-build-4: ``atspeed`` setup +0.943 ns at slow)
    * - DR-67
      - The ATPG model of the clock-gate latch, the lockup latches and the SRAMs
        was not stated. A gate modelled without its latch would predict an extra
@@ -674,7 +674,7 @@ state refers to ``runs/2026-12-26-release-1.3.rst``.
        lockup latches lie on the scan paths only, SRAM outputs are unknown. The
        SDF pattern runs check the expected values.
      - ``make pattern-sim-atspeed``
-     - open (not run yet)
+     - passed (pattern-sim-atspeed-2)
    * - DR-68
      - The detection rule named the launch and capture frames so that it could
        be read as a transition at the capture edge.
@@ -689,7 +689,7 @@ state refers to ``runs/2026-12-26-release-1.3.rst``.
      - low
      - Reworded: a quarter of each mode's own period.
      - sign-off port budgets
-     - open (not run yet)
+     - passed (release-build-4: sdc check)
    * - DR-70
      - The mode's worst slack is on a lockup latch into a scan input, a path
        that only shift uses.
@@ -697,14 +697,14 @@ state refers to ``runs/2026-12-26-release-1.3.rst``.
      - None. It stays timed as the stricter choice, and the worst capture path
        is reported beside it.
      - sign-off timing in ``atspeed``
-     - open (not run yet)
+     - closed (release-build-4: after repair in four modes the worst ``atspeed`` path is a capture path, +0.943 ns)
    * - DR-71
      - Release 1.2 had no at-speed mode, so delay faults had no patterns.
      - high
      - Mode ``atspeed`` in the constraints and sign-off configuration, at the
        functional clock.
      - whole sign-off in four modes
-     - open (not run yet)
+     - passed (release-build-4: SIGNOFF PASS in four modes)
    * - DR-72
      - No transition-delay patterns or coverage.
      - high
@@ -712,14 +712,14 @@ state refers to ``runs/2026-12-26-release-1.3.rst``.
        test and 85% target.
      - ``make atpg-transition``, ``make atpg-transition-selftest``, ``make
        atpg-transition-target``, ``make atspeed-untimed``
-     - open (not run yet)
+     - passed (atpg-transition-2: test coverage 98.19%, self-test and masks passed)
    * - DR-73
      - The stuck-at classes had not been cross-checked on release 1.2's
        netlist.
      - low
      - The open tool's view keeps the SRAM outputs as unknown inputs.
      - ``make atpg-crosscheck``
-     - open (not run yet)
+     - passed (xcheck-2: no untestable fault detected)
    * - DR-74
      - The integration review's two input corners had no bench case: a one-
        pixel last line with the minimum vertical blanking, and the latency of
@@ -727,11 +727,11 @@ state refers to ``runs/2026-12-26-release-1.3.rst``.
      - medium
      - Bench cases with their figures, and the readout period as a plusarg.
      - bench
-     - open (not run yet)
+     - passed (bench-cases-2: margin 14 core cycles, latency 49.80 cycles)
    * - DR-75
      - Release 1.3 must sign off with the new mode and patterns.
      - high
      - Whole sign-off, own checks, release check, hand-off with the at-speed
        constraints and patterns.
      - release-build, release-check and release-handoff of 1.3
-     - open (not run yet)
+     - open (release-build-4 passed; release check and hand-off next)

@@ -652,7 +652,11 @@ On release 1.2's layout (run atspeed-1) the mode's worst setup slack at the
 slow corner is +0.212 ns, on a lockup latch into the scan input of the next
 chain segment, a path that only shift uses and that the timer also times
 with ``scan_en`` low. We keep it timed. The worst capture path, a lane's
-product into the sum tree, has +1.089 ns. Hold is +0.143 ns
+product into the sum tree, has +1.089 ns. Once the flow repaired the four
+modes together (release 1.3, run release-build-4), the mode's worst setup
+slack is +0.943 ns at slow, on a capture path that the functional mode
+shares (the window's phase register into a lane's range index), and hold is
++0.140 ns at fast. Hold is +0.143 ns
 at the fast corner and +0.422 ns at the slow one. The SRAM read path is not
 timed at speed, because ``test_mode`` selects the fold in front of each
 wrapper's output register, and the memory BIST tests that path at the core

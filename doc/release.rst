@@ -1,6 +1,127 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 of Nacre-BDE is built from commit ``cd6f196`` and checked at
+the commit that adds the sign-off record of that build and documents
+only. It adds at-speed test to release 1.2:
+
+* A fourth timing mode, ``atspeed``: launch on capture at the functional
+  clock, 8.51 ns with the functional uncertainty, ``test_mode`` high and
+  ``scan_en`` low, the tester's rules for held inputs and late strobes
+  written into the constraints and asserted by the pattern bench. The flow
+  repairs and times the four modes together, so the layout was redone from
+  synthesis; the RTL is release 1.2's.
+* Transition-delay patterns from the project's generator, extended to two
+  frames (``make atpg-transition``), with their classes, the masks that
+  the at-speed timing gives, a self-test and an 85% target. Test coverage
+  98.19%, fault coverage 81.60% (spares left out), 3,552 patterns, 84.3 ms
+  at 25 MHz (run atpg-transition-2).
+* A subset of the at-speed patterns applied through the pads with SDF at
+  slow and fast, and failing with one cell slowed beyond its path's slack.
+* Two bench cases from the specification's input corners (a one-pixel last
+  line at the minimum vertical blanking, the last rows' latency at the
+  minimum line period), the readout period as a plusarg, and a workload run
+  at 24 MHz and 135 MHz at RTL.
+* The open tool's cross-check of the stuck-at classes runs on the release
+  netlist again, with the SRAM outputs as unknown inputs.
+
+Sign-off
+~~~~~~~~
+
+release-build-4 started from a clean clone with an empty build folder, and
+the other runs used its build, on one machine at four threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Command
+     - Result
+   * - release-build-4
+     - ``make signoff SIGNOFF_FLAGS=--record`` (synthesis, layout, views,
+       the sign-off command on every check, the own checks), 94
+       minutes
+     - ``SIGNOFF PASS nacre: 30 passed``; own checks 11 of 11
+   * - release-check-4
+     - ``signoff run signoff/nacre.toml --release``
+     - runs next, on the commit that adds the record
+   * - release-handoff-4
+     - ``make handoff``
+     - runs next, on the same build
+
+Both antenna decks (the kit's and the strict copy) ran on the release GDS
+with no marker (runs antenna-plain-3 and antenna-5).
+
+Figures before and after
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Release 1.3
+   * - Setup at slow, func and bist
+     - +0.709 ns
+     - +0.943 ns
+   * - Setup at slow, atspeed
+     - none (+0.212 ns on 1.2's layout, run atspeed-1)
+     - +0.943 ns
+   * - Hold at fast
+     - +0.143 ns
+     - +0.140 ns
+   * - Transition test coverage, fault coverage
+     - none
+     - 98.19%, 81.60%
+   * - Stuck-at test coverage, fault coverage
+     - 98.48%, 96.22%
+     - 98.58%, 96.37%
+   * - Power at peak load, fast
+     - 63.51 mW
+     - 63.46 mW
+   * - Static drop at fast, VDD / VSS
+     - 0.379% / 0.302%
+     - 0.382% / 0.300%
+   * - Current density at 1.25 x fast peak
+     - 41.5% of the allowance
+     - 38.0% of the allowance
+   * - Utilization
+     - 53.2%
+     - 53.3%
+   * - Cells, synthesis; spare cells
+     - 38,074; 510
+     - 38,074; 510
+   * - Mutants
+     - 28 of 30, 20 of 20
+     - 28 of 30, 20 of 20
+
+Open, listed and not checked
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* No path-delay or timing-aware patterns: a small delay on one of the
+  longest paths can pass the transition set (run
+  pattern-sim-atspeed-near-1). Port paths, the reset release and the SRAM
+  macros' functional inputs are timed but not tested at speed.
+* The launch from a random load is not limited in toggles, and its drop
+  was not analysed.
+* The same two mutants as in release 1.2 survive (a clock gate's test
+  enable, the SPI request synchronizer's reset), with the scan output
+  multiplexer's select at the release check.
+* The one-pixel last line at the minimum vertical blanking leaves 14 core
+  cycles of margin, 0.08% of the blanking.
+* As in release 1.2: two strobe-gate enable terms shown unneeded by
+  reasoning and simulation only; equivalence in scan test with ``scan_en``
+  at 0 only; no slow-corner power; no functional ECO on the spare cells.
+
+No item is pending: the project has no ``signoff/pending`` and no
+``tb/pending``.
+
+Release 1.2 stays buildable: check out commit ``c9a0a88`` (or ``9897ebc``,
+which adds its notes) and run ``make signoff`` with an empty build folder.
+
 Release 1.2
 -----------
 

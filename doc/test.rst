@@ -4,9 +4,9 @@ Production test
 Nacre-BDE is tested with stuck-at scan patterns through eight chains and with
 a memory BIST for the ten SRAMs. This note gives the test pins and modes, the
 set-up that the patterns assume, the pattern file, and what the patterns
-cover. The figures come from run atpg-3, the own check of the release
-build release-build-3 on release 1.2's routed netlist
-(``runs/2026-12-25-release-1.2.rst``).
+cover. The figures come from runs atpg-4 and atpg-transition-2, the own
+checks of the release build release-build-4 on release 1.3's routed netlist
+(``runs/2026-12-26-release-1.3.rst``).
 
 Test pins
 ---------
@@ -164,20 +164,20 @@ shift frame.
      - Faults
      - Collapsed
    * - Detected by capture patterns
-     - 261,965
-     - 160,923
+     - 264,189
+     - 162,398
    * - Detected by shift patterns
-     - 39,424
-     - 33,254
+     - 39,007
+     - 32,721
    * - Detected by reset patterns
-     - 2,048
-     - 1,382
+     - 2,211
+     - 1,473
    * - Tied (the fault value is a constant: tie cells, ``test_mode``)
-     - 6,390
-     - 5,668
+     - 6,258
+     - 5,638
    * - Blocked by the test set-up (testable with the held inputs free)
-     - 98
-     - 30
+     - 106
+     - 32
    * - Unused (no path to an observed point)
      - 2
      - 2
@@ -186,23 +186,23 @@ shift frame.
      - 2,176
    * - SRAM shadow (testable with the SRAMs' outputs free and inputs
        observed)
-     - 3,587
+     - 3,483
      - 1,874
    * - SRAM read path (testable only with both of the above free)
-     - 994
-     - 451
+     - 834
+     - 480
    * - Redundant (proven untestable with every input free)
-     - 737
-     - 470
+     - 733
+     - 472
    * - Aborted (not decided within the SAT budget)
-     - 34
+     - 30
      - 14
    * - Not detected (any other)
-     - 65
+     - 63
      - 27
    * - All
-     - 318,064
-     - 206,271
+     - 319,636
+     - 207,307
 
 Fault coverage is the detected faults over all faults. Test coverage is the
 detected faults over all faults less the tied, blocked, unused and redundant
@@ -217,14 +217,14 @@ a spare is tested only once an ECO has put it to use.
      - Faults
      - Collapsed
    * - Test coverage
-     - 98.48%
+     - 98.58%
      - 98.80%
    * - Fault coverage
-     - 96.22%
-     - 95.82%
+     - 96.37%
+     - 95.84%
 
 With the spare cells' faults counted as undetected, fault coverage is
-95.40% (94.81% collapsed). The project's target is a test coverage of at
+95.55% (94.83% collapsed). The project's target is a test coverage of at
 least 95%, on the uncollapsed count.
 
 The SRAM shadow that remains is mostly the buffers that repair put on the
@@ -237,10 +237,10 @@ through it.
 Pattern count and tester time
 -----------------------------
 
-1,070 patterns: 1,040 capture, 15 shift and 15 reset patterns. At 25 MHz,
+1,065 patterns: 1,035 capture, 14 shift and 16 reset patterns. At 25 MHz,
 each pattern shifts 590 cycles, overlapped with the previous unload, and
-takes two tester cycles to capture: (1,070 + 1) x 590 + 1,070 x 2 =
-634,030 cycles, or 25.4 ms. The memory BIST adds about 0.5 ms.
+takes two tester cycles to capture: (1,065 + 1) x 590 + 1,065 x 2 =
+631,070 cycles, or 25.2 ms. The memory BIST adds about 0.5 ms.
 
 Memory BIST on the tester
 -------------------------
@@ -281,8 +281,11 @@ What is tested where
   stuck-at faults in that logic has not been measured.
 * The functional test covers the clock, reset and output paths that test
   mode bypasses (the class blocked by the test set-up).
-* Nothing covers transition or other delay faults (no at-speed patterns are
-  written), the pads' analog parts or the supply grid.
+* The at-speed patterns cover transition faults on the register-to-register
+  paths at the core clock, less their classes. They test no port path and
+  no reset release at speed.
+* Nothing covers small delay defects on the longest paths, path-delay
+  faults, the pads' analog parts or the supply grid.
 
 Running the patterns
 --------------------
@@ -303,8 +306,9 @@ At-speed patterns
 A second pattern set tests the core's paths for transition-delay faults at
 the core clock, with launch on capture. It uses the chains, pins and shift
 of the stuck-at set and differs only between the load and the unload. The
-figures below come from run atpg-transition-1 on the routed netlist of
-release 1.3, whose layout is release 1.2's (sha256 ``da643410b9eedf23...``).
+figures below come from run atpg-transition-2, the own check of
+release-build-4, on release 1.3's routed netlist (sha256
+``45550853c305f88c...``).
 
 Pins and pulses
 ~~~~~~~~~~~~~~~
@@ -410,7 +414,7 @@ wildcard. The ATPG never compares a listed register's S2 bit and never
 observes an output, listed or not. A name that matches no port or register
 stops the run, and the matches are written to
 ``build/atpg/transition/masks_used.txt`` for comparison with the list. In
-atpg-transition-1 the list masks 33 endpoints: the 14 outputs and
+atpg-transition-2 the list masks 33 endpoints: the 14 outputs and
 19 registers that only held inputs feed.
 
 Classes are taken in the order of the table. The tied, unused, SRAM and
@@ -424,21 +428,21 @@ added by the two frames.
      - Faults
      - Collapsed
    * - Detected
-     - 257,169
-     - 206,829
+     - 258,595
+     - 207,662
    * - Tied (the pin has one value in the stuck-at frame: tie cells,
        ``test_mode``)
-     - 12,308
-     - 11,694
+     - 12,364
+     - 11,718
    * - Held by the test set-up (testable once ``rst_n``, the other held
        inputs and the test pins may change between frames, and, where a
        launch exists, ``scan_en``)
-     - 23,149
-     - 20,017
+     - 23,252
+     - 20,057
    * - No launch (proven: no scan load gives the transition with one
        functional clock)
-     - 16,740
-     - 13,742
+     - 17,155
+     - 13,952
    * - Unused (no path to a captured bit or an SRAM input)
      - 2
      - 2
@@ -449,23 +453,23 @@ added by the two frames.
      - 161
      - 54
    * - SRAM shadow (testable with the SRAMs' outputs free and inputs observed)
-     - 2,436
-     - 796
+     - 2,336
+     - 798
    * - SRAM read path (testable only with the held inputs and the SRAMs free)
-     - 1,425
+     - 1,105
      - 829
    * - Redundant (proven untestable with everything free)
-     - 779
-     - 684
+     - 774
+     - 686
    * - Aborted (not decided within the SAT budget)
-     - 673
-     - 471
+     - 670
+     - 470
    * - Not detected (any other)
      - 502
      - 384
    * - All
-     - 318,064
-     - 257,950
+     - 319,636
+     - 259,060
 
 Fault coverage is the detected faults over all faults. Test coverage leaves
 out, as for the stuck-at set, the classes that no pattern in this set-up
@@ -480,22 +484,23 @@ both. Spare cells are counted apart.
      - Faults
      - Collapsed
    * - Test coverage
-     - 98.02%
+     - 98.19%
      - 98.79%
    * - Fault coverage
-     - 81.55%
-     - 80.95%
+     - 81.60%
+     - 80.92%
 
 Our target is a test coverage of at least 85% on the uncollapsed count,
 spares excluded (``make atpg-transition-target``). Counted against the
-coverage instead, the held and no-launch classes would give 85.08%
-(257,169 of 302,255). The masks cost 161 faults (masked class), 0.06% of
+coverage instead, the held and no-launch classes would give 85.13%
+(258,595 of 303,776). The masks cost 161 faults (masked class), 0.06% of
 the test coverage.
 
-The held class holds the scan data pins (9,320 faults), which only a
-capture with ``scan_en`` high would use, gated clock pins (1,413), reset
-pins (692) and 11,724 faults of logic whose launch or capture needs a held
-input to change. The no-launch class holds the scan enable pins (9,824),
+In atpg-transition-1, on release 1.2's netlist, the held class held the
+scan data pins (9,320 faults), which only a capture with ``scan_en`` high
+would use, gated clock pins (1,413), reset pins (692) and 11,724 faults of
+logic whose launch or capture needs a held input to change. The no-launch
+class held the scan enable pins (9,824),
 which the set-up keeps at 0, free-running clock pins (400), reset pins
 (750) and 5,766 other faults: the ``scan_en`` buffer tree, and logic
 whose registers one functional clock cannot move the needed way.
@@ -503,10 +508,10 @@ whose registers one functional clock cannot move the needed way.
 At-speed pattern count and tester time
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-3,596 patterns. At 25 MHz, each pattern shifts 590 cycles, overlapped
+3,552 patterns. At 25 MHz, each pattern shifts 590 cycles, overlapped
 with the previous unload, and takes three tester cycles between the load
-and the unload: (3,596 + 1) x 590 + 3,596 x 3 = 2,133,018 cycles, or
-85.32 ms.
+and the unload: (3,552 + 1) x 590 + 3,552 x 3 = 2,106,926 cycles, or
+84.28 ms.
 
 What nothing covers
 ~~~~~~~~~~~~~~~~~~~
@@ -527,3 +532,130 @@ What nothing covers
 copy in which one detected pin keeps its frame-1 value in frame 2 (a buffer
 named ``atspeed_hold`` in front of the pin, which the simulator holds), and
 the copy must fail.
+
+Running the at-speed patterns
+-----------------------------
+
+``make pattern-sim-atspeed`` applies the first 32 at-speed patterns of
+``build/atpg/transition/patterns.txt`` and 32 more drawn with seed 1
+(``PATTERN_SEED``) to the routed netlist through the pads, with the kit's
+cell, pad and SRAM models. It runs without delays unless ``PATTERN_SDF``
+names the SDF of a corner (``build/pattern_sim/sdf/nacre_slow.sdf`` or
+``nacre_fast.sdf``, from ``make pattern-sdf``). Every unload bit that the
+file does not mask must match.
+
+The chains are loaded and unloaded as for the stuck-at patterns. Between
+load and unload the bench spends three tester cycles on the launch and the
+capture. Times are counted from the end of the last load cycle, when
+``clk`` falls:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Time
+     - Event
+   * - 0 ns
+     - ``scan_en`` falls and the pattern's ``force`` line is applied
+   * - 60 ns
+     - Launch: ``clk`` rises, 4.255 ns high
+   * - 68.51 ns
+     - Capture: ``clk`` rises, 4.255 ns high
+   * - 120 ns
+     - The inputs return to their set-up values, ``scan_en`` rises and
+       the unload starts
+   * - 139 ns
+     - First strobe of the unload
+
+The port multicycles of the at-speed constraints rest on two tester rules,
+which the bench asserts. A run fails if an input changes within 40 ns
+before a launch edge or between launch and capture, or if an output is
+compared within 40 ns after the capture pulse ends. The bench takes any
+two rising ``clk`` edges less than 20 ns apart as a launch and its capture.
+A run also fails if such a pair is not 8.51 ns apart, or if the bench saw
+fewer pairs than the subset has at-speed patterns.
+
+The subset of the 3,552 patterns holds 64 patterns and compares 300,672
+bits. The 19 masked registers account for the 1,216 bits that are not
+compared.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Delays
+     - Result
+   * - pattern-sim-atspeed-2
+     - none
+     - ``PATTERNS PASS``, 0 mismatches
+   * - pattern-sim-atspeed-slow-2
+     - slow corner
+     - ``PATTERNS PASS``, 0 mismatches, no timing check fired
+   * - pattern-sim-atspeed-fast-2
+     - fast corner
+     - ``PATTERNS PASS``, 0 mismatches, 2,670,717 SRAM hold flags
+
+At the fast corner every flag comes from the SRAM models' own hold checks,
+which have a fixed limit of 1.0 ns, on all ten macros. The worst input
+change comes 0.545 ns after the macro's clock. The flags come at the shift
+edges and at the capture edges. The SDF's 6,000 check entries for the SRAMs
+do not fit the models' checks and are not applied. The flags do not change
+a result, because the checks only report and the patterns never observe
+an SRAM output. Sign-off holds the macros' pins to the Liberty limits at
+the fast corner.
+
+``make pattern-sim-atspeed-delay`` checks that the patterns catch one slow
+cell. It takes the detected sites whose first detecting pattern is in the
+subset. For each site, static timing at the slow corner with the at-speed
+constraints finds the worst path through the site. The site's cell is
+then slowed by that path's margin in the simulation plus the spread to the
+fastest path through the site, so that the transition comes late on every
+path the detecting pattern can use. The margin is the slack without
+derates and uncertainty, plus the capture setup that the cell models do
+not apply. The site with the smallest increase is taken, and the unchanged
+subset must pass first. The target passes only if the slowed netlist
+fails, with the site's detecting pattern among the failing ones.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - pattern-sim-atspeed-delay-2
+   * - Site
+     - ``rebuffer8827/X`` (``sg13g2_buf_1``), slow to rise, detected by
+       pattern 22
+   * - Worst path through it
+     - ``u_core.u_window.g_lane[9].u_lane.range_index[3]`` to
+       ``tap_weight[0]`` of the same lane, 11 cells
+   * - Setup slack at slow
+     - 2.218 ns (2.811 ns without derates and uncertainty)
+   * - Spread to the fastest path
+     - 1.956 ns
+   * - Increase of the cell's delay
+     - 5.355 ns
+   * - Unchanged subset
+     - ``PATTERNS PASS``
+   * - Slowed subset
+     - ``PATTERNS FAIL``, 4 mismatches in 3 patterns, pattern 22 among
+       them
+
+The sites come from ``build/atpg/transition/detected_sites.txt``, 48
+detected output pins with their first detecting patterns.
+
+In run pattern-sim-atspeed-near-1, on release 1.2's netlist, a subset passed with a cell on a
+near-critical path slowed by only 0.2 ns more than its worst path's margin
+(``_37681_``, ``sg13g2_a21oi_2``, slack 0.877 ns, increased by 2.086 ns).
+The patterns target transition faults, not the longest path through a
+site, so a small delay on a critical path is caught only where a pattern
+happens to use that path.
+
+``make pattern-sim-atspeed-selftest`` breaks each tester rule once on 8
+patterns at zero delay. One run applies the forces 20 ns before the
+launch, and another starts the unload a tester cycle early. Each run must
+fail on its rule alone, with no mismatch. The checker must refuse five
+pattern files with one at-speed rule broken. The targets must fail on a
+missing pattern file or SDF, on the time-out, on a simulation that ends
+before its verdict and on a log without its verdict line. Run
+pattern-sim-atspeed-selftest-2 passed on all of them.
+
+Only 64 of the 3,552 patterns were simulated, and the SDF runs take the
+largest delay of each corner, so no run mixes early and late delays.

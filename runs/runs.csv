@@ -68,3 +68,16 @@ pattern-sim-sdf-3,09baa2b,pattern simulation,,,,,,53.2,5716881,686940,"atpg-3's 
 release-check-3,09baa2b,sign-off release,0.709,0.00,0.143,,0,53.2,5716881,686940,"signoff run --release on the build of release-build-3: SIGNOFF PASS, 31 checks (record passed), 30 min"
 release-handoff-3,1300add,hand-off,,,,,,53.2,5716881,686940,"make handoff on release-build-3: 40 files with patterns, chains and test note, every view read back, models within 16.7 ps of flat timing; flat func slack +0.477 ns setup at slow, +0.132 ns hold at fast; first run at 09baa2b, repeated for a corrected test note"
 ci-10,09baa2b,CI,,,,,,,,,"make ci on a fresh clone with an empty HOME: 7 of 7 steps in 375 s"
+atspeed-1,c9ad9a5,timing,0.212,0.00,0.143,,,53.2,5716881,686940,"signoff --only timing with the new atspeed mode on release 1.2's layout: setup +0.212 ns at slow (a lockup latch into a scan input), worst capture path +1.089 ns, hold +0.143 ns at fast; no change needed"
+atspeed-2,c9ad9a5,timing,,,,,,53.2,5716881,686940,"sta on release 1.2's layout, atspeed constraints, scan inputs cut, ideal clocks: worst capture paths 6.90 ns at slow and 4.30 ns at typical to the register, ratio 0.62"
+release-1.3-dev,065d267,sign-off,0.943,0.00,0.140,,0,53.3,5716881,688302,"development build with repair in four modes, whole signoff: 26 passed; lock failed on the atspeed port entry's 'against' (fixed), drc, lvs and rebuilt started before the GDS was written (rerun: pass), record expected to fail; 25 min"
+atpg-transition-1,823bbc7,ATPG,,,,,,53.2,5716881,686940,"transition ATPG on release 1.2's netlist: test coverage 98.02% (85.08% with held and no launch counted), fault coverage 81.55%, 3,596 patterns, 85.32 ms, 952 s"
+pattern-sim-atspeed-1,722edfb,pattern simulation,,,,,,53.2,5716881,686940,"atpg-transition-1's 64-pattern subset on release 1.2's netlist: 0 mismatches without delays, at slow (443 s) and at fast (428 s); fanout12190 +5.4 ns at slow: 58 mismatches (delay-1); _37681_ +2.086 ns on a 0.877 ns path: passes (near-1)"
+xcheck-2,70d009e,ATPG cross-check,,,,,,53.3,5716881,688302,"quaigh 0.0.5 on release 1.3's netlist, SRAM outputs as unknown inputs: 3,307 patterns in 208 s, 8.4 GB; none of the 11,509 untestable, aborted or undetected faults detected"
+release-build-4,cd6f196,sign-off,0.943,0.00,0.140,,0,53.3,5716881,688302,"make signoff SIGNOFF_FLAGS=--record from a clean clone: SIGNOFF PASS, 30 passed in four modes; own checks 11 of 11; 94 min"
+atpg-4,cd6f196,ATPG,,,,,,53.3,5716881,688302,"stuck-at own check of release-build-4: test coverage 98.58% (98.80% collapsed), fault coverage 96.37%, 1,065 patterns, 25.24 ms; pattern-sim-4 0 mismatches, pattern-sim-fault-4 8"
+atpg-transition-2,cd6f196,ATPG,,,,,,53.3,5716881,688302,"transition own check of release-build-4: test coverage 98.19% (98.79% collapsed; 85.13% with held and no launch counted), fault coverage 81.60%, 3,552 patterns, 84.28 ms; self-test 433 bits on the slowed copy; masks match the timing (33)"
+pattern-sim-atspeed-2,cd6f196,pattern simulation,,,,,,53.3,5716881,688302,"own check of release-build-4: 64 at-speed patterns, 300,672 bits, 0 mismatches without delays, at slow and at fast (2,670,717 SRAM model hold flags at fast); rebuffer8827 +5.355 ns at slow: 4 mismatches in 3 patterns (delay-2); tester-rule self-test passed"
+bench-cases-2,cd6f196,bench,,,,,,,,,"own check of release-build-4: short_last_line passes (11.8 to 17.6 cycles from the ports; 14 by the probe build), flush_latency 49.80 cycles (budget 80), workload at 24 MHz/135 MHz 24.052 Mpixel/s at RTL"
+antenna-5,cd6f196,antenna,,,,,0,53.3,5716881,688302,"strict copy of the kit's antenna deck on release-build-4's GDS: 0 markers"
+antenna-plain-3,cd6f196,antenna,,,,,0,53.3,5716881,688302,"the kit's antenna deck on release-build-4's GDS: 0 markers"
