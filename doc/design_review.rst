@@ -734,4 +734,4 @@ state refers to ``runs/2026-12-26-release-1.3.rst``.
      - Whole sign-off, own checks, release check, hand-off with the at-speed
        constraints and patterns.
      - release-build, release-check and release-handoff of 1.3
-     - open (release-build-4 passed; release check and hand-off next)
+     - passed (release-build-4, release-check-4, release-handoff-4)

@@ -5,7 +5,7 @@ Release 1.3
 -----------
 
 Release 1.3 of Nacre-BDE is built from commit ``cd6f196`` and checked at
-the commit that adds the sign-off record of that build and documents
+``e998b9e``, which adds the sign-off record of that build and documents
 only. It adds at-speed test to release 1.2:
 
 * A fourth timing mode, ``atspeed``: launch on capture at the functional
@@ -47,10 +47,13 @@ the other runs used its build, on one machine at four threads.
      - ``SIGNOFF PASS nacre: 30 passed``; own checks 11 of 11
    * - release-check-4
      - ``signoff run signoff/nacre.toml --release``
-     - runs next, on the commit that adds the record
+     - ``SIGNOFF PASS nacre: 31 passed; not applicable: frozen, levels,
+       faults`` (commit ``e998b9e``, 32 minutes; record 20 of 20)
    * - release-handoff-4
      - ``make handoff``
-     - runs next, on the same build
+     - 43 files, the at-speed constraints and patterns among them, every
+       view read back, models within 16.8 ps of flat timing (flat func
+       slack +0.614 ns setup at slow, +0.131 ns hold at fast)
 
 Both antenna decks (the kit's and the strict copy) ran on the release GDS
 with no marker (runs antenna-plain-3 and antenna-5).
@@ -112,6 +115,9 @@ Open, listed and not checked
   multiplexer's select at the release check.
 * The one-pixel last line at the minimum vertical blanking leaves 14 core
   cycles of margin, 0.08% of the blanking.
+* The hand-off's scan, bist and atspeed constraints are not read back.
+* CI (``.ci/run`` with an empty HOME) passed 7 of 7 steps in 396 s on
+  ``e998b9e`` (run ci-11).
 * As in release 1.2: two strobe-gate enable terms shown unneeded by
   reasoning and simulation only; equivalence in scan test with ``scan_en``
   at 0 only; no slow-corner power; no functional ECO on the spare cells.

@@ -21,8 +21,16 @@ probes, stuck-at ATPG with its self-test and target, stuck-at pattern
 simulation with its failing fault run, bench cases, transition ATPG with its
 self-test, target and mask comparison, at-speed pattern simulation without
 delays, at slow and at fast with the failing slowed-cell run and the
-tester-rule self-test, floorplan targets, TM2.bR and current density), 94 minutes
-in all.
+tester-rule self-test, floorplan targets, TM2.bR and current density), 94
+minutes in all. On the same build, ``signoff run signoff/nacre.toml
+--release`` at ``e998b9e`` (release-check-4, 32 minutes) ended in
+``SIGNOFF PASS nacre: 31 passed; not applicable: frozen, levels, faults``
+(record 20 of 20; mutants 27 of 30 by the own bench, survivors 1, 4 and 21
+as in release 1.2), and ``make handoff`` (release-handoff-4) wrote 43 files
+with every view read back, the at-speed constraints and patterns among them,
+and found the timing models within 16.8 ps of flat timing. CI (``.ci/run``
+with an empty HOME) passed 7 of 7 steps in 396 s on ``e998b9e`` (run
+ci-11).
 
 Mode and constraints
 --------------------

@@ -81,3 +81,6 @@ pattern-sim-atspeed-2,cd6f196,pattern simulation,,,,,,53.3,5716881,688302,"own c
 bench-cases-2,cd6f196,bench,,,,,,,,,"own check of release-build-4: short_last_line passes (11.8 to 17.6 cycles from the ports; 14 by the probe build), flush_latency 49.80 cycles (budget 80), workload at 24 MHz/135 MHz 24.052 Mpixel/s at RTL"
 antenna-5,cd6f196,antenna,,,,,0,53.3,5716881,688302,"strict copy of the kit's antenna deck on release-build-4's GDS: 0 markers"
 antenna-plain-3,cd6f196,antenna,,,,,0,53.3,5716881,688302,"the kit's antenna deck on release-build-4's GDS: 0 markers"
+release-check-4,e998b9e,sign-off release,0.943,0.00,0.140,,0,53.3,5716881,688302,"signoff run --release on the build of release-build-4: SIGNOFF PASS, 31 checks (record 20 of 20; mutants 27 of 30 by the own bench), 32 min"
+release-handoff-4,e998b9e,hand-off,,,,,,53.3,5716881,688302,"make handoff on release-build-4: 43 files with the atspeed constraints and both pattern files, every view read back, models within 16.8 ps of flat timing; flat func slack +0.614 ns setup at slow, +0.131 ns hold at fast"
+ci-11,e998b9e,CI,,,,,,,,,"make ci on a fresh clone with an empty HOME: 7 of 7 steps in 396 s"

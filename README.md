@@ -87,10 +87,15 @@ characterised at -55 C.
 levels, faults, record` in four modes (func, scan, bist and atspeed), with
 `--record` writing `runs/signoff.csv`, and the own checks passed after it:
 scan shift, four-state check, RTL probes, stuck-at ATPG with its self-test and target, stuck-at pattern simulation with its failing fault run, bench cases, transition ATPG with its self-test, target and mask comparison, at-speed pattern simulation without delays, at slow and at fast with the failing slowed-cell run and the tester-rule self-test, floorplan targets, TM2.bR and current density (11 of 11). The release check `signoff run signoff/nacre.toml
---release` (run release-check-4), the hand-off and CI run on the same
-build from the commit that adds that record and documents only. Both antenna decks found no marker on the release GDS (runs
+--release` on commit `e998b9e` (run release-check-4), which adds that
+record and documents only, ended in `SIGNOFF PASS nacre: 31 passed; not
+applicable: frozen, levels, faults` on the same build. `make handoff` on
+that build (run release-handoff-4) wrote 43 files, the at-speed
+constraints and the stuck-at and at-speed patterns among them, read each
+view back and found the timing models within 16.8 ps of flat timing. Both antenna decks found no marker on the release GDS (runs
 antenna-5 and antenna-plain-3). No item is pending: the project has no
-`signoff/pending` and no `tb/pending`. What changed from
+`signoff/pending` and no `tb/pending`. CI (`.ci/run`) passed 7 of 7 steps in 396 s on a fresh
+clone of commit `e998b9e` (run ci-11). What changed from
 release 1.2, and why, is in `runs/2026-12-26-release-1.3.rst` and
 `doc/release.rst`; production test, stuck-at and at-speed, is described in
 `doc/test.rst`. Release 1.2 stays buildable from commit `c9a0a88`, release
@@ -115,13 +120,15 @@ Open and not checked:
 * At exactly the minimum vertical blanking behind a one-pixel last line
   the chip has 14 core cycles to spare, 0.08% of the blanking
   (`doc/integration.rst`).
-* Two mutants of the draw survive (the bars are met), with reasons in
-  `runs/2026-12-25-release-1.2.rst`: a clock gate's test enable, which acts
+* Two mutants of the draw survive (the bars are met; the same two as in
+  release 1.2, with reasons in `runs/2026-12-25-release-1.2.rst`): a clock gate's test enable, which acts
   only in scan shift and which the RTL probe build (`make bench-probes`)
   catches, and the SPI request synchronizer's reset, which no port test
   can see. The release check counts the design's own bench alone, and
   there the scan output multiplexer's select, which the RTL-only run
-  catches, survives as well.
+  catches, survives as well (27 of 30, release-check-4).
+* The hand-off's scan, bist and atspeed constraints are not read back; the
+  read-back times the func constraints.
 * 1.4% of the stuck-at faults that a pattern could reach stay undetected:
   mostly buffers between the SRAM test path and the macros, the test
   multiplexers' macro-side legs (read by the memory BIST), and faults that
