@@ -1,7 +1,7 @@
 DESIGN_TOP = nacre_top
 BUILD_DIR ?= build/nacre
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
-SDC ?= constraints/func.sdc
+SDC ?= constraints/grade135/func.sdc
 
 include tools/tools.mk
 
@@ -9,7 +9,7 @@ RESULTS = $(BUILD_DIR)/results
 STAMPS = $(BUILD_DIR)/stamps
 STAGE = flow/stage.sh $(STAMPS)
 
-SDC_FILES = $(sort $(SDC) $(wildcard $(dir $(SDC))*.sdc))
+SDC_FILES = $(sort $(SDC) $(wildcard $(dir $(SDC))*.sdc) $(wildcard constraints/*.sdc))
 
 # Each stage hashes the scripts and settings that it reads.
 BASE_FILES = flow/config.mk tools/tools.mk
@@ -76,6 +76,21 @@ route: grt
 eco: route
 	@$(STAGE) eco route $(RESULTS)/6_1_fill.odb $(ECO_FILES) \
 	  -- $(FLOW) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco
+
+# SRAM CLOCK LEAD
+# The tree step fails where an SRAM's clock lead comes out under SRAM_CLOCK_LEAD_MIN. The same check on the built
+# tree, and once with a minimum that no tap reaches, which must fail.
+.PHONY: sram-lead sram-lead-selftest
+sram-lead: cts
+	$(FLOW) run RUN_SCRIPT=$(abspath flow/sram_lead.tcl) RUN_LOG_NAME_STEM=4_2_sram_lead
+
+sram-lead-selftest: cts
+	@if $(FLOW) run RUN_SCRIPT=$(abspath flow/sram_lead.tcl) RUN_LOG_NAME_STEM=4_2_sram_lead_selftest \
+	  SRAM_CLOCK_LEAD_MIN=3.0 > /dev/null 2>&1; then \
+	  echo "sram-lead-selftest: a 3.0 ns minimum passed"; exit 1; fi
+	@grep -q 'SRAM clock leads under 3.0 ns' $(BUILD_DIR)/logs/4_2_sram_lead_selftest.log \
+	  || { echo "sram-lead-selftest: the check stopped for another reason"; tail -5 $(BUILD_DIR)/logs/4_2_sram_lead_selftest.log; exit 1; }
+	@echo "sram-lead-selftest: a 3.0 ns minimum fails as it must"
 
 # FINISHING
 final: eco

@@ -6,7 +6,8 @@ NACRE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 FLOW_DIR = $(NACRE_ROOT)/flow
 
 export VERILOG_FILES ?= $(sort $(wildcard $(NACRE_ROOT)/rtl/*.sv))
-export SDC_FILE ?= $(NACRE_ROOT)/constraints/func.sdc
+# The layout is closed at the 135 MHz grade's clocks, which are the faster of the two grades in every mode.
+export SDC_FILE ?= $(NACRE_ROOT)/constraints/grade135/func.sdc
 
 # KIT VIEWS
 KIT_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref

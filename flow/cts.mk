@@ -1,6 +1,6 @@
 # TIMING MODES
 # Every mode is timed at every corner from the tree on.
-export MODE_SDC_DIR = $(NACRE_ROOT)/constraints
+export MODE_SDC_DIR = $(NACRE_ROOT)/constraints/grade135
 export TIMING_MODES = func scan bist atspeed
 
 # CLOCK TREE
@@ -10,7 +10,11 @@ export CTS_CLUSTER_SIZE = 8
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_prepare.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_finish.tcl
-export SRAM_CLOCK_LEAD = 0.7
+# An SRAM's clock-to-output leaves about 0.15 ns of the 135 MHz period, so each
+# macro is clocked about 1.2 ns ahead of the registers, and the step fails
+# below 1.0 ns. The macro inputs pay for it from their slack.
+export SRAM_CLOCK_LEAD = 1.2
+export SRAM_CLOCK_LEAD_MIN = 1.0
 export SRAM_CLOCK_BUFFER = sg13g2_buf_8
 export SRAM_CLOCK_TOLERANCE = 0.08
 export SRAM_CLOCK_FIRST_BUFFERS = sg13g2_buf_8 sg13g2_buf_2 sg13g2_buf_1

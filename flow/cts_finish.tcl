@@ -13,26 +13,10 @@ if {[llength $root_name] != 1} {
   error "cts_finish: the SRAM clock pins came from several nets: $root_name"
 }
 set root [$block findNet $root_name]
-set register_sum 0.0
-set register_count 0
-foreach pin [get_pins -hierarchical */CLK] {
-  if {![get_property $pin is_register_clock]} {
-    continue
-  }
-  set clocks [get_property $pin clocks]
-  if {[llength $clocks] == 0 || [get_name [lindex $clocks 0]] ne "clk"} {
-    continue
-  }
-  set arrival [clock_pin_arrival $pin $slow_scene]
-  if {$arrival ne ""} {
-    set register_sum [expr {$register_sum + $arrival}]
-    incr register_count
-  }
-}
-set register_mean [expr {$register_sum / $register_count}]
+set register_mean [register_mean_latency clk $slow_scene]
 set target [expr {$register_mean - $::env(SRAM_CLOCK_LEAD)}]
-puts [format "cts_finish: %d registers of clk, mean latency %.3f ns at %s, SRAM target %.3f ns" \
-  $register_count $register_mean $slow_scene $target]
+puts [format "cts_finish: mean register latency of clk %.3f ns at %s, SRAM target %.3f ns" \
+  $register_mean $slow_scene $target]
 
 # TREE NETS
 # Nets of the ungated tree below the clock root, with the driver's place
@@ -229,6 +213,7 @@ foreach inst_name [lsort -unique [lmap entry $::sram_clock_pins {lindex $entry 0
 global_connect
 estimate_parasitics -placement
 set_dont_touch [get_cells $taps]
+check_sram_leads $slow_scene
 
 # REPAIR
 repair_timing_helper

@@ -34,6 +34,59 @@ proc clock_pin_arrival {pin scene} {
   return $arrival
 }
 
+# Mean late arrival of the rising edge at the register clock pins of one clock.
+proc register_mean_latency {clock scene} {
+  set sum 0.0
+  set count 0
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {![get_property $pin is_register_clock]} {
+      continue
+    }
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] == 0 || [get_name [lindex $clocks 0]] ne $clock} {
+      continue
+    }
+    set arrival [clock_pin_arrival $pin $scene]
+    if {$arrival ne ""} {
+      set sum [expr {$sum + $arrival}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "timing: no register clock pin of $clock has an arrival at $scene"
+  }
+  return [expr {$sum / $count}]
+}
+
+# SRAM CLOCK LEAD
+# Every SRAM clock pin must come at least SRAM_CLOCK_LEAD_MIN ahead of the
+# mean register latency of clk, or the read paths cannot close.
+proc check_sram_leads {scene} {
+  set mean [register_mean_latency clk $scene]
+  set pins [get_pins -hierarchical */A_CLK]
+  if {[llength $pins] == 0} {
+    error "sram_lead: no SRAM clock pin found"
+  }
+  set short {}
+  foreach pin $pins {
+    set arrival [clock_pin_arrival $pin $scene]
+    if {$arrival eq ""} {
+      lappend short "[get_full_name $pin] (no clock arrival)"
+      continue
+    }
+    set lead [expr {$mean - $arrival}]
+    puts [format "sram_lead: %-32s latency %.3f ns, lead %.3f ns over the register mean %.3f ns" \
+      [get_full_name $pin] $arrival $lead $mean]
+    if {$lead < $::env(SRAM_CLOCK_LEAD_MIN)} {
+      lappend short [format "%s (%.3f ns)" [get_full_name $pin] $lead]
+    }
+  }
+  if {[llength $short] > 0} {
+    error "sram_lead: [llength $short] SRAM clock leads under $::env(SRAM_CLOCK_LEAD_MIN) ns: [join $short {, }]"
+  }
+  puts "sram_lead: [llength $pins] SRAM clock leads of $::env(SRAM_CLOCK_LEAD_MIN) ns or more at $scene"
+}
+
 # Worst slack, total negative slack and failing ends of one scene.
 proc scene_slack {scene path_delay} {
   set ends [find_timing_paths -path_delay $path_delay -scenes $scene -slack_max 0 \
