@@ -16,5 +16,10 @@ export POST_CTS_TCL = $(FLOW_DIR)/cts_finish.tcl
 export SRAM_CLOCK_LEAD = 1.2
 export SRAM_CLOCK_LEAD_MIN = 1.0
 export SRAM_CLOCK_BUFFER = sg13g2_buf_8
+# Repeaters of the SRAM clock spine from the clock root, and the cells that
+# delay the register tree behind it.
+export SRAM_CLOCK_SPINE_BUFFER = sg13g2_buf_16
+export SRAM_CLOCK_SPINE_STEP = 450
+export SRAM_CLOCK_TREE_DELAY = sg13g2_buf_4 sg13g2_buf_4
 export SRAM_CLOCK_TOLERANCE = 0.08
 export SRAM_CLOCK_FIRST_BUFFERS = sg13g2_buf_8 sg13g2_buf_2 sg13g2_buf_1

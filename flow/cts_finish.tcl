@@ -7,12 +7,48 @@ set slow_scene [lindex $::env(CORNERS) 0]
 load_timing_modes
 estimate_parasitics -placement
 
-# REGISTER LATENCY
+# CLOCK ROOT
 set root_name [lsort -unique [lmap entry $::sram_clock_pins {lindex $entry 2}]]
 if {[llength $root_name] != 1} {
   error "cts_finish: the SRAM clock pins came from several nets: $root_name"
 }
 set root [$block findNet $root_name]
+
+# REGISTER TREE DELAY
+# Cells between the clock root and the tree's first buffer, so that the
+# registers' clock comes later than the SRAM clock spine's.
+set delay_cells {}
+set tree_loads {}
+foreach iterm [$root getITerms] {
+  if {![$iterm isOutputSignal]} {
+    lappend tree_loads $iterm
+  }
+}
+set delay_net $root
+set index 0
+foreach master_name $::env(SRAM_CLOCK_TREE_DELAY) {
+  set first_load [[lindex $tree_loads 0] getInst]
+  set box [$first_load getBBox]
+  set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] "sram_clock_tree_delay_$index"]
+  $cell setLocation [$box xMin] [$box yMin]
+  $cell setPlacementStatus PLACED
+  [$cell findITerm A] connect $delay_net
+  set delay_net [odb::dbNet_create $block "sram_clock_tree_delay_${index}_net"]
+  $delay_net setSigType CLOCK
+  [$cell findITerm X] connect $delay_net
+  lappend delay_cells [$cell getName]
+  incr index
+}
+if {$delay_net ne $root} {
+  foreach iterm $tree_loads {
+    $iterm disconnect
+    $iterm connect $delay_net
+  }
+}
+
+estimate_parasitics -placement
+
+# REGISTER LATENCY
 set register_mean [register_mean_latency clk $slow_scene]
 set target [expr {$register_mean - $::env(SRAM_CLOCK_LEAD)}]
 puts [format "cts_finish: mean register latency of clk %.3f ns at %s, SRAM target %.3f ns" \
@@ -24,7 +60,7 @@ puts [format "cts_finish: mean register latency of clk %.3f ns at %s, SRAM targe
 # and only nets of the root's polarity join. A net already at the fanout
 # limit takes no tap.
 set tree [dict create]
-set front [list [list $root 0]]
+set front [list [list $delay_net 0]]
 while {[llength $front] > 0} {
   set next {}
   foreach entry $front {
@@ -71,6 +107,128 @@ while {[llength $front] > 0} {
   set front $next
 }
 puts "cts_finish: [dict size $tree] tree nets can take a tap"
+
+# SRAM CLOCK SPINE
+# The tree's early nets run from the clock pad to the middle of the core, and
+# from them no tap reaches the far SRAMs early enough for the lead. A spine of
+# repeaters therefore runs from the clock root straight up from the pad, with
+# a node at the height of each channel of facing SRAM clock pins and a rib
+# from the node into each channel off the spine. The spine's nets at the
+# channels join the tap candidates and may feed several taps.
+set spine_master [[ord::get_db] findMaster $::env(SRAM_CLOCK_SPINE_BUFFER)]
+set spine_step [expr {$::env(SRAM_CLOCK_SPINE_STEP) * $units}]
+set core [$block getCoreArea]
+
+# Channels: SRAM clock pins in one column whose pins face each other.
+set pin_spots {}
+foreach inst_name [lsort -unique [lmap entry $::sram_clock_pins {lindex $entry 0}]] {
+  set box [[[$block findInst $inst_name] findITerm A_CLK] getBBox]
+  lappend pin_spots [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set channels {}
+foreach spot [lsort -integer -index 1 [lsort -integer -index 0 $pin_spots]] {
+  lassign $spot x y
+  set joined 0
+  for {set index 0} {$index < [llength $channels]} {incr index} {
+    lassign [lindex $channels $index] channel_x channel_y count
+    if {$channel_x == $x && abs($y - $channel_y / $count) < 250 * $units} {
+      lset channels $index [list $x [expr {$channel_y + $y}] [expr {$count + 1}]]
+      set joined 1
+      break
+    }
+  }
+  if {!$joined} {
+    lappend channels [list $x $y 1]
+  }
+}
+set channels [lmap channel $channels {
+  lassign $channel x y count
+  list $x [expr {$y / $count}]
+}]
+
+set root_driver ""
+foreach iterm [$root getITerms] {
+  if {[$iterm isOutputSignal]} {
+    set root_driver $iterm
+  }
+}
+if {$root_driver eq ""} {
+  error "cts_finish: the clock root $root_name has no driver"
+}
+set root_box [[$root_driver getInst] getBBox]
+set spine_x [expr {([$root_box xMin] + [$root_box xMax]) / 2}]
+
+proc spine_buffer {name x y input_net} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SRAM_CLOCK_SPINE_BUFFER)] $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $input_net
+  set net [odb::dbNet_create $block "${name}_net"]
+  $net setSigType CLOCK
+  [$buffer findITerm X] connect $net
+  return $net
+}
+
+# Spine nodes: the core's lower edge above the pad, each channel's height, and
+# repeaters where two nodes stand more than a step apart.
+set heights [list [expr {[$core yMin] + 10 * $units}]]
+foreach y [lsort -integer -unique [lmap channel $channels {lindex $channel 1}]] {
+  while {$y - [lindex $heights end] > $spine_step} {
+    lappend heights [expr {[lindex $heights end] + $spine_step}]
+  }
+  lappend heights $y
+}
+set spine_cells {}
+set node_nets [dict create]
+set net $root
+set index 0
+foreach y $heights {
+  set net [spine_buffer "sram_clock_spine_$index" $spine_x $y $net]
+  lappend spine_cells "sram_clock_spine_$index"
+  dict set node_nets $y $net
+  incr index
+}
+
+# Ribs: repeaters into each channel that lies off the spine, a step apart.
+set spine_nets {}
+set index 0
+foreach channel $channels {
+  lassign $channel x y
+  set net [dict get $node_nets $y]
+  set distance [expr {abs($x - $spine_x)}]
+  if {$distance > 100 * $units} {
+    set count [expr {int(ceil(double($distance) / $spine_step))}]
+    for {set step 1} {$step <= $count} {incr step} {
+      set rib_x [expr {$spine_x + ($x - $spine_x) * $step / $count}]
+      set net [spine_buffer "sram_clock_rib_${index}_$step" $rib_x $y $net]
+      lappend spine_cells "sram_clock_rib_${index}_$step"
+    }
+    incr index
+  }
+  lappend spine_nets [$net getName]
+}
+set spine_nets [lsort -unique $spine_nets]
+global_connect
+estimate_parasitics -placement
+foreach net_name $spine_nets {
+  set net [$block findNet $net_name]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver_inst [$iterm getInst]
+    }
+  }
+  set box [$driver_inst getBBox]
+  set arrival [clock_pin_arrival [get_pins [$driver_inst getName]/X] $slow_scene]
+  if {$arrival eq ""} {
+    error "cts_finish: no clock arrival at the spine net $net_name"
+  }
+  dict set tree $net_name [list [expr {([$box xMin] + [$box xMax]) / 2}] \
+    [expr {([$box yMin] + [$box yMax]) / 2}] $arrival]
+  puts [format "cts_finish: spine net %s at (%.0f, %.0f) um, arrival %.3f ns" $net_name \
+    [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}] $arrival]
+}
+puts "cts_finish: [llength $spine_cells] spine buffers for [llength $channels] SRAM channels"
 
 # SRAM CLOCK TAPS
 # Each SRAM's clock pins get a buffer of their own, fed from the tree net
@@ -204,7 +362,9 @@ foreach inst_name [lsort -unique [lmap entry $::sram_clock_pins {lindex $entry 0
   lassign [dict get $tree $net_name] driver_x driver_y
   $first setLocation $driver_x $driver_y
   [$first findITerm A] connect [$block findNet $net_name]
-  dict unset tree $net_name
+  if {$net_name ni $spine_nets} {
+    dict unset tree $net_name
+  }
   lappend taps [$buffer getName]
   puts [format "cts_finish: %s tapped from %s through %s, latency %.3f ns, lead %.3f ns" $inst_name \
     $net_name [join [lsort -unique [list [[$first getMaster] getName] [[$buffer getMaster] getName]]] " and "] \
@@ -212,7 +372,7 @@ foreach inst_name [lsort -unique [lmap entry $::sram_clock_pins {lindex $entry 0
 }
 global_connect
 estimate_parasitics -placement
-set_dont_touch [get_cells $taps]
+set_dont_touch [get_cells [concat $taps $spine_cells $delay_cells]]
 check_sram_leads $slow_scene
 
 # REPAIR
