@@ -22,7 +22,8 @@ GRT_FILES = flow/route.mk flow/global_route_prepare.tcl flow/global_route_finish
 ROUTE_FILES = flow/route.mk
 ECO_FILES = flow/route.mk flow/eco.tcl flow/timing.tcl
 FINAL_FILES = flow/final.mk flow/final_export.tcl flow/open_def.tcl flow/finish_gds.sh flow/fill.py
-VIEW_FILES = flow/final.mk flow/views.tcl flow/pad_list.tcl flow/timing.tcl scripts/pad_list_rst.py
+VIEW_FILES = flow/final.mk flow/views.tcl flow/pad_list.tcl flow/timing.tcl scripts/pad_list_rst.py \
+             $(wildcard constraints/*.sdc constraints/*/*.sdc)
 KEEPOUT_FILE = $(BUILD_DIR)/objects/fill_keepout.txt
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/config.mk) \

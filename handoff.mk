@@ -21,9 +21,16 @@ CURRENT_DENSITY_REPORT = $(REPORTS_OUT)/current_density.txt
 PORT_INPUTS = vin_data[0] vin_data[13] vin_lval vin_fval spi_mosi spi_cs_n
 PORT_OUTPUTS = vout_data[0]:clk vout_data[7]:clk vout_de:clk vout_clk:vout_clk spi_miso:spi_sclk
 
+# SPEED GRADES
+# The first grade's constraints keep the mode's name, and a grade with a folder
+# of its own under constraints/ carries the folder's name, as in
+# nacre_top.grade135.func.sdc.
+HANDOFF_GRADES = $(patsubst constraints/%/,%,$(wildcard constraints/*/))
+HANDOFF_SDC_NAMES = $(foreach mode,$(HANDOFF_MODES),$(mode) $(addsuffix .$(mode),$(HANDOFF_GRADES)))
+
 HANDOFF_FILES = $(DESIGN_TOP).gds $(DESIGN_TOP).lef $(DESIGN_TOP).v $(DESIGN_TOP).physical.v $(DESIGN_TOP).pads.txt \
   $(foreach corner,$(HANDOFF_CORNERS),$(DESIGN_TOP).$(corner).lib $(DESIGN_TOP).$(corner).spef) \
-  $(foreach mode,$(HANDOFF_MODES),$(DESIGN_TOP).$(mode).sdc) \
+  $(foreach name,$(HANDOFF_SDC_NAMES),$(DESIGN_TOP).$(name).sdc) \
   ir_report.txt current_density.txt $(DESIGN_TOP).patterns.txt $(DESIGN_TOP).atspeed.patterns.txt \
   $(DESIGN_TOP).chains.txt test.rst
 HANDOFF_ABS = $(abspath $(HANDOFF_DIR))
@@ -33,7 +40,7 @@ HANDOFF_READBACK = $(FLOW) run RUN_SCRIPT=$(abspath flow/readback_$(1).tcl) RUN_
   PORT_TIMING_FILE=$(HANDOFF_ABS)/checks/ports_$(2).$$corner.txt \
   PORT_INPUTS="$(PORT_INPUTS)" PORT_OUTPUTS="$(PORT_OUTPUTS)"
 
-.PHONY: handoff handoff-run
+.PHONY: handoff handoff-run handoff-sdc
 
 handoff: views
 	@$(MAKE) --no-print-directory handoff-run
@@ -65,6 +72,7 @@ handoff-run: ir-report current-density-report
 	python3 scripts/compare_models.py \
 	  $(foreach corner,$(HANDOFF_CORNERS),--pair $(corner) $(HANDOFF_CHECKS)/ports_model.$(corner).txt $(HANDOFF_CHECKS)/ports_flat.$(corner).txt) \
 	  > $(HANDOFF_CHECKS)/compare_models.txt 2>&1 || { cat $(HANDOFF_CHECKS)/compare_models.txt; exit 1; }
+	$(MAKE) --no-print-directory handoff-sdc
 
 	python3 tests/atpg/pattern_subset.py $(HANDOFF_DIR)/$(DESIGN_TOP).patterns.txt $(HANDOFF_CHECKS)/patterns \
 	  --chains $(HANDOFF_DIR)/$(DESIGN_TOP).chains.txt --netlist $(RESULTS)/6_final.v --check-only \
@@ -75,3 +83,64 @@ handoff-run: ir-report current-density-report
 
 	# MANIFEST
 	python3 scripts/handoff_manifest.py $(HANDOFF_DIR) --require $(HANDOFF_FILES)
+
+# CONSTRAINTS READ-BACK
+# Every grade's constraints of every mode are timed at every corner on the
+# parasitics of that grade's own sign-off run, one session each with one
+# thread, and the worst slack of each check is compared with the run's report.
+# A session that fails leaves no report, and the comparison then fails on it,
+# as it does where a sign-off run is missing.
+SIGNOFF135_OUT ?= build/signoff/nacre135
+HANDOFF_SIGNOFF_base = $(SIGNOFF_OUT)
+HANDOFF_SIGNOFF_grade135 = $(SIGNOFF135_OUT)
+HANDOFF_SIGNOFF_CORNER_slow = slow_1p08V_125C
+HANDOFF_SIGNOFF_CORNER_typ = typ_1p20V_25C
+HANDOFF_SIGNOFF_CORNER_fast = fast_1p32V_m40C
+HANDOFF_SDC_CHECKS = $(foreach name,$(HANDOFF_SDC_NAMES),$(foreach corner,$(HANDOFF_CORNERS),$(name).$(corner)))
+HANDOFF_SDC_REPORTS = $(foreach check,$(HANDOFF_SDC_CHECKS),$(HANDOFF_CHECKS)/sdc.$(check).txt)
+HANDOFF_JOBS = 4
+sdc_grade = $(if $(word 3,$(subst ., ,$(1))),$(firstword $(subst ., ,$(1))),base)
+sdc_mode = $(lastword $(subst ., ,$(basename $(1))))
+sdc_corner = $(lastword $(subst ., ,$(1)))
+
+# Sign-off times the standard cells with the platform's copy of their
+# libraries (revision 0.1.3), where the layout flow reads the kit's (0.1.4),
+# which are slower. The read-back takes sign-off's, so that the constraints are
+# all that differ.
+HANDOFF_KIT_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+HANDOFF_SRAM = RM_IHPSG13_1P_512x32_c2_bm_bist
+HANDOFF_SIGNOFF_LIBS_slow = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(HANDOFF_KIT_LIBS)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+  $(HANDOFF_KIT_LIBS)/sg13g2_sram/lib/$(HANDOFF_SRAM)_slow_1p08V_125C.lib
+HANDOFF_SIGNOFF_LIBS_typ = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(HANDOFF_KIT_LIBS)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+  $(HANDOFF_KIT_LIBS)/sg13g2_sram/lib/$(HANDOFF_SRAM)_typ_1p20V_25C.lib
+HANDOFF_SIGNOFF_LIBS_fast = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(HANDOFF_KIT_LIBS)/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+  $(HANDOFF_KIT_LIBS)/sg13g2_sram/lib/$(HANDOFF_SRAM)_fast_1p32V_m55C.lib
+
+# On the same files the timer here reads setup and hold within 1.8 ps of
+# sign-off's timer, and paths through the pads at the slow corner within 16 ps
+# (doc/handoff.rst).
+SLACK_LIMIT_PS = 5
+SLACK_OTHER_LIMIT_PS = 20
+
+handoff-sdc:
+	mkdir -p $(HANDOFF_CHECKS) && rm -f $(HANDOFF_SDC_REPORTS)
+	$(MAKE) --no-print-directory -k -j $(HANDOFF_JOBS) $(HANDOFF_SDC_REPORTS); \
+	python3 scripts/compare_signoff_slack.py --limit-ps $(SLACK_LIMIT_PS) --other-limit-ps $(SLACK_OTHER_LIMIT_PS) \
+	  $(foreach check,$(HANDOFF_SDC_CHECKS),--pair $(basename $(check)) \
+	    $(HANDOFF_SIGNOFF_$(call sdc_grade,$(check)))/report.json \
+	    $(call sdc_mode,$(check))/$(HANDOFF_SIGNOFF_CORNER_$(call sdc_corner,$(check))) \
+	    $(HANDOFF_CHECKS)/sdc.$(check).txt) \
+	  > $(HANDOFF_CHECKS)/signoff_slack.txt 2>&1 || { cat $(HANDOFF_CHECKS)/signoff_slack.txt; exit 1; }
+
+$(HANDOFF_CHECKS)/sdc.%.txt:
+	@echo "handoff: $(DESIGN_TOP).$(basename $*).sdc at $(call sdc_corner,$*)"
+	@$(FLOW) run RUN_SCRIPT=$(abspath flow/readback_sdc.tcl) RUN_LOG_NAME_STEM=8_readback_sdc.$* NUM_CORES=1 \
+	  READBACK_CELL=$(DESIGN_TOP) READBACK_CORNER=$(call sdc_corner,$*) \
+	  READBACK_LIBERTY="$(HANDOFF_SIGNOFF_LIBS_$(call sdc_corner,$*))" \
+	  READBACK_NETLIST=$(HANDOFF_ABS)/$(DESIGN_TOP).physical.v \
+	  READBACK_SPEF=$(abspath $(HANDOFF_SIGNOFF_$(call sdc_grade,$*))/parasitics/$(HANDOFF_SIGNOFF_CORNER_$(call sdc_corner,$*)).spef) \
+	  READBACK_SDC=$(HANDOFF_ABS)/$(DESIGN_TOP).$(basename $*).sdc READBACK_REPORT=$(abspath $@) > /dev/null \
+	  || { tail -5 $(BUILD_DIR)/logs/8_readback_sdc.$*.log; exit 1; }

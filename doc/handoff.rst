@@ -11,7 +11,11 @@ and the read-back on views that already exist.
 
 Figures marked *release-handoff-2* come from ``make handoff`` after the
 clean rebuild release-build-2 of release 1.1 (commit ``ed5fe28``, die 2,391
-x 2,391 um).
+x 2,391 um). Figures marked *handoff-grades-1* come from the views step's
+constraint session and ``make handoff-run`` on the build of release 1.3
+(release-build-4), with that release's sign-off run of the first grade and a
+run of ``signoff/nacre135.toml`` on the same layout that covers the slack,
+clocks, sdc, constrained and exceptions groups only.
 
 Files
 -----
@@ -50,9 +54,16 @@ Files
      - one corner each
      - extraction, see below
    * - ``nacre_top.{func,scan,bist,atspeed}.sdc``
-     - constraints of each mode as timed at sign-off
+     - constraints of each mode of the first grade (117.5 MHz core clock),
+       as timed at sign-off
      - one mode each
-     - ``write_sdc`` after the modes are read
+     - ``write_sdc`` after the mode files in ``constraints/`` are read
+   * - ``nacre_top.grade135.{func,scan,bist,atspeed}.sdc``
+     - constraints of each mode of the 135 MHz grade, as timed at its
+       sign-off
+     - one mode each
+     - ``write_sdc`` after the mode files in ``constraints/grade135/`` are
+       read
    * - ``nacre_top.pads.txt``
      - pad ring: side, order, place, cell, supplies and net of each pad
      - 
@@ -87,6 +98,12 @@ Files
      - size, sha256 and corner or mode of every file, and the commit
      - 
      - ``scripts/handoff_manifest.py``
+
+The first grade's constraint files keep the names of the earlier releases, so
+that scripts written for them still find them. Every other grade has a folder
+under ``constraints/`` and adds the folder's name before the mode. The views
+step writes every grade in every mode, whichever grade the layout was closed
+at, and the hand-off requires all of them.
 
 The two power reports are made from the whole sign-off run in
 ``build/signoff/nacre`` and are looked for under
@@ -157,6 +174,12 @@ Each view is read once in a fresh session.
      - the timer, on ``nacre_top.physical.v`` with the corner's libraries
        (``flow/readback_spef.tcl``)
      - every driver that has a load is annotated
+   * - each SDC of both grades, at every corner
+     - the timer, on ``nacre_top.physical.v`` with the libraries and SPEF of
+       the grade's sign-off run (``flow/readback_sdc.tcl``)
+     - the file reads without a warning, setup and hold ends are timed, and
+       the worst slack of each check is within the limit of the sign-off
+       run's (``scripts/compare_signoff_slack.py``)
    * - GDS
      - KLayout (``scripts/readback_gds.py``)
      - one top cell named as the abstract, its box the abstract's, seal
@@ -211,11 +234,126 @@ the sign-off's +0.984 ns and +0.109 ns from its own extraction. The views'
 extraction is the flow's, scaled per corner, and reads the lane paths about
 0.24 ns slower than sign-off's.
 
-Each read-back and the comparison were seen to fail on a bad input in
+Constraints against sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each handed-off SDC is read in a session of its own per corner, as an
+integrator would read it, onto ``nacre_top.physical.v`` with the SPEF that the
+grade's sign-off run extracted (``parasitics/`` of ``build/signoff/nacre``
+for the first grade and of ``build/signoff/nacre135`` for the 135 MHz grade,
+make variables ``SIGNOFF_OUT`` and ``SIGNOFF135_OUT``). The 24 sessions run
+four at a time with one thread each. ``make signoff`` runs the first grade's
+configuration only, so the grade's run must be made with
+``signoff/nacre135.toml`` before the hand-off, which stops while either run is
+missing.
+
+A warning while the file is read fails the session, because the timer drops a
+command whose objects it cannot find and reads on. Every timed end is then
+sorted by its check, and the worst slack of each is written to
+``checks/sdc.[GRADE.]MODE.CORNER.txt``:
+
+* ``setup`` and ``hold``, latches included,
+* ``recovery`` and ``removal``,
+* ``output_setup`` and ``output_hold``, every end at a port, the maximum
+  delays to ``stat_irq`` included.
+
+``checks/signoff_slack.txt`` sets each beside the slack item of the same name,
+mode and corner in the run's ``report.json`` (for example
+``setup/func/slow_1p08V_125C``), and the comparison fails on a read-back
+without its report, an item on only one side, or a difference over the limit.
+
+Sign-off times the standard cells with the platform's copy of their libraries
+(revision 0.1.3), while the layout flow and the views read the kit's (revision
+0.1.4). The read-back takes sign-off's, so that the constraints are all that
+differ. With the kit's libraries the worst ``func`` setup slack at slow drops
+from 0.941 ns to 0.699 ns on sign-off's SPEF, and to 0.614 ns on the views' own
+SPEF (*handoff-grades-1*, the 0.699 ns from a session run by hand). Of the
+0.329 ns by which the flat design trails sign-off on this layout, 0.242 ns is
+therefore the library revision and 0.085 ns the extraction.
+
+The limits come from the timer. The layout flow's timer, which runs the
+read-back, gives slightly different delays from the timer that sign-off runs.
+The read-back script, run by hand in sign-off's timer on the ``func`` and
+``scan`` files at slow, matched sign-off on every check to the last digit of
+its report. The flow's timer differs from it as follows
+(*handoff-grades-1*):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Checks
+     - Largest difference seen
+     - Limit
+   * - setup and hold
+     - 1.8 ps (setup, slow)
+     - 5 ps
+   * - recovery, removal, output checks
+     - 15.5 ps (recovery from ``rst_n`` in scan, slow)
+     - 20 ps
+
+A 5 ps limit still catches the core clock period cut by 10 ps. The larger
+differences come from paths through the input and output pads at the slow
+corner.
+
+.. list-table:: Setup and hold slack against sign-off, read-back minus sign-off, *handoff-grades-1*
+   :header-rows: 1
+
+   * - Constraints
+     - Setup slow, ps
+     - Setup typ, ps
+     - Setup fast, ps
+     - Hold, ps
+   * - ``func``, ``bist``
+     - -1.8
+     - -1.4
+     - -0.3
+     - 0.0 at every corner
+   * - ``scan``, ``grade135.scan``
+     - +0.1
+     - +0.2
+     - -0.3
+     - 0.0 at every corner
+   * - ``atspeed``, ``grade135.atspeed``
+     - -1.8
+     - +0.2
+     - -0.3
+     - 0.0 at every corner
+   * - ``grade135.func``, ``grade135.bist``
+     - +1,046.5 (FAIL)
+     - +3,139.1 (FAIL)
+     - +4,062.1 (FAIL)
+     - 0.0 at every corner
+
+As read back, the first grade's worst setup slacks are +0.941, +3.667 and
++4.359 ns in ``func`` at slow, typical and fast, and the worst hold slack of
+every mode of both grades is +0.140 ns at fast (*handoff-grades-1*).
+
+The six failures are real differences of constraints. The grade's sign-off
+run timed the scan link from ``vin_pclk`` into ``spi_sclk`` (lockup latch
+``scan_lockup_7_9`` into ``u_core.u_spi.shift_out[12]``) against the nearest
+edges of the two clocks and reported -1.175 ns at slow. Its effective
+constraints lack the 7.4 ns bound and the hold false path between the two
+clocks that ``constraints/grade135/mission.sdc`` now sets, and the handed-off
+files carry. Read back with the run's own effective constraints, the
+same session gives -1.174 ns at slow and -0.571 ns at typical, within 1 ps of
+the run. The grade's sign-off must therefore be run again on the current
+constraints before its figures can stand for the handed-off files.
+
+Each read-back and comparison was seen to fail on a bad input in
 ``tests/test_handoff.py``: a Liberty without an output pin, a SPEF cut after
 its second net, a GDS without seal ring or fill and with a short box, a cut
 GDS, figures that differ by 50 ps or lack an arc, and a hand-off folder with a
 missing or empty file. ``tests/cases/gen_handoff_cases.py`` writes these cases.
+The constraint read-back fails in the same tests on an SDC that names a
+missing pin and on one without a clock, and the comparison fails on a core
+clock period of 9.99 ns where sign-off had 10 ns, on a slack off by 11.8 ps, on
+a check on one side only, and on an unreadable line, a missing report or a
+sign-off report without slack items. The tests write these inputs themselves.
+On the release 1.3 build, a copy of ``nacre_top.func.sdc`` with the core
+clock period cut from 8.51 to 8.50 ns failed the comparison with setup
+-11.8 ps at slow and -5.3 ps at fast, and a copy that names
+``u_core.u_mbist.bist_enable_0/Q`` failed the read-back on its warning
+(*handoff-grades-1*).
 
 Using the timing models
 -----------------------
@@ -298,4 +436,14 @@ Not checked
   read the models or the parasitics.
 * The LEF's obstructions and pin shapes are not compared with the GDS.
 * ``nacre_top.physical.v`` was read by the timer only, not by an LVS run.
-* The scan and bist constraints were written but not read back.
+* Only the worst slack of each check is compared with sign-off. A change of
+  the constraints that moves no worst end goes unseen: the 10 ps shorter
+  core period left the typical setup slack alone, whose worst end is bounded
+  by the 8.5 ns maximum delay from ``rst_n``.
+* Pulse width, slew, capacitance and fanout limits are not compared with
+  sign-off.
+* The timing models are written under the constraints that the layout was
+  closed with and are read back with the first grade's ``func`` constraints
+  only.
+* The constraint read-back runs in the flow's timer, not in the one that
+  sign-off runs, hence the limits above.

@@ -1,7 +1,7 @@
 # HAND-OFF VIEWS
 # A session with one corner writes that corner's parasitics and timing model.
-# The session without VIEW_CORNER writes the abstract, both netlists, the
-# constraints and the pad list.
+# The session without VIEW_CORNER writes the abstract, both netlists, every
+# grade's constraints and the pad list.
 source $::env(SCRIPTS_DIR)/load.tcl
 
 # A driving cell in the constraints names one corner's library, and the timing
@@ -14,7 +14,6 @@ if {[regexp -line {^\s*set_driving_cell\M.*$} $sdc_text line]} {
 }
 
 load_design 6_final.odb 6_final.sdc
-source [file join [file dirname [info script]] timing.tcl]
 
 set views $::env(VIEWS_DIR)
 set name $::env(DESIGN_NAME)
@@ -71,10 +70,23 @@ write_verilog -remove_cells [find_physical_only_masters] $views/$name.v
 write_verilog $views/$name.physical.v
 
 # CONSTRAINTS
-load_timing_modes
-foreach mode $::env(TIMING_MODES) {
-  set_mode $mode
-  write_sdc -no_timestamp $views/$name.$mode.sdc
+# Every grade is written in every mode, whichever grade the layout was closed
+# at. A grade with a folder of its own under constraints/ adds the folder's
+# name to the file's (nacre_top.grade135.func.sdc). The first read_sdc -mode
+# replaces the session's mode, and each later one adds a mode.
+set ::clock_tree_built 1
+set constraints [file normalize [file join [file dirname [info script]] .. constraints]]
+set grades [list $constraints {*}[lsort [glob -nocomplain -type d $constraints/*]]]
+foreach folder $grades {
+  set grade [expr {$folder eq $constraints ? "" : "[file tail $folder]."}]
+  foreach mode $::env(TIMING_MODES) {
+    if {![file isfile $folder/$mode.sdc]} {
+      error "views: grade folder $folder has no $mode.sdc"
+    }
+    read_sdc -mode $grade$mode $folder/$mode.sdc
+    set_mode $grade$mode
+    write_sdc -no_timestamp $views/$name.$grade$mode.sdc
+  }
 }
 
 # PAD LIST

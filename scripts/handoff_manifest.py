@@ -12,9 +12,10 @@ MODES = {"func": "mode func", "scan": "mode scan", "bist": "mode bist", "atspeed
 
 
 def label(name):
+    grade = re.search(r"\.(grade[0-9]+)\.", name)
     for key, text in {**CORNERS, **MODES}.items():
         if re.search(rf"\.{key}\.", name):
-            return text
+            return f"{text}, {grade.group(1)}" if grade and key in MODES else text
     return "-"
 
 

@@ -1,3 +1,4 @@
+import json
 import os
 import shutil
 import subprocess
@@ -92,6 +93,140 @@ def test_parasitics_fail_on_missing_file(tmp_path):
     assert "none.spef is missing or empty" in output
 
 
+# CONSTRAINTS
+def small_sdc(*extra, period="10.0"):
+    text = open(case("small.sdc")).read().replace("-period 10.0 ", f"-period {period} ")
+    return text + "".join(line + "\n" for line in extra)
+
+
+def constraints(tmp_path, text):
+    sdc = tmp_path / "handoff.sdc"
+    sdc.write_text(text)
+    return timer("readback_sdc.tcl", tmp_path, READBACK_CELL="handoff_small", READBACK_CORNER="slow",
+                 READBACK_LIBERTY=kit_environment()["SLOW_LIB_FILES"], READBACK_NETLIST=case("small.v"),
+                 READBACK_SPEF=case("small.spef"), READBACK_SDC=str(sdc))
+
+
+def test_constraints_time_every_check(tmp_path):
+    code, output = constraints(tmp_path, small_sdc())
+    assert code == 0, output
+    lines = (tmp_path / "readback.txt").read_text().splitlines()
+    assert "sdc handoff.sdc" in lines and "clock clk 10.0000" in lines
+    kinds = [line.split()[1] for line in lines if line.startswith("check ")]
+    assert kinds == ["hold", "output_hold", "output_setup", "setup"]
+    assert any(line.startswith("check setup ends 1 worst ") and line.endswith("from d to u_flop/D")
+               for line in lines)
+
+
+def test_constraints_fail_on_unknown_pin(tmp_path):
+    code, output = constraints(tmp_path, small_sdc("set_case_analysis 0 [get_pins u_none/Q]"))
+    assert code != 0
+    assert "gave 1 warnings: [WARNING STA-0363] pin 'u_none/Q' not found" in output
+    assert not (tmp_path / "readback.txt").exists()
+
+
+def test_constraints_fail_when_nothing_is_timed(tmp_path):
+    code, output = constraints(tmp_path, "set_load 0.05 [get_ports q]\n")
+    assert code != 0
+    assert "times no setup or no hold check at slow" in output
+    assert not (tmp_path / "readback.txt").exists()
+
+
+def test_constraints_fail_on_missing_file(tmp_path):
+    code, output = timer("readback_sdc.tcl", tmp_path, READBACK_CELL="handoff_small", READBACK_CORNER="slow",
+                         READBACK_LIBERTY=kit_environment()["SLOW_LIB_FILES"], READBACK_NETLIST=case("small.v"),
+                         READBACK_SPEF=case("small.spef"), READBACK_SDC=case("none.sdc"))
+    assert code != 0
+    assert "none.sdc is missing or empty" in output
+
+
+# CONSTRAINTS AGAINST SIGN-OFF
+def signoff_report(path, slacks, figures=None):
+    items = [{"name": name, "status": "pass", "text": f"{value:.5g} ns (at least 0), a/Q to b/D"}
+             for name, value in slacks.items()]
+    path.write_text(json.dumps({"figures": figures or {}, "checks": {"slack": {"items": items}}}))
+    return str(path)
+
+
+def readback_report(path, checks):
+    lines = ["sdc handoff.sdc", "corner slow", "spef small.spef", "clock clk 10.0000"]
+    lines += [f"check {kind} ends 4 worst {slack:.6f} from a/Q to b/D" for kind, slack in checks.items()]
+    path.write_text("\n".join(lines) + "\n")
+    return str(path)
+
+
+def compare(*pairs):
+    arguments = []
+    for pair in pairs:
+        arguments += ["--pair", *pair]
+    return script("compare_signoff_slack.py", *arguments)
+
+
+def test_signoff_slack_passes_close_figures(tmp_path):
+    report = signoff_report(tmp_path / "report.json", {"setup/func/slow": 0.94263, "hold/func/slow": 0.42348,
+                                                       "recovery/func/slow": 1.2022},
+                            figures={"setup_slack_func_slow_ns": 0.942632})
+    readback = readback_report(tmp_path / "sdc.txt", {"setup": 0.940794, "hold": 0.423482, "recovery": 1.198937})
+    code, output = compare(("func", report, "func/slow", readback))
+    assert code == 0, output
+    assert "setup" in output and "-1.8" in output and "-3.3" in output
+    assert "3 slacks compared" in output and "0 failed" in output
+
+
+def test_signoff_slack_fails_on_difference_and_missing_check(tmp_path):
+    report = signoff_report(tmp_path / "report.json", {"setup/func/slow": 0.94263, "hold/func/slow": 0.42348,
+                                                       "removal/func/slow": 1.2684})
+    readback = readback_report(tmp_path / "sdc.txt", {"setup": 0.930794, "hold": 0.423482, "output_setup": 2.34})
+    code, output = compare(("func", report, "func/slow", readback))
+    assert code == 1
+    assert "-11.8  4  FAIL" in output
+    assert "FAIL func slow removal: only in the sign-off run" in output
+    assert "FAIL func slow output_setup: only in the read-back" in output
+    assert "3 failed" in output
+
+
+def test_signoff_slack_fails_on_unread_missing_and_empty_inputs(tmp_path):
+    report = signoff_report(tmp_path / "report.json", {"setup/func/slow": 0.9, "hold/func/slow": 0.4})
+    bad = tmp_path / "bad.txt"
+    bad.write_text("check setup ends 4 worst 0.9 from a/Q to b/D\nworst hold 0.4\n")
+    no_hold = readback_report(tmp_path / "no_hold.txt", {"setup": 0.9})
+    no_slack = tmp_path / "no_slack.json"
+    no_slack.write_text(json.dumps({"checks": {"bench": {"items": []}}}))
+    good = readback_report(tmp_path / "good.txt", {"setup": 0.9, "hold": 0.4})
+    code, output = compare(("func", report, "func/slow", str(bad)),
+                           ("func", report, "func/slow", str(tmp_path / "none.txt")),
+                           ("func", report, "func/slow", no_hold),
+                           ("func", str(no_slack), "func/slow", good))
+    assert code == 1
+    assert "cannot read 'worst hold 0.4'" in output
+    assert "No such file or directory" in output
+    assert "times no hold check" in output
+    assert "no_slack.json has no slack items" in output
+    assert "0 slacks compared" in output and "4 failed" in output
+
+
+def test_signoff_slack_fails_on_changed_period(tmp_path):
+    code, output = constraints(tmp_path, small_sdc())
+    assert code == 0, output
+    checks = {}
+    for line in (tmp_path / "readback.txt").read_text().splitlines():
+        if line.startswith("check "):
+            checks[line.split()[1]] = float(line.split()[5])
+    report = signoff_report(tmp_path / "report.json", {f"{kind}/func/slow": value for kind, value in checks.items()},
+                            figures={f"{kind}_slack_func_slow_ns": checks[kind] for kind in ("setup", "hold")})
+    good = tmp_path / "good.txt"
+    (tmp_path / "readback.txt").rename(good)
+    code, output = compare(("func", report, "func/slow", str(good)))
+    assert code == 0, output
+
+    code, output = constraints(tmp_path, small_sdc(period="9.99"))
+    assert code == 0, output
+    code, output = compare(("func", report, "func/slow", str(tmp_path / "readback.txt")))
+    assert code == 1
+    assert "-10.0  1  FAIL" in output
+    assert "1 failed" in output
+
+
 # GDS
 def test_gds_reads_back():
     code, output = script("readback_gds.py", case("block.gds"), "--lef", case("block.lef"))
@@ -153,6 +288,18 @@ def test_manifest_lists_files_and_commit(tmp_path):
     assert text.startswith("commit ")
     assert "tree clean" in text or "tree dirty" in text
     assert "slow, 1.08 V 125 C, max RC" in text and "mode func" in text
+    assert "mode func, grade135" not in text
+
+
+def test_manifest_names_the_grade(tmp_path):
+    (tmp_path / "block.func.sdc").write_text("create_clock\n")
+    (tmp_path / "block.grade135.func.sdc").write_text("create_clock\n")
+    code, output = script("handoff_manifest.py", str(tmp_path), "--require", "block.func.sdc",
+                          "block.grade135.func.sdc")
+    assert code == 0, output
+    lines = (tmp_path / "manifest.txt").read_text().splitlines()
+    assert any(line.startswith("block.func.sdc ") and line.endswith("  mode func") for line in lines)
+    assert any(line.startswith("block.grade135.func.sdc ") and line.endswith("  mode func, grade135") for line in lines)
 
 
 def test_manifest_fails_on_missing_file(tmp_path):
