@@ -131,21 +131,43 @@ module nacre_window #(
   logic [LANES-1:0][13:0] tap_pixel;
 
   for (genvar group = 0; group < COLUMNS; group++) begin : g_group
+    localparam int USED = (9 - group + COLUMNS - 1) / COLUMNS;   // slot cycles with a tap in this group
+
+    // Each set of three lanes selects its taps with its own copy of the phase, so that the select fans out over
+    // three lanes rather than from one register across all of them.
+    for (genvar set_index = 0; set_index < 3; set_index++) begin : g_phase
+      logic [USED-1:0] tap_phase;
+
+      always_ff @(posedge phase_clk or negedge rst_pipe_n) begin
+        if (!rst_pipe_n) begin
+          tap_phase <= '0;
+        end else begin
+          tap_phase <= {tap_phase[USED-2:0], slot_start};
+        end
+      end
+
+      /* verilator lint_off SYNCASYNCNET */
+      tap_phase_copy: assert property (@(posedge clk) disable iff ((rst_pipe_n !== 1'b1) || (test_mode !== 1'b0))
+        tap_phase == phase[USED-1:0]);
+      /* verilator lint_on SYNCASYNCNET */
+    end
+
     for (genvar row = 0; row < 9; row++) begin : g_row
-      logic        valid;
-      logic [2:0]  class_value;
-      logic [13:0] pixel;
+      logic [USED-1:0] select;
+      logic            valid;
+      logic [2:0]      class_value;
+      logic [13:0]     pixel;
+
+      assign select = g_phase[row / 3].tap_phase;
 
       always_comb begin
         valid = 1'b0;
         class_value = 3'd0;
         pixel = 14'd0;
-        for (int cycle = 0; cycle < SLOT; cycle++) begin
-          if (cycle * COLUMNS + group < 9) begin
-            valid = valid | phase[cycle];
-            class_value = class_value | ({3{phase[cycle]}} & class_of(cycle * COLUMNS + group, row));
-            pixel = pixel | ({14{phase[cycle]}} & window[cycle * COLUMNS + group][row]);
-          end
+        for (int cycle = 0; cycle < USED; cycle++) begin
+          valid = valid | select[cycle];
+          class_value = class_value | ({3{select[cycle]}} & class_of(cycle * COLUMNS + group, row));
+          pixel = pixel | ({14{select[cycle]}} & window[cycle * COLUMNS + group][row]);
         end
       end
 
