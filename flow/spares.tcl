@@ -8,8 +8,10 @@ set spare_rows {
    inv_b sg13g2_inv_1 mux2 sg13g2_mux2_1 buf1 sg13g2_buf_1 buf4 sg13g2_buf_4}
 }
 
-# The count comes from the utilization budget (doc/plan.rst, Spare cells).
-set cells_per_island 1000
+# The count comes from the utilization budget (doc/plan.rst, Spare cells),
+# and never falls below the minimum for a metal-only fix in any region.
+set cells_per_island 1900
+set islands_min 17
 
 # No tie cell drives more than the library's fanout limit of eight.
 set tie_fanout 8
@@ -253,6 +255,9 @@ close $report
 set_dont_touch [get_cells $spare_cells]
 set_dont_touch [get_nets [lmap net $spare_nets {$net getName}]]
 global_connect
+if {$island < $islands_min} {
+  error "spares: $island islands placed, fewer than $islands_min"
+}
 puts [format "spares: %d islands of %d cells, %.1f um2, listed in %s" $island \
   [expr {$island * [llength [concat {*}$spare_rows]] / 2}] [expr {$spare_area / double($units)}] \
   $::env(REPORTS_DIR)/3_spares.rpt]
