@@ -11,6 +11,7 @@ place-def: place
 # CONTINUOUS INTEGRATION
 CI_DIR = $(BUILD_DIR)/ci
 SIGNOFF = signoff run signoff/nacre.toml -j 4
+SIGNOFF135 = signoff run signoff/nacre135.toml -j 4
 BENCH_CHECKS = lock,design,bench,coverage,mutants
 
 # A sign-off run passes with SIGNOFF PASS, OPEN or PARTIAL as its last line and
@@ -36,6 +37,8 @@ ci:
 	@$(call ci_step,cases,python3 tests/cases/gen_cases.py --check)
 	@$(call ci_step,bench,$(SIGNOFF) --only $(BENCH_CHECKS) --out build/signoff/ci-bench \
 	  && $(call signoff_verdict,bench,build/signoff/ci-bench))
+	@$(call ci_step,bench135,$(SIGNOFF135) --only $(BENCH_CHECKS) --out build/signoff/ci-bench135 \
+	  && $(call signoff_verdict,bench135,build/signoff/ci-bench135))
 	@$(call ci_step,place,$(MAKE) --no-print-directory place-def && python3 scripts/check_flow_logs.py $(BUILD_DIR)/logs)
 	@$(call ci_step,eq,$(MAKE) --no-print-directory eq)
 	@$(call ci_step,early,$(SIGNOFF) --early $(PLACED_DEF) --out build/signoff/ci-early \

@@ -1,7 +1,9 @@
 # SRAM ACCESS POWER
 # The bench's workload run on the RTL, with a bound monitor that prints the SRAM enables at every clock edge. The
-# script counts the accesses inside the bench's power window and prices them with the SRAM's Liberty.
-POWER_DIR = build/power
+# script counts the accesses inside the bench's power window and prices them with the SRAM's Liberty. The run takes
+# the core and pixel clocks of the design description, so GRADE=135 counts at 7.407 ns and 41.667 ns in
+# build/power135.
+POWER_DIR = build/power$(GRADE)
 POWER_MONITOR = tests/power/nacre_sram_access.sv
 POWER_RUN = +test=workload
 POWER_LOG = $(POWER_DIR)/workload.log
@@ -12,8 +14,8 @@ POWER_RUN_SECONDS = 900
 .PHONY: sram-power sram-power-build
 
 sram-power-build:
-	@test -n "$(BENCH_TOP)" -a -n "$(BENCH_RTL)" -a -n "$(BENCH_PERIOD_NS)" \
-	  || { echo "sram-power: design.json gave no bench top, RTL or clock period"; exit 1; }
+	@test -n "$(BENCH_TOP)" -a -n "$(BENCH_RTL)" -a -n "$(BENCH_PERIOD_NS)" -a -n "$(BENCH_PCLK_PERIOD_NS)" \
+	  || { echo "sram-power: $(DESIGN_JSON) is missing or gave no bench top, RTL or clock periods"; exit 1; }
 	@for file in $(SIM_MODELS) $(POWER_MONITOR) $(POWER_LIB); do \
 	  test -f $$file || { echo "sram-power: $$file is missing"; exit 1; }; \
 	done
@@ -24,9 +26,9 @@ sram-power-build:
 	  || { grep -A4 '%Error' $(POWER_DIR)/build.log | head -40; exit 1; }
 
 sram-power: sram-power-build
-	@echo "sram-power: running $(POWER_RUN)"
+	@echo "sram-power: running $(POWER_RUN) $(BENCH_CLOCK_ARGS)"
 	@status=0; timeout $(POWER_RUN_SECONDS) $(POWER_DIR)/obj/V$(BENCH_TOP) $(POWER_RUN) \
-	  +period_ns=$(BENCH_PERIOD_NS) > $(POWER_LOG) 2>&1 || status=$$?; \
+	  $(BENCH_CLOCK_ARGS) > $(POWER_LOG) 2>&1 || status=$$?; \
 	  [ $$status -eq 0 ] || { echo "sram-power: the run ended with exit $$status, see $(POWER_LOG)"; exit 1; }
 	@status=0; python3 scripts/sram_power.py $(POWER_LOG) --lib $(POWER_LIB) > $(POWER_DIR)/sram_power.txt \
 	  || status=$$?; cat $(POWER_DIR)/sram_power.txt; exit $$status
@@ -80,8 +82,11 @@ power_config = mkdir -p $(dir $(1)) && \
 .PHONY: sram-power-fast power-units power-blanking power-blanking-config power-fast power-fast-config \
   power-typical power-typical-config
 
+# A speed grade's figure goes to its own power folder, since the layout views are the first grade's.
+SRAM_FAST_DIR = $(if $(GRADE),$(POWER_DIR),$(POWER_OUT))/sram-fast
+
 sram-power-fast:
-	$(MAKE) --no-print-directory sram-power POWER_CORNER=$(FAST_SRAM_CORNER) POWER_DIR=$(POWER_OUT)/sram-fast
+	$(MAKE) --no-print-directory sram-power POWER_CORNER=$(FAST_SRAM_CORNER) POWER_DIR=$(SRAM_FAST_DIR)
 
 # Power of a sign-off run by unit of u_core, for UNITS_RUN with the configuration it ran on
 UNITS_RUN ?= $(SIGNOFF_OUT)

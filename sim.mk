@@ -1,17 +1,23 @@
 # TESTBENCH
-# Verilator builds the bench of design.json on the RTL with the kit's own cell, pad and SRAM models, and every run
-# of design.json must end with BENCH PASS.
+# Verilator builds the bench of the design description on the RTL with the kit's own cell, pad and SRAM models, and
+# every run of the description must end with BENCH PASS. GRADE picks a speed grade's description and build folders
+# (make bench GRADE=135 runs design135.json in build/sim/bench135); without it the first grade's design.json runs.
+GRADE ?=
+DESIGN_JSON ?= design$(GRADE).json
 SIM_DIR = build/sim
-BENCH_DIR ?= $(SIM_DIR)/bench
+BENCH_DIR ?= $(SIM_DIR)/bench$(GRADE)
 BENCH_THREADS = 4
 BENCH_RUN_SECONDS = 600
 
-design_field = $(shell python3 -c 'import json; d = json.load(open("design.json")); print($(1))')
+design_field = $(shell test -f $(DESIGN_JSON) \
+  && python3 -c 'import json; d = json.load(open("$(DESIGN_JSON)")); print($(1))')
 
 BENCH_TOP := $(call design_field,d["bench"]["top"])
 BENCH_FILES := $(call design_field," ".join(d["bench"]["files"]))
 BENCH_RTL := $(call design_field," ".join(d["files"]))
 BENCH_PERIOD_NS := $(call design_field,d["clocks"][0]["period_ns"])
+BENCH_PCLK_PERIOD_NS := $(call design_field,[c["period_ns"] for c in d["clocks"] if c["port"] == "vin_pclk"][0])
+BENCH_CLOCK_ARGS = +period_ns=$(BENCH_PERIOD_NS) +pclk_period_ns=$(BENCH_PCLK_PERIOD_NS)
 
 SIM_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SIM_MODELS = $(SIM_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
@@ -32,8 +38,8 @@ BENCH_RUN_FLAGS ?=
 .PHONY: bench bench-build
 
 bench-build:
-	@test -n "$(BENCH_TOP)" -a -n "$(BENCH_RTL)" -a -n "$(BENCH_PERIOD_NS)" \
-	  || { echo "bench: design.json gave no bench top, RTL or clock period"; exit 1; }
+	@test -n "$(BENCH_TOP)" -a -n "$(BENCH_RTL)" -a -n "$(BENCH_PERIOD_NS)" -a -n "$(BENCH_PCLK_PERIOD_NS)" \
+	  || { echo "bench: $(DESIGN_JSON) is missing or gave no bench top, RTL or clock periods"; exit 1; }
 	@for model in $(SIM_MODELS); do \
 	  test -f $$model || { echo "bench: kit model $$model is missing"; exit 1; }; \
 	done
@@ -47,9 +53,9 @@ bench-build:
 # Verilator's own closing lines, which begin with "- ", are not the bench's.
 bench: bench-build
 	@rm -f $(BENCH_DIR)/logs/*.log $(BENCH_DIR)/results.txt
-	@python3 -c 'import json; [print(p) for p in json.load(open("design.json"))["bench"]["plusargs"]]' \
+	@python3 -c 'import json; [print(p) for p in json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]]' \
 	  > $(BENCH_DIR)/plusargs.txt
-	@test -s $(BENCH_DIR)/plusargs.txt || { echo "bench: design.json lists no runs"; exit 1; }
+	@test -s $(BENCH_DIR)/plusargs.txt || { echo "bench: $(DESIGN_JSON) lists no runs"; exit 1; }
 	@tr '\n' '\0' < $(BENCH_DIR)/plusargs.txt | xargs -0 -P $(BENCH_THREADS) -I{} sh -c ' \
 	  name=$$(echo "$$1" | sed "s/+//g; s/ /,/g"); log=$(BENCH_DIR)/logs/$$name.log; start=$$(date +%s); \
 	  timeout $(BENCH_RUN_SECONDS) $(BENCH_DIR)/obj/V$(BENCH_TOP) $$1 $(BENCH_RUN_FLAGS) \
@@ -62,9 +68,14 @@ bench: bench-build
 	  echo "$$passed passed, $$(( total - passed )) failed"; [ $$passed -eq $$total ]
 
 # OWN CASES
-# Runs beside those of design.json, each with the figures that it must print: a frame start at the minimum blanking
-# behind a one-pixel last line, the last rows' latency at the minimum line period, and the workload with a 24 MHz
-# readout and a 135 MHz core. A case passes as a bench run does, and only if it printed every figure listed for it.
+# Runs beside those of the description, each with the figures that it must print: a frame start at the minimum
+# blanking behind a one-pixel last line, the last rows' latency at the minimum line period, and the workload with a
+# 24 MHz readout and a 135 MHz core. A case passes as a bench run does, and only if it printed every figure listed
+# for it. Every case runs at the description's core and pixel clocks unless it sets its own, so GRADE=135 runs the
+# first two at 7.407 ns and 41.667 ns.
+# At GRADE=135 short_last_line fails. Its frame at exactly the minimum blanking is taken, but the margin lies
+# beyond the case's twelve one-pixel-clock steps, so no frame is dropped and the margin is not bracketed. The probe
+# build prints the margin to the core cycle all the same.
 BENCH_CASES ?= short_last_line flush_latency workload_24mhz
 CASE_ARGS_short_last_line = +test=short_last_line
 CASE_FIGURES_short_last_line = short_end_margin_pclk_cycles short_end_margin_cycles_min
@@ -78,10 +89,12 @@ CASE_FIGURES_workload_24mhz = mpixels_per_s latency_cycles
 bench-cases: bench-build
 	@$(MAKE) --no-print-directory bench-cases-run
 
-# A case's own plusargs come before the clock period of design.json, and the first match of a plusarg is taken, so
-# a case may set its own core clock.
+# A case's own plusargs come before the clock periods of the description, and the first match of a plusarg is
+# taken, so a case may set its own clocks.
 bench-cases-run:
 	@test -x $(BENCH_DIR)/obj/V$(BENCH_TOP) || { echo "bench-cases: no bench built in $(BENCH_DIR)"; exit 1; }
+	@test -n "$(BENCH_PERIOD_NS)" -a -n "$(BENCH_PCLK_PERIOD_NS)" \
+	  || { echo "bench-cases: $(DESIGN_JSON) gave no core or pixel clock period"; exit 1; }
 	@test -n "$(strip $(BENCH_CASES))" || { echo "bench-cases: no case selected"; exit 1; }
 	@mkdir -p $(BENCH_DIR)/logs
 	@rm -f $(BENCH_DIR)/logs/case-*.log $(BENCH_DIR)/case-results.txt
@@ -94,7 +107,7 @@ bench-cases-run:
 	    printf "%-24s %4d s  failed: no plusargs or figures for this case\n" "$$name" 0 \
 	      | tee -a $(BENCH_DIR)/case-results.txt; exit 0; fi; \
 	  timeout $(BENCH_RUN_SECONDS) $(BENCH_DIR)/obj/V$(BENCH_TOP) $$args $(BENCH_RUN_FLAGS) \
-	    +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; status=$$?; last=$$(grep -v "^- " $$log | tail -n 1); \
+	    $(BENCH_CLOCK_ARGS) > $$log 2>&1; status=$$?; last=$$(grep -v "^- " $$log | tail -n 1); \
 	  missing=""; for figure in $$figures; do grep -q "^FIGURE $$figure " $$log || missing="$$missing $$figure"; done; \
 	  if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
 	    if [ -z "$$missing" ]; then result=passed; else result="failed: no figure$$missing"; fi; \
@@ -111,8 +124,14 @@ bench-cases-run:
 # The same bench with internal probes: gated clocks that must stay still in blanking, registers that must load
 # through the test clock multiplexers and open gates in scan shift, and the lost frame start's exact cycle. The
 # sign-off's benches may not look inside the design, so this build is an own check on the RTL alone. The case of the
-# one-pixel last line runs here too, and prints its frame start margin to the core cycle.
-PROBE_DIR = $(SIM_DIR)/probes
+# one-pixel last line runs here too, and prints its frame start margin to the core cycle. A grade's runs carry its
+# clocks in their names (test=smoke,period_ns=7.407,...), so the summaries are looked for under either name.
+# At GRADE=135 the overflow run fails its probe: the lost frame start no longer meets the waiting overflow end in
+# its one cycle. The bench's 30-cycle row gap that aims it was chosen at the first grade's clocks. The target stops
+# there, so the grade's case is run by
+#   make bench-cases-run GRADE=135 BENCH_DIR=build/sim/probes135 BENCH_CASES=short_last_line \
+#     CASE_FIGURES_short_last_line="short_end_margin_probe_cycles short_end_margin_pclk_cycles"
+PROBE_DIR = $(SIM_DIR)/probes$(GRADE)
 PROBE_FILES = tb/nacre_tb_pkg.sv tb/nacre_tb_sink.sv tb/nacre_tb_probes.sv tb/nacre_tb.sv
 
 .PHONY: bench-probes
@@ -121,7 +140,7 @@ bench-probes:
 	@$(MAKE) --no-print-directory bench BENCH_DIR=$(PROBE_DIR) BENCH_FILES="$(PROBE_FILES)" \
 	  BENCH_BUILD_FLAGS="+define+NACRE_TB_PROBES $(BENCH_BUILD_FLAGS)"
 	@for run in smoke overflow resets; do \
-	  grep -q 'ns] probe: ' $(PROBE_DIR)/logs/test=$$run.log \
+	  cat $(PROBE_DIR)/logs/test=$$run.log $(PROBE_DIR)/logs/test=$$run,*.log 2> /dev/null | grep -q 'ns] probe: ' \
 	    || { echo "bench-probes: the run $$run printed no probe summary"; exit 1; }; \
 	done
 	@$(MAKE) --no-print-directory bench-cases-run BENCH_DIR=$(PROBE_DIR) BENCH_CASES=short_last_line \

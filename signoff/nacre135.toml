@@ -100,9 +100,11 @@ corner = "fast_1p32V_m40C"
 # The analysis weights each SRAM access condition by the product of its
 # enables' separate duty cycles, and so charges a quarter to a thirteenth of
 # the accesses (runs/2026-12-25-sram-power.rst). HIST's access power at the
-# fast corner, counted on the workload by make sram-power-fast, is added to
-# every SRAM.
-macro_mw.RM_IHPSG13_1P_512x32_c2_bm_bist = 1.70
+# fast corner, counted on the workload at the grade's clocks by make
+# sram-power-fast GRADE=135, is added to every SRAM. The workload makes the
+# first grade's accesses in a window 1.2 times shorter, because the readout
+# sets their rate, so the figure follows the pixel clock, not the core clock.
+macro_mw.RM_IHPSG13_1P_512x32_c2_bm_bist = 2.04
 
 # STRUCTURE
 [[allow]]
