@@ -2,7 +2,9 @@ Integration notes
 =================
 
 These notes are for the board and the system around Nacre-BDE. The pin
-behaviour is specified in ``interface.rst``.
+behaviour is specified in ``interface.rst``. The chip has two speed grades,
+the first at 117.5 MHz for a 20 MHz readout and grade 135 at 135 MHz for a
+24 MHz readout. The notes hold for both unless a grade is named.
 
 Board
 -----
@@ -33,11 +35,14 @@ north, two on the south and one on the east; the I/O ring (``IOVDD``/
 core, 334.08 x 336.42 um from (360, 362.88) um, is held for the temperature
 sensor and has no cells and no routing below TopMetal1.
 
-At peak load the chip draws an estimated 63.5 mW at the fast corner, the
-corner of highest power, 12.6 mW of it in the pads, with a static drop of
-0.38% on ``VDD`` (``ir_report.rst``, release 1.1). At the typical corner
-the same load draws about 51.7 mW, and in vertical blanking about 6.8 mW.
-The views and checks that integration receives are described in ``handoff.rst``.
+At the first grade's peak load the chip draws an estimated 63.5 mW at the
+fast corner, the corner of highest power, 12.6 mW of it in the pads, with a
+static drop of 0.38% on ``VDD`` (``ir_report.rst``, release 1.1). At the
+typical corner the same load draws about 51.7 mW, and in vertical blanking
+about 6.8 mW. At grade 135 the pixel rate in the power window is about 38%
+higher, so the chip draws more. The grade's power and drop come from its
+own sign-off run and are quoted in ``ir_report.rst``, not here. The views
+and checks that integration receives are described in ``handoff.rst``.
 
 The layout carries 34 islands of spare cells for fixes in metal alone,
 named ``spare_<island>_<cell>`` in the final netlist and the hand-off's
@@ -62,25 +67,92 @@ Start-up
 Video timing
 ------------
 
-The readout IC must keep the frame limits of the specification: line starts
-at least ``W`` + 16 pixel clocks apart, ``vin_fval`` falling within 16 pixel
-clocks of the last line, and at least 150 us of vertical blanking. At
-640x512 and 50 Hz with a 20 MHz pixel clock, the lines are 38.4 us apart and
-the blanking is about 340 us, so the limits hold with margin.
+The readout IC must keep the frame limits of the specification at both
+grades: line starts at least ``W`` + 16 pixel clocks apart, ``vin_fval``
+falling within 16 pixel clocks of the last line, and at least 150 us of
+vertical blanking. At the first grade, 640x512 at 50 Hz with a 20 MHz pixel
+clock, the lines are 38.4 us apart and the blanking is about 340 us, so the
+limits hold with margin. At grade 135, 640x512 at 60 Hz with a 24 MHz pixel
+clock, the lines can be as close as the minimum spacing, 656 pixel clocks
+(27.33 us), which the grade's core clock is chosen to serve. The blanking is
+then about 2.7 ms.
 
 The 150 us minimum is tight for one frame shape. Behind a last line of one
 pixel at full width, the chip completes that line, flushes the last four
-rows and builds the tone curve before it can take the next frame start, and
-at exactly 150 us it has 14 core cycles to spare (bench case
-``short_last_line``, RTL probe build, release 1.3). That is 0.08% of the
-blanking, so ``clk`` must not run more than 0.08% below 117.5 MHz when the
-readout IC uses the minimum. With the usual blanking of several hundred
-microseconds the margin is large.
+rows and builds the tone curve before it can take the next frame start. That
+work takes a fixed number of core cycles, about 17,620, while the minimum
+blanking is fixed in time. The margin is therefore counted in core cycles
+and grows with the core clock:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - 150 us in core cycles
+     - Margin at exactly 150 us
+     - Share of the blanking
+     - Run
+   * - First, 117.5 MHz
+     - 17,625
+     - 14 core cycles
+     - 0.08%
+     - bench case ``short_last_line``, RTL probe build, release 1.3
+       (bench-cases-2)
+   * - 135, 135 MHz
+     - 20,250
+     - 2,636 core cycles
+     - 13%
+     - RTL probe build (bench-cases-135)
+
+At the first grade ``clk`` must not run more than 0.08% below 117.5 MHz when
+the readout IC uses the minimum. The case fails with ``STATUS.DROP`` at a
+core period of 8.6 ns (release 1.3). At grade 135 the blanking is not what
+limits the clock, because a 24 MHz readout needs at least 120 MHz for its
+lines, and at 120 MHz 150 us still holds 18,000 core cycles. With the usual
+blanking of several hundred microseconds the margin is large at either
+grade.
+
+The bench case ``short_last_line`` steps the blanking back at most 12 pixel
+clocks from 150 us, which cannot bracket a margin of 2,636 core cycles. At
+grade 135 it therefore reports a failure although the frame is taken whole,
+and it is listed in ``tb/pending``. The grade's margin is the probe build's
+figure.
 
 The encoder samples ``vout_*`` on the rising edge of ``vout_clk``. The output
 carries a pixel in at most one ``vout_clk`` period in four core cycles, and in
 practice one period in about 1.2 (the engine makes a pixel every five core
-cycles), so ``vout_de`` marks the valid periods.
+cycles), so ``vout_de`` marks the valid periods. At both grades the outputs
+are valid at least 15 ns before that edge into 10 pF, with ``vout_clk`` at
+34.04 ns at the first grade and 29.628 ns at grade 135.
+
+Speed grade 135
+---------------
+
+Both grades are the same layout, signed off once at each grade's clocks.
+The board, pads, supplies and start-up are the same, and only the clock
+frequencies change (``interface.rst``, Speed grades). What differs for
+integration:
+
+* The grade is signed off by ``signoff/nacre135.toml``, whose limits are in
+  ``signoff/nacre135.limits.toml``. ``make signoff`` runs only the first
+  grade's configuration, so the grade needs a sign-off run of its own.
+* The grade's mode constraints are in ``constraints/grade135/`` (``func``,
+  ``scan``, ``bist`` and ``atspeed``, with the clocks and bounds in
+  ``mission.sdc``). They repeat the first grade's exceptions with the
+  grade's clocks. The hand-off carries them as
+  ``nacre_top.grade135.<mode>.sdc`` beside the first grade's files.
+* The port budgets in nanoseconds are the first grade's, and ``rst_n``,
+  ``stat_irq`` and the clock crossings are bounded by 7.4 ns instead of
+  8.5 ns.
+* The bench runs at the grade's clocks with ``make bench GRADE=135`` and
+  ``make bench-cases GRADE=135``, which take them from ``design135.json``.
+  Two of its checks fail at the grade and are listed with their reasons in
+  ``tb/pending``: the ``short_last_line`` case above, and the probe build's
+  overflow run, whose frame start no longer meets the one cycle in which a
+  buffer overflow ends. That corner is reached at the first grade only.
+* Memory BIST takes about 0.39 ms instead of 0.44 ms. The tester applies the
+  at-speed launch and capture pulses 7.407 ns apart and loads the chains at
+  25 MHz as before (``test.rst``).
 
 Errors
 ------

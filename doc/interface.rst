@@ -10,7 +10,9 @@ reference for the testbench and the Python model in ``model/``. The RTL that
 implements it is frozen: a later change needs a reason from a report, a
 review or a failing test, and is made as an ECO.
 
-Throughout, a *core cycle* is one period of ``clk`` (8.51 ns at 117.5 MHz),
+The chip has two speed grades, which differ only in their clocks (see Speed
+grades). Throughout, a *core cycle* is one period of ``clk``, 8.51 ns at the
+first grade's 117.5 MHz and 7.407 ns at grade 135's 135 MHz,
 *C* is the number of window columns evaluated per cycle (``COLUMNS``, 2 in
 this implementation) and *S* is the number of core cycles the engine spends on
 one pixel, ceil(9/C) = 5 cycles.
@@ -30,7 +32,8 @@ All signal pins are 3.3 V pads. Inputs are sampled on rising clock edges.
    * - ``clk``
      - in
      - 
-     - core clock, 117.5 MHz (25 MHz in scan mode)
+     - core clock, 117.5 MHz at the first grade and 135 MHz at grade 135
+       (25 MHz in scan mode)
    * - ``rst_n``
      - in
      - async
@@ -42,7 +45,8 @@ All signal pins are 3.3 V pads. Inputs are sampled on rising clock edges.
    * - ``vin_pclk``
      - in
      - 
-     - pixel clock forwarded by the readout IC, 20 MHz, free running
+     - pixel clock forwarded by the readout IC, 20 MHz at the first grade and
+       24 MHz at grade 135, free running
    * - ``vin_lval``
      - in
      - ``vin_pclk``
@@ -148,8 +152,9 @@ Frame limits, which the readout IC must keep:
      - 150 us
      - 
 
-The peak load is 640x512 at 50 Hz: 640 pixels at 20 MHz in a 38.4 us line
-and about 340 us of vertical blanking.
+The first grade's peak load is 640x512 at 50 Hz, with 640 pixels at 20 MHz
+in a 38.4 us line and about 340 us of vertical blanking. Grade 135's is
+given under Speed grades.
 
 Lines that differ from the first:
 
@@ -255,7 +260,8 @@ Video output
 ``vout_clk`` is ``clk`` divided by four: high for two core cycles and low for
 two. The outputs change one core cycle after each rising edge of ``vout_clk``
 and hold for the rest of its period, so the encoder captures them on the
-next rising edge of ``vout_clk`` with about 25 ns of setup. ``vout_clk`` runs
+next rising edge of ``vout_clk`` with about 25 ns of setup at the first
+grade and 22 ns at grade 135. ``vout_clk`` runs
 from about four core cycles after ``rst_n`` rises, and only ``rst_n`` stops it.
 
 * ``vout_de`` is high in each ``vout_clk`` period that carries a pixel, and
@@ -282,10 +288,148 @@ frame, the arrival is that of ``(x, H - 1)`` plus ``y + 5 - H`` line periods,
 where the line period is the time between the last two line starts.
 
 At the engine's rate of one pixel every ``S`` core cycles the chip produces
-23.5 Mpixel/s, so it keeps up with the 20 MHz input and every output line
-follows its input line. A line's output rate, its ``W`` pixels over the time
-from its first to its last output pixel, is at least 19.9 Mpixel/s at the
-peak load.
+23.5 Mpixel/s at the first grade, so it keeps up with the 20 MHz input and
+every output line follows its input line. A line's output rate, its ``W``
+pixels over the time from its first to its last output pixel, is at least
+19.9 Mpixel/s at the first grade's peak load. Grade 135's figures are
+under Speed grades.
+
+Speed grades
+------------
+
+The first grade serves a 20 MHz readout (640x512 at 50 Hz), and grade 135
+runs the same chip faster for a 24 MHz readout (640x512 at 60 Hz). Both
+grades have the same function, pads and die, and one layout is signed off
+at each grade's clocks. Everything in this document holds at both grades
+unless a figure is given for each, and counts in core cycles are the same at
+both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - First grade
+     - Setup uncertainty
+     - Grade 135
+     - Setup uncertainty
+   * - ``clk`` in functional use, BIST and at-speed test
+     - 117.5 MHz (8.51 ns)
+     - 0.256 ns
+     - 135 MHz (7.407 ns)
+     - 0.222 ns
+   * - ``clk`` in scan shift
+     - 25 MHz (40 ns)
+     - 1.2 ns
+     - 25 MHz (40 ns)
+     - 1.2 ns
+   * - ``vin_pclk``
+     - 20 MHz (50 ns)
+     - 1.5 ns
+     - 24 MHz (41.667 ns)
+     - 1.25 ns
+   * - ``vout_clk`` (``clk``/4)
+     - 34.04 ns
+     - 1.022 ns
+     - 29.628 ns
+     - 0.889 ns
+   * - ``spi_sclk``
+     - at most 10 MHz (100 ns)
+     - 3.0 ns
+     - at most 10 MHz (100 ns)
+     - 3.0 ns
+
+Hold uncertainty is 50 ps on every clock. A 24 MHz readout must not be used
+with the first grade's core clock. At five core cycles a pixel it needs at
+least 120 MHz, and the engine makes 23.5 Mpixel/s at 117.5 MHz.
+
+Speed grade 135
+~~~~~~~~~~~~~~~
+
+The frame limits of the video input hold at grade 135 in the same units.
+The line spacing and the ``vin_fval`` fall are counted in ``vin_pclk``
+cycles, so they are shorter in time than at the first grade. The vertical
+blanking is at least 150 us, which is 3,600 ``vin_pclk`` cycles at 24 MHz
+and 20,250 core cycles at 135 MHz.
+
+The grade's peak load is 640x512 at 60 Hz. At the minimum spacing the line
+starts are 656 pixel clocks (27.33 us) apart, the 512 lines take 14.0 ms,
+and about 2.7 ms of the 16.67 ms frame is vertical blanking.
+
+Within a line the engine makes 27 Mpixel/s at 135 MHz, so it keeps up with
+the 24 MHz input. The latency limit stays at 80 core cycles, which is 593 ns
+at 135 MHz against 681 ns at 117.5 MHz. The limits and the bench's figures
+at each grade are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - First grade
+     - Grade 135
+   * - Line output rate at the peak load, limit
+     - at least 19.9 Mpixel/s
+     - at least 23.9 Mpixel/s
+   * - Line output rate, bench workload
+     - 20.044 Mpixel/s (release-build-4)
+     - 24.052 Mpixel/s (bench-135, RTL)
+   * - Latency, limit
+     - 80 core cycles
+     - 80 core cycles
+   * - Latency, bench workload
+     - 63 cycles (release-build-4)
+     - 62 cycles (bench-135, RTL)
+   * - Latency of pixel (0, ``H`` - 4) at the minimum line spacing,
+       ``W`` = 640
+     - 49.80 cycles (bench-cases-2)
+     - 50.88 cycles (bench-cases-135)
+
+The port budgets in nanoseconds are the same at both grades:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Budget
+     - Against
+   * - ``vin_data``, ``vin_lval``, ``vin_fval``
+     - valid at most 20 ns after the launching rising edge
+     - ``vin_pclk``
+   * - ``vout_data``, ``vout_de``, ``vout_lval``, ``vout_fval``
+     - valid at least 15 ns before the capturing rising edge, into 10 pF
+     - ``vout_clk``
+   * - ``spi_cs_n``, ``spi_mosi``
+     - valid at most 45 ns after the rising edge before the sampling one
+     - ``spi_sclk``
+   * - ``spi_miso``
+     - valid at least 50 ns before the capturing rising edge
+     - ``spi_sclk``
+
+The output registers load one core cycle after ``vout_clk`` rises, so the
+video outputs have three core periods to reach the encoder. After the
+encoder's 15 ns and the clock uncertainty, the chip's register, wire and pad
+are left 3 x 7.407 - 15 - 0.889 = 6.33 ns at grade 135, against 9.51 ns at
+the first grade.
+
+Other figures that change with the core clock:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - First grade
+     - Grade 135
+   * - Memory BIST run, about 52,000 core cycles
+     - 0.44 ms
+     - 0.39 ms
+   * - At-speed test, launch to capture pulse
+     - 8.51 ns
+     - 7.407 ns
+   * - Delay bound on ``rst_n``, ``stat_irq`` and the clock crossings
+     - 8.5 ns
+     - 7.4 ns
+
+In at-speed test the chains still load at 25 MHz, and only the launch and
+capture pulses follow the grade (``test.rst``).
 
 SPI register port
 -----------------
@@ -540,7 +684,7 @@ core speed: write 0 to all words ascending; ascending read 0 and write all
 ones; ascending read all ones and write 0; descending read 0 and write all
 ones; descending read all ones and write 0; read 0 over all words. A
 mismatch sets the memory's bit in ``BIST_FAIL``. A run takes about 52,000 core
-cycles (0.44 ms).
+cycles, 0.44 ms at the first grade and 0.39 ms at grade 135.
 
 The video pipeline is held in reset from ``START`` until two cycles after the
 last SRAM's BIST enable falls, the way a core reset holds it. The frame in

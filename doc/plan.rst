@@ -1114,3 +1114,343 @@ In test mode ``clk`` replaces ``vin_pclk`` and ``spi_sclk`` through the test
 clock multiplexers, and ``scan_en`` opens every gate during shift. The
 release 1.0 report, with its 1,965 ungated and 154 open registers, is kept
 in ``runs/2026-12-25-release-1.1.rst``.
+
+Speed grade 135
+---------------
+
+Readout ICs that deliver 640x512 at 60 Hz forward a 24 MHz pixel clock:
+656 pixel clocks a line at the minimum spacing, 512 lines in 14.0 ms and
+about 2.7 ms of vertical blanking in a 16.67 ms frame. At five core cycles a
+pixel the core then needs at least 120 MHz, and the 117.5 MHz grade makes
+23.5 Mpixel/s. The second speed grade runs the same chip at 135 MHz. The RTL
+function, pads, die and floorplan are those of the first grade, and one
+layout is signed off twice: by ``signoff/nacre.toml`` with the
+specification's locked limits, and by ``signoff/nacre135.toml`` (level
+``nacre135``) with the grade's own limits in
+``signoff/nacre135.limits.toml``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - First grade
+     - Grade 135
+   * - ``clk`` in ``func``, ``bist`` and ``atspeed``
+     - 8.51 ns, setup uncertainty 0.256 ns
+     - 7.407 ns, 0.222 ns
+   * - ``clk`` in ``scan``
+     - 40 ns, 1.2 ns
+     - 40 ns, 1.2 ns
+   * - ``vin_pclk``
+     - 50 ns, 1.5 ns
+     - 41.667 ns, 1.25 ns
+   * - ``spi_sclk``
+     - 100 ns, 3.0 ns
+     - 100 ns, 3.0 ns
+   * - ``vout_clk`` (``clk``/4)
+     - 34.04 ns, 1.022 ns
+     - 29.628 ns, 0.889 ns
+
+Hold uncertainty is 50 ps in every mode. The port budgets are the first
+grade's in nanoseconds, and crossings, ``rst_n`` and ``stat_irq`` are
+bounded by one core period, 7.4 ns. The grade's mode constraints are in
+``constraints/grade135``. They repeat the first grade's exceptions with the
+grade's clocks, and add one bound: the scan chain links a pixel-domain
+register to an SPI register through a lockup latch, a path that only shift
+uses, where ``test_mode`` puts both domains on ``clk``. With periods of
+41.667 ns and 100 ns the timer finds no common period and would judge the
+link in ``func`` against an arbitrary pair of edges, so there it is bounded
+like the other crossings. The scan mode times the link with setup and hold
+at 40 ns as before.
+
+The layout is closed at the grade's constraints, which are the tighter of
+the two in every mode. Setup at the first grade then follows, since every
+clock period and bound there is longer and the exceptions are the same, but
+for the lockup link above, which the first grade times edge to edge at 50 ns
+and 100 ns. Hold
+does not depend on the period except where a multicycle sets it, and the
+multicycles of the video output and of the at-speed ports count whole
+periods in both grades, so hold is judged again by each grade's own
+sign-off.
+
+Path budgets
+~~~~~~~~~~~~
+
+The budgets below come from two readings. The first times release 1.3's
+routed layout with the grade's constraints and sign-off's extraction (run
+g135-on-13). The second is a trial placement at the grade, with the clock
+tree, the SRAM clock spine, the phase copies below and the repair, timed with
+placement parasitics (run trial-c). Both are at the slow corner in ``func``;
+``bist`` and ``atspeed`` read the same worst paths but for the BIST ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path class
+     - 1.3 layout at the grade (ns)
+     - Trial placement (ns)
+     - Budget and remedy
+   * - SRAM read, worst macro
+     - +0.104 (LB6, lead 0.71 ns)
+     - +0.777 (LB0, lead 1.23 ns)
+     - clock lead of 1.0 ns or more at every macro
+   * - Lane path from the window phase
+     - -0.126 (5 ends)
+     - not critical
+     - one phase copy per three lanes
+   * - Window sums and products
+     - +0.298
+     - +0.421
+     - repair
+   * - Divider
+     - +0.276
+     - +0.556
+     - repair
+   * - Tone and histogram
+     - +0.452
+     - +0.584
+     - repair
+   * - Detail path
+     - +0.298
+     - +0.467
+     - repair
+   * - Line buffer
+     - +0.629
+     - +1.290
+     - none
+   * - BIST
+     - +0.842
+     - +1.374
+     - none
+   * - ``rst_n`` (7.4 ns bound)
+     - +0.017
+     - +0.395
+     - see below
+   * - ``stat_irq`` (7.4 ns bound)
+     - +1.240
+     - +1.540
+     - none
+   * - Crossings into ``clk`` (7.4 ns bound)
+     - +2.300
+     - +1.833
+     - none
+   * - Crossings out of ``clk`` (7.4 ns bound)
+     - +6.327
+     - +6.107
+     - none
+   * - Video out
+     - +6.327
+     - +6.051
+     - none
+   * - Video in
+     - +16.789
+     - +17.302
+     - none
+   * - SPI port
+     - +38.728
+     - +39.445
+     - none
+
+The flow reads the same layout about 0.24 ns worse than sign-off. Most of
+that difference is the standard-cell Liberty: the flow and the hand-off
+views use the kit's library files, and sign-off the flow platform's older
+copy. The kit's are the slower of the two, so the flow keeps them as a
+margin.
+
+SRAM reads
+~~~~~~~~~~
+
+An SRAM's clock-to-output at the slow corner is 6.4 to 6.7 ns in the kit's
+Liberty, so at 7.407 ns a read leaves about 0.15 ns before the clock lead,
+the test multiplexer, the wire and the capture register's setup. The read
+closes only if every macro is clocked well ahead of the registers. The
+macro inputs can pay for it: their worst slack at the grade was 2.5 ns in
+the trial.
+
+The tree builder's early nets run from the clock pad in the south to the
+middle of the core, and from them no tap reached the far SRAMs early
+enough: the first trial tapped six macros with leads of 0.80 to 0.94 ns.
+The clock structure therefore has two parts ahead of the tap buffers:
+
+* A spine of ``sg13g2_buf_16`` repeaters runs from the clock root straight
+  up from the pad, with a node at the height of each channel of facing SRAM
+  clock pins, and a rib of repeaters, 450 um apart at most, from the node
+  into each channel off the spine.
+* Two ``sg13g2_buf_4`` cells between the clock root and the tree's first
+  buffer delay the register tree by about 0.25 ns. The registers' port
+  paths have the room: video out keeps 6.05 ns, and ``rst_n``, ``stat_irq``
+  and the crossings are bounded without clock latency.
+
+Each SRAM then gets its own tap buffer from the spine or tree net that
+brings it nearest 1.2 ns ahead of the registers' mean latency. The tree step
+fails if any macro comes out below 1.0 ns (``make sram-lead-selftest`` runs
+the check with a minimum of 3.0 ns, which must fail).
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - Lead (ns)
+     - Read slack (ns)
+     - Input slack (ns)
+   * - HIST
+     - 1.226
+     - 0.976
+     - 2.469
+   * - LB0
+     - 1.225
+     - 0.777
+     - 3.100
+   * - LB1
+     - 1.226
+     - 0.828
+     - 3.373
+   * - LB2
+     - 1.199
+     - 0.946
+     - 3.094
+   * - LB3
+     - 1.147
+     - 0.924
+     - 3.120
+   * - LB4
+     - 1.292
+     - 0.814
+     - 3.843
+   * - LB5
+     - 1.265
+     - 0.889
+     - 3.915
+   * - LB6
+     - 1.293
+     - 0.890
+     - 3.036
+   * - LB7
+     - 1.243
+     - 0.826
+     - 3.076
+   * - LUT
+     - 1.280
+     - 0.973
+     - 2.622
+
+The figures are trial-c's after the tree and repair. Sign-off's figures for
+the final layout are in the release record.
+
+Lane path
+~~~~~~~~~
+
+Release 1.3's worst path at the grade ran from the window's phase register
+through the tap multiplexers, the subtraction and the range saturation into
+a lane's range index. Of its 6.4 ns, 0.95 ns was the buffer tree that spreads
+one phase bit over 18 lanes (324 loads), and another 1.3 ns was one weak
+gate driving a long wire into the multiplexer. Each set of three lanes now
+selects its taps with its own copy of the phase (five bits in the first
+column group, four in the second), 27 registers in all. Synthesis keeps
+equal registers, and the synthesized netlist has 4,744 registers against
+4,717. An assertion checks that every copy equals the phase outside test
+mode, where the chains load them apart. The latency and the
+histogram's read-modify-write are unchanged.
+
+Two trial placements at the grade, one with the single phase register
+(trial-a) and one with the copies (trial-c), both closed after the tree
+with placement parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Failing ends before repair
+     - Worst slack after repair (ns)
+     - Cells resized
+     - Buffers inserted
+     - Cell area after repair (um2)
+   * - One phase register (trial-a)
+     - 57
+     - +0.077
+     - 4,525
+     - 1,062
+     - 683,813
+   * - Phase copies (trial-c)
+     - 30
+     - +0.070
+     - 3,642
+     - 686
+     - 687,097
+
+The copies cost 1,752 um2 of registers and spared 3,214 um2 of repair
+buffers, and the lane cones leave the list of critical paths. A copy per
+lane was tried too (81 registers): it cost 7,800 um2 more than trial-a. The
+rest of the difference between the two trials is the clock tree and hold
+buffers, which vary from run to run by about as much, so the area argument
+is not decided by these trials. The copies are kept because they remove the
+cause rather than repair 18 cones, at about 0.06 points of utilization.
+
+Bounded paths
+~~~~~~~~~~~~~
+
+``rst_n`` took 7.38 ns of its 7.4 ns on release 1.3's layout at the slow
+corner: the input pad 1.28 ns with the board's 1 ns transition, 1.76 ns of
+delay cells that hold repair added for the scan mode's removal checks,
+0.90 ns of buffers and the gate that joins ``rst_n`` with the synchronizer's
+output, a tree of 15 stages to about 800 asynchronous resets and clock gate
+enables, 3.25 ns, and the worst gate's setup, 0.19 ns. The budget at the
+grade is 1.3 ns for the pad, 1.8 ns for hold delay, 0.9 ns to the gate,
+3.0 ns for the tree and 0.2 ns for setup, 7.2 ns in all. The flow now
+repairs every mode against the 7.4 ns bound, and the trial placement kept
+0.40 ns. The register tree's 0.25 ns of delay raises the scan mode's
+removal requirement by as much, so the routed layout is judged on both the
+bound at slow and removal at fast. Assertion reaches every reset directly,
+and release comes from each domain's synchronizer, which ``rst_n`` holds in
+reset, so the bound matters for assertion within one period and
+synchronizers near the pad would not shorten the path.
+
+``stat_irq`` (register, wire and 16 mA pad) measured 6.16 ns and keeps
+1.2 ns. The crossings into ``clk`` measured 5.1 ns at most and keep 1.8 ns;
+those out of it keep 6 ns.
+
+Video output
+~~~~~~~~~~~~
+
+The output registers load one core cycle after ``vout_clk`` rises, so a
+video output has three core periods: 3 x 7.407 - 15 - 0.889 = 6.33 ns for
+register, wire and pad, against 9.51 ns at the first grade. ``vout_clk``
+leaves through the same kind of 16 mA pad, so the data's own pad delay is
+matched by the clock's, and the worst output keeps 6.05 ns in the trial.
+
+Throughput, latency and blanking
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The minimum line period at 24 MHz is 3,690 core cycles against about 3,220
+of work a line, and within a line the engine makes 27 Mpixel/s. The
+workload at the grade's clocks gives 24.052 Mpixel/s (goal 23.9) and a
+latency of 62 core cycles (goal 80). The last row's latency at the minimum
+line spacing is 50.88 cycles. After a one-pixel last line, 150 us of
+blanking is 20,250 core cycles against about 17,620 for the flush and the
+curve build, and the probe build measures 2,636 cycles of margin, against 14
+at the first grade.
+
+Power and utilization
+~~~~~~~~~~~~~~~~~~~~~
+
+A 60 Hz readout at the minimum line spacing has lines 27.33 us long
+against 38.4 us at 50 Hz, a pixel rate 40% higher. The bench's workload
+keeps its lines in pixel clocks, so at the grade's clocks its power window
+is 1.2 times shorter (314,669 ns against 377,600 ns) and every rate in it
+rises by 20%, the clocked parts by 15%. Sign-off's power is that of the
+workload, and the SRAM figure given to the grade's sign-off is counted on
+it: HIST makes the same 6,391 reads and 6,391 writes, 2.04 mW at the fast
+corner against 1.70 mW. A real 60 Hz readout would draw about 17% more in
+the SRAMs and the pixel path than the workload shows. Drop and current
+density are quoted from the grade's own sign-off run in
+``doc/ir_report.rst`` and ``doc/current_density.rst``.
+
+Utilization is the area of the standard cells and the SRAMs, fill and
+decap aside, over the core's 2,789,234 um2, so a point is 27,892 um2.
+Release 1.3 ended at 53.3%. The die is fixed, and the grade's repair and
+the phase copies added about 10,800 um2 (0.39 points) at the tree over
+release 1.3's layout. Repair has no other allowance: the spare islands go
+from one for every 1,000 placed cells to one for every 1,900, from 34
+islands to 24 on the layout, which returns 2,360 um2. The flow stops below
+17 islands, the floor set for this release. The final figure is judged by
+the floorplan check at 53.0 +- 0.5.
