@@ -1,6 +1,6 @@
 # SCAN PATTERN SIMULATION
-PATTERN_SIM_DIR = build/pattern_sim
-PATTERN_FILE ?= build/atpg/patterns.txt
+PATTERN_SIM_DIR ?= build/pattern_sim
+PATTERN_FILE ?= $(ATPG_DIR)/patterns.txt
 PATTERN_NETLIST = $(RESULTS)/6_final.v
 PATTERN_CHAINS = $(RESULTS)/scan_chains.txt
 PATTERN_FIRST ?= 32
@@ -8,7 +8,7 @@ PATTERN_RANDOM ?= 32
 PATTERN_SEED ?= 1
 PATTERN_THREADS = 4
 PATTERN_RUN_SECONDS = 900
-PATTERN_SITES ?= build/atpg/detected_sites.txt
+PATTERN_SITES ?= $(ATPG_DIR)/detected_sites.txt
 PATTERN_FAULT_NET ?=
 PATTERN_FAULT_VALUE ?=
 PATTERN_FAULT_PATTERN ?=
@@ -132,24 +132,28 @@ pattern-sim-selftest:
 
 # AT-SPEED PATTERNS
 # Transition patterns, launch on capture, through the same bench. Each run gets a folder named after its delays:
-# atspeed/zero, atspeed/slow (nacre_slow.sdf) or atspeed/fast (nacre_fast.sdf).
-PATTERN_ATSPEED_FILE ?= build/atpg/transition/patterns.txt
-PATTERN_ATSPEED_SITES ?= build/atpg/transition/detected_sites.txt
-PATTERN_ATSPEED_DIR ?= $(PATTERN_SIM_DIR)/atspeed
+# atspeed/zero, atspeed/slow (nacre_slow.sdf) or atspeed/fast (nacre_fast.sdf), under atspeed/grade135 for
+# ATSPEED_GRADE=135. The launch and capture pulses are one clk period of the grade's at-speed constraints apart.
+PATTERN_ATSPEED_FILE ?= $(ATPG_TRANSITION_DIR)/patterns.txt
+PATTERN_ATSPEED_SITES ?= $(ATPG_TRANSITION_DIR)/detected_sites.txt
+PATTERN_ATSPEED_DIR ?= $(PATTERN_SIM_DIR)/atspeed$(ATSPEED_GRADE_FOLDER)
+PATTERN_ATSPEED_PLUSARGS = +launch_capture_ps=$(ATSPEED_PERIOD_PS)
+PATTERN_ATSPEED_SPACING = $(if $(ATSPEED_PERIOD_PS),$(shell awk 'BEGIN { printf "%.3f", $(ATSPEED_PERIOD_PS) / 1000 }'))
 PATTERN_ATSPEED_DELAYS = $(if $(PATTERN_SDF),$(patsubst nacre_%,%,$(basename $(notdir $(PATTERN_SDF)))),zero)
 PATTERN_ATSPEED_RUN = $(PATTERN_ATSPEED_DIR)/$(PATTERN_ATSPEED_DELAYS)
 
-pattern_atspeed_inputs = $(pattern_inputs); \
+pattern_atspeed_inputs = $(pattern_inputs); $(call atspeed_grade,pattern-sim-atspeed); \
   test -f $(PATTERN_ATSPEED_FILE) || { echo "pattern-sim-atspeed: $(PATTERN_ATSPEED_FILE) is missing"; exit 1; }
 
 pattern_atspeed_passed = $(call pattern_passed,$(1)) && grep -qE '^patterns [0-9]+, bits compared [1-9][0-9]*, $\
-  mismatches 0, launch and capture pairs [1-9][0-9]*, tester rule violations 0,' $(1)/sim.log
+  mismatches 0, launch and capture pairs [1-9][0-9]*, tester rule violations 0,' $(1)/sim.log \
+  && grep -qE '^patterns: [0-9]+ at speed, launch to capture $(PATTERN_ATSPEED_SPACING) ns,' $(1)/sim.log
 
 .PHONY: pattern-sim-atspeed pattern-sim-atspeed-delay pattern-sim-atspeed-selftest
 
 pattern-sim-atspeed:
 	@$(pattern_atspeed_inputs)
-	@$(call pattern_run,$(PATTERN_ATSPEED_RUN),$(PATTERN_ATSPEED_FILE),,); \
+	@$(call pattern_run,$(PATTERN_ATSPEED_RUN),$(PATTERN_ATSPEED_FILE),,$(PATTERN_ATSPEED_PLUSARGS)); \
 	if $(call pattern_atspeed_passed,$(PATTERN_ATSPEED_RUN)); then echo "pattern-sim-atspeed: passed"; \
 	else echo "pattern-sim-atspeed: failed"; exit 1; fi
 
@@ -159,7 +163,8 @@ pattern-sim-atspeed:
 # path's margin in the simulation (the slack without derates and uncertainty, plus the capture setup, which the
 # cell models do not apply) and by the spread to the fastest path through the site. Of the sites whose detecting
 # pattern is in the subset, static timing takes the one with the smallest sum. The unchanged subset must pass first.
-PATTERN_DELAY_SDF ?= build/pattern_sim/sdf/nacre_slow.sdf
+# The slack is taken with the grade's at-speed constraints, at whose period the bench launches and captures.
+PATTERN_DELAY_SDF ?= $(PATTERN_SIM_DIR)/sdf/nacre_slow.sdf
 PATTERN_DELAY_SITE ?=
 PATTERN_DELAY_EXTRA ?= 0.2
 PATTERN_DELAY_DIR = $(PATTERN_ATSPEED_DIR)/delay
@@ -175,19 +180,21 @@ pattern-sim-atspeed-delay:
 	@for file in $(PATTERN_DELAY_SDF) $(PATTERN_DELAY_LIBS) $(PATTERN_DELAY_SPEF) $(PATTERN_ATSPEED_SITES); do \
 	  test -f $$file || { echo "pattern-sim-atspeed-delay: $$file is missing"; exit 1; }; \
 	done
-	@$(call pattern_run,$(PATTERN_DELAY_DIR)/reference,$(PATTERN_ATSPEED_FILE),,,$(PATTERN_DELAY_SDF)); \
+	@$(call pattern_run,$(PATTERN_DELAY_DIR)/reference,$(PATTERN_ATSPEED_FILE),,$(PATTERN_ATSPEED_PLUSARGS),$\
+	  $(PATTERN_DELAY_SDF)); \
 	$(call pattern_atspeed_passed,$(PATTERN_DELAY_DIR)/reference) \
 	  || { echo "pattern-sim-atspeed-delay: failed, the subset does not pass with $(PATTERN_DELAY_SDF)"; exit 1; }
 	@python3 tests/atpg/slow_cell.py sites $(PATTERN_ATSPEED_SITES) $(PATTERN_DELAY_DIR)/reference/subset.txt \
 	  $(PATTERN_DELAY_DIR)/sites.txt $(if $(PATTERN_DELAY_SITE),--site '$(PATTERN_DELAY_SITE)')
 	@DELAY_LIBS="$(PATTERN_DELAY_LIBS)" DELAY_NETLIST=$(PATTERN_NETLIST) DELAY_SPEF=$(PATTERN_DELAY_SPEF) \
-	  DELAY_SDC=constraints/atspeed.sdc DELAY_SITES=$(PATTERN_DELAY_DIR)/sites.txt \
+	  DELAY_SDC=$(ATSPEED_SDC) DELAY_SITES=$(PATTERN_DELAY_DIR)/sites.txt \
 	  DELAY_REPORT=$(PATTERN_DELAY_DIR)/path.txt sta -no_init -no_splash -exit tests/atpg/delay_path.tcl \
 	  > $(PATTERN_DELAY_DIR)/sta.log 2>&1 || { tail -20 $(PATTERN_DELAY_DIR)/sta.log; exit 1; }
 	@python3 tests/atpg/slow_cell.py edit $(PATTERN_DELAY_DIR)/path.txt $(PATTERN_DELAY_SDF) \
 	  $(PATTERN_DELAY_DIR)/delayed.sdf --extra $(PATTERN_DELAY_EXTRA) > $(PATTERN_DELAY_DIR)/cell.txt 2>&1; \
 	  status=$$?; cat $(PATTERN_DELAY_DIR)/cell.txt; exit $$status
-	@$(call pattern_run,$(PATTERN_DELAY_DIR)/delayed,$(PATTERN_ATSPEED_FILE),,,$(PATTERN_DELAY_DIR)/delayed.sdf); \
+	@$(call pattern_run,$(PATTERN_DELAY_DIR)/delayed,$(PATTERN_ATSPEED_FILE),,$(PATTERN_ATSPEED_PLUSARGS),$\
+	  $(PATTERN_DELAY_DIR)/delayed.sdf); \
 	detecting=$$(sed -n 's/^site: .*, detected by pattern \([0-9][0-9]*\)$$/\1/p' $(PATTERN_DELAY_DIR)/cell.txt); \
 	failing=$$(grep -cE '^pattern [0-9]+ atspeed: [1-9]' $(PATTERN_DELAY_DIR)/delayed/sim.log); \
 	if ! { $(call pattern_failed,$(PATTERN_DELAY_DIR)/delayed); }; then \
@@ -203,13 +210,18 @@ pattern-sim-atspeed-delay:
 # The checker must refuse a file with one at-speed rule broken. A small subset must pass as it is and fail on each
 # tester rule broken once with no mismatch: the forces 20 ns before the launch, and the unload started right after
 # the capture. The targets must also fail, never pass, on a missing file, a simulator stopped by the time-out, a
-# simulation that ends before its verdict, and a log without its verdict line.
+# bench given no launch-to-capture spacing, a simulation that ends before its verdict, and a log without its verdict
+# line.
 PATTERN_ATSPEED_SELFTEST_DIR = $(PATTERN_ATSPEED_DIR)/selftest
 PATTERN_ATSPEED_SELFTEST_SIZE = PATTERN_FIRST=4 PATTERN_RANDOM=4
 PATTERN_ATSPEED_SELFTEST_SUBSET = --first 4 --random 4
+# The early unload's first strobe comes 39 ns after the launch edge, and the capture pulse ends one period and half
+# a period (rounded down to the picosecond) after it: 26.235 ns at 8.51 ns.
+PATTERN_EARLY_UNLOAD_NS = $(if $(ATSPEED_PERIOD_PS),$(shell awk -v period=$(ATSPEED_PERIOD_PS) $\
+  'BEGIN { printf "%.3f", (39000 - period - int(period / 2)) / 1000 }'))
 PATTERN_RULE_LINE.late_force = tester rule at [0-9.]+ ns: an input changed 20\.000 ns before the launch
-PATTERN_RULE_LINE.early_unload = tester rule at [0-9.]+ ns: chain [0-9]+ position [0-9]+ compared 26\.235 ns after $\
-  the capture pulse
+PATTERN_RULE_LINE.early_unload = tester rule at [0-9.]+ ns: chain [0-9]+ position [0-9]+ compared $\
+  $(subst .,\.,$(PATTERN_EARLY_UNLOAD_NS)) ns after the capture pulse
 
 pattern_rule_fired = [ $$status -ne 0 ] && [ $$status -ne 124 ] && grep -qx 'PATTERNS FAIL' $(1)/sim.log \
   && grep -qxE '$(PATTERN_RULE_LINE.$(2))' $(1)/sim.log \
@@ -256,24 +268,25 @@ pattern-sim-atspeed-selftest:
 	@rm -rf $(PATTERN_ATSPEED_SELFTEST_DIR) && mkdir -p $(PATTERN_ATSPEED_SELFTEST_DIR)
 	@$(foreach case,$(PATTERN_BROKEN_CASES),$(call pattern_broken_file,$(case));)
 	@$(call pattern_run,$(PATTERN_ATSPEED_SELFTEST_DIR)/clean,$(PATTERN_ATSPEED_FILE),$\
-	  $(PATTERN_ATSPEED_SELFTEST_SUBSET),); \
+	  $(PATTERN_ATSPEED_SELFTEST_SUBSET),$(PATTERN_ATSPEED_PLUSARGS)); \
 	$(call pattern_atspeed_passed,$(PATTERN_ATSPEED_SELFTEST_DIR)/clean) \
 	  || { echo "pattern-sim-atspeed-selftest: failed, the subset does not pass as it is"; exit 1; }
 	@$(call pattern_run,$(PATTERN_ATSPEED_SELFTEST_DIR)/late_force,$(PATTERN_ATSPEED_FILE),$\
-	  $(PATTERN_ATSPEED_SELFTEST_SUBSET),+tester_rule_break=late_force); \
+	  $(PATTERN_ATSPEED_SELFTEST_SUBSET),$(PATTERN_ATSPEED_PLUSARGS) +tester_rule_break=late_force); \
 	if $(call pattern_rule_fired,$(PATTERN_ATSPEED_SELFTEST_DIR)/late_force,late_force); then \
 	  echo "pattern-sim-atspeed-selftest: an input change 20 ns before the launch failed the run, as it must"; \
 	else echo "pattern-sim-atspeed-selftest: failed, the late input change was not caught alone"; exit 1; fi
 	@$(call pattern_run,$(PATTERN_ATSPEED_SELFTEST_DIR)/early_unload,$(PATTERN_ATSPEED_FILE),$\
-	  $(PATTERN_ATSPEED_SELFTEST_SUBSET),+tester_rule_break=early_unload); \
+	  $(PATTERN_ATSPEED_SELFTEST_SUBSET),$(PATTERN_ATSPEED_PLUSARGS) +tester_rule_break=early_unload); \
 	if $(call pattern_rule_fired,$(PATTERN_ATSPEED_SELFTEST_DIR)/early_unload,early_unload); then \
-	  echo "pattern-sim-atspeed-selftest: a compare 26 ns after the capture failed the run, as it must"; \
+	  echo "pattern-sim-atspeed-selftest: a compare $(PATTERN_EARLY_UNLOAD_NS) ns after the capture failed the run"; \
 	else echo "pattern-sim-atspeed-selftest: failed, the early compare was not caught alone"; exit 1; fi
 	@$(call pattern_must_fail,missing_file,pattern-sim-atspeed \
 	  PATTERN_ATSPEED_FILE=$(PATTERN_ATSPEED_SELFTEST_DIR)/missing.txt,missing.txt is missing)
 	@$(call pattern_must_fail,missing_sdf,pattern-sim-atspeed-delay \
 	  PATTERN_DELAY_SDF=$(PATTERN_ATSPEED_SELFTEST_DIR)/missing.sdf,missing.sdf is missing)
 	@$(call pattern_must_fail,time_out,pattern-sim-atspeed PATTERN_RUN_SECONDS=2,was stopped after 2 s)
+	@$(call pattern_must_fail,no_spacing,pattern-sim-atspeed PATTERN_ATSPEED_PLUSARGS=,need \+launch_capture_ps)
 	@$(call pattern_must_fail,no_verdict,pattern-sim-atspeed PATTERN_SIM_OPTIONS='-timeout 1000000',$\
 	  pattern-sim-atspeed: failed)
 	@test -f $(PATTERN_ATSPEED_SELFTEST_DIR)/no_verdict/zero/sim.log \
