@@ -1,5 +1,5 @@
 # STUCK-AT PATTERNS
-ATPG_DIR = build/atpg
+ATPG_DIR ?= build/atpg
 ATPG_NETLIST ?= $(RESULTS)/6_final.v
 ATPG_CHAINS ?= $(RESULTS)/scan_chains.txt
 ATPG_THREADS = 4
@@ -40,7 +40,7 @@ atpg-target:
 # the sign-off run's extracted parasitics, lets it run with them:
 #   make pattern-sdf PATTERN_SDF_CORNER=fast && make pattern-sim PATTERN_SDF=build/pattern_sim/sdf/nacre_fast.sdf
 PATTERN_SDF_CORNER ?= slow
-PATTERN_SDF_FILE = build/pattern_sim/sdf/nacre_$(PATTERN_SDF_CORNER).sdf
+PATTERN_SDF_FILE = $(PATTERN_SIM_DIR)/sdf/nacre_$(PATTERN_SDF_CORNER).sdf
 PATTERN_SDF_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 PATTERN_SDF_NAMES.slow = slow_1p08V_125C slow_1p08V_3p0V_125C slow_1p08V_125C
 PATTERN_SDF_NAMES.fast = fast_1p32V_m40C fast_1p32V_3p6V_m40C fast_1p32V_m55C
@@ -96,13 +96,26 @@ atpg-transition-selftest: $(ATPG_FAULTSIM)
 	  --faults $(ATPG_TRANSITION_DIR)/faults.txt.gz --faultsim $(ATPG_FAULTSIM) --work $(ATPG_TRANSITION_DIR)/selftest \
 	  $(if $(ATPG_TRANSITION_SITE),--site '$(value ATPG_TRANSITION_SITE)')
 
+# The target binds on the headline test coverage, uncollapsed with the spares excluded, where the held and no-launch
+# faults count against it except on the scan path. The strict figure, with those pins counted as well, is printed
+# beside it.
 ATPG_TRANSITION_COVERAGE_MIN = 85
+ATPG_FIGURE = ([0-9.]+)% \([0-9]+/[0-9]+\)
 
 atpg-transition-target:
-	@line=$$(grep -E '^ +uncollapsed +spares excluded +fault coverage' $(ATPG_TRANSITION_DIR)/report.txt) \
-	  || { echo "atpg-transition-target: $(ATPG_TRANSITION_DIR)/report.txt has no test coverage line"; exit 1; }; \
-	coverage=$$(echo "$$line" | sed -nE 's/.*test coverage +([0-9.]+)%.*/\1/p'); \
+	@report=$(ATPG_TRANSITION_DIR)/report.txt; \
+	line=$$(grep -E '^ +uncollapsed +spares excluded +fault coverage' $$report) \
+	  || { echo "atpg-transition-target: $$report has no test coverage line"; exit 1; }; \
+	strict_line=$$(grep -E '^ +uncollapsed +spares excluded +strict test coverage' $$report) \
+	  || { echo "atpg-transition-target: $$report has no strict test coverage line"; exit 1; }; \
+	coverage=$$(echo "$$line" | sed -nE 's|^.* fault coverage +$(ATPG_FIGURE) +test coverage +$(ATPG_FIGURE)$$|\2|p'); \
 	test -n "$$coverage" || { echo "atpg-transition-target: unparsed line: $$line"; exit 1; }; \
+	strict=$$(echo "$$strict_line" | sed -nE 's|^.* strict test coverage +$(ATPG_FIGURE)$$|\1|p'); \
+	test -n "$$strict" || { echo "atpg-transition-target: unparsed line: $$strict_line"; exit 1; }; \
 	if awk -v c=$$coverage -v m=$(ATPG_TRANSITION_COVERAGE_MIN) 'BEGIN { exit !(c >= m) }'; then \
-	  echo "atpg-transition-target: test coverage $$coverage% (at least $(ATPG_TRANSITION_COVERAGE_MIN)%)"; \
-	else echo "atpg-transition-target: test coverage $$coverage%, below $(ATPG_TRANSITION_COVERAGE_MIN)%"; exit 1; fi
+	  echo "atpg-transition-target: test coverage $$coverage% (at least $(ATPG_TRANSITION_COVERAGE_MIN)%)," \
+	    "strict $$strict%"; \
+	else \
+	  echo "atpg-transition-target: test coverage $$coverage%, below $(ATPG_TRANSITION_COVERAGE_MIN)%, strict $$strict%"; \
+	  exit 1; \
+	fi

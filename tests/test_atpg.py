@@ -1,5 +1,6 @@
 import gzip
 import os
+import re
 import subprocess
 import sys
 
@@ -372,3 +373,127 @@ def test_transition_detected_sites_name_nets(transitions):
     for net, kind, site, pattern, pattern_kind in lines:
         assert kind in ("str", "stf") and pattern_kind == "atspeed" and int(pattern) >= 0
         assert classes[f"{site} {kind}"] == "detected"
+
+
+# COVERAGE CONVENTION
+
+def report_figures(text, label, name):
+    pattern = rf"^ +{label} +spares excluded +.*\b{name} +([0-9.]+)% \((\d+)/(\d+)\)"
+    match = re.search(pattern, text, re.M)
+    assert match, name
+    return float(match[1]), int(match[2]), int(match[3])
+
+
+def test_transition_coverage_leaves_out_scan_path_by_name(transitions):
+    out, classes = transitions["launch"]
+    text = open(os.path.join(out, "report.txt")).read()
+    _, detected, testable = report_figures(text, "uncollapsed", "test coverage")
+    _, strict_detected, strict = report_figures(text, "uncollapsed", "strict test coverage")
+    assert detected == strict_detected == sum(name == "detected" for name in classes.values())
+
+    # Strict: only the tied, unused, redundant and spare faults leave.
+    counted = [fault for fault, name in classes.items() if name not in ("tied", "unused", "redundant", "spare")]
+    assert strict == len(counted)
+
+    # Headline: the held and no-launch faults of the scan pins leave as well. The case has no scan-only buffers.
+    scan_path = [fault for fault in counted if classes[fault] in ("held", "no_launch")
+                 and (fault.split()[0].endswith(("/SCD", "/SCE")) or fault.startswith("pad_scan_en/p2c "))]
+    assert "in_a/SCE str" in scan_path
+    assert testable == strict - len(scan_path)
+
+    table = text.split("\nScan-path pins ")[1].split("\n\n")[0].splitlines()
+    assert table[1].split()[-2:] == ["left", "out"]
+    scan_pins = sum(fault.split()[0].endswith(("/SCD", "/SCE")) or fault.startswith("pad_scan_en/p2c ")
+                    for fault in classes)
+    every = [line.split() for line in table if line.startswith("  all ")][0]
+    assert every[:2] == ["all", str(scan_pins)] and every[-1] == str(len(scan_path))
+
+
+def test_scan_path_pins_follow_the_netlist():
+    import model as gate_model
+    import scan_path
+
+    # (instance, cell, {pin: (net, output)})
+    cells = [
+        ("pad_scan_en", "sg13g2_IOPadIn", {"p2c": ("se", True)}),
+        ("se_inv", "sg13g2_inv_1", {"A": ("se", False), "Y": ("se_n", True)}),
+        ("se_buf", "sg13g2_buf_1", {"A": ("se_n", False), "X": ("se_buffered", True)}),
+        ("first", "sg13g2_sdfrbpq_1", {"SCD": ("scan_in", False), "SCE": ("se", False), "D": ("d0", False),
+                                       "CLK": ("clk", False), "Q": ("q0", True)}),
+        ("hold_fix", "sg13g2_dlygate4sd3_1", {"A": ("q0", False), "X": ("q0_late", True)}),
+        ("lockup", "sg13g2_dllrq_1", {"D": ("q0_late", False), "GATE_N": ("clk", False), "Q": ("q0_locked", True)}),
+        ("second", "sg13g2_sdfrbpq_1", {"SCD": ("q0_locked", False), "SCE": ("se_buffered", False),
+                                        "D": ("d1", False), "CLK": ("clk", False), "Q": ("q1", True)}),
+        ("shared", "sg13g2_buf_1", {"A": ("q1", False), "X": ("q1_copy", True)}),
+        ("third", "sg13g2_sdfrbpq_1", {"SCD": ("q1_copy", False), "SCE": ("se_n", False), "D": ("q1_copy", False),
+                                       "CLK": ("clk", False), "Q": ("q2", True)}),
+        ("gate", "sg13g2_slgcp_1", {"GATE": ("d0", False), "SCE": ("se_buffered", False), "CLK": ("clk", False),
+                                    "GCLK": ("gclk", True)}),
+    ]
+    base = type("Base", (), {})()
+    base.faults, base.pin_nets = [], {("pad_scan_en", "pad"): "scan_en"}
+    for instance, cell, pins in cells:
+        for pin, (net, output) in pins.items():
+            base.pin_nets[(instance, pin)] = net
+            for stuck in (0, 1):
+                base.faults.append(gate_model.Fault(len(base.faults), instance, cell, pin, stuck,
+                                                    [(0, -1 if output else 0)], (), False))
+    groups = scan_path.scan_path_pins(base)
+    assert {key for key, name in groups.items() if name == "scan data"} == \
+        {("first", "SCD"), ("second", "SCD"), ("third", "SCD")}
+    # The delay cell feeds only the lockup latch; the shared buffer also feeds a D pin and stays out.
+    assert {key for key, name in groups.items() if name == "scan data cells"} == \
+        {("hold_fix", "A"), ("hold_fix", "X"), ("lockup", "D"), ("lockup", "Q")}
+    assert {key for key, name in groups.items() if name == "scan enable"} == \
+        {("first", "SCE"), ("second", "SCE"), ("third", "SCE"), ("gate", "SCE")}
+    assert {key for key, name in groups.items() if name == "scan enable cells"} == \
+        {("pad_scan_en", "p2c"), ("se_inv", "A"), ("se_inv", "Y"), ("se_buf", "A"), ("se_buf", "X")}
+
+
+def test_transition_report_states_every_class(transitions):
+    out, _ = transitions["launch"]
+    text = open(os.path.join(out, "report.txt")).read()
+    section = text.split("Test coverage by class")[1].split("\n\n")[0]
+    for title, treatment in (("spare cells", "left out, spares excluded"), ("masked endpoints only", "against"),
+                             ("SRAM shadow", "against"), ("SRAM read path", "against"),
+                             ("held by the test set-up", "against, scan-path pins left out"),
+                             ("no launch", "against, scan-path pins left out"), ("tied", "left out, undetectable"),
+                             ("redundant", "left out, undetectable"), ("aborted", "against"),
+                             ("not detected", "against")):
+        line = [line for line in section.splitlines() if line.startswith(f"  {title} ")][0]
+        assert line.rstrip().endswith(treatment), line
+
+
+def run_target(folder):
+    return subprocess.run(["make", "--no-print-directory", "-C", ROOT, "atpg-transition-target",
+                           f"ATPG_TRANSITION_DIR={folder}"], capture_output=True, text=True, timeout=60)
+
+
+def test_transition_target_fails_below_85_percent(transitions, tmp_path):
+    out, _ = transitions["launch"]
+    text = open(os.path.join(out, "report.txt")).read()
+
+    def with_headline(value):
+        return re.sub(r"^( +uncollapsed +spares excluded +fault coverage .* test coverage +)[0-9.]+%",
+                      lambda match: f"{match[1]}{value}%", text, count=1, flags=re.M)
+
+    (tmp_path / "report.txt").write_text(with_headline(" 85.00"))
+    result = run_target(tmp_path)
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "test coverage 85.00% (at least 85%), strict" in result.stdout
+
+    (tmp_path / "report.txt").write_text(with_headline(" 84.99"))
+    result = run_target(tmp_path)
+    assert result.returncode != 0
+    assert "test coverage 84.99%, below 85%" in result.stdout
+
+    (tmp_path / "report.txt").write_text("\n".join(line for line in text.splitlines()
+                                                   if "strict test coverage" not in line or "=" in line))
+    result = run_target(tmp_path)
+    assert result.returncode != 0
+    assert "has no strict test coverage line" in result.stdout
+
+    (tmp_path / "report.txt").write_text(with_headline("   n/a").replace("   n/a%", "   n/a"))
+    result = run_target(tmp_path)
+    assert result.returncode != 0
+    assert "unparsed line" in result.stdout

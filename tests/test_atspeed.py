@@ -59,3 +59,27 @@ def test_unparsed_line_fails(tmp_path):
     result = run("--log", log)
     assert result.returncode == 1
     assert "unparsed endpoint line" in result.stdout
+
+
+# SPEED GRADES
+
+def make(*args):
+    return subprocess.run(["make", "--no-print-directory", "-C", str(ROOT), *args], capture_output=True, text=True,
+                          timeout=60)
+
+
+def test_grade_sets_constraints_and_spacing():
+    show = ("atspeed-show: ; @echo $(ATSPEED_SDC) $(ATSPEED_PERIOD_PS) $(PATTERN_ATSPEED_SPACING) "
+            "$(PATTERN_EARLY_UNLOAD_NS)")
+    for grade, expected in (("", "constraints/atspeed.sdc 8510 8.510 26.235"),
+                            ("135", "constraints/grade135/atspeed.sdc 7407 7.407 27.890")):
+        result = make(f"ATSPEED_GRADE={grade}", "--eval", show, "atspeed-show")
+        assert result.returncode == 0, result.stderr
+        assert result.stdout.strip() == expected
+
+
+def test_grade_without_constraints_fails(tmp_path):
+    result = make("ATSPEED_GRADE=99", f"PATTERN_SIM_DIR={tmp_path}", "pattern-atspeed-all")
+    assert result.returncode != 0
+    assert "pattern-atspeed-all: no at-speed constraints constraints/grade99/atspeed.sdc" in result.stdout
+    assert not any(tmp_path.iterdir())

@@ -1,6 +1,7 @@
 from collections import Counter, deque
 
 from report import LOCATIONS, percent, tool_versions
+from scan_path import GROUPS, scan_path_pins
 
 KIND = {0: "str", 1: "stf"}
 
@@ -18,22 +19,60 @@ CLASSES = [
     ("aborted", "aborted"),
     ("not detected", "not detected"),
 ]
-EXCLUDED = ("tied", "held", "no launch", "unused", "redundant")
+# Classes that no pattern can detect leave the test coverage. Held and no launch are untestable only under the
+# at-speed set-up, so they count against it, except on the scan path, whose pins the chain test covers.
+UNDETECTABLE = ("tied", "unused", "redundant")
+SCAN_PATH_CLASSES = ("held", "no launch")
+TREATMENT = {
+    "detected": "detected",
+    "tied": "left out, undetectable",
+    "held": "against, scan-path pins left out",
+    "no launch": "against, scan-path pins left out",
+    "unused": "left out, undetectable",
+    "spare": "left out, spares excluded",
+    "redundant": "left out, undetectable",
+}
 SHIFT_HZ = 25e6
 # scan_en falls one tester cycle before launch, launch and capture share one cycle, one cycle follows capture
 ATSPEED_CYCLES = 3
-MODULE_COLUMNS = ["detected", "tied", "held", "no launch", "masked", "sram", "redundant", "other"]
+MODULE_COLUMNS = ["detected", "tied", "unused", "redundant", "scan path", "held", "no launch", "masked", "sram",
+                  "other"]
 
 
-def coverage_lines(counts, label):
+# Figures with the spares left out and counted in: fault coverage over all faults, test coverage without the
+# undetectable classes and the scan-path pins, strict test coverage without the undetectable classes alone.
+def figures(counts, scan_left):
     detected = counts["detected"]
-    lines = []
+    rows = []
     for spares, title in ((False, "spares excluded"), (True, "spares included")):
         total = sum(counts.values()) - (0 if spares else counts["spare"])
-        testable = total - sum(counts[name] for name in EXCLUDED)
-        lines.append(f"  {label:<12} {title:<16} fault coverage {percent(detected, total)} "
-                     f"({detected}/{total})   test coverage {percent(detected, testable)} ({detected}/{testable})")
-    return lines
+        strict = total - sum(counts[name] for name in UNDETECTABLE)
+        rows.append((title, detected, total, strict - scan_left, strict))
+    return rows
+
+
+def coverage_lines(counts, scan_left, label):
+    return [f"  {label:<12} {title:<16} fault coverage {percent(detected, total)} ({detected}/{total})   "
+            f"test coverage {percent(detected, testable)} ({detected}/{testable})"
+            for title, detected, total, testable, _ in figures(counts, scan_left)]
+
+
+def strict_lines(counts, scan_left, label):
+    return [f"  {label:<12} {title:<16} strict test coverage {percent(detected, strict)} ({detected}/{strict})"
+            for title, detected, _, _, strict in figures(counts, scan_left)]
+
+
+# A collapsed fault leaves with the scan path only where every pin of its class is a scan-path pin.
+def scan_path_faults(base, fault_class, classes):
+    groups = scan_path_pins(base)
+    group = [groups.get((fault.instance, fault.pin)) for fault in base.faults]
+    left = [group[index] is not None and fault_class[index] in SCAN_PATH_CLASSES for index in range(len(group))]
+    members = {}
+    for fault, representative in zip(base.faults, base.transition_representative):
+        members.setdefault(representative, []).append(fault.index)
+    collapsed_left = sum(1 for representative, name in classes.items()
+                         if name in SCAN_PATH_CLASSES and all(left[index] for index in members[representative]))
+    return groups, group, left, collapsed_left
 
 
 # Logic cells lose their hierarchy in the flat netlist, so each node takes the module of the nearest register
@@ -66,9 +105,43 @@ def fault_module(fault, modules):
 def column(name):
     if name in ("sram shadow", "sram read path"):
         return "sram"
-    if name in ("aborted", "not detected", "unused"):
+    if name in ("aborted", "not detected"):
         return "other"
     return name
+
+
+def scan_path_lines(base, fault_class, groups, group, left):
+    lines = ["Scan-path pins (uncollapsed, spares excluded; the chain test covers them, so their held and no-launch "
+             "faults are left out of the test coverage by name)"]
+    counts = {name: Counter() for name, _ in GROUPS}
+    for name, member, leaves in zip(fault_class, group, left):
+        if member is not None and name != "spare":
+            counts[member][name] += 1
+            counts[member]["left out"] += leaves
+    shown = [name for name, _ in CLASSES if any(counts[member][name] for member in counts)]
+    lines.append(f"  {'group':<40} {'faults':>7} " + " ".join(f"{name[:9]:>9}" for name in shown)
+                 + f" {'left out':>9}")
+    every = Counter()
+    for member, title in GROUPS:
+        every.update(counts[member])
+        total = sum(counts[member][name] for name, _ in CLASSES)
+        lines.append(f"  {title:<40} {total:>7} " + " ".join(f"{counts[member][name]:>9}" for name in shown)
+                     + f" {counts[member]['left out']:>9}")
+    total = sum(every[name] for name, _ in CLASSES)
+    lines.append(f"  {'all':<40} {total:>7} " + " ".join(f"{every[name]:>9}" for name in shown)
+                 + f" {every['left out']:>9}")
+    cell_of = {fault.instance: fault.cell for fault in base.faults}
+    loads = Counter(pin for (_, pin), member in groups.items() if member == "scan enable")
+    for member, title in GROUPS:
+        if member.endswith("cells"):
+            kinds = Counter(cell_of[instance] for instance in {instance for (instance, _), name in groups.items()
+                                                                 if name == member})
+            lines.append(f"  {title}: " + (", ".join(f"{count} {cell}" for cell, count in sorted(kinds.items()))
+                                           or "none"))
+    lines.append("  scan-enable loads by pin: " + (", ".join(f"{pin} {count}" for pin, count in sorted(loads.items()))
+                                                 or "none"))
+    lines.append("")
+    return lines
 
 
 def write(path, model, classes, fault_class, patterns, args, netlist_sha, timings, random_count, random_blocks,
@@ -113,16 +186,34 @@ def write(path, model, classes, fault_class, patterns, args, netlist_sha, timing
         lines.append(f"  {title:<32} {uncollapsed[name]:>12} {collapsed[name]:>10}")
     lines.append(f"  {'all':<32} {len(fault_class):>12} {len(classes):>10}")
     lines.append("")
+    groups, group, left, collapsed_left = scan_path_faults(base, fault_class, classes)
+    scan_left = sum(left)
     lines.append("Coverage")
-    lines += coverage_lines(uncollapsed, "uncollapsed")
-    lines += coverage_lines(collapsed, "collapsed")
+    lines += coverage_lines(uncollapsed, scan_left, "uncollapsed")
+    lines += coverage_lines(collapsed, collapsed_left, "collapsed")
+    lines += strict_lines(uncollapsed, scan_left, "uncollapsed")
+    lines += strict_lines(collapsed, collapsed_left, "collapsed")
     lines.append("  fault coverage = detected / all faults")
-    lines.append("  test coverage = detected / (all - tied - held - no launch - unused - redundant)")
-    testable = sum(uncollapsed.values()) - uncollapsed["spare"] - sum(uncollapsed[name] for name in EXCLUDED)
+    lines.append("  test coverage = detected / (all - tied - unused - redundant - held and no-launch scan-path pins)")
+    lines.append("  strict test coverage = detected / (all - tied - unused - redundant)")
+    lines.append("  spares excluded: the spare cells' faults are left out of all and of the denominators")
+    testable = figures(uncollapsed, scan_left)[0][3]
     lines.append(f"  cost of the masks: {uncollapsed['masked']} faults detectable only at masked endpoints, "
                  f"{percent(uncollapsed['masked'], testable).strip()} of the test coverage (uncollapsed, spares "
                  f"excluded)")
     lines.append("")
+
+    lines.append("Test coverage by class (uncollapsed, spares excluded)")
+    lines.append(f"  {'class':<32} {'faults':>8} {'left out':>9} {'counted':>8}   treatment")
+    scan_by_class = Counter(name for name, leaves in zip(fault_class, left) if leaves)
+    for name, title in CLASSES:
+        count = uncollapsed[name]
+        out = count if name in UNDETECTABLE or name == "spare" else scan_by_class[name]
+        lines.append(f"  {title:<32} {count:>8} {out:>9} {count - out:>8}   {TREATMENT.get(name, 'against')}")
+    lines.append(f"  {'all':<32} {len(fault_class):>8} {len(fault_class) - testable:>9} {testable:>8}")
+    lines.append("")
+
+    lines += scan_path_lines(base, fault_class, groups, group, left)
 
     lines.append("Undetected faults by location (uncollapsed)")
     undetected = [name for name, _ in CLASSES if name != "detected"]
@@ -134,21 +225,23 @@ def write(path, model, classes, fault_class, patterns, args, netlist_sha, timing
                      + " ".join(f"{counts[name]:>9}" for name in undetected))
     lines.append("")
 
-    lines.append("Faults by module (uncollapsed, spares excluded; logic cells go with the register they feed)")
+    lines.append("Faults by module (uncollapsed, spares excluded; logic cells go with the register they feed; "
+                 "scan path is the held and no-launch faults left out by name)")
     modules = node_modules(base)
     by_module = {}
-    for fault, name in zip(base.faults, fault_class):
+    for fault, name, leaves in zip(base.faults, fault_class, left):
         if name == "spare":
             continue
-        by_module.setdefault(fault_module(fault, modules), Counter())[column(name)] += 1
+        by_module.setdefault(fault_module(fault, modules), Counter())["scan path" if leaves else column(name)] += 1
     lines.append(f"  {'module':<28} {'faults':>7} " + " ".join(f"{name[:9]:>9}" for name in MODULE_COLUMNS)
-                 + f" {'coverage':>9}")
+                 + f" {'coverage':>9} {'strict':>9}")
     for name, counts in sorted(by_module.items(), key=lambda item: -sum(item[1].values())):
         total = sum(counts.values())
-        testable = total - counts["tied"] - counts["held"] - counts["no launch"] - counts["redundant"]
+        strict = total - sum(counts[column_name] for column_name in UNDETECTABLE)
         lines.append(f"  {name[:28]:<28} {total:>7} " + " ".join(f"{counts[column_name]:>9}"
                                                               for column_name in MODULE_COLUMNS)
-                     + f" {percent(counts['detected'], testable):>9}")
+                     + f" {percent(counts['detected'], strict - counts['scan path']):>9}"
+                     + f" {percent(counts['detected'], strict):>9}")
     lines.append("")
 
     lines.append("Patterns")

@@ -7,7 +7,6 @@ module nacre_pattern_tb;
   localparam real SHIFT_PERIOD_NS = 40.0;
   localparam real STROBE_NS = 19.0;        // into the low half of a shift cycle
   localparam real CAPTURE_HIGH_NS = 4.255;
-  localparam real LAUNCH_TO_CAPTURE_NS = 8.51;
   localparam real SETTLE_NS = 40.0;
   localparam int  LISTED = 16;             // mismatches listed on a pattern's line
 
@@ -74,11 +73,18 @@ module nacre_pattern_tb;
   // The at-speed constraints give every port path four core periods, which holds only while no input changes
   // from 40 ns before a launch pulse to its capture pulse and no output is compared within 40 ns after the
   // capture pulse ends. Two rising clk edges closer than half a shift period are taken as a launch and its
-  // capture, whatever the sequence below meant them to be.
+  // capture, whatever the sequence below meant them to be. The launch-to-capture spacing is the clk period of
+  // the grade's at-speed constraints, given as +launch_capture_ps, and each pulse is high for half of it.
   localparam longint TESTER_HOLD_PS = 40000;
   localparam longint PAIR_LIMIT_PS = 20000;
-  localparam longint LAUNCH_TO_CAPTURE_PS = 8510;
   localparam int     RULES_LISTED = 10;
+
+  longint launch_to_capture_ps = 0;
+  longint atspeed_high_ps = 0;
+
+  function automatic real ns(longint ps);
+    return ps / 1000.0;
+  endfunction
 
   longint input_change_ps = -1;
   longint rise_ps = -PAIR_LIMIT_PS;
@@ -109,7 +115,7 @@ module nacre_pattern_tb;
     if (now - rise_ps < PAIR_LIMIT_PS) begin
       atspeed_pairs++;
       capture_ps = now;
-      if (now - rise_ps != LAUNCH_TO_CAPTURE_PS)
+      if (now - rise_ps != launch_to_capture_ps)
         tester_rule($sformatf("launch and capture %0.3f ns apart", (now - rise_ps) / 1000.0));
       if (input_change_ps > rise_ps - TESTER_HOLD_PS)
         tester_rule($sformatf("an input changed %0.3f ns before the launch", (rise_ps - input_change_ps) / 1000.0));
@@ -214,9 +220,9 @@ module nacre_pattern_tb;
 
   // LAUNCH AND CAPTURE
   // scan_en falls with the held inputs as the tester cycle after the load starts. The launch rises 20 ns into
-  // the next cycle, like a shift edge, and the capture 8.51 ns later. A whole tester cycle follows before the
-  // inputs return to the set-up and the unload starts. A rule break moves one change into a guarded window, so
-  // that the selftest sees the checker above fire.
+  // the next cycle, like a shift edge, and the capture one at-speed period later. A whole tester cycle follows
+  // before the inputs return to the set-up and the unload starts. A rule break moves one change into a guarded
+  // window, so that the selftest sees the checker above fire.
   string rule_break = "";
   bit    rule_broken = 1'b0;
 
@@ -228,10 +234,10 @@ module nacre_pattern_tb;
     if (late_force) #(SHIFT_PERIOD_NS);
     drive(force_bits[index]);
     #(late_force ? SHIFT_PERIOD_NS / 2 : SHIFT_PERIOD_NS * 1.5) clk = 1'b1;
-    #(CAPTURE_HIGH_NS) clk = 1'b0;
-    #(LAUNCH_TO_CAPTURE_NS - CAPTURE_HIGH_NS) clk = 1'b1;
-    #(CAPTURE_HIGH_NS) clk = 1'b0;
-    #(SHIFT_PERIOD_NS / 2 - LAUNCH_TO_CAPTURE_NS - CAPTURE_HIGH_NS);
+    #(ns(atspeed_high_ps)) clk = 1'b0;
+    #(ns(launch_to_capture_ps - atspeed_high_ps)) clk = 1'b1;
+    #(ns(atspeed_high_ps)) clk = 1'b0;
+    #(SHIFT_PERIOD_NS / 2 - ns(launch_to_capture_ps + atspeed_high_ps));
     if (!early_unload) #(SHIFT_PERIOD_NS);
     drive(SETUP_FORCE);
   endtask
@@ -245,6 +251,11 @@ module nacre_pattern_tb;
     void'($value$plusargs("tester_rule_break=%s", rule_break));
     if (!(rule_break inside {"", "late_force", "early_unload"}))
       $fatal(1, "unknown +tester_rule_break=%s", rule_break);
+    void'($value$plusargs("launch_capture_ps=%d", launch_to_capture_ps));
+    if (ATSPEED_COUNT > 0 && !(launch_to_capture_ps > 0 && launch_to_capture_ps < PAIR_LIMIT_PS))
+      $fatal(1, "at-speed patterns need +launch_capture_ps between 1 and %0d, not %0d", PAIR_LIMIT_PS - 1,
+             launch_to_capture_ps);
+    atspeed_high_ps = launch_to_capture_ps / 2;
     $readmemb(LOADS_FILE, load_bits);
     $readmemb(UNLOADS_FILE, unload_bits);
     $readmemb(FORCES_FILE, force_bits);
@@ -253,6 +264,9 @@ module nacre_pattern_tb;
     $display("patterns: %0d of %0d, longest chain %0d flops, shift period %0.1f ns, capture high %0.3f ns, fault %s%s",
              PATTERN_COUNT, PATTERN_TOTAL, LONGEST, SHIFT_PERIOD_NS, CAPTURE_HIGH_NS, FAULT,
              check_loads ? ", flop loads checked" : "");
+    if (ATSPEED_COUNT > 0)
+      $display("patterns: %0d at speed, launch to capture %0.3f ns, pulses %0.3f ns high", ATSPEED_COUNT,
+               ns(launch_to_capture_ps), ns(atspeed_high_ps));
 
     // Set-up and reset
     drive(SETUP_FORCE);
