@@ -93,7 +93,7 @@ plusargs = ["+test=smoke"]
 # 55.28 mW at typical), so the grid is judged there. The SRAM's view at 1.32 V
 # is characterised at -55 C.
 [power]
-workload = "test=workload"
+workload = "test=workload,period_ns=7.407,pclk_period_ns=41.667"
 from_ns = "power_start_ns"
 to_ns = "power_end_ns"
 corner = "fast_1p32V_m40C"
