@@ -31,7 +31,7 @@ HANDOFF_SDC_NAMES = $(foreach mode,$(HANDOFF_MODES),$(mode) $(addsuffix .$(mode)
 HANDOFF_FILES = $(DESIGN_TOP).gds $(DESIGN_TOP).lef $(DESIGN_TOP).v $(DESIGN_TOP).physical.v $(DESIGN_TOP).pads.txt \
   $(foreach corner,$(HANDOFF_CORNERS),$(DESIGN_TOP).$(corner).lib $(DESIGN_TOP).$(corner).spef) \
   $(foreach name,$(HANDOFF_SDC_NAMES),$(DESIGN_TOP).$(name).sdc) \
-  ir_report.txt current_density.txt $(DESIGN_TOP).patterns.txt $(DESIGN_TOP).atspeed.patterns.txt \
+  ir_report.txt current_density.txt ir_report_135.txt current_density_135.txt $(DESIGN_TOP).patterns.txt $(DESIGN_TOP).atspeed.patterns.txt \
   $(DESIGN_TOP).chains.txt test.rst
 HANDOFF_ABS = $(abspath $(HANDOFF_DIR))
 HANDOFF_READBACK = $(FLOW) run RUN_SCRIPT=$(abspath flow/readback_$(1).tcl) RUN_LOG_NAME_STEM=8_readback_$(1)_$$corner \
@@ -45,7 +45,7 @@ HANDOFF_READBACK = $(FLOW) run RUN_SCRIPT=$(abspath flow/readback_$(1).tcl) RUN_
 handoff: views
 	@$(MAKE) --no-print-directory handoff-run
 
-handoff-run: ir-report current-density-report
+handoff-run: ir-report current-density-report ir-report-135 current-density-report-135
 	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_CHECKS)
 
 	# FILES
@@ -53,6 +53,7 @@ handoff-run: ir-report current-density-report
 	cp $(addprefix $(HANDOFF_VIEWS)/,$(filter $(DESIGN_TOP).%,$(filter-out %.gds %.patterns.txt %.chains.txt,$(HANDOFF_FILES)))) $(HANDOFF_DIR)/
 	cp $(IR_REPORT) $(HANDOFF_DIR)/ir_report.txt
 	cp $(CURRENT_DENSITY_REPORT) $(HANDOFF_DIR)/current_density.txt
+	cp $(REPORTS_OUT)/ir_report_135.txt $(REPORTS_OUT)/current_density_135.txt $(HANDOFF_DIR)/
 	cp $(ATPG_DIR)/patterns.txt $(HANDOFF_DIR)/$(DESIGN_TOP).patterns.txt
 	cp $(ATPG_TRANSITION_DIR)/patterns.txt $(HANDOFF_DIR)/$(DESIGN_TOP).atspeed.patterns.txt
 	cp $(RESULTS)/scan_chains.txt $(HANDOFF_DIR)/$(DESIGN_TOP).chains.txt

@@ -70,12 +70,20 @@ Files
      - ``flow/pad_list.tcl``
    * - ``ir_report.txt``
      - static IR drop of each rail at peak load
-     - typical
+     - fast
      - ``scripts/ir_report.py`` from the sign-off run
    * - ``current_density.txt``
      - supply current density at 1.25 x the peak-load current
-     - typical
+     - fast
      - ``scripts/current_density_report.py`` from the sign-off run
+   * - ``ir_report_135.txt``
+     - the same at the 135 MHz grade's peak load
+     - fast
+     - ``scripts/ir_report.py`` from the grade's sign-off run
+   * - ``current_density_135.txt``
+     - the same at 1.25 x the 135 MHz grade's peak-load current
+     - fast
+     - ``scripts/current_density_report.py`` from the grade's sign-off run
    * - ``nacre_top.patterns.txt``
      - stuck-at scan patterns with their expected unloads (``test.rst``)
      - 
