@@ -91,6 +91,32 @@ report_checks -through [get_pins $pin] -path_delay max -format full_clock_expand
 section "fastest"
 report_checks -path_delay min -from [get_cells -of_objects [get_pins $fast_start]] -through [get_pins $pin] \
   -to [get_pins $fast_end] -format full_clock_expanded -fields {input_pin} -digits 4 >> $report
+
+# The paths through the site end at registers whose clocks come at different times, and the worst path may end at
+# an early one, such as an SRAM's. The latest required time of any endpoint between registers through the site is
+# reported, so that the delay also makes the latest capture miss.
+set latest ""
+foreach path_end [find_timing_paths -through [get_pins $pin] -path_delay max -group_path_count 1000 \
+                    -endpoint_path_count 1] {
+  set start [get_property $path_end startpoint]
+  set end [get_property $path_end endpoint]
+  if {[get_property $start is_port] || [get_property $end is_port]} {
+    continue
+  }
+  set required [expr {[get_property $path_end slack] + \
+                      [get_property [lindex [get_property $path_end points] end] arrival]}]
+  if {$latest eq "" || $required > [lindex $latest 0]} {
+    set latest [list $required [get_full_name $end]]
+  }
+}
+if {$latest eq ""} {
+  puts "delay_path: no endpoint between registers through $pin"
+  exit 1
+}
+section "latest"
+set out [open $report a]
+puts $out [format "latest required %.4f ns at %s" {*}$latest]
+close $out
 section "chosen"
 set out [open $report a]
 puts $out "site $pin pattern $pattern net $net fault $fault"

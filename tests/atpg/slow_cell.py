@@ -86,6 +86,10 @@ def read_report(path):
     for name in ("constrained", "bare", "fastest"):
         if not any(pin == result["pin"] for pin, _ in result[name]["points"]):
             raise DelayError(f"{path}: site {result['pin']} is not on the {name} path")
+    latest = re.search(rf"^latest required ({NUMBER}) ns at (\S+)$", reports.get("latest", ""), re.M)
+    if not latest:
+        raise DelayError(f"{path}: no latest required time")
+    result["latest"] = {"required": float(latest[1]), "end": latest[2]}
     result["points"] = result["constrained"]["points"]
     return result
 
@@ -152,9 +156,12 @@ def edit(args):
     # The cell models capture whatever D holds at the clock edge, so the simulation has the bare slack plus the
     # library setup time before a late transition shows. Adding the spread to the fastest path through the site
     # makes every path through it late, whichever one the detecting pattern sensitizes.
+    # The latest capture of any endpoint through the site can come after the worst path's, where that one ends at an
+    # early clock.
     margin = bare["slack"] + bare["setup"]
     spread = bare["arrival"] - fastest["arrival"]
-    increase = max(margin, constrained["slack"]) + spread + args.extra
+    capture = max(0.0, report["latest"]["required"] - (bare["arrival"] + bare["slack"]))
+    increase = max(margin, constrained["slack"]) + spread + capture + args.extra
     instance, cell = chosen_cell(report)
     arcs = raise_delays(args.sdf, args.output, instance, increase)
 
@@ -172,8 +179,10 @@ def edit(args):
           f"capture setup {bare['setup']:.4f} ns")
     print(f"fastest path through the site: {fastest['start']} to {fastest['end']}, arrival {fastest['arrival']:.4f} "
           f"ns against {bare['arrival']:.4f} ns on the worst")
+    print(f"latest capture through the site: {report['latest']['end']}, required {report['latest']['required']:.4f} ns, "
+          f"{capture:.4f} ns after the worst path's")
     print(f"increase: {increase:.4f} ns = margin {max(margin, constrained['slack']):.4f} ns + spread {spread:.4f} ns "
-          f"+ {args.extra:.4f} ns")
+          f"+ capture {capture:.4f} ns + {args.extra:.4f} ns")
 
 
 def main():
