@@ -1,12 +1,11 @@
 Production test
 ===============
 
-Nacre-BDE is tested with stuck-at scan patterns through eight chains and with
-a memory BIST for the ten SRAMs. This note gives the test pins and modes, the
-set-up that the patterns assume, the pattern file, and what the patterns
-cover. The figures come from runs atpg-4 and atpg-transition-2, the own
-checks of the release build release-build-4 on release 1.3's routed netlist
-(``runs/2026-12-26-release-1.3.rst``).
+Nacre-BDE is tested with stuck-at and at-speed scan patterns through eight
+chains, with a memory BIST for the ten SRAMs and with a short functional run.
+Both speed grades are screened with the same pattern files. The figures are
+those of release 1.4's routed netlist (sha256 ``56c09626ec2b8bd2...``), and
+each names the run that made it.
 
 Test pins
 ---------
@@ -25,8 +24,8 @@ Test pins
      - High to shift, low for the capture cycle. It also opens every clock
        gate through the gate's test enable.
    * - ``clk``
-     - Shift clock (25 MHz) and capture clock (one pulse at the core clock's
-       shape, 4.255 ns high).
+     - Shift clock (25 MHz) and capture clock (one pulse 4.255 ns high at
+       either grade).
    * - ``rst_n``
      - High while shifting. Low around the capture in reset patterns.
    * - ``vin_data[i]``, i = 0 to 7
@@ -41,11 +40,13 @@ Test pins
      - Primary inputs of the capture cycle, held at their set-up values while
        shifting.
 
-The chains hold 589 or 590 scan flops each, 4,717 in all, in the order of
+The chains hold 593 scan flops each, 4,744 in all, in the order of
 ``build/nacre/results/scan_chains.txt``, which the layout flow writes when it
-stitches them. Ten lockup latches join chain segments on different clock
-branches; they are not chain positions. The 68 spare scan flops are in no
-chain.
+stitches them. Release 1.3 had 4,717. The 27 added registers are the
+window's copies of the slot phase (``plan.rst``, Speed grade 135). Ten lockup
+latches join chain segments on different clock branches. They are not chain
+positions. The 48 spare scan flops, two in each of the 24 spare islands, are
+in no chain.
 
 Set-up sequence
 ---------------
@@ -57,7 +58,7 @@ starts, and the outputs are strobed at 19 ns, just before ``clk`` rises.
 1. Apply the set-up values of the pattern file with ``test_mode`` and
    ``scan_en`` high, ``clk``, ``vin_pclk`` and ``spi_sclk`` low. After 40 ns
    pull ``rst_n`` low for 80 ns with ``clk`` low, then wait 80 ns.
-2. Shift 590 cycles. In each cycle ``vin_data[i]`` carries the next bit of
+2. Shift 593 cycles. In each cycle ``vin_data[i]`` carries the next bit of
    chain i's load and ``vout_data[i]`` the next bit of the previous
    pattern's unload (nothing in the first pattern).
 3. With ``clk`` low, apply the pattern's ``force`` line, which sets every
@@ -66,14 +67,15 @@ starts, and the outputs are strobed at 19 ns, just before ``clk`` rises.
    pulse 4.255 ns high (``pulse clk``), or leave it low for that time
    (``pulse none``). 20 ns after that, return every input to its set-up
    value, and start the next shift 20 ns later.
-4. After the last pattern, one more shift of 590 cycles unloads it. Before
+4. After the last pattern, one more shift of 593 cycles unloads it. Before
    video or SPI use, ``test_mode`` must fall and ``rst_n`` be pulsed for at
    least 200 ns with the clocks running.
 
-The chains hold 589 or 590 flops. A 589-flop chain shifts 590 cycles like
-the others and takes its load one cycle later: its first shifted bit is a
-pad bit of any value, and its unload is read in the first 589 strobes, the
-last strobe being ignored. Outputs other than ``vout_data[7:0]`` are not
+Every chain holds 593 flops, so no chain needs pad bits. Should an ECO
+leave the chains unequal, a shorter chain still shifts as many cycles as the
+longest and takes its load later. Its first shifted bits are then pad bits
+of any value, and its unload is read in the first strobes, the remaining
+strobes being ignored. Outputs other than ``vout_data[7:0]`` are not
 compared while shifting. The ``vout_clk`` phase counter, for example, is a
 pair of scan flops and toggles with the shifted data.
 
@@ -141,8 +143,8 @@ Fault model and classes
 Faults are single stuck-at 0 and 1 faults on every pin of every cell in the
 routed netlist: the cells' inputs and outputs, not the nodes inside a cell's
 Boolean function. The SRAMs' pins are not fault sites, since the memory BIST
-tests the arrays, and only the core side of the pads is. The 34 spare-cell
-islands are counted apart. Equivalent faults are collapsed where one
+tests the arrays, and only the core side of the pads is. The 24 spare-cell
+islands (360 cells) are counted apart. Equivalent faults are collapsed where one
 combinational cell gives the same faulty function (an AND input and its
 output stuck at 0) and at the two ends of a net with one load.
 
@@ -155,7 +157,7 @@ data folded with its address and strobes (``plan.rst``, Test), so the logic
 in front of a macro is observed and the logic behind it controlled. The load
 and unload through the chains are taken as fault-free, so a fault on the
 scan path counts only where it changes the captured or measured values in a
-shift frame.
+shift frame. Run atpg-5 sorts the faults into these classes:
 
 .. list-table::
    :header-rows: 1
@@ -164,45 +166,45 @@ shift frame.
      - Faults
      - Collapsed
    * - Detected by capture patterns
-     - 264,189
-     - 162,398
+     - 262,557
+     - 161,079
    * - Detected by shift patterns
-     - 39,007
-     - 32,721
+     - 39,460
+     - 33,974
    * - Detected by reset patterns
-     - 2,211
-     - 1,473
+     - 3,484
+     - 2,500
    * - Tied (the fault value is a constant: tie cells, ``test_mode``)
-     - 6,258
-     - 5,638
+     - 5,946
+     - 5,517
    * - Blocked by the test set-up (testable with the held inputs free)
-     - 106
-     - 32
+     - 83
+     - 31
    * - Unused (no path to an observed point)
-     - 2
-     - 2
+     - 18
+     - 4
    * - Spare cells
-     - 2,720
-     - 2,176
+     - 1,920
+     - 1,536
    * - SRAM shadow (testable with the SRAMs' outputs free and inputs
        observed)
-     - 3,483
-     - 1,874
+     - 2,928
+     - 1,755
    * - SRAM read path (testable only with both of the above free)
-     - 834
-     - 480
+     - 937
+     - 590
    * - Redundant (proven untestable with every input free)
-     - 733
-     - 472
+     - 740
+     - 479
    * - Aborted (not decided within the SAT budget)
-     - 30
-     - 14
+     - 34
+     - 15
    * - Not detected (any other)
-     - 63
+     - 77
      - 27
    * - All
-     - 319,636
-     - 207,307
+     - 318,184
+     - 207,507
 
 Fault coverage is the detected faults over all faults. Test coverage is the
 detected faults over all faults less the tied, blocked, unused and redundant
@@ -217,43 +219,63 @@ a spare is tested only once an ECO has put it to use.
      - Faults
      - Collapsed
    * - Test coverage
-     - 98.58%
-     - 98.80%
+     - 98.72%
+     - 98.81%
    * - Fault coverage
-     - 96.37%
-     - 95.84%
+     - 96.60%
+     - 95.91%
 
-With the spare cells' faults counted as undetected, fault coverage is
-95.55% (94.83% collapsed). The project's target is a test coverage of at
-least 95%, on the uncollapsed count.
+Test coverage is 305,501 of 309,477 faults. With the spare cells' faults
+counted as undetected, fault coverage is 96.01% (95.20% collapsed). The
+project's target is a test coverage of at least 95%, on the uncollapsed
+count, and run atpg-5 meets it (``make atpg-target``).
 
-The SRAM shadow that remains is mostly the buffers that repair put on the
-macros' input branches after the test path's fold, the tie
-cells of the macros' write mask and delay pins, and the wrappers' BIST-port
-logic. The SRAM read path is the macro-side leg of each test path
+The SRAM shadow is logic that is seen only through a macro: the buffers that
+repair puts on the macros' input branches after the test path's fold, the
+tie cells of the macros' write mask and delay pins, and the wrappers'
+BIST-port logic. We read its make-up on release 1.3's netlist and not again
+on release 1.4's. The SRAM read path is the macro-side leg of each test path
 multiplexer, which only functional mode selects, and the memory BIST reads
 through it.
 
 Pattern count and tester time
 -----------------------------
 
-1,065 patterns: 1,035 capture, 14 shift and 16 reset patterns. At 25 MHz,
-each pattern shifts 590 cycles, overlapped with the previous unload, and
-takes two tester cycles to capture: (1,065 + 1) x 590 + 1,065 x 2 =
-631,070 cycles, or 25.2 ms. The memory BIST adds about 0.5 ms.
+Run atpg-5 made 1,051 patterns: 1,021 capture, 14 shift and 16 reset
+patterns. At 25 MHz, each pattern shifts 593 cycles, overlapped with the
+previous unload, and takes two tester cycles to capture:
+(1,051 + 1) x 593 + 1,051 x 2 = 625,938 cycles, or 25.04 ms at either
+grade. The memory BIST adds about 0.5 ms.
 
 Memory BIST on the tester
 -------------------------
 
-The BIST runs at the core clock in functional mode:
+The BIST runs at the grade's core clock in functional mode:
 
-1. ``test_mode`` and ``scan_en`` low, ``clk`` at 117.5 MHz and ``vin_pclk``
-   running, ``rst_n`` low for at least 200 ns and then high.
+1. ``test_mode`` and ``scan_en`` low, ``clk`` at 117.5 MHz (135 MHz for
+   grade 135) and ``vin_pclk`` running, ``rst_n`` low for at least 200 ns
+   and then high.
 2. Write ``BIST_CTRL.START`` over SPI (``doc/interface.rst``, Memory BIST).
-3. Wait at least 53,100 core cycles (0.45 ms) and read ``BIST_CTRL``:
-   ``DONE`` and ``PASS`` must be set and ``BIST_FAIL`` must read 0.
+3. Wait at least 53,100 core cycles and read ``BIST_CTRL``: ``DONE`` and
+   ``PASS`` must be set and ``BIST_FAIL`` must read 0.
 
-With the SPI frames, this adds about 0.5 ms to the scan patterns' time.
+A run takes about 52,000 core cycles, and the wait leaves 2% above that.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - Run (about 52,000 cycles)
+     - Wait (53,100 cycles)
+   * - First grade, 117.5 MHz
+     - 0.44 ms
+     - 0.45 ms
+   * - Grade 135, 135 MHz
+     - 0.39 ms
+     - 0.39 ms
+
+With the SPI frames, this adds about 0.5 ms to the scan patterns' time at
+either grade.
 
 Functional test
 ---------------
@@ -261,11 +283,12 @@ Functional test
 A short functional run covers what scan test holds still: the pixel clock
 pad and the functional inputs of the test clock multiplexers, the reset
 synchronizers' functional paths, and the functional inputs of the scan
-output multiplexers on ``vout_data``. With ``test_mode`` low and real
-clocks, load the range table and settings over SPI, send a 16-line frame of
-a fixed image on ``vin_*``, send it again (the first frame builds the tone
-curve), and compare the second output frame on ``vout_*`` with the
-reference model (``model/``). The bench's ``smoke`` run is such a test. Its
+output multiplexers on ``vout_data``. With ``test_mode`` low and the
+grade's clocks (``clk`` at 117.5 MHz and ``vin_pclk`` at 20 MHz, or 135 MHz
+and 24 MHz for grade 135), load the range table and settings over SPI,
+send a 16-line frame of a fixed image on ``vin_*``, send it again (the
+first frame builds the tone curve), and compare the second output frame on
+``vout_*`` with the reference model (``model/``). The bench's ``smoke`` run is such a test. Its
 stuck-at coverage has not been measured.
 
 What is tested where
@@ -282,7 +305,7 @@ What is tested where
 * The functional test covers the clock, reset and output paths that test
   mode bypasses (the class blocked by the test set-up).
 * The at-speed patterns cover transition faults on the register-to-register
-  paths at the core clock, less their classes. They test no port path and
+  paths at the grade's core clock, less their classes. They test no port path and
   no reset release at speed.
 * Nothing covers small delay defects on the longest paths, path-delay
   faults, the pads' analog parts or the supply grid.
@@ -300,15 +323,21 @@ cell delays. ``make pattern-sdf`` writes an SDF of the routed netlist at the
 slow or the fast corner from the sign-off's extracted parasitics, and
 ``make pattern-sim PATTERN_SDF=...`` runs the subset with it.
 
+On release 1.4's netlist the set passed its own check in run atpg-5, with
+0 mismatching bits on the netlist and 142 on the copy with ``_33945_/A``
+tied to 0. Run pattern-sim-5 compared 304,512 bits of the 64 patterns
+through the pads with 0 mismatches. In run pattern-sim-fault-5 the net
+``_00732_`` held at 0 gave 5 mismatching bits, one in each of patterns 1,
+23, 128, 475 and 744, so the target passed. None of these stuck-at runs used an SDF.
+
 At-speed patterns
 -----------------
 
 A second pattern set tests the core's paths for transition-delay faults at
 the core clock, with launch on capture. It uses the chains, pins and shift
 of the stuck-at set and differs only between the load and the unload. The
-figures below come from run atpg-transition-2, the own check of
-release-build-4, on release 1.3's routed netlist (sha256
-``45550853c305f88c...``).
+figures below come from run atpg-transition-3 on release 1.4's routed
+netlist.
 
 Pins and pulses
 ~~~~~~~~~~~~~~~
@@ -325,8 +354,9 @@ Pins and pulses
        tester cycle after the capture, so every scan flop takes its
        functional input and every clock gate follows its functional enable.
    * - ``clk``
-     - Shift clock (25 MHz), then two pulses 4.255 ns high whose rising
-       edges are 8.51 ns apart: the launch and the capture.
+     - Shift clock (25 MHz), then the launch and the capture: two pulses
+       whose rising edges are one core period apart (8.51 ns, or 7.407 ns
+       for grade 135), each high for half of that period.
    * - ``rst_n``
      - High throughout.
    * - ``vin_pclk``, ``spi_sclk``
@@ -342,7 +372,7 @@ Pins and pulses
 The test starts and ends as the stuck-at set does (steps 1 and 4 of its
 set-up sequence). A pattern takes these tester cycles of 40 ns:
 
-1. The load, 590 shift cycles, overlapped with the previous unload as in
+1. The load, 593 shift cycles, overlapped with the previous unload as in
    the stuck-at set.
 2. One cycle with ``clk`` low, ``scan_en`` low and the ``force`` line
    applied.
@@ -354,7 +384,7 @@ The launch loads the functional next state (frame 1, from the loaded state
 S0 to S1), which makes the transitions, and the capture samples their
 effect (frame 2, S1 to S2). The unload compares S2. The at-speed mode of
 static timing (``plan.rst``, At-speed test) times every register-to-register
-path at 8.51 ns and no port path.
+path at the grade's core period and no port path.
 
 At-speed pattern file
 ~~~~~~~~~~~~~~~~~~~~~
@@ -377,8 +407,8 @@ the stuck-at format with these changes:
        then the held inputs. Applied one tester cycle before the launch and
        held to one tester cycle after the capture.
    * - ``pulse clk clk``
-     - The launch and the capture, rising edges 8.51 ns apart, each pulse
-       4.255 ns high.
+     - The launch and the capture. The file gives no spacing, which the
+       tester sets for the grade (Pins and pulses above).
    * - ``unload I BITS``
      - S2, ``X`` for a masked register or an unknown bit.
 
@@ -414,8 +444,11 @@ wildcard. The ATPG never compares a listed register's S2 bit and never
 observes an output, listed or not. A name that matches no port or register
 stops the run, and the matches are written to
 ``build/atpg/transition/masks_used.txt`` for comparison with the list. In
-atpg-transition-2 the list masks 33 endpoints: the 14 outputs and
-19 registers that only held inputs feed.
+atpg-transition-3 the list masks 33 endpoints: the 14 outputs and
+19 registers that only held inputs feed. Static timing with either grade's
+at-speed constraints leaves the same 33 endpoints untimed
+(``make atspeed-untimed``, with ``ATSPEED_GRADE=135`` for the grade), so
+one list serves both grades.
 
 Classes are taken in the order of the table. The tied, unused, SRAM and
 redundant classes are the stuck-at ones. Held, no launch and masked are
@@ -428,54 +461,109 @@ added by the two frames.
      - Faults
      - Collapsed
    * - Detected
-     - 258,595
-     - 207,662
+     - 261,093
+     - 210,473
    * - Tied (the pin has one value in the stuck-at frame: tie cells,
        ``test_mode``)
-     - 12,364
-     - 11,718
+     - 12,290
+     - 11,666
    * - Held by the test set-up (testable once ``rst_n``, the other held
        inputs and the test pins may change between frames, and, where a
        launch exists, ``scan_en``)
-     - 23,252
-     - 20,057
+     - 20,834
+     - 18,452
    * - No launch (proven: no scan load gives the transition with one
        functional clock)
-     - 17,155
-     - 13,952
+     - 17,265
+     - 14,002
    * - Unused (no path to a captured bit or an SRAM input)
-     - 2
-     - 2
+     - 18
+     - 4
    * - Spare cells
-     - 2,720
-     - 2,448
+     - 1,920
+     - 1,728
    * - Masked (testable only at a masked endpoint or an output)
-     - 161
-     - 54
+     - 115
+     - 53
    * - SRAM shadow (testable with the SRAMs' outputs free and inputs observed)
-     - 2,336
-     - 798
+     - 1,788
+     - 691
    * - SRAM read path (testable only with the held inputs and the SRAMs free)
-     - 1,105
-     - 829
+     - 868
+     - 775
    * - Redundant (proven untestable with everything free)
-     - 774
-     - 686
+     - 760
+     - 688
    * - Aborted (not decided within the SAT budget)
-     - 670
-     - 470
+     - 745
+     - 504
    * - Not detected (any other)
-     - 502
-     - 384
+     - 488
+     - 372
    * - All
-     - 319,636
-     - 259,060
+     - 318,184
+     - 259,408
 
-Fault coverage is the detected faults over all faults. Test coverage leaves
-out, as for the stuck-at set, the classes that no pattern in this set-up
-can detect: tied, held, no launch, unused and redundant. Masked,
-SRAM-shadow, SRAM-read-path, aborted and not-detected faults count against
-both. Spare cells are counted apart.
+Transition coverage
+~~~~~~~~~~~~~~~~~~~
+
+Fault coverage is the detected faults over all faults. Test coverage
+follows the usual convention. It is the detected faults over all faults
+less the tied, unused and redundant ones, which no pattern can detect in
+any set-up, and less the held and no-launch faults of the scan-path pins
+named below. Every other held or no-launch fault counts against it, as do
+the masked, SRAM-shadow, SRAM-read-path, aborted and not-detected faults.
+The strict test coverage leaves out only the tied, unused and redundant
+faults, so that every held and no-launch fault counts against it. Spare
+cells are counted apart in all three figures.
+
+Launch on capture keeps ``scan_en`` low in both frames. The scan data
+inputs are then never captured and the scan-enable pins never switch,
+whatever the patterns, so nearly all of their faults are held or have no
+launch. These pins carry a transition only in
+shift, at 25 MHz, where every load and unload and the stuck-at set's chain
+flush test exercise them, and the scan mode times them at 40 ns. The ATPG
+names them from the netlist's structure, in four groups:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scan-path group (spares left out)
+     - Held
+     - No launch
+     - Not detected
+     - Left out
+   * - Scan data inputs (SCD) of the scan flops
+     - 9,374
+     - 76
+     - 38
+     - 9,450
+   * - Buffers and inverters that feed only scan data, lockup latches'
+       D and Q
+     - 520
+     - 4
+     - 8
+     - 524
+   * - Scan-enable inputs (SCE) of the 4,744 scan flops and 195 clock
+       gates
+     - 0
+     - 9,878
+     - 0
+     - 9,878
+   * - ``scan_en`` pad (core side) and the buffers and inverters of its
+       tree
+     - 0
+     - 4,414
+     - 0
+     - 4,414
+   * - All
+     - 9,894
+     - 14,372
+     - 46
+     - 24,266
+
+Only the held and no-launch faults of these pins leave the denominator. The
+46 not-detected faults among them count against the test coverage.
 
 .. list-table::
    :header-rows: 1
@@ -484,34 +572,43 @@ both. Spare cells are counted apart.
      - Faults
      - Collapsed
    * - Test coverage
-     - 98.19%
-     - 98.79%
+     - 93.61%
+     - 94.04%
+   * - Strict test coverage
+     - 86.11%
+     - 85.79%
    * - Fault coverage
-     - 81.60%
-     - 80.92%
+     - 82.56%
+     - 81.68%
 
-Our target is a test coverage of at least 85% on the uncollapsed count,
-spares excluded (``make atpg-transition-target``). Counted against the
-coverage instead, the held and no-launch classes would give 85.13%
-(258,595 of 303,776). The masks cost 161 faults (masked class), 0.06% of
-the test coverage.
+Test coverage is 261,093 of 278,930 faults, and the strict figure 261,093
+of 303,196. Our target is a test coverage of at least 85% on the
+uncollapsed count, spares excluded. It binds on the test coverage, and
+``make atpg-transition-target`` prints the strict figure beside it. Run
+atpg-transition-3 meets the target. The masks cost 115 faults (masked
+class), 0.04% of the test coverage. Earlier releases left every held and
+no-launch fault out of the test coverage, so their figures cannot be
+compared with these.
 
-In atpg-transition-1, on release 1.2's netlist, the held class held the
-scan data pins (9,320 faults), which only a capture with ``scan_en`` high
-would use, gated clock pins (1,413), reset pins (692) and 11,724 faults of
-logic whose launch or capture needs a held input to change. The no-launch
-class held the scan enable pins (9,824),
-which the set-up keeps at 0, free-running clock pins (400), reset pins
-(750) and 5,766 other faults: the ``scan_en`` buffer tree, and logic
-whose registers one functional clock cannot move the needed way.
+Off the scan path, 10,940 held and 2,893 no-launch faults count against the
+test coverage. By the class definitions they are logic whose launch or
+capture needs ``rst_n``, a held input or a test pin to change, and logic
+whose registers one functional clock cannot move the needed way, among them
+reset pins and free-running clock pins. Most lie in the line buffer
+(2,998 held), the window (2,573 held, 519 no launch), the tone curve
+(1,509 held), the BIST controller (1,014 held), the register file (774 held,
+690 no launch), the video output (763 held) and the video input (561 no
+launch).
 
 At-speed pattern count and tester time
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-3,552 patterns. At 25 MHz, each pattern shifts 590 cycles, overlapped
-with the previous unload, and takes three tester cycles between the load
-and the unload: (3,552 + 1) x 590 + 3,552 x 3 = 2,106,926 cycles, or
-84.28 ms.
+Run atpg-transition-3 made 3,735 patterns. At 25 MHz, each pattern shifts
+593 cycles, overlapped with the previous unload, and takes three tester
+cycles between the load and the unload:
+(3,735 + 1) x 593 + 3,735 x 3 = 2,226,653 cycles, or 89.07 ms. The launch
+and the capture stay within the same tester cycle at both grades, so the
+time is the same.
 
 What nothing covers
 ~~~~~~~~~~~~~~~~~~~
@@ -531,7 +628,8 @@ What nothing covers
 ``make atpg-transition-selftest`` replays the set on the netlist and on a
 copy in which one detected pin keeps its frame-1 value in frame 2 (a buffer
 named ``atspeed_hold`` in front of the pin, which the simulator holds), and
-the copy must fail.
+the copy must fail. In atpg-transition-3 it found 0 mismatching bits on the
+netlist and 453 with ``_33945_/A`` held at its launch value.
 
 Running the at-speed patterns
 -----------------------------
@@ -542,7 +640,11 @@ Running the at-speed patterns
 cell, pad and SRAM models. It runs without delays unless ``PATTERN_SDF``
 names the SDF of a corner (``build/pattern_sim/sdf/nacre_slow.sdf`` or
 ``nacre_fast.sdf``, from ``make pattern-sdf``). Every unload bit that the
-file does not mask must match.
+file does not mask must match. The launch-to-capture spacing is the core
+period of the at-speed constraints, ``constraints/atspeed.sdc`` for the
+first grade and ``constraints/grade135/atspeed.sdc`` with
+``ATSPEED_GRADE=135``, whose runs are written under
+``build/pattern_sim/atspeed/grade135``.
 
 The chains are loaded and unloaded as for the stuck-at patterns. Between
 load and unload the bench spends three tester cycles on the launch and the
@@ -552,110 +654,217 @@ capture. Times are counted from the end of the last load cycle, when
 .. list-table::
    :header-rows: 1
 
-   * - Time
-     - Event
-   * - 0 ns
-     - ``scan_en`` falls and the pattern's ``force`` line is applied
-   * - 60 ns
-     - Launch: ``clk`` rises, 4.255 ns high
-   * - 68.51 ns
-     - Capture: ``clk`` rises, 4.255 ns high
-   * - 120 ns
-     - The inputs return to their set-up values, ``scan_en`` rises and
+   * - Event
+     - First grade
+     - Grade 135
+   * - ``scan_en`` falls and the pattern's ``force`` line is applied
+     - 0 ns
+     - 0 ns
+   * - Launch: ``clk`` rises
+     - 60 ns
+     - 60 ns
+   * - Launch pulse ends
+     - 64.255 ns
+     - 63.703 ns
+   * - Capture: ``clk`` rises
+     - 68.51 ns
+     - 67.407 ns
+   * - Capture pulse ends
+     - 72.765 ns
+     - 71.110 ns
+   * - The inputs return to their set-up values, ``scan_en`` rises and
        the unload starts
-   * - 139 ns
-     - First strobe of the unload
+     - 120 ns
+     - 120 ns
+   * - First strobe of the unload
+     - 139 ns
+     - 139 ns
 
 The port multicycles of the at-speed constraints rest on two tester rules,
 which the bench asserts. A run fails if an input changes within 40 ns
 before a launch edge or between launch and capture, or if an output is
 compared within 40 ns after the capture pulse ends. The bench takes any
 two rising ``clk`` edges less than 20 ns apart as a launch and its capture.
-A run also fails if such a pair is not 8.51 ns apart, or if the bench saw
-fewer pairs than the subset has at-speed patterns.
+A run also fails if such a pair is not one core period of the grade apart,
+or if the bench saw fewer pairs than the subset has at-speed patterns. The
+target also fails if the log states another spacing than the grade's.
 
-The subset of the 3,552 patterns holds 64 patterns and compares 300,672
+The subset of the 3,735 patterns holds 64 patterns and compares 302,400
 bits. The 19 masked registers account for the 1,216 bits that are not
-compared.
+compared. At the first grade, runs pattern-sim-atspeed-3 gave:
 
 .. list-table::
    :header-rows: 1
 
-   * - Run
-     - Delays
+   * - Delays
      - Result
-   * - pattern-sim-atspeed-2
-     - none
-     - ``PATTERNS PASS``, 0 mismatches
-   * - pattern-sim-atspeed-slow-2
-     - slow corner
+   * - none
+     - ``PATTERNS PASS``, 0 mismatches, 64 launch and capture pairs, no
+       tester rule broken
+   * - slow corner
      - ``PATTERNS PASS``, 0 mismatches, no timing check fired
-   * - pattern-sim-atspeed-fast-2
-     - fast corner
-     - ``PATTERNS PASS``, 0 mismatches, 2,670,717 SRAM hold flags
+   * - fast corner
+     - ``PATTERNS PASS``, 0 mismatches, 2,297,359 SRAM hold flags
 
 At the fast corner every flag comes from the SRAM models' own hold checks,
 which have a fixed limit of 1.0 ns, on all ten macros. The worst input
-change comes 0.545 ns after the macro's clock. The flags come at the shift
-edges and at the capture edges. The SDF's 6,000 check entries for the SRAMs
-do not fit the models' checks and are not applied. The flags do not change
-a result, because the checks only report and the patterns never observe
-an SRAM output. Sign-off holds the macros' pins to the Liberty limits at
-the fast corner.
+change comes 0.681 ns after the macro's clock (0.319 ns short of the
+limit). The SDF's 6,000 check entries for the SRAMs do not fit the models'
+checks and are not applied. The flags do not change a result, because the
+checks only report and the patterns never observe an SRAM output. Sign-off
+holds the macros' pins to the Liberty limits at the fast corner.
+
+Slowed cell
+~~~~~~~~~~~
 
 ``make pattern-sim-atspeed-delay`` checks that the patterns catch one slow
 cell. It takes the detected sites whose first detecting pattern is in the
-subset. For each site, static timing at the slow corner with the at-speed
-constraints finds the worst path through the site. The site's cell is
-then slowed by that path's margin in the simulation plus the spread to the
-fastest path through the site, so that the transition comes late on every
-path the detecting pattern can use. The margin is the slack without
+subset. For each site, static timing at the slow corner with the grade's
+at-speed constraints finds the worst path through the site. The site's
+cell is then slowed by that path's margin in the simulation plus the spread
+to the fastest path through the site, so that the transition comes late on
+every path the detecting pattern can use. The margin is the slack without
 derates and uncertainty, plus the capture setup that the cell models do
-not apply. The site with the smallest increase is taken, and the unchanged
-subset must pass first. The target passes only if the slowed netlist
-fails, with the site's detecting pattern among the failing ones.
+not apply. Where another endpoint through the site is captured later than
+the worst path's, the difference is added too, so that the latest capture
+misses as well. A further 0.2 ns (``PATTERN_DELAY_EXTRA``) is added. The
+site with the smallest increase is taken, and the unchanged subset must
+pass first. The target passes only if the slowed netlist fails, with the
+site's detecting pattern among the failing ones.
+
+The check first passed its subset with the cell slowed, which is a failure
+of the check. In the first grade's at-speed runs (pattern-sim-atspeed-3) it
+chose ``_33945_/Y`` (``sg13g2_nor2_1``, net ``_00732_``), slow to rise and
+detected by pattern 1. The site's worst path runs from
+``u_core.u_tone.hist_read`` through three cells into HIST's SRAM input, with
+5.175 ns of slack at slow (5.628 ns without derates and uncertainty, plus
+0.373 ns of capture setup). That path ends at the SRAM's clock, which comes
+about 1.2 ns before the registers' (``plan.rst``, SRAM reads). The increase
+of 6.299 ns (margin 6.001 ns, spread 0.098 ns and 0.2 ns) therefore made the
+transition miss only that early capture. The SRAM's input is a black box to
+the patterns, and the paths through the site into registers, such as the
+fold into HIST's output register ``u_hist.dout[9]``, are captured 1.313 ns
+later and stayed on time. The slowed subset gave ``PATTERNS PASS`` with
+0 mismatches. A probe with ``PATTERN_DELAY_EXTRA=5`` (11.099 ns in all)
+failed 8 patterns, pattern 1 among them, each on the same unload bit
+(chain 0, position 456). The check now adds the time by which the latest
+capture of any endpoint between registers through the site follows the
+worst path's (``tests/atpg/delay_path.tcl``, ``tests/atpg/slow_cell.py``).
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - pattern-sim-atspeed-delay-2
+     - pattern-sim-atspeed-delay-3 (first grade)
+     - pattern-sim-atspeed-delay-135-1 (grade 135)
    * - Site
-     - ``rebuffer8827/X`` (``sg13g2_buf_1``), slow to rise, detected by
-       pattern 22
+     - ``_33945_/Y`` (``sg13g2_nor2_1``), slow to rise, detected by
+       pattern 1
+     - the same
    * - Worst path through it
-     - ``u_core.u_window.g_lane[9].u_lane.range_index[3]`` to
-       ``tap_weight[0]`` of the same lane, 11 cells
+     - ``u_core.u_tone.hist_read`` to HIST's SRAM input, 3 cells
+     - the same
    * - Setup slack at slow
-     - 2.218 ns (2.811 ns without derates and uncertainty)
+     - 5.175 ns (5.628 ns without derates and uncertainty)
+     - 4.106 ns (4.525 ns without derates and uncertainty)
+   * - Capture setup
+     - 0.373 ns
+     - 0.373 ns
    * - Spread to the fastest path
-     - 1.956 ns
+     - 0.098 ns
+     - 0.098 ns
+   * - Latest capture after the worst path's
+     - 1.313 ns, at ``u_core.u_hist.dout[9]``
+     - 1.313 ns, at ``u_core.u_hist.dout[9]``
    * - Increase of the cell's delay
-     - 5.355 ns
+     - 7.613 ns
+     - 6.510 ns
    * - Unchanged subset
      - ``PATTERNS PASS``
+     - ``PATTERNS PASS``
    * - Slowed subset
-     - ``PATTERNS FAIL``, 4 mismatches in 3 patterns, pattern 22 among
+     - ``PATTERNS FAIL``, 8 mismatches in 8 patterns, pattern 1 among
+       them
+     - ``PATTERNS FAIL``, 8 mismatches in 8 patterns, pattern 1 among
        them
 
-The sites come from ``build/atpg/transition/detected_sites.txt``, 48
-detected output pins with their first detecting patterns.
+At both grades the 8 failing patterns are those of the probe (1, 4, 11,
+1,076, 2,061, 2,363, 2,700 and 3,154), each on chain 0, position 456, and
+no timing check fired.
 
-In run pattern-sim-atspeed-near-1, on release 1.2's netlist, a subset passed with a cell on a
-near-critical path slowed by only 0.2 ns more than its worst path's margin
-(``_37681_``, ``sg13g2_a21oi_2``, slack 0.877 ns, increased by 2.086 ns).
+The sites come from ``build/atpg/transition/detected_sites.txt``, 48
+detected output pins with their first detecting patterns, 28 of them with
+that pattern in the subset.
+
+In run pattern-sim-atspeed-near-1, on release 1.2's netlist, a subset passed
+with a cell on a near-critical path slowed by only 0.2 ns more than its
+worst path's margin. That run was not repeated on release 1.4's netlist.
 The patterns target transition faults, not the longest path through a
 site, so a small delay on a critical path is caught only where a pattern
 happens to use that path.
 
+Check of the bench
+~~~~~~~~~~~~~~~~~~
+
 ``make pattern-sim-atspeed-selftest`` breaks each tester rule once on 8
 patterns at zero delay. One run applies the forces 20 ns before the
-launch, and another starts the unload a tester cycle early. Each run must
-fail on its rule alone, with no mismatch. The checker must refuse five
-pattern files with one at-speed rule broken. The targets must fail on a
-missing pattern file or SDF, on the time-out, on a simulation that ends
-before its verdict and on a log without its verdict line. Run
-pattern-sim-atspeed-selftest-2 passed on all of them.
+launch, and another starts the unload a tester cycle early, so that its
+first compare comes 26.235 ns after the capture pulse at the first grade
+and 27.890 ns at grade 135. Each run must fail on its rule alone, with no
+mismatch. The checker must refuse five pattern files with one at-speed rule
+broken. The targets must fail on a missing pattern file or SDF, on the
+time-out, on a missing launch-to-capture spacing, on a simulation that ends
+before its verdict and on a log without its verdict line. Its last run,
+pattern-sim-atspeed-selftest-2, passed at the first grade on release 1.3's
+netlist. It has not been run on release 1.4's netlist, nor at grade 135.
 
-Only 64 of the 3,552 patterns were simulated, and the SDF runs take the
+Only 64 of the 3,735 patterns were simulated, and the SDF runs take the
 largest delay of each corner, so no run mixes early and late delays.
+
+Speed grade 135
+---------------
+
+Grade 135 is the same die run at a 135 MHz core clock (``interface.rst``,
+Speed grades). No register identifies the grade, so the part number must
+carry it, and a die is sorted into the grade by test alone. A die is
+screened for grade 135 with:
+
+* the stuck-at patterns, chain test included, applied as for the first
+  grade, since shift and capture do not depend on the grade;
+* the at-speed patterns with 7.407 ns between the rising edges of launch and
+  capture, each pulse 3.703 ns high;
+* the memory BIST with ``clk`` at 135 MHz, read after at least 53,100 core
+  cycles (0.39 ms);
+* the functional test at the grade's clocks, ``clk`` at 135 MHz and
+  ``vin_pclk`` at 24 MHz.
+
+The same pattern files serve both grades. The ATPG model has no timing,
+neither file gives a spacing, and the at-speed masks are the same at both
+grades. Only the tester's launch-to-capture spacing and pulse width change.
+The tester rules stay at 40 ns. The grade's at-speed constraints give the
+ports four core periods (29.63 ns, against 34.04 ns at the first grade),
+which the 40 ns rules still cover. The scan patterns take the same tester
+time at both grades, 25.04 ms for the stuck-at and 89.07 ms for the
+at-speed set.
+
+Runs pattern-sim-atspeed-135-1 applied the subset at the grade's spacing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Delays
+     - Result
+   * - none
+     - ``PATTERNS PASS``, 0 mismatches in 302,400 bits, 64 launch and
+       capture pairs, no tester rule broken
+   * - slow corner
+     - ``PATTERNS PASS``, 0 mismatches, no timing check fired
+   * - fast corner
+     - ``PATTERNS PASS``, 0 mismatches, 2,297,359 SRAM hold flags, the
+       same as at the first grade
+
+The slowed-cell check passed at the grade in run
+pattern-sim-atspeed-delay-135-1. It slowed the same cell by 6.510 ns, and
+the subset failed 8 patterns, the detecting pattern 1 among them (Slowed
+cell above). The bench's self-test (Check of the bench) has not been run
+at the grade.

@@ -3,17 +3,35 @@ nacre,bench_latency_cycles,63
 nacre,bench_mpixels_per_s,20.044
 nacre,bench_power_end_ns,1.3599e+06
 nacre,bench_power_start_ns,982304
-nacre,cell_area_um2,688302
+nacre,cell_area_um2,689594
 nacre,core_area_um2,2.78923e+06
 nacre,die_area_um2,5.71688e+06
-nacre,excepted_endpoints,6100
+nacre,excepted_endpoints,6196
 nacre,exceptions,22
-nacre,hold_slack_ns,0.140227
+nacre,hold_slack_ns,0.084101
 nacre,max_delays_ns,8.5
 nacre,multicycles,10
 nacre,period_ns,8.51
-nacre,power_mw,63.459
-nacre,setup_slack_ns,0.942632
-nacre,synth_cells,38074
-nacre,timed_endpoints,48960
-nacre,wire_length_um,2.75212e+06
+nacre,power_mw,64.3048
+nacre,setup_slack_ns,1.1544
+nacre,synth_cells,38192
+nacre,timed_endpoints,49284
+nacre,wire_length_um,2.74644e+06
+nacre135,bench_latency_cycles,62
+nacre135,bench_mpixels_per_s,24.052
+nacre135,bench_power_end_ns,1.15843e+06
+nacre135,bench_power_start_ns,843761
+nacre135,cell_area_um2,689594
+nacre135,core_area_um2,2.78923e+06
+nacre135,die_area_um2,5.71688e+06
+nacre135,excepted_endpoints,6200
+nacre135,exceptions,24
+nacre135,hold_slack_ns,0.084101
+nacre135,max_delays_ns,7.4
+nacre135,multicycles,10
+nacre135,period_ns,7.407
+nacre135,power_mw,76.26
+nacre135,setup_slack_ns,0.361122
+nacre135,synth_cells,38192
+nacre135,timed_endpoints,49284
+nacre135,wire_length_um,2.74644e+06
