@@ -35,16 +35,17 @@ north, two on the south and one on the east; the I/O ring (``IOVDD``/
 core, 334.08 x 336.42 um from (360, 362.88) um, is held for the temperature
 sensor and has no cells and no routing below TopMetal1.
 
-At the first grade's peak load the chip draws an estimated 63.5 mW at the
-fast corner, the corner of highest power, 12.6 mW of it in the pads, with a
-static drop of 0.38% on ``VDD`` (``ir_report.rst``, release 1.1). At the
+At the first grade's peak load the chip draws an estimated 64.3 mW at the
+fast corner, the corner of highest power, with a static drop of 0.38% on
+``VDD`` (``ir_report.rst``, release-build-5). At the
 typical corner the same load draws about 51.7 mW, and in vertical blanking
-about 6.8 mW. At grade 135 the pixel rate in the power window is about 38%
-higher, so the chip draws more. The grade's power and drop come from its
-own sign-off run and are quoted in ``ir_report.rst``, not here. The views
+about 6.8 mW. At grade 135 the workload's pixel rate is 20% higher and
+the chip draws 76.3 mW with a drop of 0.45% on ``VDD``; a real 60 Hz
+readout at the minimum line spacing draws somewhat more
+(``plan.rst``, Speed grade 135). The views
 and checks that integration receives are described in ``handoff.rst``.
 
-The layout carries 34 islands of spare cells for fixes in metal alone,
+The layout carries 24 islands of spare cells for fixes in metal alone,
 named ``spare_<island>_<cell>`` in the final netlist and the hand-off's
 netlists. Each holds two NAND2, two NOR2, two inverters, a MUX2, a 1x and a
 4x buffer and two scan flops (``sg13g2_sdfrbpq_1``), with inputs on the
@@ -134,8 +135,8 @@ frequencies change (``interface.rst``, Speed grades). What differs for
 integration:
 
 * The grade is signed off by ``signoff/nacre135.toml``, whose limits are in
-  ``signoff/nacre135.limits.toml``. ``make signoff`` runs only the first
-  grade's configuration, so the grade needs a sign-off run of its own.
+  ``signoff/nacre135.limits.toml``. ``make signoff`` runs both
+  configurations on one build.
 * The grade's mode constraints are in ``constraints/grade135/`` (``func``,
   ``scan``, ``bist`` and ``atspeed``, with the clocks and bounds in
   ``mission.sdc``). They repeat the first grade's exceptions with the

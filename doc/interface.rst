@@ -8,7 +8,10 @@ adds back the conditioned detail and sends 8-bit video to the encoder. This
 document specifies what is seen at the pins and in the registers. It is the
 reference for the testbench and the Python model in ``model/``. The RTL that
 implements it is frozen: a later change needs a reason from a report, a
-review or a failing test, and is made as an ECO.
+review or a failing test. Release 1.4 changed one unit for the 135 MHz grade
+(each set of three lanes selects its taps with its own copy of the slot
+phase), with no change seen at the ports, and its layout was redone from
+synthesis.
 
 The chip has two speed grades, which differ only in their clocks (see Speed
 grades). Throughout, a *core cycle* is one period of ``clk``, 8.51 ns at the

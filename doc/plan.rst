@@ -781,7 +781,9 @@ whose logic has no tracks to spare. A point with no such spot is dropped,
 so 34 points hold an island. They add 510 cells and 8,020 um2, 0.29
 points of utilization, and the final layout ends at 53.1% (run
 release-1.2-dev). Release 1.1 had 69 islands of 81 points, 1,035 cells and
-16,275 um2, at 53.3%.
+16,275 um2, at 53.3%. Release 1.4 gives one island to every 1,900 placed
+cells for the 135 MHz grade's repair (Speed grade 135): 24 islands, 360
+cells and 5,661 um2, 0.20 points, at least 17 by a check in the flow.
 
 The islands enter in the layout flow in the hook after the second global
 placement, ahead of timing repair and detailed placement. The scan chains
