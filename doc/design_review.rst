@@ -23,7 +23,14 @@ to DR-55 are the work items of release 1.2. Their state refers to
 of release 1.3's at-speed plan (``plan.rst``, Test and At-speed test), each
 against the requirements and that part of the plan only, before the
 patterns were made. DR-71 to DR-75 are the work items of release 1.3. Their
-state refers to ``runs/2026-12-26-release-1.3.rst``.
+state refers to ``runs/2026-12-26-release-1.3.rst``. RV-1 to RV-3 come from a
+reading of the landed release 1.3, and SG-1 to SG-5 from a reading of the
+135 MHz grade's plan (``plan.rst``, Speed grade 135) against the
+requirements and release 1.3's figures, before the grade's work began.
+DR-76 to DR-87 come from a second reading of that plan section, after the
+trial placements, against the requirements only. DR-88 and DR-89 are the
+work items of release 1.4. Their state refers to
+``runs/2026-12-26-release-1.4.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -735,3 +742,198 @@ state refers to ``runs/2026-12-26-release-1.3.rst``.
        constraints and patterns.
      - release-build, release-check and release-handoff of 1.3
      - passed (release-build-4, release-check-4, release-handoff-4)
+   * - RV-1
+     - The transition test coverage of 98.19% left the held and no-launch
+       classes (40,407 faults) out of its denominator, which overstates the
+       set by about ten points against the usual convention.
+     - medium
+     - Only tied, unused and redundant faults leave the denominator, and the
+       scan-path pins (scan data and enable inputs, lockup latches, the
+       ``scan_en`` tree) leave it by name, listed by group and class. The
+       85% target binds on that figure, with the strict one beside it.
+     - transition ATPG report and target
+     - passed (release-build-5: 93.61% headline, 86.11% strict)
+   * - RV-2
+     - The hand-off read back the timing models and the func constraints
+       only.
+     - low
+     - Every mode's constraints of both grades are handed off and timed on
+       the final netlist with sign-off's parasitics, and their worst slacks
+       are compared with sign-off's (5 ps for setup and hold, 20 ps for the
+       other checks).
+     - ``make handoff``
+     - open (release-handoff-5: setup and hold of all 24 read-backs within 1.8 ps of sign-off; removal in scan at fast 22.8 ps off, over the 20 ps limit)
+   * - RV-3
+     - The 14-cycle margin after a one-pixel last line is in core cycles
+       against a blanking fixed in time, so it follows the core clock.
+     - low
+     - Each grade prints its own margin; the integration notes give both.
+     - bench case at each grade
+     - passed (bench-cases-135: 2,636 core cycles at 135 MHz, 14 at
+       117.5 MHz); the locked case cannot bracket the larger margin and is
+       listed in ``tb/pending``
+   * - SG-1
+     - At 7.407 ns an SRAM read leaves about 0.15 ns before lead, multiplexer,
+       wire and setup, and the macro with the smallest lead would miss.
+     - high
+     - A repeater spine from the clock root with ribs into each SRAM
+       channel, and two buffers that delay the register tree; every lead is
+       aimed at 1.2 ns, and the tree step fails below 1.0 ns.
+     - placed timing at the grade by path class; the lead check seen to fail
+       once
+     - passed (trial-a's first tree run stopped on six leads of 0.80 to
+       0.94 ns; ``make sram-lead-selftest``; release-build-5: leads
+       1.195 to 1.353 ns, worst read +0.724 ns at sign-off)
+   * - SG-2
+     - The lane path from the window's phase register reads -0.45 ns in the
+       flow at the grade, in 18 cones of 29 levels.
+     - medium
+     - One copy of the phase per three lanes (27 registers), after two trial
+       placements; no repair area of its own, and the spare islands go to
+       one per 1,900 cells (24 islands), never below 17.
+     - trial placements at 7.407 ns, before and after
+     - passed (trial-a and trial-c in ``plan.rst``; release-build-5: the
+       worst path at the grade runs from a phase copy into a lane's range
+       index, +0.361 ns)
+   * - SG-3
+     - ``rst_n``, ``stat_irq`` and the crossings lose 1.1 ns of their bound;
+       a reset path measured 7.52 ns in release 1.1.
+     - medium
+     - Budgets from release 1.3's delays in the plan; the flow repairs every
+       mode against 7.4 ns.
+     - grade sign-off's bounded-path items
+     - passed (release-build-5: ``rst_n`` +0.668 ns, ``stat_irq`` +2.033 ns,
+       crossings into ``clk`` +1.852 ns)
+   * - SG-4
+     - Video out has three core periods, not four.
+     - low
+     - Budget corrected in the plan and the specification: 6.33 ns.
+     - grade sign-off's port items
+     - passed (release-build-5: worst video output +5.680 ns)
+   * - SG-5
+     - The plan scaled power by the clock alone.
+     - low
+     - SRAM accesses counted on the grade's workload (HIST 2.04 mW at fast);
+       power, drop and current density from the grade's own run.
+     - grade's power, drop and current-density runs
+     - passed (release-build-5: 76.26 mW, drop 0.449% and 0.378%, current density
+       37.5% of the allowance)
+   * - DR-76
+     - The ``rst_n`` budget did not add up to its own measurement, and the
+       register tree's delay raises the scan mode's removal requirement.
+     - high
+     - Budget rederived from the measured parts (7.38 ns of 7.4 ns on release
+       1.3's layout); the routed layout is judged on the bound at slow and on
+       removal at fast.
+     - grade sign-off, ``rst_n`` at slow and removal in scan at fast
+     - passed (release-build-5: bound +0.668 ns, removal +0.539 ns)
+   * - DR-77
+     - ``rst_n`` drives about 800 resets and gate enables with no
+       synchronized release.
+     - high
+     - None: assertion reaches every reset directly, and release comes
+       through each domain's synchronizer, which ``rst_n`` holds in reset.
+       The plan now says so.
+     - bench ``resets`` run; sign-off ``crossings``
+     - closed (release-build-5: both pass)
+   * - DR-78
+     - Scan seemed to run on the functional pixel and SPI clocks, with the
+       lockup link's hold check lost to the new bound.
+     - high
+     - None to the design: ``test_mode`` puts both domains on ``clk``, and
+       the scan mode times the link with setup and hold at 40 ns. The bound
+       applies in the functional modes only; the plan states it.
+     - sign-off ``scan`` at slow and fast
+     - closed (release-build-5: scan hold +0.084 ns at fast)
+   * - DR-79
+     - No routed, fast-corner or OCV figure showed that the grade closes.
+     - high
+     - Sign-off of the routed layout at the grade in four modes at three
+       corners with 5% derates.
+     - grade sign-off
+     - passed (release-build-5: SIGNOFF PASS nacre135, setup +0.361 ns, hold
+       +0.084 ns)
+   * - DR-80
+     - Sign-off times with the flow platform's older Liberty, the flow with
+       the kit's, which is slower.
+     - high
+     - Both readings are recorded; the ECO stage repairs any path under
+       0.08 ns on the kit's Liberty.
+     - flow's routed timing beside sign-off's
+     - passed (release-build-5: kit's Liberty +0.287 ns setup, +0.083 ns hold
+       before the ECO, which found nothing to repair)
+   * - DR-81
+     - SRAM minimum period and pulse width, the lead against each read's
+       own capture register and hold of the read at fast were not shown.
+     - medium
+     - Sign-off's slack checks include the macros' and pads' pulse width and
+       period; read slack and read hold per macro are in the record.
+     - grade sign-off; path classes at slow and fast
+     - passed (release-build-5: read setup +0.724 ns, read hold
+       +1.651 ns at worst)
+   * - DR-82
+     - The utilization arithmetic could not be checked.
+     - medium
+     - The plan defines utilization and its base (2,789,234 um2, 27,892 um2
+       a point).
+     - floorplan check on the final layout
+     - passed (release-build-5: 53.3%)
+   * - DR-83
+     - The spare island count was overstated.
+     - medium
+     - The layout's count stands in the plan: 24 islands, 2,360 um2
+       returned, 7 above the floor.
+     - none (text)
+     - closed
+   * - DR-84
+     - The power scaling contradicted itself (38% against a window 1.2 times
+       shorter).
+     - medium
+     - The plan separates the 60 Hz readout (40% more pixels a second) from
+       the bench's workload (same lines in pixel clocks, 20%), on which
+       sign-off's power is taken.
+     - none (text)
+     - closed
+   * - DR-85
+     - The measured rate of 24.052 Mpixel/s exceeds a 24 MHz input.
+     - medium
+     - None: the figure is a line's pixels over the time from its first to
+       its last output pixel (``interface.rst``), not a sustained rate. The
+       workload's margin over the 23.9 Mpixel/s goal is 0.6%.
+     - none (text)
+     - closed
+   * - DR-86
+     - The lane remedy was weakly supported and its register counts did not
+       fit.
+     - medium
+     - The plan gives 27 registers (five bits in one column group, four in
+       the other, three copies each), the netlist's count (4,744 against
+       4,717) and says that the trials do not decide the area; the
+       assertion is off in test mode.
+     - synthesized register count; bench at both grades
+     - passed (release-build-5)
+   * - DR-87
+     - Pin timing, grade screening and a grade identifier were missing for
+       an integrator and for production test.
+     - medium
+     - ``interface.rst`` gives both grades' port budgets and output timing,
+       ``test.rst`` how a die is screened for the grade. No register
+       identifies the grade; the part number must.
+     - none (text)
+     - closed
+   * - DR-88
+     - The grade needs its own limits, sign-off configuration and
+       constraints by mode.
+     - high
+     - ``signoff/nacre135.toml``, ``signoff/nacre135.limits.toml``,
+       ``design135.json`` and ``constraints/grade135``.
+     - ``signoff validate``; grade sign-off
+     - passed (release-build-5)
+   * - DR-89
+     - Release 1.4 must sign off one layout at both grades.
+     - high
+     - Whole sign-off of both configurations on one clean build, own checks
+       at each grade, release checks, hand-off of both grades.
+     - release-build, release-check and release-handoff of 1.4
+     - passed (release-build-5, release-check-5, release-check135-5); the
+       hand-off's removal comparison stays open (RV-2)

@@ -1,6 +1,74 @@
 Releases
 ========
 
+Release 1.4
+-----------
+
+Release 1.4 of Nacre-BDE is built from commit ``06f4686`` and checked at
+``587c564`` and ``ff5436e``, which add the sign-off record of that build,
+the fixed slowed-cell check, two report scripts and documents only. It adds a 135 MHz speed grade to
+release 1.3 on the same die:
+
+* Grade 135: ``clk`` 7.407 ns, ``vin_pclk`` 41.667 ns (a 24 MHz readout,
+  640x512 at 60 Hz), the first grade's port budgets in nanoseconds and a
+  7.4 ns bound on crossings, ``rst_n`` and ``stat_irq``. Its limits
+  (``signoff/nacre135.limits.toml``), sign-off configuration
+  (``signoff/nacre135.toml``), design description (``design135.json``) and
+  constraints by mode (``constraints/grade135``) are the project's own. The
+  first grade keeps the specification's locked limits and its constraints
+  unchanged.
+* One layout for both grades, closed at the grade's constraints in four
+  modes. A spine of clock repeaters from the clock root and a delay of the
+  register tree clock every SRAM 1.2 to 1.35 ns ahead of the registers; the
+  tree step fails below 1.0 ns.
+* One RTL change: a copy of the window's slot phase for each set of three
+  lanes (27 registers), from two trial placements at the grade. The spare
+  islands went from 34 to 24.
+* Bench, bench cases, probe build and the SRAM access count at either grade
+  (``GRADE=135``); CI runs the bench of both configurations.
+* The transition report's test coverage follows the usual convention, with
+  the scan-path pins left out by name and the strict figure beside it.
+  At-speed pattern runs at each grade's spacing (``ATSPEED_GRADE=135``); the
+  slowed-cell run now also covers the latest capture through its site.
+* The hand-off carries both grades' constraints for every mode and times
+  each on the final netlist against the sign-off's worst slacks, and both
+  grades' drop and current-density reports.
+
+Sign-off
+~~~~~~~~
+
+release-build-5 started from a clean clone with an empty build folder, and
+the other runs used its build, on one machine at four threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Command
+     - Result
+   * - release-build-5
+     - ``make signoff SIGNOFF_FLAGS=--record`` (synthesis, layout, views,
+       the sign-off command on every check of both grades, the own checks)
+     - ``SIGNOFF PASS nacre: 30 passed``, ``SIGNOFF PASS nacre135: 30
+       passed``; own checks 12 passed, 2 open in ``tb/pending``, 2
+       failed (the slowed-cell runs, a fault of the check, fixed in
+       ``1c2101d`` and passed on the same build)
+   * - release-check-5, release-check135-5
+     - ``signoff run signoff/nacre.toml --release`` and the same for
+       ``signoff/nacre135.toml``
+     - ``SIGNOFF PASS nacre: 31 passed`` and ``SIGNOFF PASS nacre135: 31
+       passed`` (not applicable: frozen, levels, faults; record 20 of 20
+       each)
+   * - release-handoff-5
+     - ``make handoff-run``
+     - 28 files, both grades' constraints for every mode, every view read
+       back, models within 16.5 ps of flat timing; the constraints' setup
+       and hold within 1.8 ps of sign-off's, one removal check 22.8 ps off
+       (limit 20 ps), listed
+
+Both antenna decks ran on the release GDS with no marker (runs antenna-6
+and antenna-plain-4), and CI passed 8 of 8 steps in 768 s (run ci-12).
+
 Release 1.3
 -----------
 
