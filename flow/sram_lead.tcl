@@ -1,3 +1,4 @@
+source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] timing.tcl]
 
 load_design 4_cts.odb 4_cts.sdc
