@@ -814,9 +814,11 @@ and 27.890 ns at grade 135. Each run must fail on its rule alone, with no
 mismatch. The checker must refuse five pattern files with one at-speed rule
 broken. The targets must fail on a missing pattern file or SDF, on the
 time-out, on a missing launch-to-capture spacing, on a simulation that ends
-before its verdict and on a log without its verdict line. Its last run,
-pattern-sim-atspeed-selftest-2, passed at the first grade on release 1.3's
-netlist. It has not been run on release 1.4's netlist, nor at grade 135.
+before its verdict and on a log without its verdict line. On release 1.4's
+netlist it passed at both grades on release-build-5, after the fix of the
+slowed-cell run (runs pattern-sim-atspeed-delay-3 and -135-1); in the own
+checks of release-build-5 it did not run, because the slowed-cell runs had
+failed first.
 
 Only 64 of the 3,735 patterns were simulated, and the SDF runs take the
 largest delay of each corner, so no run mixes early and late delays.
@@ -866,5 +868,5 @@ Runs pattern-sim-atspeed-135-1 applied the subset at the grade's spacing:
 The slowed-cell check passed at the grade in run
 pattern-sim-atspeed-delay-135-1. It slowed the same cell by 6.510 ns, and
 the subset failed 8 patterns, the detecting pattern 1 among them (Slowed
-cell above). The bench's self-test (Check of the bench) has not been run
-at the grade.
+cell above). The bench's self-test (Check of the bench) passed at the grade
+in the same run.

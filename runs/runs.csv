@@ -84,3 +84,25 @@ antenna-plain-3,cd6f196,antenna,,,,,0,53.3,5716881,688302,"the kit's antenna dec
 release-check-4,e998b9e,sign-off release,0.943,0.00,0.140,,0,53.3,5716881,688302,"signoff run --release on the build of release-build-4: SIGNOFF PASS, 31 checks (record 20 of 20; mutants 27 of 30 by the own bench), 32 min"
 release-handoff-4,e998b9e,hand-off,,,,,,53.3,5716881,688302,"make handoff on release-build-4: 43 files with the atspeed constraints and both pattern files, every view read back, models within 16.8 ps of flat timing; flat func slack +0.614 ns setup at slow, +0.131 ns hold at fast"
 ci-11,e998b9e,CI,,,,,,,,,"make ci on a fresh clone with an empty HOME: 7 of 7 steps in 396 s"
+g135-on-13,e010d54,sign-off timing,-1.175,,,,,53.3,5716881,688302,"release 1.3's routed layout with the 135 MHz grade's constraints (signoff --only slack,clocks,sdc,constrained,exceptions): lane path from the window phase -0.126 ns (5 ends), a lockup link between vin_pclk and spi_sclk -1.175 ns (no common period); rst_n +0.017 ns, SRAM reads +0.104 ns at least"
+trial-a,c8004c1,placement and tree,0.077,0.00,0.100,,,,5716881,683813,"trial at the grade, one phase register: first tree run stopped on six SRAM leads of 0.80 to 0.94 ns; with the spine and the register tree delay, leads 1.09 to 1.25 ns, 57 failing ends before repair (-0.333 ns), +0.077 ns after"
+trial-b,c8004c1,placement and tree,0.018,0.00,0.100,,,,5716881,691597,"trial at the grade, a phase copy per lane (81 registers): 31 failing ends before repair (-0.519 ns), +0.018 ns after, 7,784 um2 more than trial-a"
+trial-c,c8004c1,placement and tree,0.070,0.00,0.100,,,,5716881,687097,"trial at the grade, a phase copy per three lanes (27 registers): 30 failing ends before repair, +0.070 ns after; repair resized 3,642 cells and inserted 686 buffers against 4,525 and 1,062 in trial-a"
+flow-1,7a6c4f4,flow,0.287,0.00,0.083,144,0,53.3,5716881,689594,"development build at the grade: tree +0.040 ns, global route +0.623 ns (144 tracks of overflow on 130 edges, none short), routed +0.287 ns / +0.083 ns hold with the kit's Liberty, ECO found nothing under 0.08 ns; 24 spare islands; DEF identical to release-build-5's"
+signoff135-1,7a6c4f4,sign-off,0.361,0.00,0.084,,0,53.3,5716881,689594,"signoff run signoff/nacre135.toml on flow-1: SIGNOFF FAIL, 28 passed; power and ir stopped on the workload name, record not written; --only power,ir then passed: 76.26 mW, drop 0.449% / 0.378%"
+release-build-5,06f4686,sign-off,0.361,0.00,0.084,,0,53.3,5716881,689594,"make signoff SIGNOFF_FLAGS=--record from a clean clone: SIGNOFF PASS nacre (30, setup +1.154 ns) and SIGNOFF PASS nacre135 (30, setup +0.361 ns) in four modes; own checks 12 passed, 2 open in tb/pending, 2 failed (the slowed-cell runs, a fault of the check); 177 min"
+atpg-5,06f4686,ATPG,,,,,,53.3,5716881,689594,"stuck-at own check of release-build-5: test coverage 98.72% (98.81% collapsed), fault coverage 96.60%, 1,051 patterns, 25.04 ms; pattern-sim-5 0 mismatches, pattern-sim-fault-5 5 mismatching bits"
+atpg-transition-3,06f4686,ATPG,,,,,,53.3,5716881,689594,"transition own check of release-build-5: test coverage 93.61% (94.04% collapsed) by the usual convention, strict 86.11%, fault coverage 82.56%, 3,735 patterns, 89.07 ms; self-test 453 bits; untimed list same at both grades"
+pattern-sim-atspeed-3,06f4686,pattern simulation,,,,,,53.3,5716881,689594,"own check of release-build-5 at 8.51 ns: 64 at-speed patterns, 302,400 bits, 0 mismatches without delays, at slow and at fast; the slowed-cell run passed with no mismatch (6.30 ns on _33945_, whose worst path ends at HIST's early clock), a failure of the check"
+pattern-sim-atspeed-135-1,06f4686,pattern simulation,,,,,,53.3,5716881,689594,"own check of release-build-5 at 7.407 ns: 0 mismatches without delays, at slow and at fast; the slowed-cell run passed with no mismatch (5.20 ns), as at the first grade"
+pattern-sim-atspeed-delay-probe,1c2101d,pattern simulation,,,,,,,,,"development build, first grade, the same site slowed by 11.10 ns (PATTERN_DELAY_EXTRA=5): 8 mismatches in 8 patterns, pattern 1 among them"
+pattern-sim-atspeed-delay-3,ff5436e,pattern simulation,,,,,,53.3,5716881,689594,"fixed check on release-build-5 at 8.51 ns: 7.61 ns on _33945_ with 1.31 ns for the latest capture, 8 mismatches in 8 patterns incl. pattern 1; tester-rule self-test passed"
+pattern-sim-atspeed-delay-135-1,ff5436e,pattern simulation,,,,,,53.3,5716881,689594,"the same at 7.407 ns: 6.51 ns, 8 mismatches in 8 patterns incl. pattern 1; tester-rule self-test passed"
+bench-cases-135-1,06f4686,bench,,,,,,,,,"own checks of release-build-5 at the grade: flush_latency 50.88 cycles, workload 24.052 Mpixel/s; short_last_line and the probe build's overflow and short_last_line runs open in tb/pending (margin 2,636 core cycles)"
+release-check-5,587c564,sign-off release,1.154,0.00,0.084,,0,53.3,5716881,689594,"signoff run signoff/nacre.toml --release on the build of release-build-5: SIGNOFF PASS, 31 checks (record 20 of 20; mutants 27 of 30 by the own bench), 36 min"
+release-check135-5,ff5436e,sign-off release,0.361,0.00,0.084,,0,53.3,5716881,689594,"signoff run signoff/nacre135.toml --release on the build of release-build-5: SIGNOFF PASS, 31 checks (record 20 of 20; mutants 27 of 30 by the own bench), 35 min"
+release-handoff-5,ff5436e,hand-off,,,,,,53.3,5716881,689594,"make handoff-run on release-build-5: 28 files with both grades' constraints for every mode; models within 16.5 ps of flat timing; 132 slacks of 24 read-backs against sign-off, setup and hold within 1.8 ps, removal in scan at fast 22.8 ps below sign-off's (limit 20 ps): 2 failed, listed"
+antenna-6,587c564,antenna,,,,,0,53.3,5716881,689594,"strict copy of the kit's antenna deck on release-build-5's GDS: 0 markers"
+antenna-plain-4,587c564,antenna,,,,,0,53.3,5716881,689594,"the kit's antenna deck on release-build-5's GDS: 0 markers"
+ci-12,587c564,CI,,,,,,,,,"make ci on a fresh clone with an empty HOME: 8 of 8 steps (bench of both configurations) in 768 s"
+sram-lead-selftest-1,a1d8edc,clock tree,,,,,,,,,"make sram-lead and make sram-lead-selftest on flow-1's tree (same tree as release-build-5): 10 SRAM clock leads of 1.16 to 1.31 ns; with a 3.0 ns minimum the check fails on all 10, as it must; the first attempt stopped on a missing helper in the script, fixed"
