@@ -226,6 +226,71 @@ at slow (recovery +0.759 ns) and removal in scan at fast +0.539 ns,
 ``stat_irq`` +2.033 ns, crossings into ``clk`` +1.852 ns, out of it
 +5.864 ns, video out +5.680 ns.
 
+Path classes at the grade
+-------------------------
+
+Worst setup slack by path class in func at the slow corner (``flow/path_classes.tcl``): release 1.3's routed layout with sign-off's parasitics (g135-on-13), the trial placement with the phase copies (trial-c, placement parasitics after repair), and the release layout with sign-off's parasitics (the development sign-off run of flow-1, whose DEF is release-build-5's). In the release layout the lane path's worst end starts at a phase copy and falls under the window class.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class (ns)
+     - g135-on-13
+     - trial-c
+     - release layout
+   * - SRAM reads, worst macro
+     - +0.104
+     - +0.777
+     - +0.724
+   * - Lane path from the phase register
+     - -0.126
+     - -
+     - -
+   * - Window, lanes and sums
+     - +0.298
+     - +0.421
+     - +0.361
+   * - Divider
+     - +0.276
+     - +0.556
+     - +0.814
+   * - Tone and histogram
+     - +0.452
+     - +0.584
+     - +0.872
+   * - Detail
+     - +0.298
+     - +0.467
+     - +0.835
+   * - Line buffer
+     - +0.629
+     - +1.290
+     - +0.807
+   * - BIST
+     - +0.842
+     - +1.374
+     - +1.511
+   * - rst_n (7.4 ns bound)
+     - +0.017
+     - +0.395
+     - +0.668
+   * - stat_irq (7.4 ns bound)
+     - +1.240
+     - +1.540
+     - +2.033
+   * - Crossings into clk
+     - +2.300
+     - +1.833
+     - +1.852
+   * - Video out
+     - +6.327
+     - +6.051
+     - +5.680
+   * - Video in
+     - +16.789
+     - +17.302
+     - +16.054
+
 Bench and cases
 ---------------
 
