@@ -67,7 +67,7 @@ the other runs used its build, on one machine at four threads.
        (limit 20 ps), listed
 
 Both antenna decks ran on the release GDS with no marker (runs antenna-6
-and antenna-plain-4), and CI passed 8 of 8 steps in 768 s (run ci-12).
+and antenna-plain-4), and CI passed 8 of 8 steps in 768 s and 823 s (runs ci-12 and ci-13).
 
 Release 1.3
 -----------

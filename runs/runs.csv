@@ -106,3 +106,4 @@ antenna-6,587c564,antenna,,,,,0,53.3,5716881,689594,"strict copy of the kit's an
 antenna-plain-4,587c564,antenna,,,,,0,53.3,5716881,689594,"the kit's antenna deck on release-build-5's GDS: 0 markers"
 ci-12,587c564,CI,,,,,,,,,"make ci on a fresh clone with an empty HOME: 8 of 8 steps (bench of both configurations) in 768 s"
 sram-lead-selftest-1,a1d8edc,clock tree,,,,,,,,,"make sram-lead and make sram-lead-selftest on flow-1's tree (same tree as release-build-5): 10 SRAM clock leads of 1.16 to 1.31 ns; with a 3.0 ns minimum the check fails on all 10, as it must; the first attempt stopped because the script did not load the flow's own procedures, fixed"
+ci-13,0b1c50a,CI,,,,,,,,,"make ci on a fresh clone with an empty HOME: 8 of 8 steps (bench of both configurations) in 823 s"

@@ -103,7 +103,7 @@ setup and hold; one removal check differs by more than its limit (below).
 Both antenna decks found no marker on the release GDS (runs antenna-6 and
 antenna-plain-4). CI (`.ci/run`) passed 8 of 8 steps, the bench of both
 configurations among them, in 768 s on a fresh clone of `587c564` (run
-ci-12). What changed from release 1.3, and why, is in
+ci-12), and again in 823 s on `0b1c50a` (run ci-13). What changed from release 1.3, and why, is in
 `runs/2026-12-26-release-1.4.rst` and `doc/release.rst`; the grade's budgets
 are in `doc/plan.rst` (Speed grade 135), its timing for users in
 `doc/interface.rst` and `doc/integration.rst`, and production test at both
