@@ -139,3 +139,4 @@ include atpg.mk
 include atpg_tools.mk
 include atspeed.mk
 include tools/atpg_sim.mk
+include eco.mk
