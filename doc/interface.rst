@@ -11,7 +11,8 @@ implements it is frozen: a later change needs a reason from a report, a
 review or a failing test. Release 1.4 changed one unit for the 135 MHz grade
 (each set of three lanes selects its taps with its own copy of the slot
 phase), with no change seen at the ports, and its layout was redone from
-synthesis.
+synthesis. Release 1.5 is metal revision B, a change in metal alone on
+release 1.4's layout (see Revisions).
 
 The chip has two speed grades, which differ only in their clocks (see Speed
 grades). Throughout, a *core cycle* is one period of ``clk``, 8.51 ns at the
@@ -270,6 +271,11 @@ from about four core cycles after ``rst_n`` rises, and only ``rst_n`` stops it.
 * ``vout_de`` is high in each ``vout_clk`` period that carries a pixel, and
   ``vout_data`` is then that pixel. ``vout_data`` is 0 while ``vout_de`` is
   low.
+* With ``OUT_CTRL.POLARITY`` at 1 (black-hot) every pixel leaves as
+  ``255 - out``, its bitwise complement, in place of ``out`` (see Detail).
+  ``vout_data`` stays 0 while ``vout_de`` is low, and ``vout_de``,
+  ``vout_lval``, ``vout_fval``, the latency and the rate are the same at
+  either polarity.
 * ``vout_lval`` rises with the first pixel of a line and falls in the period
   after its last pixel. Inside a line it stays high, and periods without a
   pixel have ``vout_de`` low. It stays low for at least one period between
@@ -571,6 +577,16 @@ by writing 1. W1P bits start an action when written 1.
      - RO
      - 0
      - 9:0 width ``W`` of the last frame whose first line has ended
+   * - 0x10
+     - ``REV``
+     - RO
+     - 1
+     - 3:0 metal revision, 1 for revision B
+   * - 0x11
+     - ``OUT_CTRL``
+     - RW
+     - 0
+     - 0 ``POLARITY`` (0 white-hot, 1 black-hot)
    * - 0x20 to 0x3F
      - ``RANGE[0..31]``
      - RW
@@ -629,6 +645,56 @@ Requests that meet
   ``INPUT_RST``.
 * A soft reset during an SPI access does not affect the access, because the
   SPI port and the registers are not reset by it.
+* A ``POLARITY`` write during active video takes effect at an output
+  register load within a few pixels, and each pixel leaves whole in one
+  polarity or the other. The first pixel in the new polarity is not
+  specified, so a check must allow a few pixels on either side of the
+  write. A write made after ``STATUS.FRAME`` and before the next frame's
+  first line applies from that frame's first pixel, so the frame is never
+  split between the two polarities.
+
+Write window between frames
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The window opens when ``STATUS.FRAME`` is set and closes when ``vin_lval``
+rises for the next frame's first line. Its length follows from the frame
+limits and the latency rule when the frame's last line is full. The last
+output pixel leaves at most four line periods and 80 core cycles after the
+arrival of pixel ``(W - 1, H - 1)``, and the next frame's first line starts
+at least the vertical blanking after that arrival. The window is therefore
+at least the blanking less four line periods and 80 core cycles. The few
+pixel clocks at either end of the blanking are left out, which only
+shortens the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Frame timing
+     - First grade (us)
+     - Grade 135 (us)
+   * - 150 us of blanking, ``W`` = 640 at the minimum line spacing of 656
+       ``vin_pclk`` cycles
+     - 150 - 4 x 32.8 - 0.68 = 18.1
+     - 150 - 4 x 27.33 - 0.59 = 40.1
+   * - Peak load (Video input and Speed grade 135)
+     - 340 - 4 x 38.4 - 0.68, about 185
+     - 2,700 - 4 x 27.33 - 0.59, about 2,600
+
+Every microsecond of line period above the minimum takes four from the
+window. At exactly 150 us of blanking, a line period above about 37.3 us
+leaves no window that the rule promises at either grade. A short last line
+is not covered either, because its completed pixels have no arrival. The
+host's response to ``stat_irq`` and its write frame up to bit 23, about
+2.4 us at 10 MHz, must fit in the window.
+
+Revisions
+~~~~~~~~~
+
+``REV`` and ``OUT_CTRL`` exist from revision B (release 1.5) on. Revision A
+(releases 1.0 to 1.4) reads 0 at both addresses and ignores writes to them,
+as at any unlisted address, so its video is always white-hot. Software tells
+the two apart by reading ``REV``, which is 0 on revision A and 1 on
+revision B. Writes to ``REV`` are ignored. ``ID`` reads 0x4E42 on both.
 
 Line buffer parity
 ------------------
@@ -737,6 +803,10 @@ Resets
 * ``rst_n`` is asserted asynchronously and released in step with each clock.
   The histogram is cleared by the chip in the first 600 core cycles after a
   reset, before any pixel can reach it.
+* ``OUT_CTRL.POLARITY`` is cleared by ``rst_n``, through the core's reset
+  synchronizer like the other configuration registers. Neither soft reset
+  changes it, so video resumes after a core or input reset in the polarity
+  it had before.
 * After ``rst_n``, the core reset or the input reset, the input accepts
   video from the first frame start it sees once the reset has ended.
   ``vin_fval`` must be seen low after the end of the reset, so a frame that

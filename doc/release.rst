@@ -1,6 +1,24 @@
 Releases
 ========
 
+The chip's metal revision is what software reads in ``REV``
+(``doc/interface.rst``, Revisions). Revision A has no such register and
+reads 0 there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Releases
+     - Change
+   * - A
+     - 1.0 to 1.4
+     - 
+   * - B
+     - 1.5
+     - a change in metal alone on release 1.4's layout, adding the output
+       polarity (``OUT_CTRL.POLARITY``) and the revision register (``REV``)
+
 Release 1.4
 -----------
 
