@@ -4,8 +4,9 @@
 Each layer's mask is its drawing, pin and fill shapes (datatypes 0, 2 and 22 of the kit's layer map). Each layer of
 the two files is XORed hierarchically; a layer whose XOR is empty is the same mask.
 
-Usage: layer_diff.py OLD.gds NEW.gds [--top CELL] [--expect LAYER,...]
-Exits 1 if a file cannot be read, the top cells differ, or the changed layers are not exactly those expected.
+Usage: layer_diff.py OLD.gds NEW.gds [--top CELL] [--expect LAYER,...] [--allow LAYER,...]
+Exits 1 if a file cannot be read, the top cells differ, the changed layers are not exactly those of --expect, or a
+layer outside --allow changed.
 """
 import argparse
 import os
@@ -71,6 +72,7 @@ def main():
     parser.add_argument("new")
     parser.add_argument("--top")
     parser.add_argument("--expect", help="comma-separated layer names that must differ, and no others")
+    parser.add_argument("--allow", help="comma-separated layer names that may differ")
     args = parser.parse_args()
 
     names = layer_names()
@@ -105,6 +107,11 @@ def main():
         expected = sorted(name for name in args.expect.split(",") if name)
         if expected != changed_names:
             print(f"layer_diff: expected {', '.join(expected) or 'none'}")
+            return 1
+    if args.allow is not None:
+        outside = sorted(set(changed_names) - set(name for name in args.allow.split(",") if name))
+        if outside:
+            print(f"layer_diff: changed outside the allowed layers: {', '.join(outside)}")
             return 1
     return 0
 
