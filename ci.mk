@@ -12,6 +12,8 @@ place-def: place
 CI_DIR = $(BUILD_DIR)/ci
 SIGNOFF = signoff run signoff/nacre.toml -j 4
 SIGNOFF135 = signoff run signoff/nacre135.toml -j 4
+SIGNOFF_REVB = signoff run signoff/nacre_revb.toml -j 4
+SIGNOFF135_REVB = signoff run signoff/nacre135_revb.toml -j 4
 BENCH_CHECKS = lock,design,bench,coverage,mutants
 
 # A sign-off run passes with SIGNOFF PASS, OPEN or PARTIAL as its last line and
@@ -27,7 +29,7 @@ signoff_verdict = tail -n 1 $(CI_DIR)/$(1).log | grep -Eq '^SIGNOFF (PASS|OPEN|P
 # Each step logs to $(CI_DIR)/NAME.log, and the tail of a failed one is shown.
 ci_step = echo "ci: $(1)"; start=$$(date +%s); \
   if ( $(2) ) > $(CI_DIR)/$(1).log 2>&1; then result=passed; else result=failed; tail -n 20 $(CI_DIR)/$(1).log; fi; \
-  printf '%-10s %s in %d s\n' $(1) $$result $$(( $$(date +%s) - start )) | tee -a $(CI_DIR)/steps.txt
+  printf '%-12s %s in %d s\n' $(1) $$result $$(( $$(date +%s) - start )) | tee -a $(CI_DIR)/steps.txt
 
 # The open ATPG tools' tests need the tools that make atpg-tools-install builds, which CI does not, so they run
 # by make atpg-tools-test.
@@ -39,6 +41,10 @@ ci:
 	  && $(call signoff_verdict,bench,build/signoff/ci-bench))
 	@$(call ci_step,bench135,$(SIGNOFF135) --only $(BENCH_CHECKS) --out build/signoff/ci-bench135 \
 	  && $(call signoff_verdict,bench135,build/signoff/ci-bench135))
+	@$(call ci_step,benchrevb,$(MAKE) --no-print-directory eco-sources && $(SIGNOFF_REVB) --only $(BENCH_CHECKS) \
+	  --out build/signoff/ci-benchrevb && $(call signoff_verdict,benchrevb,build/signoff/ci-benchrevb))
+	@$(call ci_step,benchrevb135,$(SIGNOFF135_REVB) --only $(BENCH_CHECKS) --out build/signoff/ci-benchrevb135 \
+	  && $(call signoff_verdict,benchrevb135,build/signoff/ci-benchrevb135))
 	@$(call ci_step,place,$(MAKE) --no-print-directory place-def && python3 scripts/check_flow_logs.py $(BUILD_DIR)/logs)
 	@$(call ci_step,eq,$(MAKE) --no-print-directory eq)
 	@$(call ci_step,early,$(SIGNOFF) --early $(PLACED_DEF) --out build/signoff/ci-early \
@@ -49,6 +55,6 @@ ci:
 	@$(call ci_step,floorplan,python3 scripts/check_floorplan.py $(PLACED_DEF) --chains $(RESULTS)/scan_chains.txt \
 	  --utilization-margin 1.5)
 	@echo; cat $(CI_DIR)/steps.txt; \
-	  printf '%-10s %d s\n' total $$(( $$(date +%s) - $$(cat $(CI_DIR)/start) )); \
+	  printf '%-12s %d s\n' total $$(( $$(date +%s) - $$(cat $(CI_DIR)/start) )); \
 	  passed=$$(grep -c ' passed in ' $(CI_DIR)/steps.txt); failed=$$(grep -c ' failed in ' $(CI_DIR)/steps.txt); \
 	  echo "$$passed passed, $$failed failed" | tee $(CI_DIR)/count.txt; [ $$failed -eq 0 ]
