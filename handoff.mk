@@ -104,19 +104,17 @@ sdc_grade = $(if $(word 3,$(subst ., ,$(1))),$(firstword $(subst ., ,$(1))),base
 sdc_mode = $(lastword $(subst ., ,$(basename $(1))))
 sdc_corner = $(lastword $(subst ., ,$(1)))
 
-# Sign-off times the standard cells with the platform's copy of their
-# libraries (revision 0.1.3), where the layout flow reads the kit's (0.1.4),
-# which are slower. The read-back takes sign-off's, so that the constraints are
-# all that differ.
+# The read-back takes the libraries that sign-off and the layout flow read,
+# the kit's, so that the constraints are all that differ.
 HANDOFF_KIT_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 HANDOFF_SRAM = RM_IHPSG13_1P_512x32_c2_bm_bist
-HANDOFF_SIGNOFF_LIBS_slow = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+HANDOFF_SIGNOFF_LIBS_slow = $(HANDOFF_KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(HANDOFF_KIT_LIBS)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
   $(HANDOFF_KIT_LIBS)/sg13g2_sram/lib/$(HANDOFF_SRAM)_slow_1p08V_125C.lib
-HANDOFF_SIGNOFF_LIBS_typ = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+HANDOFF_SIGNOFF_LIBS_typ = $(HANDOFF_KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
   $(HANDOFF_KIT_LIBS)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
   $(HANDOFF_KIT_LIBS)/sg13g2_sram/lib/$(HANDOFF_SRAM)_typ_1p20V_25C.lib
-HANDOFF_SIGNOFF_LIBS_fast = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+HANDOFF_SIGNOFF_LIBS_fast = $(HANDOFF_KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(HANDOFF_KIT_LIBS)/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
   $(HANDOFF_KIT_LIBS)/sg13g2_sram/lib/$(HANDOFF_SRAM)_fast_1p32V_m55C.lib
 
