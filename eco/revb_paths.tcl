@@ -24,6 +24,8 @@ set points {
   phase_reset    max {-to u_core.u_vout.phase[0]$_DFF_PP0_/RESET_B}
   phase_scan_en  max {-to u_core.u_vout.phase[0]$_DFF_PP0_/SCE}
   phase_link     min {-to u_core.u_vout.phase[0]$_DFF_PP0_/SCD}
+  phase_out      max {-from u_core.u_vout.phase[0]$_DFF_PP0_/CLK}
+  phase_out_hold min {-from u_core.u_vout.phase[0]$_DFF_PP0_/CLK}
 }
 if {[get_cells -quiet spare_8_flop_a] ne ""} {
   lappend points \
@@ -32,7 +34,8 @@ if {[get_cells -quiet spare_8_flop_a] ne ""} {
     polarity_scan_en max {-to spare_8_flop_a/SCE} \
     polarity_link    min {-to spare_8_flop_a/SCD} \
     polarity_hold    min {-to spare_8_flop_a/D} \
-    polarity_out     max {-from spare_8_flop_a/CLK}
+    polarity_out     max {-from spare_8_flop_a/CLK} \
+    polarity_out_hold min {-from spare_8_flop_a/CLK}
 }
 
 set out [open $::env(PATHS_REPORT) w]
@@ -48,5 +51,12 @@ foreach {name delay selection} $points {
     }
   }
   puts $out $row
+}
+
+# CLOCK LEAF
+# Slew at the phase counter's leaf pins, the latest at the slow corner and the earliest at the fast one.
+foreach pin [get_pins {u_core.u_vout.phase[0]$_DFF_PP0_/CLK spare_8_flop_a/CLK}] {
+  puts $out [format "%-18s slew_max %.3f slew_min %.3f" [get_full_name $pin] [get_property $pin slew_max] \
+    [get_property $pin slew_min]]
 }
 close $out
