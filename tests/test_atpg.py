@@ -83,6 +83,8 @@ EXPECTED = {
         "tie_one/L_HI sa0": "detected_capture",
         "spare_0_nand2/Y sa0": "spare",
         "spare_0_tielo/L_LO sa0": "spare",
+        "spare_1_inv/Y sa0": "detected_capture",
+        "spare_1_inv/A sa1": "detected_capture",
     },
     "black_box": {
         "address_buffer/X sa0": "sram_shadow",

@@ -324,7 +324,8 @@ class Builder:
                     model.pin_nets[(instance.name, pin)] = bits[0]
         self.chain_ports(pad_core)
         model.instance_count = len(self.module.instances)
-        model.spare_instances = sum(instance.name.startswith("spare_") for instance in self.module.instances)
+        self.unused_spares = self.find_unused_spares()
+        model.spare_instances = len(self.unused_spares)
 
         self.resolve()
         self.levelize()
@@ -646,9 +647,32 @@ class Builder:
                     raise ModelError(f"{instance.name}/{pin} has no place in the model")
                 for stuck in (0, 1):
                     faults.append(Fault(len(faults), instance.name, instance.cell, pin, stuck, sites, tags,
-                                        instance.name.startswith("spare_")))
+                                        instance.name in self.unused_spares))
         model.faults = faults
         self.collapse()
+
+    def find_unused_spares(self):
+        """Spare cells that drive nothing but other unused spares: gates and flops with open outputs, and the ties
+        that hold them. A spare that a metal fix joined to the design drives a net that something else reads, and
+        its faults count like any other cell's."""
+        readers = {}
+        for instance in self.module.instances:
+            for pin in self.cells[instance.cell].inputs:
+                for net in instance.pins.get(pin.name) or []:
+                    if net is not None:
+                        readers.setdefault(net, set()).add(instance.name)
+        unused = {instance.name: instance for instance in self.module.instances if instance.name.startswith("spare_")}
+        changed = True
+        while changed:
+            changed = False
+            for name, instance in list(unused.items()):
+                for pin in self.cells[instance.cell].outputs:
+                    nets = [net for net in instance.pins.get(pin.name) or [] if net is not None]
+                    if any(reader not in unused for net in nets for reader in readers.get(net, ())):
+                        del unused[name]
+                        changed = True
+                        break
+        return set(unused)
 
     def tags(self, instance):
         if CLOCK_GATE_CELLS.match(instance.cell):

@@ -136,6 +136,9 @@ def tie_cell():
     design.flop("out_y", "y")
     design.add("sg13g2_tielo", "spare_0_tielo", L_LO="spare_0_low")
     design.add("sg13g2_nand2_1", "spare_0_nand2", A="spare_0_low", B="spare_0_low")
+    # A spare that a metal fix joined to the logic counts like any other cell.
+    design.add("sg13g2_inv_1", "spare_1_inv", A=a, Y="spare_out")
+    design.flop("out_spare", "spare_out")
     return design
 
 

@@ -18,7 +18,6 @@ module nacre_top (clk, rst_n, scan_en, spi_cs_n, spi_mosi, spi_sclk, test_mode, 
  output vout_lval;
  input [13:0] vin_data;
  output [7:0] vout_data;
- wire fill_4_q;
  wire fill_5_q;
  wire fill_6_q;
  wire fill_7_q;
@@ -27,6 +26,7 @@ module nacre_top (clk, rst_n, scan_en, spi_cs_n, spi_mosi, spi_sclk, test_mode, 
  wire in_b_q;
  wire in_c_q;
  wire one;
+ wire out_spare_q;
  wire out_y_q;
  wire pin_clk;
  wire pin_rst_n;
@@ -67,11 +67,13 @@ module nacre_top (clk, rst_n, scan_en, spi_cs_n, spi_mosi, spi_sclk, test_mode, 
  wire pin_vout_fval;
  wire pin_vout_lval;
  wire spare_0_low;
+ wire spare_out;
  wire y;
  sg13g2_tiehi tie_one (.L_HI(one));
  sg13g2_and2_1 and_tied (.A(in_a_q), .B(one), .X(y));
  sg13g2_tielo spare_0_tielo (.L_LO(spare_0_low));
  sg13g2_nand2_1 spare_0_nand2 (.A(spare_0_low), .B(spare_0_low));
+ sg13g2_inv_1 spare_1_inv (.A(in_a_q), .Y(spare_out));
  sg13g2_IOPadIn pad_clk (.pad(clk), .p2c(pin_clk));
  sg13g2_IOPadIn pad_rst_n (.pad(rst_n), .p2c(pin_rst_n));
  sg13g2_IOPadIn pad_scan_en (.pad(scan_en), .p2c(pin_scan_en));
@@ -125,8 +127,8 @@ module nacre_top (clk, rst_n, scan_en, spi_cs_n, spi_mosi, spi_sclk, test_mode, 
  sg13g2_mux2_2 u_scan_mux2 (.A0(frame_low), .A1(in_c_q), .S(pin_test_mode), .X(pin_vout_data_2));
  sg13g2_sdfrbpq_1 out_y (.CLK(pin_clk), .D(y), .RESET_B(pin_rst_n), .SCD(pin_vin_data_3), .SCE(pin_scan_en), .Q(out_y_q));
  sg13g2_mux2_2 u_scan_mux3 (.A0(frame_low), .A1(out_y_q), .S(pin_test_mode), .X(pin_vout_data_3));
- sg13g2_sdfrbpq_1 fill_4 (.CLK(pin_clk), .D(frame_low), .RESET_B(pin_rst_n), .SCD(pin_vin_data_4), .SCE(pin_scan_en), .Q(fill_4_q));
- sg13g2_mux2_2 u_scan_mux4 (.A0(frame_low), .A1(fill_4_q), .S(pin_test_mode), .X(pin_vout_data_4));
+ sg13g2_sdfrbpq_1 out_spare (.CLK(pin_clk), .D(spare_out), .RESET_B(pin_rst_n), .SCD(pin_vin_data_4), .SCE(pin_scan_en), .Q(out_spare_q));
+ sg13g2_mux2_2 u_scan_mux4 (.A0(frame_low), .A1(out_spare_q), .S(pin_test_mode), .X(pin_vout_data_4));
  sg13g2_sdfrbpq_1 fill_5 (.CLK(pin_clk), .D(frame_low), .RESET_B(pin_rst_n), .SCD(pin_vin_data_5), .SCE(pin_scan_en), .Q(fill_5_q));
  sg13g2_mux2_2 u_scan_mux5 (.A0(frame_low), .A1(fill_5_q), .S(pin_test_mode), .X(pin_vout_data_5));
  sg13g2_sdfrbpq_1 fill_6 (.CLK(pin_clk), .D(frame_low), .RESET_B(pin_rst_n), .SCD(pin_vin_data_6), .SCE(pin_scan_en), .Q(fill_6_q));
