@@ -47,7 +47,7 @@ REVB_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OBJECTS_DIR=$(abspath $(REVB_DIR)/objects) \
   VERILOG_FILES="$(abspath $(RTL_FILES))" \
   SDC_FILE=$(abspath $(SDC))
-REVB_ECO_FILES = eco/revb.tcl eco/revb_patch.tcl flow/timing.tcl $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc \
+REVB_ECO_FILES = eco/revb.tcl eco/revb_patch.tcl eco/revb_rev_stacks.tcl flow/timing.tcl $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc \
                  $(RESULTS)/scan_chains.txt
 REVB_FINAL_FILES = $(FINAL_FILES)
 REVB_KEEPOUT_FILE = $(REVB_DIR)/objects/fill_keepout.txt
@@ -79,6 +79,23 @@ revb-final-run:
 	cp $(REVB_RESULTS)/6_final.def $(REVB_RESULTS)/final.def
 	cp $(REVB_RESULTS)/6_final.v $(REVB_RESULTS)/final.v
 
+# REV SWITCH TRIAL
+# The ECO stage and its GDS run twice in scratch folders, as drawn and with one REV bit switched on one layer
+# (REVB_SWITCH, a bit and a layer). The two final GDS files must differ on that layer and on no other.
+REVB_SWITCH ?= 1 Via3
+REVB_SWITCH_DIR ?= $(REVB_DIR)/switch
+
+.PHONY: revb-rev-switch
+revb-rev-switch:
+	rm -rf $(REVB_SWITCH_DIR)
+	REVB_REV_SWITCH= $(MAKE) --no-print-directory revb-eco-run revb-final-run REVB_DIR=$(REVB_SWITCH_DIR)/normal
+	REVB_REV_SWITCH="$(REVB_SWITCH)" $(MAKE) --no-print-directory revb-eco-run revb-final-run \
+	  REVB_DIR=$(REVB_SWITCH_DIR)/switched
+	grep -qx "REV switch drawn: bit $(word 1,$(REVB_SWITCH)) on $(word 2,$(REVB_SWITCH))" \
+	  $(REVB_SWITCH_DIR)/switched/reports/6_0_eco_revb.rpt
+	python3 scripts/layer_diff.py $(REVB_SWITCH_DIR)/normal/results/final.gds \
+	  $(REVB_SWITCH_DIR)/switched/results/final.gds --expect $(word 2,$(REVB_SWITCH))
+
 # VIEWS
 # Revision B's hand-off views, written as release 1.4's are, one corner to a session.
 .PHONY: revb-views
@@ -100,3 +117,10 @@ revb-paths:
 	$(REVB_FLOW) run RUN_SCRIPT=$(abspath eco/revb_paths.tcl) RUN_LOG_NAME_STEM=6_5_revb_paths$(REVB_PATHS_TAG) \
 	  PATHS_DB=6_final.odb PATHS_REPORT=$(abspath $(REVB_DIR)/reports/paths_revb$(REVB_PATHS_TAG).txt) \
 	  NACRE_FLOW_DIR=$(abspath flow) MODE_SDC_DIR=$(REVB_PATHS_SDC_DIR)
+
+# SRAM ACCESS POWER AT GRADE 135
+# HIST's access power on the grade's peak load, lines 656 pixel clocks apart, for signoff/nacre135_revb.toml.
+.PHONY: revb-sram-power-135
+revb-sram-power-135: eco-sources
+	$(MAKE) --no-print-directory sram-power-fast GRADE=135 DESIGN_JSON=design135_revb.json \
+	  POWER_RUN="+test=workload +line_spacing=656" POWER_DIR=$(REVB_DIR)/power135

@@ -123,6 +123,7 @@ dict for {name master} $spares_used {
   dict incr by_master $master
 }
 puts $report "spares used: [dict size $spares_used] ([join [lmap {master count} $by_master {list $master $count}] {, }])"
+source [file join [file dirname $::env(REVB_PATCH)] revb_rev_stacks.tcl]
 
 # ROUTES
 # The wires of every net whose pins changed are taken up, and the router draws them again.

@@ -88,12 +88,35 @@ set revb_readback {
 }
 
 # REV
-# Revision B reads 1: bit 0 on its island's tie-high, bits 3:1 on tie-lows.
+# Revision B reads 1: bit 0 on its island's tie-high, bits 3:1 on tie-lows. Each REV input has a tie of its own.
 set revb_rev {
   spare_9_nand2_b/B    spare_9_high
   spare_3_mux2/A1      spare_3_low_b
-  spare_9_mux2/A1      spare_9_low_b
+  spare_9_mux2/A1      spare_9_low_a
   spare_10_mux2/A1     spare_10_low_b
+}
+
+# REV STACKS
+# Each REV input reaches its tie through a stack that passes every layer from Metal1 to Metal5, beside a stack of
+# the opposite value, so that a later revision can change the bit on any one of those layers
+# (eco/revb_rev_stacks.tcl). A stack is the bit, its input, the tie and the driver of the opposite value. The
+# unused spare inputs that shared those ties move to another tie of their island.
+set revb_rev_stacks {
+  0  spare_9_nand2_b/B  spare_9_tiehi/L_HI    spare_9_buf1/X
+  1  spare_3_mux2/A1    spare_3_tielo_b/L_LO  spare_3_buf1/X
+  2  spare_9_mux2/A1    spare_9_tielo_a/L_LO  spare_9_inv_a/Y
+  3  spare_10_mux2/A1   spare_10_tielo_b/L_LO spare_10_inv_b/Y
+}
+set revb_rev_ties {
+  spare_9_flop_a/RESET_B   spare_9_low_b
+  spare_9_flop_b/RESET_B   spare_9_low_b
+  spare_3_inv_a/A          spare_3_high
+  spare_3_inv_b/A          spare_3_high
+  spare_3_buf1/A           spare_3_high
+  spare_3_buf4/A           spare_3_high
+  spare_10_inv_b/A         spare_10_low_a
+  spare_10_buf1/A          spare_10_low_a
+  spare_10_buf4/A          spare_10_low_a
 }
 
 # POLARITY
