@@ -88,8 +88,9 @@ REVB_SWITCH_DIR ?= $(REVB_DIR)/switch
 .PHONY: revb-rev-switch
 revb-rev-switch:
 	rm -rf $(REVB_SWITCH_DIR)
-	REVB_REV_SWITCH= $(MAKE) --no-print-directory revb-eco-run revb-final-run REVB_DIR=$(REVB_SWITCH_DIR)/normal
-	REVB_REV_SWITCH="$(REVB_SWITCH)" $(MAKE) --no-print-directory revb-eco-run revb-final-run \
+	REVB_REV_STACKS=1 REVB_REV_SWITCH= $(MAKE) --no-print-directory revb-eco-run revb-final-run \
+	  REVB_DIR=$(REVB_SWITCH_DIR)/normal
+	REVB_REV_STACKS=1 REVB_REV_SWITCH="$(REVB_SWITCH)" $(MAKE) --no-print-directory revb-eco-run revb-final-run \
 	  REVB_DIR=$(REVB_SWITCH_DIR)/switched
 	grep -qx "REV switch drawn: bit $(word 1,$(REVB_SWITCH)) on $(word 2,$(REVB_SWITCH))" \
 	  $(REVB_SWITCH_DIR)/switched/reports/6_0_eco_revb.rpt

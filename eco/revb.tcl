@@ -123,7 +123,11 @@ dict for {name master} $spares_used {
   dict incr by_master $master
 }
 puts $report "spares used: [dict size $spares_used] ([join [lmap {master count} $by_master {list $master $count}] {, }])"
-source [file join [file dirname $::env(REVB_PATCH)] revb_rev_stacks.tcl]
+# The REV tie stacks are drawn only for the switch trial (make revb-rev-switch): as special wiring they carry no
+# parasitics for sign-off, so the layout ties the REV inputs with ordinary routing (doc/plan.rst, REV tie stacks).
+if {[info exists ::env(REVB_REV_STACKS)] && $::env(REVB_REV_STACKS) eq "1"} {
+  source [file join [file dirname $::env(REVB_PATCH)] revb_rev_stacks.tcl]
+}
 
 # ROUTES
 # The wires of every net whose pins changed are taken up, and the router draws them again.

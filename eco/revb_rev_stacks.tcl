@@ -206,11 +206,12 @@ proc stack_drop {net x y point} {
     set high [expr {$middle + $pad / 2}]
   }
   lappend shapes [list $net Metal4 [expr {$px - 105}] $low [expr {$px + 105}] $high]
+  # The pads on Metal3 and Metal2 over a cell are square: the placement check takes a vertical special wire on
+  # those layers for a strap that blocks the cell.
   foreach via {Via3_YY Via2_YY Via1_YY} layer {Metal3 Metal2 {}} {
     lappend shapes [list $net via $via $px $py]
     if {$layer ne ""} {
-      lappend shapes [list $net $layer [expr {$px - 105}] [expr {$py - $pad / 2}] [expr {$px + 105}] \
-        [expr {$py + $pad / 2}]]
+      lappend shapes [list $net $layer [expr {$px - 210}] [expr {$py - 210}] [expr {$px + 210}] [expr {$py + 210}]]
     }
   }
   return $shapes
