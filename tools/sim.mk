@@ -27,10 +27,13 @@ xprop:
 XPROP_PATCH = tests/xprop/lost_divider_reset.patch
 XPROP_SELFTEST_DIR = $(XPROP_DIR)/selftest
 
+# The patch names rtl/ paths, so it goes into the copy's folder that holds rtl/ (build/revb/src for revision B).
+XPROP_PATCH_ROOT = $(XPROP_SELFTEST_DIR)/$(patsubst %rtl/,%,$(dir $(firstword $(BENCH_RTL))))
+
 xprop-selftest:
 	@rm -rf $(XPROP_SELFTEST_DIR) && mkdir -p $(XPROP_SELFTEST_DIR)
 	@cp --parents $(BENCH_RTL) $(XPROP_SELFTEST_DIR)/
-	@patch -s -p1 -d $(XPROP_SELFTEST_DIR) < $(XPROP_PATCH) \
+	@patch -s -p1 -d $(XPROP_PATCH_ROOT) < $(XPROP_PATCH) \
 	  || { echo "xprop-selftest: $(XPROP_PATCH) does not apply"; exit 1; }
 	@if $(MAKE) --no-print-directory xprop XPROP_RTL="$(addprefix $(XPROP_SELFTEST_DIR)/,$(BENCH_RTL))" \
 	    XPROP_LOG=$(XPROP_SELFTEST_DIR)/xprop.log; then \
