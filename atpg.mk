@@ -2,6 +2,7 @@
 ATPG_DIR ?= build/atpg
 ATPG_NETLIST ?= $(RESULTS)/6_final.v
 ATPG_CHAINS ?= $(RESULTS)/scan_chains.txt
+ATPG_RTL ?= rtl
 ATPG_THREADS = 4
 ATPG_SEED = 1
 ATPG_FAULTSIM = $(ATPG_DIR)/faultsim
@@ -13,12 +14,12 @@ $(ATPG_FAULTSIM): scripts/atpg/faultsim.cpp
 	g++ -O2 -std=c++17 -pthread -Wall -o $@ $<
 
 atpg: $(ATPG_FAULTSIM)
-	python3 scripts/atpg/atpg.py --netlist $(ATPG_NETLIST) --chains $(ATPG_CHAINS) --rtl rtl \
+	python3 scripts/atpg/atpg.py --netlist $(ATPG_NETLIST) --chains $(ATPG_CHAINS) --rtl $(ATPG_RTL) \
 	  --out $(ATPG_DIR) --faultsim $(ATPG_FAULTSIM) --threads $(ATPG_THREADS) --seed $(ATPG_SEED)
 
 # The patterns must match the netlist they came from and miss a copy with one stuck pin.
 atpg-selftest: $(ATPG_FAULTSIM)
-	python3 scripts/atpg/selftest.py --netlist $(ATPG_NETLIST) --chains $(ATPG_CHAINS) --rtl rtl \
+	python3 scripts/atpg/selftest.py --netlist $(ATPG_NETLIST) --chains $(ATPG_CHAINS) --rtl $(ATPG_RTL) \
 	  --patterns $(ATPG_DIR)/patterns.txt --faults $(ATPG_DIR)/faults.txt.gz --faultsim $(ATPG_FAULTSIM) \
 	  --work $(ATPG_DIR)/selftest $(if $(ATPG_SELFTEST_SITE),--site $(ATPG_SELFTEST_SITE))
 
@@ -71,7 +72,7 @@ ATPG_CROSSCHECK_FAULTS ?= $(ATPG_DIR)/faults.txt.gz
 atpg-crosscheck: $(ATPG_FAULTSIM)
 	@test -f $(ATPG_CROSSCHECK_LIST) \
 	  || { echo "atpg-crosscheck: no $(ATPG_CROSSCHECK_LIST); run make atpg-tools-quaigh"; exit 1; }
-	python3 scripts/atpg/crosscheck.py --netlist $(ATPG_NETLIST) --chains $(ATPG_CHAINS) --rtl rtl \
+	python3 scripts/atpg/crosscheck.py --netlist $(ATPG_NETLIST) --chains $(ATPG_CHAINS) --rtl $(ATPG_RTL) \
 	  --patterns $(ATPG_DIR)/patterns.txt --faults $(ATPG_CROSSCHECK_FAULTS) --pattern-list $(ATPG_CROSSCHECK_LIST) \
 	  --faultsim $(ATPG_FAULTSIM) --threads $(ATPG_THREADS) --out $(ATPG_TOOLS_DIR)/crosscheck
 
@@ -84,14 +85,14 @@ ATPG_MASKS ?= constraints/atspeed_untimed.txt
 
 atpg-transition: $(ATPG_FAULTSIM)
 	@test -f $(ATPG_MASKS) || { echo "atpg-transition: no mask list $(ATPG_MASKS)"; exit 1; }
-	python3 scripts/atpg/transition_atpg.py --netlist $(ATPG_NETLIST) --chains $(ATPG_CHAINS) --rtl rtl \
+	python3 scripts/atpg/transition_atpg.py --netlist $(ATPG_NETLIST) --chains $(ATPG_CHAINS) --rtl $(ATPG_RTL) \
 	  --masks $(ATPG_MASKS) --out $(ATPG_TRANSITION_DIR) --faultsim $(ATPG_FAULTSIM) --threads $(ATPG_THREADS) \
 	  --seed $(ATPG_SEED)
 
 # The set must match its netlist and miss a copy whose pin keeps its launch value in the capture frame. Register
 # names hold a $, so ATPG_TRANSITION_SITE is passed unexpanded.
 atpg-transition-selftest: $(ATPG_FAULTSIM)
-	python3 scripts/atpg/transition_selftest.py --netlist $(ATPG_NETLIST) --chains $(ATPG_CHAINS) --rtl rtl \
+	python3 scripts/atpg/transition_selftest.py --netlist $(ATPG_NETLIST) --chains $(ATPG_CHAINS) --rtl $(ATPG_RTL) \
 	  --masks $(ATPG_MASKS) --patterns $(ATPG_TRANSITION_DIR)/patterns.txt \
 	  --faults $(ATPG_TRANSITION_DIR)/faults.txt.gz --faultsim $(ATPG_FAULTSIM) --work $(ATPG_TRANSITION_DIR)/selftest \
 	  $(if $(ATPG_TRANSITION_SITE),--site '$(value ATPG_TRANSITION_SITE)')

@@ -144,9 +144,8 @@ def masters_known(design, library):
 
 
 # UTILIZATION
-def check_utilization(report, design, library, fill_cells, margin):
-    dbu = design.dbu
-    core = core_box(design)
+def utilization(design, library, fill_cells):
+    """Cell and macro area over the core, without fill and decap, with the spare cells' share."""
     cells = macros = spares = 0.0
     counted = spare_count = 0
     for component in design.components.values():
@@ -162,8 +161,15 @@ def check_utilization(report, design, library, fill_cells, margin):
         elif macro.kind.startswith("BLOCK"):
             macros += macro.size[0] * macro.size[1]
             counted += 1
-    core_area = area_um2(core, dbu)
-    share = 100.0 * (cells + macros) / core_area
+    core_area = area_um2(core_box(design), design.dbu)
+    return {"share": 100.0 * (cells + macros) / core_area, "cells": cells, "macros": macros, "spares": spares,
+            "counted": counted, "spare_count": spare_count, "core_area": core_area}
+
+
+def check_utilization(report, design, library, fill_cells, margin):
+    figures = utilization(design, library, fill_cells)
+    share, cells, macros, spares = figures["share"], figures["cells"], figures["macros"], figures["spares"]
+    counted, spare_count, core_area = figures["counted"], figures["spare_count"], figures["core_area"]
     passed = abs(share - UTILIZATION_TARGET) <= margin
     report.item("utilization", passed,
                 f"{share:.1f}% ({cells:,.0f} um2 of standard cells and {macros:,.0f} um2 of macros, "
