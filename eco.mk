@@ -47,7 +47,7 @@ REVB_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OBJECTS_DIR=$(abspath $(REVB_DIR)/objects) \
   VERILOG_FILES="$(abspath $(RTL_FILES))" \
   SDC_FILE=$(abspath $(SDC))
-REVB_ECO_FILES = eco/revb.tcl eco/revb_patch.tcl eco/revb_rev_stacks.tcl flow/timing.tcl $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc \
+REVB_ECO_FILES = eco/revb.tcl eco/revb_patch.tcl eco/revb_rev_stacks.tcl eco/revb_rev_wiring.tcl flow/timing.tcl $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc \
                  $(RESULTS)/scan_chains.txt
 REVB_FINAL_FILES = $(FINAL_FILES)
 REVB_KEEPOUT_FILE = $(REVB_DIR)/objects/fill_keepout.txt
@@ -125,3 +125,26 @@ revb-paths:
 revb-sram-power-135: eco-sources
 	$(MAKE) --no-print-directory sram-power-fast GRADE=135 DESIGN_JSON=design135_revb.json \
 	  POWER_RUN="+test=workload +line_spacing=656" POWER_DIR=$(REVB_DIR)/power135
+
+# SIGN-OFF RUNS
+# The sign-off command on both configurations of revision B, each into its own folder, with its log beside the own
+# checks' logs.
+REVB_SIGNOFF_OUT ?= build/signoff/nacre_revb
+REVB_SIGNOFF135_OUT ?= build/signoff/nacre135_revb
+REVB_LOG_DIR = $(REVB_DIR)/own
+
+.PHONY: signoff-revb-run signoff135-revb-run signoff-revb-pair
+
+signoff-revb-pair:
+	@$(MAKE) --no-print-directory signoff-revb-run; status=$$?; \
+	  $(MAKE) --no-print-directory signoff135-revb-run || status=1; exit $$status
+
+signoff-revb-run:
+	mkdir -p $(REVB_LOG_DIR)
+	signoff run signoff/nacre_revb.toml -j 4 $(SIGNOFF_FLAGS) --out $(REVB_SIGNOFF_OUT) 2>&1 \
+	  | tee $(REVB_LOG_DIR)/signoff.log; $(call signoff_verdict_line,$(REVB_LOG_DIR)/signoff.log)
+
+signoff135-revb-run:
+	mkdir -p $(REVB_LOG_DIR)
+	signoff run signoff/nacre135_revb.toml -j 4 $(SIGNOFF_FLAGS) --out $(REVB_SIGNOFF135_OUT) 2>&1 \
+	  | tee $(REVB_LOG_DIR)/signoff135.log; $(call signoff_verdict_line,$(REVB_LOG_DIR)/signoff135.log)
