@@ -47,8 +47,8 @@ REVB_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OBJECTS_DIR=$(abspath $(REVB_DIR)/objects) \
   VERILOG_FILES="$(abspath $(RTL_FILES))" \
   SDC_FILE=$(abspath $(SDC))
-REVB_ECO_FILES = eco/revb.tcl eco/revb_patch.tcl eco/revb_rev_stacks.tcl flow/timing.tcl $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc \
-                 $(RESULTS)/scan_chains.txt
+REVB_ECO_FILES = eco/revb.tcl eco/revb_patch.tcl eco/revb_rev_stacks.tcl flow/timing.tcl $(RESULTS)/6_final.odb \
+                 $(RESULTS)/6_final.sdc
 REVB_FINAL_FILES = $(FINAL_FILES)
 REVB_KEEPOUT_FILE = $(REVB_DIR)/objects/fill_keepout.txt
 
@@ -61,11 +61,10 @@ revb-eco-run:
 	mkdir -p $(REVB_RESULTS) $(REVB_DIR)/logs $(REVB_DIR)/reports $(REVB_DIR)/objects
 	cp $(RESULTS)/6_final.odb $(REVB_RESULTS)/6_0_base.odb
 	cp $(RESULTS)/6_final.sdc $(REVB_RESULTS)/6_0_base.sdc
-	python3 eco/revb_chains.py $(RESULTS)/scan_chains.txt $(REVB_RESULTS)/scan_chains.txt
 	$(REVB_FLOW) run RUN_SCRIPT=$(abspath eco/revb.tcl) RUN_LOG_NAME_STEM=6_0_eco_revb \
 	  REVB_PATCH=$(abspath eco/revb_patch.tcl) NACRE_FLOW_DIR=$(abspath flow)
 
-revb-final: revb-eco
+revb-final: revb-eco revb-chains
 	@$(REVB_STAGE) final eco $(REVB_RESULTS)/final.gds $(REVB_FINAL_FILES) -- $(MAKE) --no-print-directory revb-final-run
 
 revb-final-run:
@@ -96,6 +95,14 @@ revb-rev-switch:
 	  $(REVB_SWITCH_DIR)/switched/reports/6_0_eco_revb.rpt
 	python3 scripts/layer_diff.py $(REVB_SWITCH_DIR)/normal/results/final.gds \
 	  $(REVB_SWITCH_DIR)/switched/results/final.gds --expect $(word 2,$(REVB_SWITCH))
+
+# SCAN CHAINS
+# Release 1.4's chain file with POLARITY ahead of phase[0] in chain 1.
+.PHONY: revb-chains
+revb-chains: final
+	@mkdir -p $(REVB_RESULTS)
+	@$(REVB_STAGE) chains "" $(REVB_RESULTS)/scan_chains.txt eco/revb_chains.py $(RESULTS)/scan_chains.txt \
+	  -- python3 eco/revb_chains.py $(RESULTS)/scan_chains.txt $(REVB_RESULTS)/scan_chains.txt
 
 # VIEWS
 # Revision B's hand-off views, written as release 1.4's are, one corner to a session.

@@ -7,6 +7,7 @@ CHAINS = """chain 1 in _00657_
   u_core.u_vout.line_open$_DFFE_PP0P_ pad_clk.u_cell/p2c
   u_core.u_vout.ev_frame$_DFF_PP0_ pad_clk.u_cell/p2c
   u_core.u_vout.phase\\[0\\]$_DFF_PP0_ pad_clk.u_cell/p2c
+end chain 1 length 3 out u_core.u_scan_mux1.u_cell/A1
 """
 
 
@@ -23,6 +24,7 @@ def test_polarity_goes_ahead_of_phase(tmp_path):
     names = [line.split()[0] for line in target.read_text().splitlines() if line.startswith("  ")]
     assert names == ["u_core.u_vout.line_open$_DFFE_PP0P_", "u_core.u_vout.ev_frame$_DFF_PP0_", "spare_8_flop_a",
                      "u_core.u_vout.phase\\[0\\]$_DFF_PP0_"]
+    assert target.read_text().splitlines()[-1] == "end chain 1 length 4 out u_core.u_scan_mux1.u_cell/A1"
 
 
 def test_second_insertion_fails(tmp_path):
@@ -33,4 +35,9 @@ def test_second_insertion_fails(tmp_path):
 
 def test_chain_without_the_pair_fails(tmp_path):
     result, _ = run(tmp_path, CHAINS.replace("ev_frame", "out_pop"))
+    assert result.returncode != 0
+
+
+def test_chain_without_closing_line_fails(tmp_path):
+    result, _ = run(tmp_path, "\n".join(CHAINS.splitlines()[:-1]) + "\n")
     assert result.returncode != 0
