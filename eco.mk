@@ -47,7 +47,7 @@ REVB_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OBJECTS_DIR=$(abspath $(REVB_DIR)/objects) \
   VERILOG_FILES="$(abspath $(RTL_FILES))" \
   SDC_FILE=$(abspath $(SDC))
-REVB_ECO_FILES = eco/revb.tcl eco/revb_patch.tcl eco/revb_rev_stacks.tcl flow/timing.tcl $(RESULTS)/6_final.odb \
+REVB_ECO_FILES = eco/revb.tcl eco/revb_patch.tcl eco/revb_rev_stacks.tcl eco/revb_rev_wiring.tcl flow/timing.tcl $(RESULTS)/6_final.odb \
                  $(RESULTS)/6_final.sdc
 REVB_FINAL_FILES = $(FINAL_FILES)
 REVB_KEEPOUT_FILE = $(REVB_DIR)/objects/fill_keepout.txt

@@ -123,8 +123,8 @@ dict for {name master} $spares_used {
   dict incr by_master $master
 }
 puts $report "spares used: [dict size $spares_used] ([join [lmap {master count} $by_master {list $master $count}] {, }])"
-# The REV tie stacks are drawn only for the switch trial (make revb-rev-switch): as special wiring they carry no
-# parasitics for sign-off, so the layout ties the REV inputs with ordinary routing (doc/plan.rst, REV tie stacks).
+# The REV tie stacks are drawn only with REVB_REV_STACKS=1, as in the switch trial (make revb-rev-switch). Without
+# it the layout ties the REV inputs with ordinary routing (doc/plan.rst, REV tie stacks).
 if {[info exists ::env(REVB_REV_STACKS)] && $::env(REVB_REV_STACKS) eq "1"} {
   source [file join [file dirname $::env(REVB_PATCH)] revb_rev_stacks.tcl]
 }
@@ -143,6 +143,11 @@ global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_revb_drc.rpt \
   -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -or_seed $::env(OR_SEED) -verbose 1
+# Stack nets are special through the route, so that the router keeps clear of them, and become ordinary wiring
+# after it.
+if {[info exists ::env(REVB_REV_STACKS)] && $::env(REVB_REV_STACKS) eq "1"} {
+  source [file join [file dirname $::env(REVB_PATCH)] revb_rev_wiring.tcl]
+}
 check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_revb_antennas.log
 
 # TIMING

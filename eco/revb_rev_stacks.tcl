@@ -6,6 +6,9 @@ set metal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 set via_layers {Via1 Via2 Via3 Via4}
 set stack_spacing {Metal1 180 Metal2 210 Metal3 210 Metal4 210 Metal5 210 Via1 220 Via2 220 Via3 220 Via4 220}
 set stack_half_width {Metal1 105 Metal2 105 Metal3 105 Metal4 105 Metal5 100}
+# Wide metal: width over the limit and a run over 1 um need more space (layer, width limit, run limit, spacing).
+set stack_wide_spacing {Metal1 {300 1000 220} Metal2 {390 1000 240} Metal3 {390 1000 240} Metal4 {390 1000 240}
+  Metal5 {390 1000 240}}
 
 proc stack_error {message} {
   error "revb_rev_stacks: $message"
@@ -207,11 +210,12 @@ proc stack_drop {net x y point} {
   }
   lappend shapes [list $net Metal4 [expr {$px - 105}] $low [expr {$px + 105}] $high]
   # The pads on Metal3 and Metal2 over a cell are square: the placement check takes a vertical special wire on
-  # those layers for a strap that blocks the cell.
+  # those layers for a strap that blocks the cell. At 380 nm they meet the minimum area and stay under the width of
+  # wide metal, which would need 240 nm to the routing beside them.
   foreach via {Via3_YY Via2_YY Via1_YY} layer {Metal3 Metal2 {}} {
     lappend shapes [list $net via $via $px $py]
     if {$layer ne ""} {
-      lappend shapes [list $net $layer [expr {$px - 210}] [expr {$py - 210}] [expr {$px + 210}] [expr {$py + 210}]]
+      lappend shapes [list $net $layer [expr {$px - 190}] [expr {$py - 190}] [expr {$px + 190}] [expr {$py + 190}]]
     }
   }
   return $shapes
@@ -372,6 +376,22 @@ proc stack_gap {a b} {
   return [expr {sqrt($dx * $dx + $dy * $dy)}]
 }
 
+proc stack_space {layer a b} {
+  upvar 1 stack_spacing spacing stack_wide_spacing wide_spacing
+  if {![dict exists $wide_spacing $layer]} {
+    return [dict get $spacing $layer]
+  }
+  lassign [dict get $wide_spacing $layer] width_limit run_limit wide
+  lassign $a ax1 ay1 ax2 ay2
+  lassign $b bx1 by1 bx2 by2
+  set width [expr {max(min($ax2 - $ax1, $ay2 - $ay1), min($bx2 - $bx1, $by2 - $by1))}]
+  set run [expr {max(min($ax2, $bx2) - max($ax1, $bx1), min($ay2, $by2) - max($ay1, $by1))}]
+  if {$width > $width_limit && $run > $run_limit} {
+    return $wide
+  }
+  return [dict get $spacing $layer]
+}
+
 set drawn [dict create]
 foreach shape $stack_shapes {
   foreach box [stack_boxes $shape] {
@@ -379,17 +399,18 @@ foreach shape $stack_shapes {
   }
 }
 dict for {layer boxes} $drawn {
-  set spacing [dict get $stack_spacing $layer]
   set count [llength $boxes]
   for {set i 0} {$i < $count} {incr i} {
     lassign [lindex $boxes $i] net_i
     for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
       lassign [lindex $boxes $j] net_j
-      set gap [stack_gap [lrange [lindex $boxes $i] 1 end] [lrange [lindex $boxes $j] 1 end]]
+      set box_i [lrange [lindex $boxes $i] 1 end]
+      set box_j [lrange [lindex $boxes $j] 1 end]
+      set gap [stack_gap $box_i $box_j]
       if {$gap == 0 && $net_i ne $net_j} {
         stack_error "$net_i and $net_j touch on $layer at [lrange [lindex $boxes $i] 1 end]"
       }
-      if {$gap > 0 && $gap < $spacing} {
+      if {$gap > 0 && $gap < [stack_space $layer $box_i $box_j]} {
         stack_error "$net_i and $net_j are $gap apart on $layer at [lrange [lindex $boxes $i] 1 end]"
       }
     }
@@ -473,7 +494,8 @@ foreach power $power_boxes {
     continue
   }
   foreach box [dict get $drawn $layer] {
-    if {[stack_gap [lrange $power 1 end] [lrange $box 1 end]] < [dict get $stack_spacing $layer]} {
+    set power_box [lrange $power 1 end]
+    if {[stack_gap $power_box [lrange $box 1 end]] < [stack_space $layer $power_box [lrange $box 1 end]]} {
       stack_error "[lindex $box 0] comes near the power grid on $layer at [lrange $box 1 end]"
     }
   }
@@ -616,7 +638,8 @@ foreach net [$block getNets] {
     set rect [list [$shape_item xMin] [$shape_item yMin] [$shape_item xMax] [$shape_item yMax]]
     foreach box [stack_bucket $rect] {
       set layer [lindex $box 0]
-      if {[lsearch -exact $layers $layer] >= 0 && [stack_gap $rect [lrange $box 1 end]] < [dict get $stack_spacing $layer]} {
+      if {[lsearch -exact $layers $layer] >= 0
+          && [stack_gap $rect [lrange $box 1 end]] < [stack_space $layer $rect [lrange $box 1 end]]} {
         set hit 1
         break
       }
