@@ -30,7 +30,12 @@ requirements and release 1.3's figures, before the grade's work began.
 DR-76 to DR-87 come from a second reading of that plan section, after the
 trial placements, against the requirements only. DR-88 and DR-89 are the
 work items of release 1.4. Their state refers to
-``runs/2026-12-26-release-1.4.rst``.
+``runs/2026-12-26-release-1.4.rst``. RV-4 to RV-6 come from a reading of
+the landed release 1.4, EC-1 to EC-4 from a reading of the revision B plan
+(``plan.rst``, Revision B) before the change, and RB-1 to RB-11 from a
+second reading of that section against the requirements only, after the
+first run of the ECO. Their state refers to
+``runs/2026-12-26-release-1.5.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -937,3 +942,162 @@ work items of release 1.4. Their state refers to
      - release-build, release-check and release-handoff of 1.4
      - passed (release-build-5, release-check-5, release-check135-5); the
        hand-off's removal comparison stays open (RV-2)
+   * - RV-4
+     - Sign-off timed the standard cells with the flow platform's Liberty
+       (0.1.3), while the flow closes on the kit's (0.1.4), about 0.07 ns
+       slower on this layout; hold at fast had not been read at the kit's.
+     - medium
+     - Every configuration's corners name the kit's Liberty of their corner
+       (``lib``). Release 1.4's layout was signed off once at it before the
+       change: setup +0.144 ns at grade 135 (+0.361 ns with the platform's),
+       +1.119 ns at the first grade, hold +0.066 ns.
+     - sign-off of both grades at the kit's Liberty
+     - STATE_RV4
+   * - RV-5
+     - The hand-off's read-back of the scan constraints read removal at fast
+       22.8 ps below sign-off's, over the 20 ps allowed, with no cause.
+     - low
+     - Traced: both timers read the same path from ``rst_n`` to
+       ``u_mbist.fail[0]``, and differ by 25 ps on one gate, the
+       ``sg13g2_a21o_1`` that joins ``rst_n`` with the synchronizer's output
+       (0.0667 ns at sign-off, 0.0417 ns in the read-back). Its Liberty has
+       state-dependent arcs, and with ``test_mode`` held the two timers take
+       different ones. Not mended; at the kit's Liberty the worst ends
+       differ by 11.1 ps, within the limit.
+     - ``make handoff`` read-back
+     - STATE_RV5
+   * - RV-6
+     - Grade 135's power workload kept the bench's line spacing, so a 60 Hz
+       readout drew about 17% more in the SRAMs and pixel path than signed
+       off.
+     - low
+     - The workload takes ``+line_spacing``; revision B's grade-135
+       configuration runs it at 656 pixel clocks, and HIST's access power on
+       it is 2.35 mW (2.04 before).
+     - the grade's power, drop and current-density runs
+     - STATE_RV6
+   * - EC-1
+     - The spi run reads every address against a register table that gives
+       0 for unlisted ones, so it fails on ``REV`` and leaves black-hot on.
+     - medium
+     - The bench patch adds ``REV`` (RO, 1) and ``OUT_CTRL`` (RW, mask 1) to
+       the table; the spi run checks both and leaves ``OUT_CTRL`` at 0.
+     - revision B's bench at both grades
+     - STATE_EC1
+   * - EC-2
+     - Sign-off allows twelve bench runs within 40 s, and the plan added up
+       to five.
+     - medium
+     - The new cases join the frames and spi runs; still twelve runs. Summed
+       run times on this machine under load: 61.0 s against release 1.4's
+       59.8 s at the first grade, 67.6 s against 64.4 s at grade 135, so
+       release 1.4's bench is over 40 s here too.
+     - revision B's bench at both grades
+     - STATE_EC2
+   * - EC-3
+     - A ``POLARITY`` flop on a gated leaf loses writes, and on an early
+       ungated net its scan link fails hold at fast.
+     - high
+     - ``POLARITY`` takes ``phase[0]``'s ungated leaf (fanout 1 to 2), island
+       8, stitched just ahead of ``phase[0]``; link hold in shift at fast
+       +0.268 and +0.257 ns (flow timing); write decode, reset and scan
+       enable pins budgeted in the plan.
+     - ECO sign-off of both grades; scan shift simulation on the ECO netlist
+     - STATE_EC3
+   * - EC-4
+     - A revision that fixes Via3 alone must still change ``REV``; bits tied
+       on Metal1 and Via1 would cost more masks.
+     - medium
+     - Tie stacks through Metal1 to Metal5, drawn by the ECO stage with
+       ``REVB_REV_STACKS=1`` and written as ordinary wiring after the route.
+       The switch trial changed one layer each (bit 1 on Via3, bit 2 on
+       Metal1) and the gate-level spi run read 0x3 and 0x5; a trial layout
+       passed sign-off's placement, routing, parasitics and frozen checks.
+       The option came after release 1.5's sign-off runs had begun, so the
+       signed-off layout ties the bits by ordinary routing.
+     - switch trial (``make revb-rev-switch``); sign-off of a layout with the
+       stacks
+     - open: the trials passed; the stacks are not in the signed-off layout
+   * - RB-1
+     - The plan's function table and spare counts disagreed, and as written
+       island 9 ran out of gates.
+     - medium
+     - Table corrected (0x11 decode: 2 nand2, 3 nor2, 2 inv); the ECO's
+       report counts the spares used.
+     - ECO report; spare count check
+     - STATE_RB1
+   * - RB-2
+     - A ``REV`` bit can be switched once; a later second change of it would
+       lack layers.
+     - medium
+     - Later revisions switch one bit each: ``REV`` reads 3, 7 and 15 for C,
+       D and E.
+     - none (text)
+     - closed (plan)
+   * - RB-3
+     - The read-back is not qualified by a read, which would corrupt held
+       data if the holding register reloads itself.
+     - medium
+     - None needed: the holding registers load through a clock gate that
+       opens on a read, so their D pins carry the multiplexer's output
+       alone; the plan says so.
+     - equivalence; bench spi run
+     - STATE_RB3
+   * - RB-4
+     - The clock leaf's slew, ``phase[0]``'s own paths and ``POLARITY``'s
+       hold in ``func`` had no figures.
+     - medium
+     - Added: leaf slew 0.227 ns slow, 0.077 ns fast; ``phase[0]`` keeps
+       3.085 ns setup and 0.286 ns hold; ``POLARITY`` hold +0.257 ns.
+     - ``make revb-paths``; sign-off clocks and slack
+     - STATE_RB4
+   * - RB-5
+     - The write-data row moved 1.100 ns between grades where the others
+       moved 1.07 ns.
+     - low
+     - Explained: it is an SPI crossing bounded at 8.5 and 7.4 ns.
+     - none (text)
+     - closed (plan)
+   * - RB-6
+     - Release 1.4 nets that gain pins might exceed the fanout of eight.
+     - low
+     - Counted: at most eight, on ``phase[0]``'s reset branch.
+     - sign-off electrical
+     - STATE_RB6
+   * - RB-7
+     - Reset naming was inconsistent, and no test kept ``POLARITY`` through
+       a core reset or accessed 0x11 in the first cycle after each reset.
+     - low
+     - Naming fixed; the spi run checks both soft resets and ``rst_n``. The
+       first-cycle accesses stay those of the resets run, which must not
+       change; 0x11 is not among them.
+     - bench spi run
+     - STATE_RB7
+   * - RB-8
+     - The bench time of the new cases was not shown.
+     - medium
+     - Measured (EC-2).
+     - revision B's bench at both grades
+     - STATE_EC2
+   * - RB-9
+     - "Other eleven runs", "a few pixels" and the chain length were loose.
+     - low
+     - Every run but frames keeps release 1.4's video; spi keeps every pixel
+       37 us later. The first inverted pixel is the one taken at the first
+       output load after the strobe. Scan shift runs the 594-flop chain.
+     - bench comparison; scan shift simulation
+     - STATE_RB9
+   * - RB-10
+     - The equivalence method for a renamed register was not stated.
+     - low
+     - Stated: both checkers pair registers by function.
+     - ``make eq-revb``; sign-off equiv
+     - STATE_RB10
+   * - RB-11
+     - A claim about blanking writes was loose, the mask script only
+       reported, and the address width was unstated.
+     - low
+     - Claim reworded; ``layer_diff.py --allow`` fails on other layers; the
+       address is seven bits.
+     - mask comparison
+     - STATE_RB11

@@ -1456,3 +1456,370 @@ from one for every 1,000 placed cells to one for every 1,900, from 34
 islands to 24 on the layout, which returns 2,360 um2. The flow stops below
 17 islands, the floor set for this release. The final figure is judged by
 the floorplan check at 53.0 +- 0.5.
+
+Revision B
+----------
+
+Revision B adds black-hot video and a revision register as a change in
+metal alone on release 1.4's layout. ``OUT_CTRL.POLARITY`` (0x11) sends
+each pixel as its complement, and ``REV`` (0x10) reads 1. The function is
+specified in ``doc/interface.rst``. Every cell, its place, the fill cells,
+the pads, pins, outline and power grid stay, so the base layers and
+TopVia1, TopMetal1, TopVia2 and TopMetal2 do not change. Metal1 to Metal5
+and Via1 to Via4 may.
+
+The RTL, model and bench of release 1.4 stay in ``rtl/``, ``model/`` and
+``tb/``, and the flow's scripts stay as they are, so make rebuilds release
+1.4's routed database unchanged. ``eco/*.patch`` turn a copy of the sources
+into revision B's (``make eco-sources``), and synthesis of that copy gives
+the netlist that equivalence compares with the layout
+(``build/revb/results/synth.v``). The gate-level patch is written by hand
+in ``eco/revb_patch.tcl`` and applied by the ECO stage ``eco/revb.tcl``
+(``make revb-final``) to release 1.4's final database.
+
+Patch by function
+~~~~~~~~~~~~~~~~~
+
+The logic comes from eight of the 24 islands. Each line of the patch joins
+a cell pin to a net of release 1.4, to the net that a pin of release 1.4
+is on, or to a new net (``revb_*``). Spare pins that the patch does not
+name keep their ties.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Island
+     - Cells
+     - Joined to release 1.4
+   * - ``POLARITY``, its load multiplexer and output buffer
+     - 8
+     - flop, mux2, buf4
+     - ``phase[0]``'s clock, reset and scan enable nets, ``access_write_data[0]``
+   * - decode of 0x11 and write strobe
+     - 8, 9
+     - 2 nand2, 3 nor2, 2 inv
+     - ``access_addr[4..6]``, ``_01145_`` (~a3 & ~a2), ``_00891_`` (~(a0 & ~a1)), ``_00908_`` (~write_valid)
+   * - decode of 0x10
+     - 9
+     - nand2, nor2
+     - ``_01145_``, ``_01144_`` (~a1 & ~a0)
+   * - read-back, bit 0
+     - 9, 10
+     - 3 nand2, nor2, inv
+     - ``read_data[0]``'s D net moves to the patch's output
+   * - read-back, bits 3:1
+     - 3, 9, 10
+     - 3 mux2
+     - ``read_data[3:1]``'s D nets move likewise
+   * - inversion, bits 0 to 7
+     - 1, 6, 2, 7
+     - 4 mux2, 8 inv, 4 nand2, 8 nor2
+     - each queue-head bit is cut from its gate on ``take``
+   * - ``POLARITY`` fan-out
+     - 6, 7
+     - 2 buf4
+     - none
+
+The SPI address is seven bits wide (``access_addr[6:0]``), and the decode
+uses release 1.4's partial decodes of it where they exist: 0x11 is ``~a6 & ~a5 & a4`` (a NOR and a NAND), ``~a3 & ~a2``
+(``_01145_``) and ``a0 & ~a1`` (an inverter of ``_00891_``); 0x10 takes
+``_01144_`` in place of the last term. The write strobe is a NOR of
+``_00908_`` and the inverted 0x11 select, and ``POLARITY`` reloads itself
+through the island's MUX2 when the strobe is low.
+
+The read multiplexer gives 0 at both addresses, so the patch only adds to
+it. Bit 0 of the read data becomes ``old | (sel10 & REV[0]) | (sel11 &
+POLARITY)``, with two NANDs, a third that joins them, a NOR with the old
+value and an inverter. Bits 3:1 pass a MUX2 each that takes ``REV[k]``
+at 0x10. ``read_data[3:0]`` are the SPI port's holding registers, loaded in
+``clk`` through a clock gate that opens on a read access, so their D pins
+carry the read multiplexer's output alone and the patch cannot disturb a
+value already held.
+
+Each pixel bit passes an exclusive OR between the queue head and the
+gate that takes it only with ``take``, so ``vout_data`` stays 0 while
+``vout_de`` is low. Bits 0 to 5 are cut at the input of their AND gate,
+bit 6 at the inverted input of its NOR, and bit 7 after the head's load
+buffer. An island holds two: one of a MUX2 whose inputs are the bit and its
+inverse, one of a NAND, an inverter and two NORs (``~(h & p | ~(h | p))``).
+The four islands nearest the queue head serve the eight bits.
+
+``POLARITY`` drives ``phase[0]``'s scan input, its own load multiplexer and
+the buf4 of island 8, which drives the buf4 of islands 6 and 7 and the
+read-back NAND. Each of those drives the three pins of the two islands on
+its side, six in all, within the library's fanout of eight. The nets of
+release 1.4 that gain pins stay within it too: the address bits reach at
+most seven loads, ``_01145_`` five, and ``phase[0]``'s branch of the reset
+tree, the fullest, goes from seven to eight.
+
+Register and scan
+~~~~~~~~~~~~~~~~~
+
+``POLARITY`` is ``spare_8_flop_a``. Nearly every register of the datapath
+sits behind a clock gate that opens only for its unit's work, and the host
+writes between frames, so a flop on such a leaf would miss the write. The
+flop takes the leaf of the output stage's phase counter, which runs
+ungated from reset: ``clknet_leaf_68__00558_``, a buf_1 that drove only
+``phase[0]``. The leaf then drives two flops and 248 um of wire instead of
+17 um, and the slew at both clock pins is 0.227 ns at the slow corner and
+0.077 ns at the fast one. ``phase[0]``'s own paths keep 3.085 ns of setup
+at grade 135 (3.297 ns before) and 0.286 ns of hold at fast (0.273 ns
+before). The reset pin joins ``phase[0]``'s branch of the ``rst_sys_n``
+tree, so ``CTRL.CORE_RST`` does not clear it, and the scan enable pin
+``phase[0]``'s branch of the scan enable tree.
+
+In the scan chain ``POLARITY`` sits between ``u_vout.ev_frame`` and
+``phase[0]`` in chain 1, which grows to 594 flops. Its link into
+``phase[0]`` has no skew to speak of, since both hang on one leaf, and the
+islands hold no lockup latch. The link from ``ev_frame``, on the gated
+leaf of the output stage's read side, replaces the one that ended at
+``phase[0]``. ``eco/revb_chains.py`` writes the chain file of the ECO from
+release 1.4's.
+
+Paths and budgets
+~~~~~~~~~~~~~~~~~
+
+Spare cells are the smallest drive and the islands stand about 280 um
+apart, so each new path was given its budget from release 1.4's slack at
+its ends, before the patch was routed. ``make revb-paths`` times the same
+points on both databases with the flow's extraction and the kit's Liberty,
+at the grade's constraints and, with
+``REVB_PATHS_SDC_DIR=constraints``, at the first grade's. The table gives
+the worst slack at the slow corner in ``func`` (``atspeed`` where it is
+lower) and hold at the fast corner in ``scan``, in ns. The budget is the
+slack of release 1.4, so a path is within it while its slack stays
+positive.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget 135
+     - Revision B 135
+     - Budget 117.5
+     - Revision B 117.5
+   * - write decode, ``access_valid`` through the new strobe
+     - 1.893
+     - 1.648
+     - 2.962
+     - 2.717
+   * - write data into ``POLARITY``, from ``spi_sclk`` (bounded at 7.4 and 8.5 ns)
+     - 1.893
+     - 2.524
+     - 2.962
+     - 3.624
+   * - read-back into ``read_data[1]`` (the worst bit), ``atspeed``
+     - 2.266
+     - 0.633
+     - 3.335
+     - 1.702
+   * - inversion into ``vout_data[7]`` (the worst bit)
+     - 2.055
+     - 0.998
+     - 3.124
+     - 2.067
+   * - ``POLARITY`` to its loads
+     - 2.055
+     - 2.637
+     - 3.124
+     - 3.706
+   * - new reset pin on ``rst_sys_n`` (the ``rst_n`` bound and recovery)
+     - 2.659
+     - 2.643
+     - 3.759
+     - 3.743
+   * - new scan enable pin, ``scan`` at slow
+     - 19.856
+     - 19.925
+     - 19.856
+     - 19.925
+   * - scan link ``ev_frame`` to ``POLARITY``, hold
+     - 0.318
+     - 0.268
+     - 0.318
+     - 0.268
+   * - scan link ``POLARITY`` to ``phase[0]``, hold
+     - 0.318
+     - 0.257
+     - 0.318
+     - 0.257
+   * - ``POLARITY`` to its loads, hold at fast in ``func``
+     - none
+     - 0.257
+     - none
+     - 0.257
+
+The write data comes from the SPI clock and is bounded like the other
+crossings, at 7.4 ns and 8.5 ns, so its slack moves by the 1.1 ns between
+the bounds, where the clocked paths move by the period less its
+uncertainty, 1.07 ns. The inversion was planned at a detour of about 2.5 ns to the farthest
+island; the four islands nearest the head cost 0.02 to 1.06 ns. Read-back
+bit 1 takes the MUX2 of island 3, 441 um from the holding registers, and
+spends 1.63 ns of its 2.27 ns. The core's worst path at grade 135, in the
+window, is on none of these. The figures are from the development run of
+the ECO on the release 1.4 layout (``eco-dev-1``); sign-off's are in the
+release record.
+
+REV tie stacks
+~~~~~~~~~~~~~~
+
+A later metal revision must change ``REV`` whatever layers its own fix
+uses, so each ``REV`` bit can be switched by a change on any one metal or
+via layer from Metal1 to Metal5. Each bit's input has a tie of its own,
+and beside it runs a net of the opposite value, driven by a spare buffer or
+inverter of a tie, with no load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Input
+     - Tie (value)
+     - Opposite driver (value)
+   * - 0
+     - ``spare_9_nand2_b/B``
+     - ``spare_9_tiehi`` (1)
+     - ``spare_9_buf1`` (0)
+   * - 1
+     - ``spare_3_mux2/A1``
+     - ``spare_3_tielo_b`` (0)
+     - ``spare_3_buf1`` (1)
+   * - 2
+     - ``spare_9_mux2/A1``
+     - ``spare_9_tielo_a`` (0)
+     - ``spare_9_inv_a`` (1)
+   * - 3
+     - ``spare_10_mux2/A1``
+     - ``spare_10_tielo_b`` (0)
+     - ``spare_10_inv_b`` (1)
+
+The input reaches its tie along a line over a run of filler cells near
+it: pieces on Metal1 to Metal5, 1.05 um apart, joined in series by Via1 to
+Via4, so that the connection passes every layer once. The opposite net's
+staircase runs on the same line just ahead of it, 0.255 um away (0.295 um
+on Metal1), and each of its pieces on one layer lies over the path's piece
+on the layer below. A change on one layer then switches the bit:
+
+* on a metal layer, the gap to the opposite piece is filled and the path's
+  piece is cut 0.25 um past its lower via;
+* on a via layer, the path's via is removed and one is placed where the
+  opposite piece above crosses the path's piece below.
+
+The Metal1 pieces stand over filler cells, at least 0.3 um from any other
+cell, and the pins are reached by short stubs and via stacks from Metal5
+channels. The eight nets are special wiring drawn by
+``eco/revb_rev_stacks.tcl`` from database queries, which the router leaves
+alone, and the 41 nets whose wires came within spacing of a shape were
+taken up and routed again, two clock trunks among them. The four ties had
+to be freed: nine unused spare inputs moved to another tie of their island,
+so the two unused flops of island 9 now hold their reset low.
+
+A bit can be switched once in this way: the switched path no longer passes
+every layer, so a second change of the same bit would need the layers that
+its first change left. Later revisions therefore switch one bit each and
+read 3, 7 and 15 (revisions C, D and E). A fourth later revision needs a
+wider code or a second row of stacks.
+
+``make revb-rev-switch REVB_SWITCH="BIT LAYER"`` runs the ECO stage with
+the stacks as drawn and with one bit switched, and compares the two GDS
+files. Bit 1 on Via3 changed Via3 alone (two shapes), and bit 2 on Metal1
+changed Metal1 alone; the gate-level spi run then read ``REV`` as 0x3 and
+0x5.
+
+The stacks are not in the signed-off layout of release 1.5. Drawn as
+special wiring, the four tie nets, which the ``REV`` inputs load, carried
+no extracted parasitics, so sign-off's parasitics check failed on them,
+and the vertical special wires on Metal2 and Metal3 over the twelve cells
+whose pins they reach failed the placement check. The stage now keeps the
+stack nets special through the route, so that the router stays clear of
+them, and then writes them as ordinary wiring from their drivers
+(``eco/revb_rev_wiring.tcl``), with square pads of 380 nm. In a trial with
+``REVB_REV_STACKS=1`` that passed placement, routing, parasitics and the
+frozen check, and the switch trial still changed one layer. It came after
+release 1.5's sign-off runs had begun, so the option stays off and the
+layout ties the ``REV`` inputs by ordinary routing: a later revision that
+changes ``REV`` needs the masks that the router used for those four nets,
+unless the stacks are drawn and signed off first.
+
+Masks
+~~~~~
+
+The patch was planned to touch Metal1 to Metal5 and Via1 to Via4, and the
+mask comparison fails on any other layer (``--allow``). The router takes up
+and redraws the 88 nets whose pins changed and the 41 near the ``REV``
+stacks, and the fill of Metal1 to Metal5 follows the new wires, so all nine
+masks change. The record gives the masks that changed from the two
+GDS files (``scripts/layer_diff.py``).
+
+Spare cells after the patch
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Islands hold
+     - Used
+     - Left
+   * - ``sg13g2_sdfrbpq_1``
+     - 48
+     - 1
+     - 47
+   * - ``sg13g2_mux2_1``
+     - 24
+     - 8
+     - 16
+   * - ``sg13g2_nand2_1``
+     - 48
+     - 10
+     - 38
+   * - ``sg13g2_nor2_1``
+     - 48
+     - 13
+     - 35
+   * - ``sg13g2_inv_1``
+     - 48
+     - 11
+     - 37
+   * - ``sg13g2_buf_4``
+     - 24
+     - 3
+     - 21
+   * - ``sg13g2_buf_1``
+     - 24
+     - 0
+     - 24
+
+Sixteen islands are untouched. Islands 1, 2, 6 and 7 near the queue head
+and 8, 9 and 10 near the SPI registers have at most a buffer, a flop and a
+gate or two left.
+
+Tests
+~~~~~
+
+Sign-off allows twelve bench runs at most, within 40 s together, and the
+bench already has twelve, so the new cases join existing runs. The frames
+run gains black-hot frames, a polarity write inside the window between
+frames, which must apply from the next frame's first pixel, and one in
+mid-frame, which must take effect within a few pixels. The spi run's
+register table gains both registers, so it checks ``OUT_CTRL``'s reset and
+read-back, ``REV`` and the writes to read-only addresses, and that neither
+soft reset clears ``POLARITY`` while ``rst_n`` does. The resets run keeps
+its first-cycle accesses to release 1.4's registers, since it must not
+change. Every other run must give release 1.4's video output bit for bit.
+The spi run's added frames move its video about 37 us later, with every
+pixel the same. ``POLARITY`` loads on the edge
+after the write strobe, and the output registers take its new value at the
+next load, every fourth core cycle, so the first pixel inverted after a
+mid-frame write is the one taken at that load. The model gains the
+polarity. Mutants and coverage take the patched RTL, and the gate-level
+runs take the ECO's final netlist at both grades.
+
+Equivalence compares the ECO's final netlist with the synthesized patched
+RTL and with the patched RTL itself. ``POLARITY`` is ``spare_8_flop_a`` in
+the layout and ``u_core.u_regs.cfg_polarity`` in synthesis; both checkers
+pair registers by function, not by name. The ``REV`` inputs are nets to tie
+cells like any other, and the scan chain is compared with ``scan_en`` held
+low. The scan shift simulation runs the chain file of the ECO, with chain 1
+at 594 flops.

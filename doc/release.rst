@@ -13,7 +13,7 @@ reads 0 there.
      - Change
    * - A
      - 1.0 to 1.4
-     - 
+     - the first metal set: white-hot video only, no ``REV``
    * - B
      - 1.5
      - a change in metal alone on release 1.4's layout, adding the output
