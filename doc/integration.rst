@@ -166,3 +166,15 @@ Errors
 * ``STATUS.DROP`` means a frame started before the previous one was
   finished, because the vertical blanking was too short. That frame is not
   output.
+
+Revisions
+---------
+
+Release 1.5 is metal revision B. Software that must run on both revisions
+reads ``REV`` (0x10) after reset: 0 on revision A, 1 on revision B. Only
+revision B has ``OUT_CTRL`` (0x11); a write to it on revision A is ignored,
+like any write to an unlisted address, and the video stays white-hot.
+Black-hot video is selected by writing ``OUT_CTRL.POLARITY`` between frames,
+after ``STATUS.FRAME`` and before the next frame starts, so that no frame
+is split (``doc/interface.rst``, Write window between frames). Pins, pads
+and port timing are those of release 1.4 at both grades.

@@ -870,3 +870,38 @@ pattern-sim-atspeed-delay-135-1. It slowed the same cell by 6.510 ns, and
 the subset failed 8 patterns, the detecting pattern 1 among them (Slowed
 cell above). The bench's self-test (Check of the bench) passed at the grade
 in the same run.
+
+Revision B
+----------
+
+Revision B adds one scan flop, ``POLARITY`` (``spare_8_flop_a``), to chain
+1 ahead of ``phase[0]``, which then holds 594 flops; the other seven keep
+593. The patterns, the chain file and every figure of this note's sections
+are made again on the ECO's netlist by ``make own-checks-revb``, with the
+same targets. The ATPG leaves out only the spare cells that drive nothing
+but other unused spares, so the faults of the 50 spares that the patch
+joined to the design count. On release-build-6:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Revision B
+   * - Stuck-at test coverage
+     - 98.72% (collapsed 98.81%), 1,080 patterns; self-test 0 mismatching
+       bits on the netlist
+   * - Stuck-at subset through the pads
+     - 64 patterns, 304,576 bits, 0 mismatches; with a net held 10
+       mismatches
+   * - Transition test coverage
+     - 93.61% (collapsed 94.04%), strict 86.12%, 3,734 patterns
+   * - At-speed subset at the first grade
+     - 64 patterns, 302,464 bits, 0 mismatches without delays and with SDF
+       at slow and fast; the slowed cell fails 18 patterns, the detecting
+       one among them; tester-rule self-test passed
+   * - At-speed subset at grade 135
+     - the same subset at 7.407 ns spacing: 0 mismatches without delays and
+       with SDF at slow and fast; the slowed cell fails 18 patterns, the
+       detecting one among them; tester-rule self-test passed
+   * - Scan shift
+     - all eight chains pass; the self-test's cut chain 3 fails
