@@ -96,7 +96,7 @@ plusargs = ["+test=smoke"]
 # 60 Hz (RV-6). The fast corner draws the most power, so the grid is judged there. The SRAM's view at 1.32 V is
 # characterised at -55 C.
 [power]
-workload = "test=workload,period_ns=7.407,pclk_period_ns=41.667,line_spacing=656"
+workload = "+test=workload +period_ns=7.407 +pclk_period_ns=41.667 +line_spacing=656"
 from_ns = "power_start_ns"
 to_ns = "power_end_ns"
 corner = "fast_1p32V_m40C"
