@@ -48,6 +48,7 @@ nacre135_revb,hold_slack_ns,0.068528
 nacre135_revb,max_delays_ns,7.4
 nacre135_revb,multicycles,10
 nacre135_revb,period_ns,7.407
+nacre135_revb,power_mw,87.8162
 nacre135_revb,setup_slack_ns,0.144561
 nacre135_revb,synth_cells,38196
 nacre135_revb,timed_endpoints,49296
