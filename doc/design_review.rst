@@ -952,7 +952,9 @@ first run of the ECO. Their state refers to
        change: setup +0.144 ns at grade 135 (+0.361 ns with the platform's),
        +1.119 ns at the first grade, hold +0.066 ns.
      - sign-off of both grades at the kit's Liberty
-     - STATE_RV4
+     - passed at the first grade (rv4-nacre); at grade 135 every check
+       passed but ``record`` (rv4-nacre135), which stays open until a
+       ``--record`` run
    * - RV-5
      - The hand-off's read-back of the scan constraints read removal at fast
        22.8 ps below sign-off's, over the 20 ps allowed, with no cause.
@@ -975,7 +977,8 @@ first run of the ECO. Their state refers to
        configuration runs it at 656 pixel clocks, and HIST's access power on
        it is 2.35 mW (2.04 before).
      - the grade's power, drop and current-density runs
-     - STATE_RV6
+     - passed (release-135-rerun: power, drop and current density on the
+       peak-load workload)
    * - EC-1
      - The spi run reads every address against a register table that gives
        0 for unlisted ones, so it fails on ``REV`` and leaves black-hot on.
@@ -983,7 +986,8 @@ first run of the ECO. Their state refers to
      - The bench patch adds ``REV`` (RO, 1) and ``OUT_CTRL`` (RW, mask 1) to
        the table; the spi run checks both and leaves ``OUT_CTRL`` at 0.
      - revision B's bench at both grades
-     - STATE_EC1
+     - passed (release-build-6 and release-135-rerun, bench at both
+       grades)
    * - EC-2
      - Sign-off allows twelve bench runs within 40 s, and the plan added up
        to five.
@@ -993,7 +997,8 @@ first run of the ECO. Their state refers to
        59.8 s at the first grade, 67.6 s against 64.4 s at grade 135, so
        release 1.4's bench is over 40 s here too.
      - revision B's bench at both grades
-     - STATE_EC2
+     - passed (sign-off's bench check at both grades); over 40 s on this
+       machine, as release 1.4's bench is
    * - EC-3
      - A ``POLARITY`` flop on a gated leaf loses writes, and on an early
        ungated net its scan link fails hold at fast.
@@ -1003,7 +1008,8 @@ first run of the ECO. Their state refers to
        +0.268 and +0.257 ns (flow timing); write decode, reset and scan
        enable pins budgeted in the plan.
      - ECO sign-off of both grades; scan shift simulation on the ECO netlist
-     - STATE_EC3
+     - passed (release-build-6 and release-135-rerun: slack in every mode;
+       scan shift of the 594-flop chain)
    * - EC-4
      - A revision that fixes Via3 alone must still change ``REV``; bits tied
        on Metal1 and Via1 would cost more masks.
@@ -1025,7 +1031,7 @@ first run of the ECO. Their state refers to
      - Table corrected (0x11 decode: 2 nand2, 3 nor2, 2 inv); the ECO's
        report counts the spares used.
      - ECO report; spare count check
-     - STATE_RB1
+     - passed (spare check: 50 used, 310 left)
    * - RB-2
      - A ``REV`` bit can be switched once; a later second change of it would
        lack layers.
@@ -1042,7 +1048,7 @@ first run of the ECO. Their state refers to
        opens on a read, so their D pins carry the multiplexer's output
        alone; the plan says so.
      - equivalence; bench spi run
-     - STATE_RB3
+     - passed (equiv at both grades; bench spi run)
    * - RB-4
      - The clock leaf's slew, ``phase[0]``'s own paths and ``POLARITY``'s
        hold in ``func`` had no figures.
@@ -1050,7 +1056,7 @@ first run of the ECO. Their state refers to
      - Added: leaf slew 0.227 ns slow, 0.077 ns fast; ``phase[0]`` keeps
        3.085 ns setup and 0.286 ns hold; ``POLARITY`` hold +0.257 ns.
      - ``make revb-paths``; sign-off clocks and slack
-     - STATE_RB4
+     - passed (clocks and slack at both grades)
    * - RB-5
      - The write-data row moved 1.100 ns between grades where the others
        moved 1.07 ns.
@@ -1063,7 +1069,7 @@ first run of the ECO. Their state refers to
      - low
      - Counted: at most eight, on ``phase[0]``'s reset branch.
      - sign-off electrical
-     - STATE_RB6
+     - passed (electrical at both grades)
    * - RB-7
      - Reset naming was inconsistent, and no test kept ``POLARITY`` through
        a core reset or accessed 0x11 in the first cycle after each reset.
@@ -1072,13 +1078,15 @@ first run of the ECO. Their state refers to
        first-cycle accesses stay those of the resets run, which must not
        change; 0x11 is not among them.
      - bench spi run
-     - STATE_RB7
+     - passed for the resets in the spi run; an access to 0x11 in the first
+       cycle after a reset is not tested (listed)
    * - RB-8
      - The bench time of the new cases was not shown.
      - medium
      - Measured (EC-2).
      - revision B's bench at both grades
-     - STATE_EC2
+     - passed (sign-off's bench check at both grades); over 40 s on this
+       machine, as release 1.4's bench is
    * - RB-9
      - "Other eleven runs", "a few pixels" and the chain length were loose.
      - low
@@ -1086,13 +1094,13 @@ first run of the ECO. Their state refers to
        37 us later. The first inverted pixel is the one taken at the first
        output load after the strobe. Scan shift runs the 594-flop chain.
      - bench comparison; scan shift simulation
-     - STATE_RB9
+     - passed (bench comparison; scan shift)
    * - RB-10
      - The equivalence method for a renamed register was not stated.
      - low
      - Stated: both checkers pair registers by function.
      - ``make eq-revb``; sign-off equiv
-     - STATE_RB10
+     - passed (equiv and rtl at both grades; ``make eq-revb``)
    * - RB-11
      - A claim about blanking writes was loose, the mask script only
        reported, and the address width was unstated.
@@ -1100,4 +1108,5 @@ first run of the ECO. Their state refers to
      - Claim reworded; ``layer_diff.py --allow`` fails on other layers; the
        address is seven bits.
      - mask comparison
-     - STATE_RB11
+     - passed (mask comparison on release-build-6: nine masks, none
+       other)

@@ -19,6 +19,51 @@ reads 0 there.
      - a change in metal alone on release 1.4's layout, adding the output
        polarity (``OUT_CTRL.POLARITY``) and the revision register (``REV``)
 
+Release 1.5
+-----------
+
+Release 1.5 is metal revision B, built from commit ``8312ff4`` (the own
+checks that read the scan chains from ``d20b185``) and checked at
+``95fcfd4``, which adds the sign-off record, the grade's workload fix and
+documents only. It
+changes release 1.4's layout in metal alone:
+
+* ``OUT_CTRL.POLARITY`` (0x11) sends every pixel as its complement, and
+  ``REV`` (0x10) reads 1. Revision A reads 0 at both addresses.
+* The logic is 46 spare gates and flops and 4 spare ties of eight islands,
+  joined by the gate-level patch ``eco/revb_patch.tcl``; no cell is added,
+  removed, moved or resized, and TopVia1 to TopMetal2 and the base layers do
+  not change. Metal1 to Metal5 and Via1 to Via4 change.
+* The RTL, model and bench of release 1.4 stay in ``rtl/``, ``model/`` and
+  ``tb/``; the patches in ``eco/`` make revision B's copy, which synthesis,
+  equivalence, the bench, mutants and coverage use.
+* Two sign-off configurations, ``nacre_revb`` and ``nacre135_revb``, with
+  release 1.4's limits, a frozen table against release 1.4's final
+  database and goals of no cell added, removed, resized or moved.
+* Every configuration reads the kit's standard-cell Liberty (RV-4), and
+  grade 135's power runs at its peak load (RV-6).
+* ``make signoff`` and ``make handoff`` now serve revision B;
+  ``make signoff-14`` and ``make handoff-14`` serve release 1.4.
+
+Sign-off
+~~~~~~~~
+
+release-build-6 started from a clean clone of ``8312ff4`` with an empty
+build folder. ``nacre_revb`` passed (31). ``nacre135_revb`` stopped power
+and drop on a workload named like a bench run; with it given as plusargs
+(``523bd89``) its whole run on the same build passed (31, run
+release-135-rerun). The own checks passed on the same build once the
+chain file gave chain 1's new length (``d20b185``): 16 passed, 2 open in
+``tb/pending``. The release check and the hand-off are in the README and
+``runs/2026-12-26-release-1.5.rst``.
+
+Open
+~~~~
+
+The ``REV`` tie stacks (EC-4) are not in the layout, release 1.4's grade-135
+record at the kit's Liberty was not rewritten, and the items that release
+1.4 listed stand; the README lists them.
+
 Release 1.4
 -----------
 

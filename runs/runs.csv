@@ -107,3 +107,18 @@ antenna-plain-4,587c564,antenna,,,,,0,53.3,5716881,689594,"the kit's antenna dec
 ci-12,587c564,CI,,,,,,,,,"make ci on a fresh clone with an empty HOME: 8 of 8 steps (bench of both configurations) in 768 s"
 sram-lead-selftest-1,a1d8edc,clock tree,,,,,,,,,"make sram-lead and make sram-lead-selftest on flow-1's tree (same tree as release-build-5): 10 SRAM clock leads of 1.16 to 1.31 ns; with a 3.0 ns minimum the check fails on all 10, as it must; the first attempt stopped because the script did not load the flow's own procedures, fixed"
 ci-13,0b1c50a,CI,,,,,,,,,"make ci on a fresh clone with an empty HOME: 8 of 8 steps (bench of both configurations) in 823 s"
+rv4-nacre,1ee8068,signoff,1.119,0,0.066,,0,53.3,5716881,689594,"release 1.4's layout with the kit's standard-cell Liberty at every corner (development build, identical to release-build-5): SIGNOFF PASS nacre: 31 passed; setup +1.119 ns atspeed, +1.213 ns func; 65.14 mW"
+rv4-nacre135,1ee8068,signoff,0.144,0,0.066,,0,53.3,5716881,689594,"the same layout at grade 135 with the kit's Liberty: 30 passed, record failed (setup 0.144 ns against the 0.361 ns recorded with the platform's Liberty); 77.26 mW, drop 0.455/0.383%"
+rv5-trace,1ee8068,hand-off,,,,,,,,,"scan constraints of release 1.4's hand-off timed at fast on sign-off's parasitics with the kit's Liberty: removal 0.4891 ns (rst_n to u_mbist.fail[0]) against sign-off's 0.5152 ns on the same path; 25 ps of it on the a21o_1 that joins rst_n with the synchronizer (0.0417 against 0.0667 ns), whose Liberty has state-dependent arcs"
+eco-dev-1,680da74,ECO,0.287,0,0.086,,0,53.3,5716881,689594,"first run of the revision B patch on the development build's final database: 46 spares, 88 nets rerouted, 14 s, detailed route 0 violations; eq-revb EQUIVALENT both jobs"
+revb135-t1,952d387,signoff,0.145,0,0.069,,,,,,"nacre135_revb --only structure, crossings, equiv, frozen, electrical, slack, clocks on eco-dev-1 (kit Liberty): all passed; frozen 0 cells added, removed, resized or moved"
+revb-bench-1,e5c8b94,bench,,,,,,,,,"nacre_revb --only lock, design, bench, coverage, mutants with the patched bench: all passed; mutants 28 of 30, 20 of 20; coverage 98.6% lines, 97.7% branches"
+revb-sram-power-135,7fee107,power,,,,,,,,,"HIST's access power at fast on the grade-135 workload with lines 656 pixel clocks apart: 2.35 mW (2.04 mW on the old workload)"
+ec4-switch-1,96985dc,ECO,,,,,0,,,,"REV tie stacks as special wiring, switch trial: bit 1 on Via3 changed Via3 alone (2 shapes), bit 2 on Metal1 changed Metal1 alone; gate-level spi run read REV 0x3 and 0x5"
+dev-revb-1,96985dc,signoff,,,,,,,,,"nacre_revb on the layout with special-wired REV stacks, stopped after placement (blocked layers on 12 cells) and parasitics (4 loaded special nets without parasitics) had failed"
+ec4b,1a93429,signoff,,,,,,,,,"REV stacks written as ordinary wiring after the route (REVB_REV_STACKS=1): --only placement, routing, parasitics, frozen all passed; switch trial (bit 1, Via3) passed"
+release-build-6,8312ff4,signoff,1.119,0,0.069,,0,53.3,5716881,689594,"make signoff SIGNOFF_FLAGS=--record from a clean clone: SIGNOFF PASS nacre_revb: 31 passed (setup +1.119 ns atspeed, 65.17 mW, drop 0.385/0.323%); SIGNOFF FAIL nacre135_revb on power and ir (workload named like a bench run); own checks failed on the chain file's length of chain 1"
+ci-14,971f2ae,CI,,,,,,,,,"make ci on a fresh clone with an empty HOME: 10 of 10 steps (bench of both configurations of both revisions) in 1427 s"
+release-own-2,d20b185,own checks,,,,,,53.3,5716881,689594,"make own-checks-revb on release-build-6's build with the chain file fixed: 16 passed, 2 open (tb/pending), 0 failed; stuck-at 98.72% (1,080 patterns), transition 93.61% (strict 86.12%, 3,734 patterns), current density 33.1% and 38.2% of the allowance"
+release-135-rerun,523bd89,signoff,0.145,0,0.069,,0,53.3,5716881,689594,"nacre135_revb with --record on release-build-6's build, the workload as plusargs: SIGNOFF PASS nacre135_revb: 31 passed; 87.82 mW at the peak load, drop 0.519/0.424%"
+release-layerdiff-6,8312ff4,masks,,,,,,,,,"layer_diff.py on release-build-6's GDS of release 1.4 and revision B: Metal1 to Metal5 and Via1 to Via4 changed, no other layer (--allow)"
