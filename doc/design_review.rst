@@ -967,7 +967,9 @@ first run of the ECO. Their state refers to
        different ones. Not mended; at the kit's Liberty the worst ends
        differ by 11.1 ps, within the limit.
      - ``make handoff`` read-back
-     - STATE_RV5
+     - traced (rv5-trace); revision B's hand-off reads removal within 12.3 ps
+       (release-handoff-6), but 15 setup figures 10.5 to 26.8 ps apart, not
+       traced: open
    * - RV-6
      - Grade 135's power workload kept the bench's line spacing, so a 60 Hz
        readout drew about 17% more in the SRAMs and pixel path than signed

@@ -363,6 +363,26 @@ clock period cut from 8.51 to 8.50 ns failed the comparison with setup
 ``u_core.u_mbist.bist_enable_0/Q`` failed the read-back on its warning
 (*handoff-grades-1*).
 
+Revision B
+~~~~~~~~~~
+
+``make handoff`` now hands over revision B from ``build/revb`` (``make
+handoff-14`` hands over release 1.4), with revision B's sign-off runs,
+patterns and chain file. Both now time the standard cells with the kit's
+Liberty, and so does the read-back. On release-build-6 (run
+release-handoff-6) the timing models came within 16.5 ps of flat timing and
+the GDS read back, but 15 of the 132 constraint comparisons failed: setup in
+scan and atspeed at every corner, and in func and bist at fast, reads 10.5
+to 26.8 ps below sign-off's, against the 5 ps allowed; the read-back is the
+more pessimistic in each. Removal in scan at fast is 12.3 ps apart, within
+its 20 ps. On release 1.4's removal path the two timers differ at one gate
+with state-dependent arcs, the ``sg13g2_a21o_1`` that joins ``rst_n`` with
+the synchronizer's output (0.0417 ns in the read-back, 0.0667 ns at
+sign-off, run rv5-trace). The setup differences were not traced; with the
+platform's Liberty the same comparison had agreed within 1.8 ps. The
+pattern checks and the manifest were run by hand after the failed step and
+passed (74 files).
+
 Using the timing models
 -----------------------
 

@@ -321,6 +321,21 @@ check counts 50 spares used (46 cells and 4 ties) and 310 left:
      - 0
      - 15 each
 
+Hand-off
+--------
+
+``make handoff-run`` for revision B on release-build-6's build (run
+release-handoff-6) wrote the 28 files, read the GDS back (58 layers) and
+the timing models within 16.5 ps of flat timing. The constraint read-back
+failed: 15 of 132 comparisons are over their limit, all setup, the
+read-back 10.5 to 26.8 ps below sign-off's (scan and atspeed at every
+corner, func and bist at fast). Removal in scan at fast is 12.3 ps apart,
+within its 20 ps. With the platform's Liberty on both sides, release 1.4's
+comparison had agreed within 1.8 ps for setup and hold, so the difference
+comes with the kit's Liberty; on the removal path it sits at one gate with
+state-dependent arcs (RV-5). It was not traced further. The pattern checks
+and the manifest (74 files) were then run by hand and passed.
+
 Faults and slips
 ----------------
 
@@ -399,4 +414,10 @@ Runs
      - ``971f2ae``
      - ``.ci/run`` on a fresh clone
      - 10 of 10 steps in 1,427 s
-FILL_LATE_RUNS
+   * - release-handoff-6
+     - ``95fcfd4``
+     - ``make handoff-run`` for revision B on release-build-6's build
+     - 28 files; models within 16.5 ps; 15 of 132 constraint comparisons
+       over their limit (setup, 10.5 to 26.8 ps); patterns and manifest by
+       hand, passed
+FILL_CHECK_ROW

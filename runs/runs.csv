@@ -122,3 +122,4 @@ ci-14,971f2ae,CI,,,,,,,,,"make ci on a fresh clone with an empty HOME: 10 of 10 
 release-own-2,d20b185,own checks,,,,,,53.3,5716881,689594,"make own-checks-revb on release-build-6's build with the chain file fixed: 16 passed, 2 open (tb/pending), 0 failed; stuck-at 98.72% (1,080 patterns), transition 93.61% (strict 86.12%, 3,734 patterns), current density 33.1% and 38.2% of the allowance"
 release-135-rerun,523bd89,signoff,0.145,0,0.069,,0,53.3,5716881,689594,"nacre135_revb with --record on release-build-6's build, the workload as plusargs: SIGNOFF PASS nacre135_revb: 31 passed; 87.82 mW at the peak load, drop 0.519/0.424%"
 release-layerdiff-6,8312ff4,masks,,,,,,,,,"layer_diff.py on release-build-6's GDS of release 1.4 and revision B: Metal1 to Metal5 and Via1 to Via4 changed, no other layer (--allow)"
+release-handoff-6,95fcfd4,hand-off,,,,,,,,,"make handoff-run for revision B on release-build-6's build: 28 files, GDS read back, models within 16.5 ps; constraint read-back 15 of 132 over the limit (setup 10.5 to 26.8 ps, read-back lower), removal 12.3 ps; pattern checks and manifest run by hand, passed"

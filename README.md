@@ -31,8 +31,10 @@ All figures come from release 1.5, revision B (`doc/release.rst`): one run of
 `make signoff SIGNOFF_FLAGS=--record` from a clean clone of commit `8312ff4`
 with an empty build folder (run release-build-6 in `runs/`), which rebuilt
 release 1.4's layout, applied the ECO and ran the sign-off command on every
-check of both configurations of revision B, unless the row says otherwise. The
-own checks that read the scan chains were run again on that build at commit
+check of both configurations of revision B, unless the row says otherwise.
+Grade 135's figures come from its whole run made again on that build at
+commit `523bd89` (run release-135-rerun), after its workload was given as
+plusargs, and the own checks from their second run on that build at commit
 `d20b185`, which fixed the chain file. The first grade is judged by
 `signoff/nacre_revb.toml` with the specification's locked limits, grade 135 by
 `signoff/nacre135_revb.toml` with its own limits. Timing is at the slow corner
@@ -99,7 +101,14 @@ modes each. `--record` wrote both rows of `runs/signoff.csv`. The own checks
 on revision B first failed wherever they read the scan chains (the chain
 file gave chain 1 the old length); after the fix (commit `d20b185`) they ran
 again on the same build: 16 passed, 2 open (the grade's bench items in
-`tb/pending`), 0 failed. FILL_RELEASE_CHECK The hand-off FILL_HANDOFF CI
+`tb/pending`), 0 failed. FILL_RELEASE_CHECK `make handoff-run` for revision B on that build (run
+release-handoff-6) wrote 28 files, both grades' constraints for every mode
+among them, read the GDS, LEF, Liberty and SPEF back and found the timing
+models within 16.5 ps of flat timing; of 24 constraint read-backs, 15
+setup figures (scan and atspeed at every corner, func and bist at fast)
+read 10.5 to 26.8 ps below sign-off's, over the 5 ps allowed, so the step
+failed, and the pattern checks and the manifest were then run by hand and
+passed (below). CI
 (`.ci/run`) passed 10 of 10 steps, the bench of both revisions at both
 grades among them, in 1,427 s on a fresh clone of `971f2ae` (run ci-14).
 What changed and why is in `runs/2026-12-26-release-1.5.rst` and
@@ -133,10 +142,14 @@ Open and listed:
   but `record`, whose row in `runs/signoff.csv` still holds the figures read
   with the platform's Liberty (setup 0.361 ns against 0.144 ns now); a
   `--record` run of `signoff/nacre135.toml` was not made.
-* The hand-off's removal difference in scan at fast (RV-5) was traced to one
-  gate with state-dependent arcs, which the two timers read differently
-  (25 ps); it is not mended, and at the kit's Liberty the comparison is
-  within its limit FILL_RV5.
+* The hand-off's constraint read-back, now at the kit's Liberty like
+  sign-off, reads 15 setup figures of revision B 10.5 to 26.8 ps below
+  sign-off's (limit 5 ps); removal in scan at fast is within its limit
+  (12.3 ps). Release 1.4's removal difference (RV-5) was traced to one gate
+  with state-dependent arcs, which the two timers read differently (25 ps);
+  the setup differences were not traced and are likely of the same kind,
+  since with the platform's Liberty the same comparison agreed within
+  1.8 ps.
 * The twelve bench runs take about 61 s (first grade) and 68 s (grade 135)
   together on this machine under load, over the 40 s of the design
   description, as release 1.4's bench does here (60 s and 64 s); sign-off's
