@@ -54,8 +54,9 @@ and drop on a workload named like a bench run; with it given as plusargs
 (``523bd89``) its whole run on the same build passed (31, run
 release-135-rerun). The own checks passed on the same build once the
 chain file gave chain 1's new length (``d20b185``): 16 passed, 2 open in
-``tb/pending``. The release check and the hand-off are in the README and
-``runs/2026-12-26-release-1.5.rst``.
+``tb/pending``. The release check of ``nacre_revb`` at ``95fcfd4`` passed
+(32, record 20 of 20); that of ``nacre135_revb`` was not run. The hand-off's
+constraint comparison failed on 15 setup figures (README).
 
 Open
 ~~~~

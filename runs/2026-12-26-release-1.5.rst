@@ -420,4 +420,8 @@ Runs
      - 28 files; models within 16.5 ps; 15 of 132 constraint comparisons
        over their limit (setup, 10.5 to 26.8 ps); patterns and manifest by
        hand, passed
-FILL_CHECK_ROW
+   * - release-check-revb-1
+     - ``95fcfd4``
+     - ``signoff run signoff/nacre_revb.toml --release`` on the same build
+     - ``SIGNOFF PASS nacre_revb: 32 passed`` (record 20 of 20); the
+       grade's release check was not run

@@ -123,3 +123,5 @@ release-own-2,d20b185,own checks,,,,,,53.3,5716881,689594,"make own-checks-revb 
 release-135-rerun,523bd89,signoff,0.145,0,0.069,,0,53.3,5716881,689594,"nacre135_revb with --record on release-build-6's build, the workload as plusargs: SIGNOFF PASS nacre135_revb: 31 passed; 87.82 mW at the peak load, drop 0.519/0.424%"
 release-layerdiff-6,8312ff4,masks,,,,,,,,,"layer_diff.py on release-build-6's GDS of release 1.4 and revision B: Metal1 to Metal5 and Via1 to Via4 changed, no other layer (--allow)"
 release-handoff-6,95fcfd4,hand-off,,,,,,,,,"make handoff-run for revision B on release-build-6's build: 28 files, GDS read back, models within 16.5 ps; constraint read-back 15 of 132 over the limit (setup 10.5 to 26.8 ps, read-back lower), removal 12.3 ps; pattern checks and manifest run by hand, passed"
+ci-15,fd62168,CI,,,,,,,,,"make ci on a fresh clone with an empty HOME: 10 of 10 steps in 1256 s"
+release-check-revb-1,95fcfd4,signoff,1.119,0,0.069,,0,53.3,5716881,689594,"signoff run signoff/nacre_revb.toml --release on release-build-6's build: SIGNOFF PASS nacre_revb: 32 passed (record 20 of 20); nacre135_revb --release not run"

@@ -101,7 +101,11 @@ modes each. `--record` wrote both rows of `runs/signoff.csv`. The own checks
 on revision B first failed wherever they read the scan chains (the chain
 file gave chain 1 the old length); after the fix (commit `d20b185`) they ran
 again on the same build: 16 passed, 2 open (the grade's bench items in
-`tb/pending`), 0 failed. FILL_RELEASE_CHECK `make handoff-run` for revision B on that build (run
+`tb/pending`), 0 failed. The release check `signoff run signoff/nacre_revb.toml --release` at
+commit `95fcfd4`, which adds the record, the grade's workload fix and
+documents, ended in `SIGNOFF PASS nacre_revb: 32 passed` on the same build
+(run release-check-revb-1, record 20 of 20); the same check of
+`signoff/nacre135_revb.toml` was not run in this session (below). `make handoff-run` for revision B on that build (run
 release-handoff-6) wrote 28 files, both grades' constraints for every mode
 among them, read the GDS, LEF, Liberty and SPEF back and found the timing
 models within 16.5 ps of flat timing; of 24 constraint read-backs, 15
@@ -110,7 +114,8 @@ read 10.5 to 26.8 ps below sign-off's, over the 5 ps allowed, so the step
 failed, and the pattern checks and the manifest were then run by hand and
 passed (below). CI
 (`.ci/run`) passed 10 of 10 steps, the bench of both revisions at both
-grades among them, in 1,427 s on a fresh clone of `971f2ae` (run ci-14).
+grades among them, in 1,427 s on a fresh clone of `971f2ae` (run ci-14)
+and in 1,256 s on `fd62168` (run ci-15).
 What changed and why is in `runs/2026-12-26-release-1.5.rst` and
 `doc/release.rst`; the patch and its budgets in `doc/plan.rst` (Revision B);
 the review in `doc/design_review.rst` (RV-4 to RV-6, EC-1 to EC-4, RB-1 to
@@ -138,6 +143,9 @@ Open and listed:
   sign-off runs had begun; `REVB_REV_STACKS=1` turns them on. Until then a
   revision that changes `REV` needs the masks that the router used for
   those four ties.
+* The release check of grade 135 (`signoff run signoff/nacre135_revb.toml
+  --release`) was not run: the session ended its runs after the first
+  grade's. Its whole run passed with `--record` (release-135-rerun).
 * Release 1.4's grade-135 sign-off at the kit's Liberty passes every check
   but `record`, whose row in `runs/signoff.csv` still holds the figures read
   with the platform's Liberty (setup 0.361 ns against 0.144 ns now); a
