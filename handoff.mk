@@ -124,9 +124,10 @@ HANDOFF_SIGNOFF_LIBS_fast = $(HANDOFF_KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcel
   $(HANDOFF_KIT_LIBS)/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
   $(HANDOFF_KIT_LIBS)/sg13g2_sram/lib/$(HANDOFF_SRAM)_fast_1p32V_m55C.lib
 
-# On the same files the timer here reads setup and hold within 1.8 ps of
-# sign-off's timer, and paths through the pads at the slow corner within 16 ps
-# (doc/handoff.rst).
+# The constraints are read back in sign-off's own timer: the layout flow's timer
+# gives a smaller reconvergence credit on paths launched and captured on
+# opposite clock edges, and read those through the lockup latches up to 26.8 ps
+# below sign-off (doc/handoff.rst).
 SLACK_LIMIT_PS = 5
 SLACK_OTHER_LIMIT_PS = 20
 
@@ -142,7 +143,8 @@ handoff-sdc:
 
 $(HANDOFF_CHECKS)/sdc.%.txt:
 	@echo "handoff: $(DESIGN_TOP).$(basename $*).sdc at $(call sdc_corner,$*)"
-	@$(FLOW) run RUN_SCRIPT=$(abspath flow/readback_sdc.tcl) RUN_LOG_NAME_STEM=8_readback_sdc.$* NUM_CORES=1 \
+	@$(FLOW) run OPENROAD_EXE=$(OPENROAD_OPEN_EXE) RUN_SCRIPT=$(abspath flow/readback_sdc.tcl) \
+	  RUN_LOG_NAME_STEM=8_readback_sdc.$* NUM_CORES=1 \
 	  READBACK_CELL=$(DESIGN_TOP) READBACK_CORNER=$(call sdc_corner,$*) \
 	  READBACK_LIBERTY="$(HANDOFF_SIGNOFF_LIBS_$(call sdc_corner,$*))" \
 	  READBACK_NETLIST=$(HANDOFF_ABS)/$(DESIGN_TOP).physical.v \

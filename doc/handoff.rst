@@ -270,21 +270,19 @@ mode and corner in the run's ``report.json`` (for example
 ``setup/func/slow_1p08V_125C``), and the comparison fails on a read-back
 without its report, an item on only one side, or a difference over the limit.
 
-Sign-off times the standard cells with the platform's copy of their libraries
-(revision 0.1.3), while the layout flow and the views read the kit's (revision
-0.1.4). The read-back takes sign-off's, so that the constraints are all that
-differ. With the kit's libraries the worst ``func`` setup slack at slow drops
-from 0.941 ns to 0.699 ns on sign-off's SPEF, and to 0.614 ns on the views' own
-SPEF (*handoff-grades-1*, the 0.699 ns from a session run by hand). Of the
-0.329 ns by which the flat design trails sign-off on this layout, 0.242 ns is
-therefore the library revision and 0.085 ns the extraction.
+Sign-off and the read-back both time the standard cells with the kit's
+Liberty, so that the constraints are all that differ. Until release 1.4
+sign-off read the platform's copy of the libraries (revision 0.1.3), and the
+read-back took the same copy.
 
-The limits come from the timer. The layout flow's timer, which runs the
-read-back, gives slightly different delays from the timer that sign-off runs.
-The read-back script, run by hand in sign-off's timer on the ``func`` and
-``scan`` files at slow, matched sign-off on every check to the last digit of
-its report. The flow's timer differs from it as follows
-(*handoff-grades-1*):
+The read-back runs in sign-off's own timer, OpenROAD, while the views come
+from the layout flow's timer (``tools/README.rst``). On the same files the
+two timers agree on cell and wire delays within 0.4 ps, but the flow's timer
+gives a smaller reconvergence credit to paths launched and captured on
+opposite clock edges: on revision B's worst ``func`` path into lockup latch
+``scan_lockup_7_8`` at fast, 0.0764 ns where sign-off gives 0.1035 ns (run
+handoff-crpr-1). Release 1.3's figures below were read in the flow's timer,
+when the lockup paths were not the worst.
 
 .. list-table::
    :header-rows: 1
@@ -293,15 +291,16 @@ its report. The flow's timer differs from it as follows
      - Largest difference seen
      - Limit
    * - setup and hold
-     - 1.8 ps (setup, slow)
+     - 0.0 ps in sign-off's timer (handoff-crpr-1); 1.8 ps in the flow's
+       timer on release 1.3 (*handoff-grades-1*)
      - 5 ps
    * - recovery, removal, output checks
-     - 15.5 ps (recovery from ``rst_n`` in scan, slow)
+     - 0.4 ps in sign-off's timer; 15.5 ps in the flow's timer (recovery
+       from ``rst_n`` in scan, slow)
      - 20 ps
 
-A 5 ps limit still catches the core clock period cut by 10 ps. The larger
-differences come from paths through the input and output pads at the slow
-corner.
+A 5 ps limit still catches the core clock period cut by 10 ps (release 1.3
+in the flow's timer, revision B in sign-off's).
 
 .. list-table:: Setup and hold slack against sign-off, read-back minus sign-off, *handoff-grades-1*
    :header-rows: 1
@@ -368,20 +367,41 @@ Revision B
 
 ``make handoff`` now hands over revision B from ``build/revb`` (``make
 handoff-14`` hands over release 1.4), with revision B's sign-off runs,
-patterns and chain file. Both now time the standard cells with the kit's
-Liberty, and so does the read-back. On release-build-6 (run
-release-handoff-6) the timing models came within 16.5 ps of flat timing and
-the GDS read back, but 15 of the 132 constraint comparisons failed: setup in
-scan and atspeed at every corner, and in func and bist at fast, reads 10.5
-to 26.8 ps below sign-off's, against the 5 ps allowed; the read-back is the
-more pessimistic in each. Removal in scan at fast is 12.3 ps apart, within
-its 20 ps. On release 1.4's removal path the two timers differ at one gate
-with state-dependent arcs, the ``sg13g2_a21o_1`` that joins ``rst_n`` with
-the synchronizer's output (0.0417 ns in the read-back, 0.0667 ns at
-sign-off, run rv5-trace). The setup differences were not traced; with the
-platform's Liberty the same comparison had agreed within 1.8 ps. The
-pattern checks and the manifest were run by hand after the failed step and
-passed (74 files).
+patterns and chain file. On release-build-6 (run release-handoff-6) the
+timing models came within 16.5 ps of flat timing and the GDS read back, but
+15 of the 132 constraint comparisons failed in the flow's timer: setup in
+scan and atspeed at every corner, and in func and bist at fast, read 10.5 to
+26.8 ps below sign-off's, against the 5 ps allowed. Each of these worst paths
+passes a lockup latch between opposite edges of ``clk``.
+
+.. list-table:: Worst paths that differed, run handoff-crpr-1
+   :header-rows: 1
+
+   * - Constraints
+     - Path
+     - Credit, flow's timer / sign-off, ns
+     - Difference, ps
+   * - ``func`` and ``bist`` at fast, both grades
+     - ``g_lane[11].u_lane.product[16]`` to ``scan_lockup_7_8``
+     - 0.0764 / 0.1035
+     - -26.8
+   * - ``scan`` and ``atspeed`` at slow, typical and fast
+     - ``scan_lockup_7_7`` to ``g_lane[11].u_lane.weight_pixel[3]``
+     - 0.0784 / 0.0950 at slow
+     - -16.6, -13.3, -10.5
+
+The same sessions, run unchanged in sign-off's timer on release-build-6's
+hand-off, agreed on all 132 comparisons: 0.0 ps for setup and hold, 0.4 ps
+at most for the others (run handoff-crpr-1). The read-back therefore runs in
+that timer now. With the core clock cut from 8.51 to 8.50 ns in
+``nacre_top.func.sdc``, the comparison failed at slow and typical with
+-10.0 ps. On release 1.4's removal path the two timers had differed at one
+gate with state-dependent arcs, the ``sg13g2_a21o_1`` that joins ``rst_n``
+with the synchronizer's output (0.0417 ns in the flow's timer, 0.0667 ns at
+sign-off, run rv5-trace). Revision B's removal figures agree within
+0.4 ps in sign-off's timer; release 1.4's hand-off was not read back again.
+The pattern checks and the manifest of release-handoff-6 were run by hand
+after the failed step and passed (74 files).
 
 Using the timing models
 -----------------------

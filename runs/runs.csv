@@ -125,3 +125,4 @@ release-layerdiff-6,8312ff4,masks,,,,,,,,,"layer_diff.py on release-build-6's GD
 release-handoff-6,95fcfd4,hand-off,,,,,,,,,"make handoff-run for revision B on release-build-6's build: 28 files, GDS read back, models within 16.5 ps; constraint read-back 15 of 132 over the limit (setup 10.5 to 26.8 ps, read-back lower), removal 12.3 ps; pattern checks and manifest run by hand, passed"
 ci-15,fd62168,CI,,,,,,,,,"make ci on a fresh clone with an empty HOME: 10 of 10 steps in 1256 s"
 release-check-revb-1,95fcfd4,signoff,1.119,0,0.069,,0,53.3,5716881,689594,"signoff run signoff/nacre_revb.toml --release on release-build-6's build: SIGNOFF PASS nacre_revb: 32 passed (record 20 of 20); nacre135_revb --release not run"
+handoff-crpr-1,5df431f,hand-off,,,,,,,,,"constraint read-back of release-build-6's hand-off traced: same paths, delays within 0.4 ps; the flow's timer gives 74-82% of sign-off's reconvergence credit on opposite-edge lockup paths (-26.8 ps func fast). The same 24 sessions in sign-off's timer (make handoff-sdc with OPENROAD_EXE=OPENROAD_OPEN_EXE): 0 of 132 failed, setup/hold 0.0 ps, others 0.4 ps; func.sdc with clk at 8.50 ns: FAIL -10.0 ps at slow and typ"
