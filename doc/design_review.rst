@@ -953,8 +953,9 @@ first run of the ECO. Their state refers to
        +1.119 ns at the first grade, hold +0.066 ns.
      - sign-off of both grades at the kit's Liberty
      - passed at the first grade (rv4-nacre); at grade 135 every check
-       passed but ``record`` (rv4-nacre135), which stays open until a
-       ``--record`` run
+       passed but ``record`` (rv4-nacre135), and with ``--record``
+       (rv4-nacre135-record): SIGNOFF PASS, 30 passed, setup +0.144 ns,
+       hold +0.066 ns, 77.26 mW
    * - RV-5
      - The hand-off's read-back of the scan constraints read removal at fast
        22.8 ps below sign-off's, over the 20 ps allowed, with no cause.

@@ -26,12 +26,12 @@ nacre135,core_area_um2,2.78923e+06
 nacre135,die_area_um2,5.71688e+06
 nacre135,excepted_endpoints,6200
 nacre135,exceptions,24
-nacre135,hold_slack_ns,0.084101
+nacre135,hold_slack_ns,0.066279
 nacre135,max_delays_ns,7.4
 nacre135,multicycles,10
 nacre135,period_ns,7.407
-nacre135,power_mw,76.26
-nacre135,setup_slack_ns,0.361122
+nacre135,power_mw,77.2648
+nacre135,setup_slack_ns,0.144201
 nacre135,synth_cells,38192
 nacre135,timed_endpoints,49284
 nacre135,wire_length_um,2.74644e+06

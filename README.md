@@ -131,7 +131,11 @@ routed in Metal1 to Metal5 (`eco/revb_patch.tcl`). The RTL, model and bench
 of release 1.4 stay in `rtl/`, `model/` and `tb/`; revision B's are the
 patches in `eco/` that `make eco-sources` applies to a copy. Release 1.4
 stays buildable, and `make signoff-14` signs it off; its sign-off now reads
-the kit's Liberty too (RV-4).
+the kit's Liberty too (RV-4). At grade 135 release 1.4's layout gave
+`SIGNOFF PASS nacre135: 30 passed` with `--record` at the kit's Liberty
+(setup +0.144 ns, hold +0.066 ns, run rv4-nacre135-record on commit
+`5df431f`'s development build), and its row in `runs/signoff.csv` now
+holds those figures.
 
 Open and listed:
 
@@ -146,10 +150,6 @@ Open and listed:
 * The release check of grade 135 (`signoff run signoff/nacre135_revb.toml
   --release`) was not run: the session ended its runs after the first
   grade's. Its whole run passed with `--record` (release-135-rerun).
-* Release 1.4's grade-135 sign-off at the kit's Liberty passes every check
-  but `record`, whose row in `runs/signoff.csv` still holds the figures read
-  with the platform's Liberty (setup 0.361 ns against 0.144 ns now); a
-  `--record` run of `signoff/nacre135.toml` was not made.
 * The hand-off's constraint read-back, now at the kit's Liberty like
   sign-off, reads 15 setup figures of revision B 10.5 to 26.8 ps below
   sign-off's (limit 5 ps); removal in scan at fast is within its limit
