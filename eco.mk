@@ -51,17 +51,21 @@ REVB_ECO_FILES = eco/revb.tcl eco/revb_patch.tcl eco/revb_rev_stacks.tcl eco/rev
                  $(RESULTS)/6_final.sdc
 REVB_FINAL_FILES = $(FINAL_FILES)
 REVB_KEEPOUT_FILE = $(REVB_DIR)/objects/fill_keepout.txt
+# The REV inputs are tied through the stacks of eco/revb_rev_stacks.tcl (doc/plan.rst, REV tie stacks), so that a later
+# revision can change REV on one layer. REVB_REV_STACKS=0 ties them by ordinary routing, as release-build-6 did.
+REVB_REV_STACKS ?= 1
 
 .PHONY: revb-eco revb-eco-run revb-final revb-final-run
 
 revb-eco: final
-	@$(REVB_STAGE) eco "" $(REVB_RESULTS)/6_1_fill.odb $(REVB_ECO_FILES) -- $(MAKE) --no-print-directory revb-eco-run
+	@$(REVB_STAGE) eco "" $(REVB_RESULTS)/6_1_fill.odb $(REVB_ECO_FILES) \
+	  -- $(MAKE) --no-print-directory revb-eco-run REVB_REV_STACKS=$(REVB_REV_STACKS)
 
 revb-eco-run:
 	mkdir -p $(REVB_RESULTS) $(REVB_DIR)/logs $(REVB_DIR)/reports $(REVB_DIR)/objects
 	cp $(RESULTS)/6_final.odb $(REVB_RESULTS)/6_0_base.odb
 	cp $(RESULTS)/6_final.sdc $(REVB_RESULTS)/6_0_base.sdc
-	$(REVB_FLOW) run RUN_SCRIPT=$(abspath eco/revb.tcl) RUN_LOG_NAME_STEM=6_0_eco_revb \
+	REVB_REV_STACKS=$(REVB_REV_STACKS) $(REVB_FLOW) run RUN_SCRIPT=$(abspath eco/revb.tcl) RUN_LOG_NAME_STEM=6_0_eco_revb \
 	  REVB_PATCH=$(abspath eco/revb_patch.tcl) NACRE_FLOW_DIR=$(abspath flow)
 
 revb-final: revb-eco revb-chains

@@ -1710,7 +1710,7 @@ The Metal1 pieces stand over filler cells, at least 0.3 um from any other
 cell, and the pins are reached by short stubs and via stacks from Metal5
 channels. The eight nets are special wiring drawn by
 ``eco/revb_rev_stacks.tcl`` from database queries, which the router leaves
-alone, and the 41 nets whose wires came within spacing of a shape were
+alone, and the 46 nets whose wires came within spacing of a shape were
 taken up and routed again, two clock trunks among them. The four ties had
 to be freed: nine unused spare inputs moved to another tie of their island,
 so the two unused flops of island 9 now hold their reset low.
@@ -1727,27 +1727,30 @@ files. Bit 1 on Via3 changed Via3 alone (two shapes), and bit 2 on Metal1
 changed Metal1 alone; the gate-level spi run then read ``REV`` as 0x3 and
 0x5.
 
-The stacks are not in the signed-off layout of release 1.5. Drawn as
-special wiring, the four tie nets, which the ``REV`` inputs load, carried
-no extracted parasitics, so sign-off's parasitics check failed on them,
-and the vertical special wires on Metal2 and Metal3 over the twelve cells
-whose pins they reach failed the placement check. The stage now keeps the
-stack nets special through the route, so that the router stays clear of
-them, and then writes them as ordinary wiring from their drivers
-(``eco/revb_rev_wiring.tcl``), with square pads of 380 nm. In a trial with
-``REVB_REV_STACKS=1`` that passed placement, routing, parasitics and the
-frozen check, and the switch trial still changed one layer. It came after
-release 1.5's sign-off runs had begun, so the option stays off and the
-layout ties the ``REV`` inputs by ordinary routing: a later revision that
-changes ``REV`` needs the masks that the router used for those four nets,
-unless the stacks are drawn and signed off first.
+Drawn as special wiring, the four tie nets, which the ``REV`` inputs load,
+carried no extracted parasitics, so sign-off's parasitics check failed on
+them, and the vertical special wires on Metal2 and Metal3 over the twelve
+cells whose pins they reach failed the placement check. The stage therefore
+keeps the stack nets special through the route, so that the router stays
+clear of them, and then writes them as ordinary wiring from their drivers
+(``eco/revb_rev_wiring.tcl``), with square pads of 380 nm.
+
+The stacks are drawn once the patch is routed, and a second incremental
+route takes up the nets in their way, so that the patch's own wires are those
+of the layout without stacks. Drawn before the patch's route, they changed
+that route: ``POLARITY``'s clock leaf gained 0.9 fF, and the slew at
+``spare_8_flop_a/CLK`` rose from 148.7 to 152.3 ps at typical, over the
+150 ps limit (run ec4-dev-2). The leaf's ``sg13g2_buf_1`` drives about
+260 um to island 8, so this pin has only 1.3 ps to spare. The stacks are
+drawn by default (``REVB_REV_STACKS=1``); release-build-6 was made without
+them.
 
 Masks
 ~~~~~
 
 The patch was planned to touch Metal1 to Metal5 and Via1 to Via4, and the
 mask comparison fails on any other layer (``--allow``). The router takes up
-and redraws the 88 nets whose pins changed and the 41 near the ``REV``
+and redraws the 88 nets whose pins changed and the 46 near the ``REV``
 stacks, and the fill of Metal1 to Metal5 follows the new wires, so all nine
 masks change. The record gives the masks that changed from the two
 GDS files (``scripts/layer_diff.py``).

@@ -123,10 +123,8 @@ dict for {name master} $spares_used {
   dict incr by_master $master
 }
 puts $report "spares used: [dict size $spares_used] ([join [lmap {master count} $by_master {list $master $count}] {, }])"
-# The REV tie stacks are drawn only with REVB_REV_STACKS=1, as in the switch trial (make revb-rev-switch). Without
-# it the layout ties the REV inputs with ordinary routing (doc/plan.rst, REV tie stacks).
-if {[info exists ::env(REVB_REV_STACKS)] && $::env(REVB_REV_STACKS) eq "1"} {
-  source [file join [file dirname $::env(REVB_PATCH)] revb_rev_stacks.tcl]
+if {![info exists ::env(REVB_REV_STACKS)] || $::env(REVB_REV_STACKS) ni {0 1}} {
+  eco_error "REVB_REV_STACKS must be 0 or 1"
 }
 
 # ROUTES
@@ -143,9 +141,19 @@ global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_revb_drc.rpt \
   -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -or_seed $::env(OR_SEED) -verbose 1
-# Stack nets are special through the route, so that the router keeps clear of them, and become ordinary wiring
-# after it.
-if {[info exists ::env(REVB_REV_STACKS)] && $::env(REVB_REV_STACKS) eq "1"} {
+
+# REV TIE STACKS
+# Drawn with REVB_REV_STACKS=1 (make's default and the switch trial's) once the patch is routed, so that the patch's
+# own wires, POLARITY's clock leaf among them, are those of the layout without stacks. That leaf is 1.3 ps inside
+# the clock slew limit, and rerouted beside the stacks it went 2.3 ps over. Stack nets stay special through their
+# route, so that the router keeps clear of them, and become ordinary wiring after it.
+if {$::env(REVB_REV_STACKS) eq "1"} {
+  global_route -start_incremental
+  source [file join [file dirname $::env(REVB_PATCH)] revb_rev_stacks.tcl]
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_revb_stacks_drc.rpt \
+    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+    -or_seed $::env(OR_SEED) -verbose 1
   source [file join [file dirname $::env(REVB_PATCH)] revb_rev_wiring.tcl]
 }
 check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_revb_antennas.log

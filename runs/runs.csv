@@ -128,3 +128,6 @@ release-check-revb-1,95fcfd4,signoff,1.119,0,0.069,,0,53.3,5716881,689594,"signo
 handoff-crpr-1,5df431f,hand-off,,,,,,,,,"constraint read-back of release-build-6's hand-off traced: same paths, delays within 0.4 ps; the flow's timer gives 74-82% of sign-off's reconvergence credit on opposite-edge lockup paths (-26.8 ps func fast). The same 24 sessions in sign-off's timer (make handoff-sdc with OPENROAD_EXE=OPENROAD_OPEN_EXE): 0 of 132 failed, setup/hold 0.0 ps, others 0.4 ps; func.sdc with clk at 8.50 ns: FAIL -10.0 ps at slow and typ"
 rv4-nacre135-record,5df431f,signoff,0.144,0,0.066,,0,53.3,5716881,689594,"make signoff135-run SIGNOFF_FLAGS=--record on release 1.4's layout (development build, final DEF equal to release-build-6's) at the kit's Liberty: SIGNOFF PASS nacre135: 30 passed (not applicable: frozen, levels, faults, record); power 77.26 mW; runs/signoff.csv rows of nacre135 rewritten"
 bench-idle-1,5df431f,bench,,,,,,,,,"signoff run signoff/nacre_revb.toml --only bench on an idle machine (load 0.6): 17 of 17 passed, 35 s wall, the twelve runs 62.1 s summed (histogram 14.2 s, resets 8.1 s, overflow 6.8 s)"
+ec4-dev-2,5df431f,ECO,,,,,,,,,"ECO stage with REV stacks on by default (stacks drawn before the patch's route), development build: --only frozen, placement, routing, parasitics, lvs, antenna, grid, slack, electrical, corners passed; clocks FAILED: slew 152.25 ps (limit 150) at spare_8_flop_a/CLK at typical in four modes (148.68 ps in release-build-6); POLARITY's leaf clknet_leaf_68__00558_ rerouted with 0.9 fF more wire"
+ec4-dev-3,uncommitted,ECO,,,,,,,,,"stacks drawn after the patch's route, in a second incremental route (50 nets taken up): leaf route equal to release-build-6's; --only clocks (32 of 32), frozen, placement, routing, parasitics, lvs, antenna, grid, slack, electrical, equiv passed"
+ec4-switch-2,uncommitted,ECO,,,,,,,,,"make revb-rev-switch REVB_SWITCH='1 Via3' with the stacks drawn after the patch's route: Via3 alone changed (2 shapes, 0.072 um2), 12 min"
