@@ -166,9 +166,11 @@ own-checks-revb-run:
 
 # Without the current-density steps and the summary, for make signoff, which runs them after the sign-off runs.
 .PHONY: own-checks-revb-early own-checks-revb-density
+# The steps run one at a time even beside the sign-off runs: a step's targets, such as atpg and atpg-target, are
+# ordered only by the command line.
 own-checks-revb-early:
 	@mkdir -p $(REVB_OWN_DIR)
-	@$(MAKE) --no-print-directory own-checks-revb-run REVB_DENSITY_STEPS=0
+	@$(MAKE) --no-print-directory -j 1 own-checks-revb-run REVB_DENSITY_STEPS=0
 
 # The current-density steps read the sign-off runs, so make signoff runs them once both runs have ended.
 own-checks-revb-density: OWN_DIR = $(REVB_OWN_DIR)

@@ -129,5 +129,5 @@ handoff-crpr-1,5df431f,hand-off,,,,,,,,,"constraint read-back of release-build-6
 rv4-nacre135-record,5df431f,signoff,0.144,0,0.066,,0,53.3,5716881,689594,"make signoff135-run SIGNOFF_FLAGS=--record on release 1.4's layout (development build, final DEF equal to release-build-6's) at the kit's Liberty: SIGNOFF PASS nacre135: 30 passed (not applicable: frozen, levels, faults, record); power 77.26 mW; runs/signoff.csv rows of nacre135 rewritten"
 bench-idle-1,5df431f,bench,,,,,,,,,"signoff run signoff/nacre_revb.toml --only bench on an idle machine (load 0.6): 17 of 17 passed, 35 s wall, the twelve runs 62.1 s summed (histogram 14.2 s, resets 8.1 s, overflow 6.8 s)"
 ec4-dev-2,5df431f,ECO,,,,,,,,,"ECO stage with REV stacks on by default (stacks drawn before the patch's route), development build: --only frozen, placement, routing, parasitics, lvs, antenna, grid, slack, electrical, corners passed; clocks FAILED: slew 152.25 ps (limit 150) at spare_8_flop_a/CLK at typical in four modes (148.68 ps in release-build-6); POLARITY's leaf clknet_leaf_68__00558_ rerouted with 0.9 fF more wire"
-ec4-dev-3,uncommitted,ECO,,,,,,,,,"stacks drawn after the patch's route, in a second incremental route (50 nets taken up): leaf route equal to release-build-6's; --only clocks (32 of 32), frozen, placement, routing, parasitics, lvs, antenna, grid, slack, electrical, equiv passed"
-ec4-switch-2,uncommitted,ECO,,,,,,,,,"make revb-rev-switch REVB_SWITCH='1 Via3' with the stacks drawn after the patch's route: Via3 alone changed (2 shapes, 0.072 um2), 12 min"
+ec4-dev-3,da0155a,ECO,1.142,0,0.071,,0,53.3,5716881,689594,"stacks drawn after the patch's route, in a second incremental route (50 nets taken up), development build: leaf route equal to release-build-6's; --only clocks (32 of 32), drc, lvs, gatesim, frozen, placement, routing, parasitics, antenna, grid, slack, electrical, equiv: 13 passed"
+ec4-switch-2,da0155a,ECO,,,,,,,,,"make revb-rev-switch REVB_SWITCH='1 Via3' with the stacks drawn after the patch's route: Via3 alone changed (2 shapes, 0.072 um2), 12 min; the switched netlist differs from the drawn one only in REV[1]'s input (spare_3_mux2/A1 on revb_rev_1_opposite) and equals the ec4b trial's switched netlist"
