@@ -70,7 +70,7 @@ def main():
     arguments = parser.parse_args()
 
     try:
-        run, _ = describe_run(arguments.signoff_dir, arguments.run)
+        run, _ = describe_run(arguments.signoff_dir, arguments.run, arguments.def_file)
         files = sorted(glob.glob(os.path.join(arguments.signoff_dir, "ir", "*.current.csv")))
         if not files:
             raise LayoutError(f"no ir/*.current.csv in {arguments.signoff_dir}")

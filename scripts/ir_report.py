@@ -268,7 +268,7 @@ def main():
     arguments = parser.parse_args()
 
     try:
-        run, report = describe_run(arguments.signoff_dir, arguments.run)
+        run, report = describe_run(arguments.signoff_dir, arguments.run, arguments.def_file)
         power = {name: figure(report, name) for name in ("power_mw", "pad_power_mw", "macro_power_mw")}
         rails = [Rail(net, arguments.signoff_dir) for net in arguments.nets]
         nominal = max(rail.log["Supply voltage"] for rail in rails)

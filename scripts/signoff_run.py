@@ -4,7 +4,21 @@ import os
 from layout_files import LayoutError
 
 
-def describe_run(signoff_dir, name=None):
+def layout_digest(inputs, def_file=None):
+    """The digest of the run's layout database. A run with a frozen table also reads the database it started from,
+    so with several the one beside the DEF is taken."""
+    databases = {key: digest for key, digest in inputs.items() if key.endswith(".odb")}
+    if len(databases) > 1 and def_file:
+        folder = os.path.dirname(os.path.abspath(def_file))
+        databases = {key: digest for key, digest in databases.items()
+                     if os.path.dirname(os.path.abspath(key)) == folder}
+    if len(databases) != 1:
+        raise LayoutError(f"{len(databases)} layout databases among the run's inputs"
+                          + (f" beside {def_file}" if def_file else "") + ", not one")
+    return next(iter(databases.values()))
+
+
+def describe_run(signoff_dir, name=None, def_file=None):
     """One line naming the sign-off run: its name, folder, verdict, unpassed checks and layout."""
     path = os.path.join(signoff_dir, "report.json")
     try:
@@ -18,9 +32,9 @@ def describe_run(signoff_dir, name=None):
         inputs = report["inputs"]
     except (KeyError, TypeError):
         raise LayoutError(f"{path} lacks the verdict, checks or inputs")
-    layout = next((digest for key, digest in inputs.items() if key.endswith(".odb")), None)
-    if layout is None:
-        raise LayoutError(f"{path} names no layout database among its inputs")
+    if not isinstance(inputs, dict):
+        raise LayoutError(f"{path} lists no inputs")
+    layout = layout_digest(inputs, def_file)
     unpassed = sorted(f"{check} ({entry.get('status')})" for check, entry in checks.items()
                       if entry.get("status") not in ("pass", "n/a"))
     text = (f"run {name or os.path.basename(os.path.normpath(signoff_dir))} ({os.path.normpath(signoff_dir)}), "

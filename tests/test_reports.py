@@ -1,3 +1,4 @@
+import json
 import os
 import shutil
 import subprocess
@@ -215,3 +216,46 @@ def test_report_scripts_show_usage(script):
     code, output = run(script, "--help")
     assert code == 0
     assert "usage" in output
+
+
+# LAYOUT DATABASE
+# A revision's run also reads the database that its frozen table starts from.
+def frozen_inputs(tmp_path):
+    base = tmp_path / "base" / "final.odb"
+    revision = tmp_path / "revision" / "final.odb"
+    return {str(base): "a" * 64, str(revision): "b" * 64, str(tmp_path / "revision" / "final.gds"): "c" * 64}
+
+
+def test_layout_digest_takes_the_database_beside_the_def(tmp_path):
+    from signoff_run import layout_digest
+    inputs = frozen_inputs(tmp_path)
+    assert layout_digest(inputs, str(tmp_path / "revision" / "final.def")) == "b" * 64
+    assert layout_digest(inputs, str(tmp_path / "base" / "final.def")) == "a" * 64
+
+
+def test_layout_digest_fails_on_several_databases_without_one_beside_the_def(tmp_path):
+    from layout_files import LayoutError
+    from signoff_run import layout_digest
+    inputs = frozen_inputs(tmp_path)
+    with pytest.raises(LayoutError, match="2 layout databases"):
+        layout_digest(inputs)
+    with pytest.raises(LayoutError, match="0 layout databases"):
+        layout_digest(inputs, str(tmp_path / "elsewhere" / "final.def"))
+    with pytest.raises(LayoutError, match="0 layout databases"):
+        layout_digest({"final.gds": "c" * 64})
+
+
+def test_ir_report_names_the_revision_database(tmp_path):
+    folder = copy_run(tmp_path)
+    path = folder / "report.json"
+    with open(path) as stream:
+        report = json.load(stream)
+    beside = os.path.dirname(case("reports.def"))
+    report["inputs"] = {os.path.join(tmp_path, "base", "final.odb"): "a" * 64,
+                        os.path.join(beside, "final.odb"): "b" * 64}
+    with open(path, "w") as stream:
+        json.dump(report, stream)
+    code, output = ir_report(folder, tmp_path)
+    assert code == 0, output
+    with open(tmp_path / "out" / "ir.rst") as stream:
+        assert "layout database sha256 " + "b" * 12 in stream.read()
