@@ -767,7 +767,11 @@ first run of the ECO. Their state refers to
        are compared with sign-off's (5 ps for setup and hold, 20 ps for the
        other checks).
      - ``make handoff``
-     - open (release-handoff-5: setup and hold of all 24 read-backs within 1.8 ps of sign-off; removal in scan at fast 22.8 ps off, over the 20 ps limit)
+     - passed (release-handoff-8: the constraints read back in sign-off's
+       timer, 0 of 132 comparisons failed, setup and hold within 0.0 ps,
+       the others within 0.3 ps); open before that (release-handoff-5:
+       removal in scan at fast 22.8 ps off; release-handoff-6: 15 setup
+       figures up to 26.8 ps off in the layout flow's timer)
    * - RV-3
      - The 14-cycle margin after a one-pixel last line is in core cycles
        against a blanking fixed in time, so it follows the core clock.
@@ -968,9 +972,12 @@ first run of the ECO. Their state refers to
        different ones. Not mended; at the kit's Liberty the worst ends
        differ by 11.1 ps, within the limit.
      - ``make handoff`` read-back
-     - traced (rv5-trace); revision B's hand-off reads removal within 12.3 ps
-       (release-handoff-6), but 15 setup figures 10.5 to 26.8 ps apart, not
-       traced: open
+     - traced (rv5-trace). Revision B's 15 setup differences in the
+       layout flow's timer (release-handoff-6) were traced to its smaller
+       reconvergence credit on opposite-edge lockup paths (handoff-crpr-1);
+       the read-back now runs in sign-off's timer and every comparison
+       passes (release-handoff-8). Release 1.4's hand-off was not read back
+       again.
    * - RV-6
      - Grade 135's power workload kept the bench's line spacing, so a 60 Hz
        readout drew about 17% more in the SRAMs and pixel path than signed
@@ -1001,7 +1008,8 @@ first run of the ECO. Their state refers to
        release 1.4's bench is over 40 s here too.
      - revision B's bench at both grades
      - passed (sign-off's bench check at both grades); over 40 s on this
-       machine, as release 1.4's bench is
+       machine, as release 1.4's bench is, also without other load (62.1 s
+       summed, bench-idle-1)
    * - EC-3
      - A ``POLARITY`` flop on a gated leaf loses writes, and on an early
        ungated net its scan link fails hold at fast.
@@ -1017,16 +1025,17 @@ first run of the ECO. Their state refers to
      - A revision that fixes Via3 alone must still change ``REV``; bits tied
        on Metal1 and Via1 would cost more masks.
      - medium
-     - Tie stacks through Metal1 to Metal5, drawn by the ECO stage with
-       ``REVB_REV_STACKS=1`` and written as ordinary wiring after the route.
-       The switch trial changed one layer each (bit 1 on Via3, bit 2 on
-       Metal1) and the gate-level spi run read 0x3 and 0x5; a trial layout
-       passed sign-off's placement, routing, parasitics and frozen checks.
-       The option came after release 1.5's sign-off runs had begun, so the
-       signed-off layout ties the bits by ordinary routing.
+     - Tie stacks through Metal1 to Metal5, drawn by the ECO stage by
+       default after the patch is routed, and written as ordinary wiring
+       after their own route. The switch trial changed one layer each (bit 1
+       on Via3, bit 2 on Metal1) and the gate-level spi run read 0x3 and
+       0x5. Drawn before the patch's route, the stacks moved ``POLARITY``'s
+       clock leaf and its slew went 2.3 ps over the limit.
      - switch trial (``make revb-rev-switch``); sign-off of a layout with the
        stacks
-     - open: the trials passed; the stacks are not in the signed-off layout
+     - passed (release-build-8: both configurations PASS with the stacks;
+       ec4-switch-2: Via3 alone changed; ec4-switch-gatesim: ``REV`` read
+       0x0003 from all four starts)
    * - RB-1
      - The plan's function table and spare counts disagreed, and as written
        island 9 ran out of gates.
@@ -1089,7 +1098,8 @@ first run of the ECO. Their state refers to
      - Measured (EC-2).
      - revision B's bench at both grades
      - passed (sign-off's bench check at both grades); over 40 s on this
-       machine, as release 1.4's bench is
+       machine, as release 1.4's bench is, also without other load (62.1 s
+       summed, bench-idle-1)
    * - RB-9
      - "Other eleven runs", "a few pixels" and the chain length were loose.
      - low

@@ -403,6 +403,12 @@ sign-off, run rv5-trace). Revision B's removal figures agree within
 The pattern checks and the manifest of release-handoff-6 were run by hand
 after the failed step and passed (74 files).
 
+On release-build-8, with the read-back in sign-off's timer, ``make
+handoff`` passed every step (run release-handoff-8): 28 files, models within
+16.6 ps of flat timing, 0 of 132 constraint comparisons failed (setup and
+hold within 0.0 ps, the other checks within 0.3 ps), and the pattern files
+and the manifest read back.
+
 Using the timing models
 -----------------------
 

@@ -1798,6 +1798,11 @@ Sixteen islands are untouched. Islands 1, 2, 6 and 7 near the queue head
 and 8, 9 and 10 near the SPI registers have at most a buffer, a flop and a
 gate or two left.
 
+The opposite drivers of the ``REV`` stacks (``spare_3_buf1``,
+``spare_9_buf1``, ``spare_9_inv_a`` and ``spare_10_inv_b``) keep their tied
+inputs, so they count as left in the table and in the own check. A later
+revision that takes one of them for logic loses the switch of that bit.
+
 Tests
 ~~~~~
 

@@ -22,11 +22,9 @@ reads 0 there.
 Release 1.5
 -----------
 
-Release 1.5 is metal revision B, built from commit ``8312ff4`` (the own
-checks that read the scan chains from ``d20b185``) and checked at
-``95fcfd4``, which adds the sign-off record, the grade's workload fix and
-documents only. It
-changes release 1.4's layout in metal alone:
+Release 1.5 is metal revision B, built and checked at commit ``a05f356``
+(run release-build-8); later commits add the sign-off record and documents
+only. It changes release 1.4's layout in metal alone:
 
 * ``OUT_CTRL.POLARITY`` (0x11) sends every pixel as its complement, and
   ``REV`` (0x10) reads 1. Revision A reads 0 at both addresses.
@@ -42,28 +40,50 @@ changes release 1.4's layout in metal alone:
   database and goals of no cell added, removed, resized or moved.
 * Every configuration reads the kit's standard-cell Liberty (RV-4), and
   grade 135's power runs at its peak load (RV-6).
+* Each ``REV`` input reaches its tie through a stack that passes Metal1 to
+  Metal5 once, beside a net of the opposite value, so that a later
+  revision can switch one bit on any one of those layers (EC-4).
 * ``make signoff`` and ``make handoff`` now serve revision B;
-  ``make signoff-14`` and ``make handoff-14`` serve release 1.4.
+  ``make signoff-14`` and ``make handoff-14`` serve release 1.4. The
+  hand-off reads its constraints back in sign-off's timer.
 
 Sign-off
 ~~~~~~~~
 
-release-build-6 started from a clean clone of ``8312ff4`` with an empty
-build folder. ``nacre_revb`` passed (31). ``nacre135_revb`` stopped power
-and drop on a workload named like a bench run; with it given as plusargs
-(``523bd89``) its whole run on the same build passed (31, run
-release-135-rerun). The own checks passed on the same build once the
-chain file gave chain 1's new length (``d20b185``): 16 passed, 2 open in
-``tb/pending``. The release check of ``nacre_revb`` at ``95fcfd4`` passed
-(32, record 20 of 20); that of ``nacre135_revb`` was not run. The hand-off's
-constraint comparison failed on 15 setup figures (README).
+release-build-8 started from a clean clone of ``a05f356`` with an empty
+build folder and ran ``make signoff SIGNOFF_FLAGS=--release``: release
+1.4's layout, the ECO with the ``REV`` stacks, the release check of both
+configurations and the own checks. The other runs used its build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Command
+     - Result
+   * - release-build-8
+     - ``make signoff SIGNOFF_FLAGS=--release``
+     - ``SIGNOFF PASS nacre_revb: 32 passed``, ``SIGNOFF PASS
+       nacre135_revb: 32 passed`` (not applicable: levels, faults; record
+       20 of 20 each); own checks 16 passed, 2 open in ``tb/pending``
+   * - release-handoff-8
+     - ``make handoff``
+     - 28 files; models within 16.6 ps of flat timing; 0 of 132 constraint
+       comparisons failed
+   * - release-layerdiff-8
+     - ``scripts/layer_diff.py`` on release 1.4's and revision B's GDS
+     - Metal1 to Metal5 and Via1 to Via4 changed, no other layer
+
+The first build of release 1.5, release-build-6 at ``8312ff4``, tied the
+``REV`` inputs by ordinary routing. Its runs are in
+``runs/2026-12-26-release-1.5.rst``, and the changes since then in
+``runs/2026-12-26-release-1.5-stacks.rst``.
 
 Open
 ~~~~
 
-The ``REV`` tie stacks (EC-4) are not in the layout, release 1.4's grade-135
-record at the kit's Liberty was not rewritten, and the items that release
-1.4 listed stand; the README lists them.
+The items that release 1.4 listed stand, and the bench takes 62 s summed;
+the README lists them.
 
 Release 1.4
 -----------

@@ -131,3 +131,8 @@ bench-idle-1,5df431f,bench,,,,,,,,,"signoff run signoff/nacre_revb.toml --only b
 ec4-dev-2,5df431f,ECO,,,,,,,,,"ECO stage with REV stacks on by default (stacks drawn before the patch's route), development build: --only frozen, placement, routing, parasitics, lvs, antenna, grid, slack, electrical, corners passed; clocks FAILED: slew 152.25 ps (limit 150) at spare_8_flop_a/CLK at typical in four modes (148.68 ps in release-build-6); POLARITY's leaf clknet_leaf_68__00558_ rerouted with 0.9 fF more wire"
 ec4-dev-3,da0155a,ECO,1.142,0,0.071,,0,53.3,5716881,689594,"stacks drawn after the patch's route, in a second incremental route (50 nets taken up), development build: leaf route equal to release-build-6's; --only clocks (32 of 32), drc, lvs, gatesim, frozen, placement, routing, parasitics, antenna, grid, slack, electrical, equiv: 13 passed"
 ec4-switch-2,da0155a,ECO,,,,,,,,,"make revb-rev-switch REVB_SWITCH='1 Via3' with the stacks drawn after the patch's route: Via3 alone changed (2 shapes, 0.072 um2), 12 min; the switched netlist differs from the drawn one only in REV[1]'s input (spare_3_mux2/A1 on revb_rev_1_opposite) and equals the ec4b trial's switched netlist"
+ec4-switch-gatesim,a05f356,signoff,,,,,,,,,"signoff run --only gatesim on ec4-switch-2's switched layout (REV bit 1 on Via3): the spi run fails on the final netlist from all four starts, 'register 0x10 reads 0x0003, expected 0x0001'; every other run and the synthesized netlist pass"
+release-build-7,a05f356~1,signoff,,,,,,,,,"make signoff SIGNOFF_FLAGS=--release from a clean clone of da0155a: stopped during the sign-off runs after own checks atpg and pattern-sim failed (atpg-target ran before atpg under -j 2); fixed in a05f356"
+release-build-8,a05f356,signoff,1.142,0,0.071,,0,53.3,5716881,689594,"make signoff SIGNOFF_FLAGS=--release from a clean clone with an empty build folder, REV stacks in the layout, 78 min: SIGNOFF PASS nacre_revb: 32 passed (setup +1.240 func, +1.142 atspeed; 65.17 mW; drop 0.385/0.323%); SIGNOFF PASS nacre135_revb: 32 passed (setup +0.171, hold +0.071, 87.82 mW, drop 0.519/0.424%); record 20/20 each; own checks 16 passed, 2 open, 0 failed (stuck-at 98.72%/1,072 patterns, transition 93.61% strict 86.12%/3,734, current density 33.2%/38.2%)"
+release-handoff-8,a05f356,hand-off,,,,,,,,,"make handoff on release-build-8's build: 28 files, GDS read back, models within 16.6 ps, constraints read back in sign-off's timer: 0 of 132 failed (setup/hold 0.0 ps, others 0.3 ps); pattern files (1,072 and 3,734) and manifest (74 files) passed"
+release-layerdiff-8,a05f356,masks,,,,,,,,,"layer_diff.py --allow Metal1..5,Via1..4 on release-build-8's GDS of release 1.4 and revision B: those nine layers changed, no other"

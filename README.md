@@ -28,14 +28,11 @@ corner (drawn by `make pictures`).
 ## Targets and results
 
 All figures come from release 1.5, revision B (`doc/release.rst`): one run of
-`make signoff SIGNOFF_FLAGS=--record` from a clean clone of commit `8312ff4`
-with an empty build folder (run release-build-6 in `runs/`), which rebuilt
-release 1.4's layout, applied the ECO and ran the sign-off command on every
-check of both configurations of revision B, unless the row says otherwise.
-Grade 135's figures come from its whole run made again on that build at
-commit `523bd89` (run release-135-rerun), after its workload was given as
-plusargs, and the own checks from their second run on that build at commit
-`d20b185`, which fixed the chain file. The first grade is judged by
+`make signoff SIGNOFF_FLAGS=--release` from a clean clone of commit `a05f356`
+with an empty build folder (run release-build-8 in `runs/`), which rebuilt
+release 1.4's layout, applied the ECO with the `REV` tie stacks, ran the
+sign-off command's release check on every check of both configurations of
+revision B and then the own checks, unless the row says otherwise. The first grade is judged by
 `signoff/nacre_revb.toml` with the specification's locked limits, grade 135 by
 `signoff/nacre135_revb.toml` with its own limits. Timing is at the slow corner
 (1.08 V, 125 C) with max RC and 5% OCV, and hold also at the fast corner
@@ -45,10 +42,10 @@ load, lines 656 pixel clocks apart at 24 MHz.
 
 | Target | First grade: limit | First grade: measured | Grade 135: limit | Grade 135: measured |
 |---|---|---|---|---|
-| Core clock, setup in func and bist | 8.51 ns | +1.214 ns | 7.407 ns | +0.145 ns (a phase copy into a lane's range index, as in release 1.4) |
-| Core clock, setup in atspeed | 8.51 ns | +1.119 ns | 7.407 ns | +0.145 ns |
-| Scan shift clock, setup in scan | 40 ns | +15.915 ns | 40 ns | +15.915 ns |
-| Hold, every mode | no negative slack | +0.069 ns at fast, +0.282 ns at slow | no negative slack | +0.069 ns at fast, +0.282 ns at slow |
+| Core clock, setup in func and bist | 8.51 ns | +1.240 ns | 7.407 ns | +0.171 ns (a phase copy into a lane's range index, as in release 1.4) |
+| Core clock, setup in atspeed | 8.51 ns | +1.142 ns | 7.407 ns | +0.171 ns |
+| Scan shift clock, setup in scan | 40 ns | +15.919 ns | 40 ns | +15.919 ns |
+| Hold, every mode | no negative slack | +0.071 ns at fast, +0.278 ns at slow | no negative slack | +0.071 ns at fast, +0.278 ns at slow |
 | Port budgets, skew at port registers | the locked limits | pass | the grade's limits (same budgets in ns) | pass |
 | Output rate at peak load | at least 19.9 Mpixel/s | 20.044 Mpixel/s | at least 23.9 Mpixel/s | 24.052 Mpixel/s |
 | Latency, `(x, y+4)` in to `(x, y)` out | at most 80 core cycles | 63 cycles | at most 80 core cycles | 62 cycles |
@@ -56,7 +53,7 @@ load, lines 656 pixel clocks apart at 24 MHz.
 | One-pixel last line, then exactly 150 us of blanking (bench case) | next frame whole | passes (bench case and probe build) | next frame whole | the probe build's margin as in release 1.4; the locked case cannot bracket it (`tb/pending`) |
 | Power at peak load (workload) | | 65.17 mW | | 87.82 mW at the peak load (lines 656 pixel clocks apart; 76.26 mW on release 1.4's workload) |
 | Static IR drop at peak load | under 1.6% per rail | VDD 0.385%, VSS 0.323% | under 1.6% per rail | VDD 0.519%, VSS 0.424% |
-| Current density at 1.25 x peak | under 70% of the kit's limits | worst 33.1% of that allowance | under 70% of the kit's limits | worst 38.2% of that allowance (at its peak load) |
+| Current density at 1.25 x peak | under 70% of the kit's limits | worst 33.2% of that allowance | under 70% of the kit's limits | worst 38.2% of that allowance (at its peak load) |
 | At-speed patterns through the pads with cell delays | every unmasked bit matches at slow and fast; a slowed cell fails | pass (zero delay, SDF slow and fast); the slowed cell fails | the same at 7.407 ns | pass (zero delay, SDF slow and fast); the slowed cell fails |
 | Metal-only change against release 1.4 (frozen) | no cell added, removed, resized or moved; base layers, pins, outline and TopVia1 to TopMetal2 kept | 0, 0, 0, 0; all kept | the same | 0, 0, 0, 0; all kept |
 
@@ -71,63 +68,58 @@ Figures that do not depend on the grade:
 | Keep-out, a fifth of the core edge, southwest | no cells or routing below TopMetal1 | clear (own check) |
 | Signal routing | Metal1 to Metal5 | no signal wire above Metal5 (own check) |
 | Clock gating | throughout | 195 gates; 4,653 of 4,744 registers behind a gate (the 27 phase copies among them); the 91 free ones are listed in `doc/plan.rst` |
-| Spare cells | at least 17 islands | 24 islands of 15 cells, 5,661 um2; revision B uses 50 (46 gates and flops, 4 ties) in 8 islands, 310 are left (own check, `doc/plan.rst`) |
+| Spare cells | at least 17 islands | 24 islands of 15 cells, 5,661 um2; revision B uses 50 (46 gates and flops, 4 ties) in 8 islands, 310 are left (own check, `doc/plan.rst`), four of them with tied inputs drive the `REV` stacks' opposite nets |
 | Masks changed by revision B | only Metal1 to Metal5 and Via1 to Via4 | those nine, none other (`scripts/layer_diff.py` on both releases' GDS) |
 | TopMetal2 spacing TM2.bR | no violation | 0 (own check) |
 | DRC with seal ring, fill and density | no marker, no waiver | 0 markers (both sign-off runs of revision B) |
 | LVS | clean | clean |
 | Scan | eight chains, full scan | 7 chains of 593 flops and chain 1 of 594 with `POLARITY`; shift simulation passes on the ECO netlist (own check) |
-| Stuck-at test coverage (`doc/test.rst`) | at least 95%, unused spares left out | 98.72% (collapsed 98.81%), 1,080 patterns on the ECO netlist, the used spares counted (own check) |
+| Stuck-at test coverage (`doc/test.rst`) | at least 95%, unused spares left out | 98.72% (collapsed 98.81%), 1,072 patterns on the ECO netlist, the used spares counted (own check) |
 | Transition test coverage, launch on capture (`doc/test.rst`) | at least 85%, unused spares left out | 93.61% (collapsed 94.04%): only tied, unused and redundant faults and the scan-path pins by name leave the denominator; 86.12% with every held and no-launch fault counted against it; 3,734 patterns on the ECO netlist (own check) |
 | Testbench on RTL and netlists | every run passes | 12 runs at each grade on RTL, and an RTL-only run of `smoke`; on synthesized and final netlists from three random starts and all ones, at each grade |
 | BIST and parity on the final netlist | BIST passes, an injected line-buffer parity fault is flagged | both pass in the gate-level runs of both sign-offs' `gatesim` |
 | Coverage | 90% of lines and branches | 98.6% lines, 97.7% branches |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30 and 20 of 20 at each grade on the patched RTL; survivors 1 and 21, as in release 1.4; the new logic's own wrong variants all fail the bench but one that stays inside its allowed window (`runs/2026-12-26-release-1.5.rst`) |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30 and 20 of 20 at each grade on the patched RTL by the design's own bench alone, which binds in the release checks (survivors 1, 4 and 21); 28 of 30 with the RTL-only run as well, survivors 1 and 21, as in release 1.4 (release-build-6); the new logic's own wrong variants all fail the bench but one that stays inside its allowed window (`runs/2026-12-26-release-1.5.rst`) |
 | Equivalence | proved | the ECO's netlist against the synthesized patched RTL (sign-off's `equiv`, 4,745 of 4,745 registers) and against the patched RTL (`rtl`, 326 registers' next states on random runs; `make eq-revb` proves them with the test pins held both ways); CI's `eq` step on release 1.4's placed netlist |
 
 ## State
 
 **Signed off, release 1.5 (revision B), at both grades.** The clean rebuild
-release-build-6 (a fresh clone of commit `8312ff4` with an empty build
-folder) rebuilt release 1.4's layout, applied the ECO and ended in
-`SIGNOFF PASS nacre_revb: 31 passed` (not applicable: levels, faults,
-record), with the frozen table passing: no cell added, removed, resized or
-moved, base layers, pins, pin order, outline and TopVia1 to TopMetal2
-unchanged. Its grade-135 run stopped power and drop because the peak-load
-workload was named like a bench run; with it given as plusargs (commit
-`523bd89`) the grade's whole run on the same build ended in
-`SIGNOFF PASS nacre135_revb: 31 passed` (run release-135-rerun), in four
-modes each. `--record` wrote both rows of `runs/signoff.csv`. The own checks
-on revision B first failed wherever they read the scan chains (the chain
-file gave chain 1 the old length); after the fix (commit `d20b185`) they ran
-again on the same build: 16 passed, 2 open (the grade's bench items in
-`tb/pending`), 0 failed. The release check `signoff run signoff/nacre_revb.toml --release` at
-commit `95fcfd4`, which adds the record, the grade's workload fix and
-documents, ended in `SIGNOFF PASS nacre_revb: 32 passed` on the same build
-(run release-check-revb-1, record 20 of 20); the same check of
-`signoff/nacre135_revb.toml` was not run in this session (below). `make handoff-run` for revision B on that build (run
-release-handoff-6) wrote 28 files, both grades' constraints for every mode
-among them, read the GDS, LEF, Liberty and SPEF back and found the timing
-models within 16.5 ps of flat timing; of 24 constraint read-backs, 15
-setup figures (scan and atspeed at every corner, func and bist at fast)
-read 10.5 to 26.8 ps below sign-off's, over the 5 ps allowed, so the step
-failed, and the pattern checks and the manifest were then run by hand and
-passed (below). CI
-(`.ci/run`) passed 10 of 10 steps, the bench of both revisions at both
-grades among them, in 1,427 s on a fresh clone of `971f2ae` (run ci-14)
-and in 1,256 s on `fd62168` (run ci-15).
+release-build-8 (a fresh clone of commit `a05f356` with an empty build
+folder, `make signoff SIGNOFF_FLAGS=--release`, 78 minutes) rebuilt release
+1.4's layout, applied the ECO with the `REV` tie stacks and ended in
+`SIGNOFF PASS nacre_revb: 32 passed` and `SIGNOFF PASS nacre135_revb: 32
+passed` (not applicable: levels, faults), each in four modes. The frozen table passed in
+both: no cell added, removed, resized or moved, and base layers, pins, pin
+order, outline and TopVia1 to TopMetal2 unchanged. The own checks on the
+same build: 16 passed, 2 open (the grade's bench items in `tb/pending`), 0
+failed. The record check compared both runs with the rows of
+`runs/signoff.csv` from release-build-6 and release-135-rerun. `make handoff` on that build (run
+release-handoff-8) wrote 28 files, read the GDS, LEF, Liberty and SPEF
+back, found the timing models within 16.6 ps of flat timing and every
+constraint file of both grades, read back in sign-off's timer, within
+0.0 ps of sign-off's setup and hold and 0.3 ps of its other checks (0 of
+132 comparisons failed); the pattern and chain files read back and the
+manifest passed. Only Metal1 to Metal5 and Via1 to Via4 differ
+between the GDS of release 1.4 and of revision B (run release-layerdiff-8).
+CI (`.ci/run`) passed 10 of 10 steps, the bench of both revisions at both
+grades among them, in 1,256 s on a fresh clone of `fd62168` (run ci-15).
 What changed and why is in `runs/2026-12-26-release-1.5.rst` and
-`doc/release.rst`; the patch and its budgets in `doc/plan.rst` (Revision B);
-the review in `doc/design_review.rst` (RV-4 to RV-6, EC-1 to EC-4, RB-1 to
-RB-11). Release 1.4 stays buildable from commit `06f4686`, 1.3 from
-`cd6f196`, 1.2 from `c9a0a88`, 1.1 from `ed5fe28` and 1.0 from `1a9314c`
+`runs/2026-12-26-release-1.5-stacks.rst`, and in `doc/release.rst`; the
+patch and its budgets in `doc/plan.rst` (Revision B); the review in
+`doc/design_review.rst` (RV-4 to RV-6, EC-1 to EC-4, RB-1 to RB-11).
+Release 1.4 stays buildable from commit `06f4686`, 1.3 from `cd6f196`, 1.2
+from `c9a0a88`, 1.1 from `ed5fe28` and 1.0 from `1a9314c`
 (`doc/release.rst`). The tools that run each step are named in
 `tools/README.rst`.
 
 Revision B changed no cell: 46 spare gates and flops and 4 spare ties now
 carry the decode of 0x10 and 0x11, `POLARITY` with its write and read-back,
 and an exclusive OR on each pixel bit ahead of the output registers, all
-routed in Metal1 to Metal5 (`eco/revb_patch.tcl`). The RTL, model and bench
+routed in Metal1 to Metal5 (`eco/revb_patch.tcl`). Each `REV` input reaches
+its tie through a stack that passes Metal1 to Metal5 once, beside a net of
+the opposite value, so that a later revision can switch one bit on any one
+of those layers (EC-4, `eco/revb_rev_stacks.tcl`). The RTL, model and bench
 of release 1.4 stay in `rtl/`, `model/` and `tb/`; revision B's are the
 patches in `eco/` that `make eco-sources` applies to a copy. Release 1.4
 stays buildable, and `make signoff-14` signs it off; its sign-off now reads
@@ -139,29 +131,15 @@ holds those figures.
 
 Open and listed:
 
-* EC-4: the `REV` tie stacks, which let a later revision switch each bit on
-  any one layer from Metal1 to Metal5, are not in the signed-off layout. The
-  switch trial passed (one layer changed, `REV` read back) and a trial
-  layout with the stacks as ordinary wiring passed sign-off's placement,
-  routing, parasitics and frozen checks, but that came after this release's
-  sign-off runs had begun; `REVB_REV_STACKS=1` turns them on. Until then a
-  revision that changes `REV` needs the masks that the router used for
-  those four ties.
-* The release check of grade 135 (`signoff run signoff/nacre135_revb.toml
-  --release`) was not run: the session ended its runs after the first
-  grade's. Its whole run passed with `--record` (release-135-rerun).
-* The hand-off's constraint read-back, now at the kit's Liberty like
-  sign-off, reads 15 setup figures of revision B 10.5 to 26.8 ps below
-  sign-off's (limit 5 ps); removal in scan at fast is within its limit
-  (12.3 ps). Release 1.4's removal difference (RV-5) was traced to one gate
-  with state-dependent arcs, which the two timers read differently (25 ps);
-  the setup differences were not traced and are likely of the same kind,
-  since with the platform's Liberty the same comparison agreed within
-  1.8 ps.
-* The twelve bench runs take about 61 s (first grade) and 68 s (grade 135)
-  together on this machine under load, over the 40 s of the design
-  description, as release 1.4's bench does here (60 s and 64 s); sign-off's
-  bench check passes.
+* The twelve bench runs of revision B take 62 s summed on this machine
+  without other load (35 s of wall time, run bench-idle-1), over the 40 s
+  of the design description, as release 1.4's bench does; sign-off's bench
+  check passes and notes it.
+* `POLARITY`'s clock pin has 1.3 ps of slew to spare at typical
+  (148.68 ps against 150 ps): its leaf's `sg13g2_buf_1` drives about 260 um
+  to island 8. Drawing the `REV` stacks before the patch's route moved that
+  leaf and failed the check (run ec4-dev-2), so a later ECO must keep the
+  leaf's route.
 * No bench run accesses `OUT_CTRL` in the first cycle after a reset ends;
   the resets run, which does so for release 1.4's registers, must keep
   release 1.4's output and was not changed (RB-7).
@@ -171,8 +149,10 @@ Open and listed:
 * The at-speed patterns target transition faults, not paths. Port paths,
   the reset release and the SRAM macros' functional inputs are timed but
   not tested at speed.
-* Two mutants survive at each grade, as before: a clock gate's test enable
-  and the SPI request synchronizer's reset.
+* Mutants 1 (a clock gate's test enable) and 21 (the SPI request
+  synchronizer's reset) survive at each grade, and mutant 4 (scan output
+  mux 3's select) survives the design's own bench, which binds in the
+  release check; no test was added for them in this release.
 * The first grade has 14 core cycles to spare at exactly the minimum
   vertical blanking behind a one-pixel last line (`doc/integration.rst`).
 * No register identifies the speed grade; the part number must. Equivalence
