@@ -1710,7 +1710,7 @@ The Metal1 pieces stand over filler cells, at least 0.3 um from any other
 cell, and the pins are reached by short stubs and via stacks from Metal5
 channels. The eight nets are special wiring drawn by
 ``eco/revb_rev_stacks.tcl`` from database queries, which the router leaves
-alone, and the 46 nets whose wires came within spacing of a shape were
+alone, and the 50 nets whose wires came within spacing of a shape were
 taken up and routed again, two clock trunks among them. The four ties had
 to be freed: nine unused spare inputs moved to another tie of their island,
 so the two unused flops of island 9 now hold their reset low.
@@ -1750,7 +1750,7 @@ Masks
 
 The patch was planned to touch Metal1 to Metal5 and Via1 to Via4, and the
 mask comparison fails on any other layer (``--allow``). The router takes up
-and redraws the 88 nets whose pins changed and the 46 near the ``REV``
+and redraws the 88 nets whose pins changed and the 50 near the ``REV``
 stacks, and the fill of Metal1 to Metal5 follows the new wires, so all nine
 masks change. The record gives the masks that changed from the two
 GDS files (``scripts/layer_diff.py``).

@@ -74,6 +74,8 @@ configurations and the own checks. The other runs used its build.
      - ``scripts/layer_diff.py`` on release 1.4's and revision B's GDS
      - Metal1 to Metal5 and Via1 to Via4 changed, no other layer
 
+CI passed 10 of 10 steps in 1,201 s on ``eb610bc`` (run ci-16).
+
 The first build of release 1.5, release-build-6 at ``8312ff4``, tied the
 ``REV`` inputs by ordinary routing. Its runs are in
 ``runs/2026-12-26-release-1.5.rst``, and the changes since then in

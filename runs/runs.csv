@@ -136,3 +136,4 @@ release-build-7,a05f356~1,signoff,,,,,,,,,"make signoff SIGNOFF_FLAGS=--release 
 release-build-8,a05f356,signoff,1.142,0,0.071,,0,53.3,5716881,689594,"make signoff SIGNOFF_FLAGS=--release from a clean clone with an empty build folder, REV stacks in the layout, 78 min: SIGNOFF PASS nacre_revb: 32 passed (setup +1.240 func, +1.142 atspeed; 65.17 mW; drop 0.385/0.323%); SIGNOFF PASS nacre135_revb: 32 passed (setup +0.171, hold +0.071, 87.82 mW, drop 0.519/0.424%); record 20/20 each; own checks 16 passed, 2 open, 0 failed (stuck-at 98.72%/1,072 patterns, transition 93.61% strict 86.12%/3,734, current density 33.2%/38.2%)"
 release-handoff-8,a05f356,hand-off,,,,,,,,,"make handoff on release-build-8's build: 28 files, GDS read back, models within 16.6 ps, constraints read back in sign-off's timer: 0 of 132 failed (setup/hold 0.0 ps, others 0.3 ps); pattern files (1,072 and 3,734) and manifest (74 files) passed"
 release-layerdiff-8,a05f356,masks,,,,,,,,,"layer_diff.py --allow Metal1..5,Via1..4 on release-build-8's GDS of release 1.4 and revision B: those nine layers changed, no other"
+ci-16,eb610bc,CI,,,,,,,,,"make ci (.ci/run) on a fresh clone with an empty HOME: 10 of 10 steps in 1201 s"

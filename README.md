@@ -102,8 +102,9 @@ constraint file of both grades, read back in sign-off's timer, within
 132 comparisons failed); the pattern and chain files read back and the
 manifest passed. Only Metal1 to Metal5 and Via1 to Via4 differ
 between the GDS of release 1.4 and of revision B (run release-layerdiff-8).
-CI (`.ci/run`) passed 10 of 10 steps, the bench of both revisions at both
-grades among them, in 1,256 s on a fresh clone of `fd62168` (run ci-15).
+CI (`.ci/run`, empty HOME) passed 10 of 10 steps, the bench of both
+revisions at both grades among them, in 1,201 s on a fresh clone of
+`eb610bc` (run ci-16).
 What changed and why is in `runs/2026-12-26-release-1.5.rst` and
 `runs/2026-12-26-release-1.5-stacks.rst`, and in `doc/release.rst`; the
 patch and its budgets in `doc/plan.rst` (Revision B); the review in
