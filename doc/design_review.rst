@@ -976,8 +976,10 @@ first run of the ECO. Their state refers to
        layout flow's timer (release-handoff-6) were traced to its smaller
        reconvergence credit on opposite-edge lockup paths (handoff-crpr-1);
        the read-back now runs in sign-off's timer and every comparison
-       passes (release-handoff-8). Release 1.4's hand-off was not read back
-       again.
+       passes (release-handoff-8). Release 1.4's constraints, read back
+       the same way against its sign-off runs at the kit's Liberty, agree
+       within 0.5 ps, removal in scan at fast within 0.0 ps
+       (handoff14-sdc-1).
    * - RV-6
      - Grade 135's power workload kept the bench's line spacing, so a 60 Hz
        readout drew about 17% more in the SRAMs and pixel path than signed

@@ -399,7 +399,9 @@ that timer now. With the core clock cut from 8.51 to 8.50 ns in
 gate with state-dependent arcs, the ``sg13g2_a21o_1`` that joins ``rst_n``
 with the synchronizer's output (0.0417 ns in the flow's timer, 0.0667 ns at
 sign-off, run rv5-trace). Revision B's removal figures agree within
-0.4 ps in sign-off's timer; release 1.4's hand-off was not read back again.
+0.4 ps in sign-off's timer, and so do release 1.4's constraints against its
+runs at the kit's Liberty: 0 of 132 comparisons failed, at most 0.5 ps, and
+removal in scan at fast within 0.0 ps (run handoff14-sdc-1).
 The pattern checks and the manifest of release-handoff-6 were run by hand
 after the failed step and passed (74 files).
 

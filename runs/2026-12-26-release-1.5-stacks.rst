@@ -222,4 +222,6 @@ Not done
 * The bench stays over 40 s.
 * Mutant 4 survives the design's own bench in the release check, as in
   release 1.2 and in release-build-6's release check; no test was added.
-* Release 1.4's hand-off was not read back again in sign-off's timer.
+* Release 1.4's whole hand-off was not made again; only its constraints
+  were read back in sign-off's timer against its runs at the kit's Liberty
+  (run handoff14-sdc-1): 0 of 132 comparisons failed, at most 0.5 ps.

@@ -137,3 +137,4 @@ release-build-8,a05f356,signoff,1.142,0,0.071,,0,53.3,5716881,689594,"make signo
 release-handoff-8,a05f356,hand-off,,,,,,,,,"make handoff on release-build-8's build: 28 files, GDS read back, models within 16.6 ps, constraints read back in sign-off's timer: 0 of 132 failed (setup/hold 0.0 ps, others 0.3 ps); pattern files (1,072 and 3,734) and manifest (74 files) passed"
 release-layerdiff-8,a05f356,masks,,,,,,,,,"layer_diff.py --allow Metal1..5,Via1..4 on release-build-8's GDS of release 1.4 and revision B: those nine layers changed, no other"
 ci-16,eb610bc,CI,,,,,,,,,"make ci (.ci/run) on a fresh clone with an empty HOME: 10 of 10 steps in 1201 s"
+handoff14-sdc-1,dcf491d,hand-off,,,,,,,,,"make handoff-sdc on release 1.4's views (development build) against rv4-nacre and rv4-nacre135-record, read back in sign-off's timer: 0 of 132 failed, largest 0.5 ps (output setup), removal in scan at fast 0.0 ps (22.8 ps in release-handoff-5)"
