@@ -66,6 +66,11 @@ configurations and the own checks. The other runs used its build.
      - ``SIGNOFF PASS nacre_revb: 32 passed``, ``SIGNOFF PASS
        nacre135_revb: 32 passed`` (not applicable: levels, faults; record
        20 of 20 each); own checks 16 passed, 2 open in ``tb/pending``
+   * - release-record-8
+     - ``signoff run signoff/nacre_revb.toml --record`` and the same for
+       ``signoff/nacre135_revb.toml``
+     - ``SIGNOFF PASS nacre_revb: 31 passed``, ``SIGNOFF PASS
+       nacre135_revb: 31 passed``; the rows of ``runs/signoff.csv``
    * - release-handoff-8
      - ``make handoff``
      - 28 files; models within 16.6 ps of flat timing; 0 of 132 constraint

@@ -118,6 +118,12 @@ release-handoff-8)::
     readback_gds: 58 layers in build/revb/handoff/nacre_top.gds, 0 failed
     handoff_manifest: 74 files, commit a05f35645a8a
 
+``signoff run --record`` of both configurations on the same build then
+wrote their rows of ``runs/signoff.csv`` anew (run release-record-8)::
+
+    SIGNOFF PASS nacre_revb: 31 passed; not applicable: levels, faults, record
+    SIGNOFF PASS nacre135_revb: 31 passed; not applicable: levels, faults, record
+
 Release 1.4 at grade 135 (RV-4)
 -------------------------------
 

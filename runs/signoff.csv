@@ -44,15 +44,15 @@ nacre135_revb,core_area_um2,2.78923e+06
 nacre135_revb,die_area_um2,5.71688e+06
 nacre135_revb,excepted_endpoints,6208
 nacre135_revb,exceptions,24
-nacre135_revb,hold_slack_ns,0.068528
+nacre135_revb,hold_slack_ns,0.071094
 nacre135_revb,max_delays_ns,7.4
 nacre135_revb,multicycles,10
 nacre135_revb,period_ns,7.407
-nacre135_revb,power_mw,87.8162
-nacre135_revb,setup_slack_ns,0.144561
+nacre135_revb,power_mw,87.8193
+nacre135_revb,setup_slack_ns,0.171076
 nacre135_revb,synth_cells,38196
 nacre135_revb,timed_endpoints,49296
-nacre135_revb,wire_length_um,2.75789e+06
+nacre135_revb,wire_length_um,2.75818e+06
 nacre_revb,bench_latency_cycles,63
 nacre_revb,bench_mpixels_per_s,20.044
 nacre_revb,bench_power_end_ns,1.3599e+06
@@ -62,12 +62,12 @@ nacre_revb,core_area_um2,2.78923e+06
 nacre_revb,die_area_um2,5.71688e+06
 nacre_revb,excepted_endpoints,6204
 nacre_revb,exceptions,22
-nacre_revb,hold_slack_ns,0.068528
+nacre_revb,hold_slack_ns,0.071094
 nacre_revb,max_delays_ns,8.5
 nacre_revb,multicycles,10
 nacre_revb,period_ns,8.51
-nacre_revb,power_mw,65.1658
-nacre_revb,setup_slack_ns,1.11918
+nacre_revb,power_mw,65.1685
+nacre_revb,setup_slack_ns,1.14153
 nacre_revb,synth_cells,38196
 nacre_revb,timed_endpoints,49296
-nacre_revb,wire_length_um,2.75789e+06
+nacre_revb,wire_length_um,2.75818e+06

@@ -94,7 +94,9 @@ both: no cell added, removed, resized or moved, and base layers, pins, pin
 order, outline and TopVia1 to TopMetal2 unchanged. The own checks on the
 same build: 16 passed, 2 open (the grade's bench items in `tb/pending`), 0
 failed. The record check compared both runs with the rows of
-`runs/signoff.csv` from release-build-6 and release-135-rerun. `make handoff` on that build (run
+`runs/signoff.csv` from release-build-6 and release-135-rerun; `--record`
+runs of both configurations on the same build then passed (31 each, runs
+release-record-8) and wrote those rows anew. `make handoff` on that build (run
 release-handoff-8) wrote 28 files, read the GDS, LEF, Liberty and SPEF
 back, found the timing models within 16.6 ps of flat timing and every
 constraint file of both grades, read back in sign-off's timer, within
