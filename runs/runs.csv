@@ -138,4 +138,4 @@ release-handoff-8,a05f356,hand-off,,,,,,,,,"make handoff on release-build-8's bu
 release-layerdiff-8,a05f356,masks,,,,,,,,,"layer_diff.py --allow Metal1..5,Via1..4 on release-build-8's GDS of release 1.4 and revision B: those nine layers changed, no other"
 ci-16,eb610bc,CI,,,,,,,,,"make ci (.ci/run) on a fresh clone with an empty HOME: 10 of 10 steps in 1201 s"
 handoff14-sdc-1,dcf491d,hand-off,,,,,,,,,"make handoff-sdc on release 1.4's views (development build) against rv4-nacre and rv4-nacre135-record, read back in sign-off's timer: 0 of 132 failed, largest 0.5 ps (output setup), removal in scan at fast 0.0 ps (22.8 ps in release-handoff-5)"
-release-record-8,a05f356,signoff,1.142,0,0.071,,0,53.3,5716881,689594,"signoff run --record of nacre_revb and nacre135_revb, one after the other, on release-build-8's build (clone at a05f356, pulled to 5364901 during the first run: report scripts, tests and documents only): SIGNOFF PASS 31 each; rows of runs/signoff.csv rewritten (setup 1.142 / 0.171 ns, hold 0.071 ns, 65.17 / 87.82 mW)"
+release-record-8,a05f356,signoff,1.142,0,0.071,,0,53.3,5716881,689594,"signoff run --record of nacre_revb and nacre135_revb, one after the other, on release-build-8's build (clone at a05f356, pulled to 5364901 during the first run: report scripts and their tests only): SIGNOFF PASS 31 each; rows of runs/signoff.csv rewritten (setup 1.142 / 0.171 ns, hold 0.071 ns, 65.17 / 87.82 mW)"
