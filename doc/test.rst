@@ -880,7 +880,8 @@ Revision B adds one scan flop, ``POLARITY`` (``spare_8_flop_a``), to chain
 are made again on the ECO's netlist by ``make own-checks-revb``, with the
 same targets. The ATPG leaves out only the spare cells that drive nothing
 but other unused spares, so the faults of the 50 spares that the patch
-joined to the design count. On release-build-6:
+joined to the design count. On release-build-8, with the ``REV`` tie
+stacks:
 
 .. list-table::
    :header-rows: 1
@@ -888,11 +889,11 @@ joined to the design count. On release-build-6:
    * - Figure
      - Revision B
    * - Stuck-at test coverage
-     - 98.72% (collapsed 98.81%), 1,080 patterns; self-test 0 mismatching
-       bits on the netlist
+     - 98.72% (collapsed 98.81%), 1,072 patterns; self-test 0 mismatching
+       bits on the netlist, 139 with one input tied
    * - Stuck-at subset through the pads
-     - 64 patterns, 304,576 bits, 0 mismatches; with a net held 10
-       mismatches
+     - 64 patterns, 304,576 bits, 0 mismatches; with ``_00732_`` held at 0,
+       6 mismatches
    * - Transition test coverage
      - 93.61% (collapsed 94.04%), strict 86.12%, 3,734 patterns
    * - At-speed subset at the first grade

@@ -228,6 +228,9 @@ Not done
 * The bench stays over 40 s.
 * Mutant 4 survives the design's own bench in the release check, as in
   release 1.2 and in release-build-6's release check; no test was added.
+* release-handoff-8 carries ``doc/test.rst`` as of ``a05f356``, with
+  release-build-6's pattern figures (1,080 stuck-at patterns); the note now
+  gives release-build-8's (1,072), which the hand-off's pattern file holds.
 * Release 1.4's whole hand-off was not made again; only its constraints
   were read back in sign-off's timer against its runs at the kit's Liberty
   (run handoff14-sdc-1): 0 of 132 comparisons failed, at most 0.5 ps.
