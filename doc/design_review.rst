@@ -41,6 +41,10 @@ step of revision C (``plan.rst``, Revision C) before the work, and RC-1 to
 RC-12 from a reading of that section's measures against the requirements
 only, after they were written. Their state refers to
 ``runs/2026-12-27-power-by-mode.rst`` and ``runs/2026-12-27-main-line.rst``.
+SP-1 to SP-11 come from a reading of the main line's RTL against the
+interface specification, the integration notes and the hand-off notes. They
+are changes to the documents alone, and their state refers to
+``runs/2026-12-27-spec-probes.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -196,9 +200,9 @@ only, after they were written. Their state refers to
        the input buffer and damages a good line.
      - medium
      - The specification sets a minimum line-start spacing of ``W`` + 16
-       pixel clocks. If the input buffer still overflows, the frame ends at
-       the last complete line, ``STATUS.OVFL`` is set and input is dropped
-       until the next frame start.
+       pixel clocks. If the input buffer still overflows, the frame ends
+       with the line in which the buffer filled (SP-7), ``STATUS.OVFL`` is
+       set and input is dropped until the next frame start.
      - bench ``overflow`` and ``borders``
      - passed (bench overflow and borders)
    * - DR-17
@@ -1350,4 +1354,91 @@ only, after they were written. Their state refers to
      - low
      - Run names mended (power-engine-3, -5 and -6).
      - plan text
+     - done
+   * - SP-1
+     - After a frame that broke the line spacing, the next frame can be dropped
+       with ``STATUS.DROP`` although its blanking met the minimum, while the
+       documents blamed a short blanking and promised a resume at the next
+       frame.
+     - high
+     - ``interface.rst``, Video input, and ``integration.rst``, Errors, name a
+       frame before that broke a limit as a cause of ``DROP`` and say the chip
+       can resume at the frame after next.
+     - spec-probe-a
+     - done
+   * - SP-2
+     - The register table gave ``REV`` a reset value of 1 and one field, where
+       the chip reads 0x10.
+     - medium
+     - Row mended to 0x10 with the base revision and the metal fix code.
+     - RTL reading
+     - done
+   * - SP-3
+     - No document said which line buffer holds a row, so a host could not aim
+       ``PAR_INJECT`` at a row.
+     - low
+     - ``interface.rst``, Line buffer parity, gives the buffer of each row.
+     - RTL reading
+     - done
+   * - SP-4
+     - The first frame after a reset: how soon ``vin_fval`` may rise, and
+       whether a lost frame sets a status bit, were not given.
+     - medium
+     - ``interface.rst``, Resets, gives the number of pixel clocks and that no
+       bit is set. Memory BIST refers to the same rule, and the start-up notes
+       point to it.
+     - spec-probe-b
+     - done
+   * - SP-5
+     - The latency rule held only at the grade's pixel clock, which it did not
+       say.
+     - medium
+     - ``interface.rst``, Latency and rate, names the grade's rate.
+     - spec-probe-a
+     - done
+   * - SP-6
+     - An input reset in the first line left ``W`` undefined, and one before
+       the first pixel left the output unstated.
+     - low
+     - ``interface.rst``, Resets, states both cases.
+     - spec-probe-a
+     - done
+   * - SP-7
+     - "Ends at the last complete line" after an overflow could mean the line
+       before the overflow or the line in which the buffer filled.
+     - medium
+     - ``interface.rst``, Video input, and ``integration.rst``, Errors, name
+       the line in which the buffer filled, and a line with no pixel taken is
+       not sent.
+     - spec-probe-a
+     - done
+   * - SP-8
+     - ``STATUS.FRAME`` was said to be set when the last pixel left, where the
+       chip sets it before the encoder captures the pixel.
+     - low
+     - ``interface.rst``, Registers, gives the cycle.
+     - spec-probe-b
+     - done
+   * - SP-9
+     - "Within a few pixels" gave a check no number for register and
+       ``POLARITY`` writes in active video.
+     - medium
+     - ``interface.rst``, Requests that meet, gives a bound in core cycles
+       after bit 23 for each.
+     - spec-probe-b
+     - done
+   * - SP-10
+     - Read literally, ``PAR_INJECT`` also changed the words that BIST writes.
+     - low
+     - ``interface.rst``, Line buffer parity, limits it to the video path's
+       writes.
+     - RTL reading
+     - done
+   * - SP-11
+     - ``vout_clk`` was said to start about four core cycles after ``rst_n``
+       rises.
+     - low
+     - ``interface.rst``, Video output, and ``handoff.rst``, Power-up and
+       reset, give the range.
+     - spec-probe-b
      - done

@@ -458,7 +458,7 @@ specification, section Resets, and the integration notes, section Start-up:
 #. With both supplies stable, run ``clk`` and ``vin_pclk`` and keep ``rst_n``
    low for at least 200 ns more, then release it.
 #. Keep ``spi_cs_n`` high while ``rst_n`` rises.
-#. ``vout_clk`` starts about four core cycles after ``rst_n`` rises. The
+#. ``vout_clk`` first rises 3 to 5 core cycles after ``rst_n`` rises. The
    histogram is cleared by the chip in the first 600 core cycles.
 #. After scan test, pulse ``rst_n`` before video or SPI use.
 

@@ -58,7 +58,8 @@ Start-up
 1. Hold ``rst_n`` low for at least 200 ns with ``clk`` and ``vin_pclk``
    running, then release it.
 2. Keep ``spi_cs_n`` high while ``rst_n`` rises. A frame already under way
-   at that moment is ignored, and the next one is served.
+   at that moment is ignored, and the frames after it are taken as
+   ``interface.rst``, section Resets, gives.
 3. Optionally run memory BIST: write ``BIST_CTRL.START``, poll ``BIST_CTRL``
    until ``DONE``, and read ``PASS`` and ``BIST_FAIL``.
 4. Write the range and spatial tables and the tone and detail settings.
@@ -161,10 +162,12 @@ Errors
   word with a parity error. The pixels pass on unchanged. A persistent error
   in one buffer points to an SRAM fault, which BIST can confirm.
 * ``STATUS.OVFL`` means the input broke the line spacing limit. That frame
-  ends at its last complete line, and the chip resumes at the next frame.
+  ends with the line in which the buffer filled, completed as a short line
+  from the pixels taken. The chip resumes at the first frame that starts
+  after it has finished this one, which can be the frame after next.
 * ``STATUS.DROP`` means a frame started before the previous one was
-  finished, because the vertical blanking was too short. That frame is not
-  output.
+  finished, because the vertical blanking was too short or the frame before
+  it broke a limit. That frame is not output.
 
 Revisions
 ---------

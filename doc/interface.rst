@@ -173,12 +173,13 @@ Lines that differ from the first:
 When the chip cannot keep up with the input, because a limit above was broken,
 its input buffer overflows. The usual case is a line that starts sooner than
 the minimum spacing after a short line, whose completion keeps the chip busy
-for the rest of the row. The frame then ends at the last complete
-line as if ``vin_fval`` had fallen (that line is completed as a short line if
-it was cut), ``STATUS.OVFL`` is set, and input is dropped until the next frame
-start. A frame that starts while the chip is still finishing the previous one
-(vertical blanking below the minimum) is dropped whole, and ``STATUS.DROP`` is
-set.
+for the rest of the row. The frame then ends with the line in which the
+buffer filled, completed as a short line from the pixels taken, as if
+``vin_fval`` had fallen. A line of which no pixel was taken is not sent.
+``STATUS.OVFL`` is set, and input is dropped until the next frame start. A
+frame that starts while the chip is still finishing the previous one
+(vertical blanking below the minimum, or a frame before it that broke a
+limit) is dropped whole, and ``STATUS.DROP`` is set.
 
 The input buffer holds 16 entries, each a pixel or a marker for a line end, a
 frame start or a frame end, and it overflows when it is full at any of them.
@@ -267,8 +268,8 @@ Video output
 two. The outputs change one core cycle after each rising edge of ``vout_clk``
 and hold for the rest of its period, so the encoder captures them on the
 next rising edge of ``vout_clk`` with about 25 ns of setup at the first
-grade and 22 ns at grade 135. ``vout_clk`` runs
-from about four core cycles after ``rst_n`` rises, and only ``rst_n`` stops it.
+grade and 22 ns at grade 135. ``vout_clk`` first rises 3 to 5 core cycles
+after ``rst_n`` rises, and only ``rst_n`` stops it.
 
 * ``vout_de`` is high in each ``vout_clk`` period that carries a pixel, and
   ``vout_data`` is then that pixel. ``vout_data`` is 0 while ``vout_de`` is
@@ -292,11 +293,12 @@ Latency and rate
 ~~~~~~~~~~~~~~~~
 
 A pixel ``(x, y)`` leaves within 80 core cycles of the arrival of pixel
-``(x, y + 4)``. Arrival is the rising edge of ``vin_pclk`` that samples the
-pixel, and leaving is the rising edge of ``vout_clk`` at which the encoder
-captures it. For the last four rows, whose ``(x, y + 4)`` lies beyond the
-frame, the arrival is that of ``(x, H - 1)`` plus ``y + 5 - H`` line periods,
-where the line period is the time between the last two line starts.
+``(x, y + 4)``, with ``vin_pclk`` at the grade's rate. Arrival is the rising
+edge of ``vin_pclk`` that samples the pixel, and leaving is the rising edge
+of ``vout_clk`` at which the encoder captures it. For the last four rows,
+whose ``(x, y + 4)`` lies beyond the frame, the arrival is that of
+``(x, H - 1)`` plus ``y + 5 - H`` line periods, where the line period is the
+time between the last two line starts.
 
 At the engine's rate of one pixel every ``S`` core cycles the chip produces
 23.5 Mpixel/s at the first grade, so it keeps up with the 20 MHz input and
@@ -582,8 +584,8 @@ by writing 1. W1P bits start an action when written 1.
    * - 0x10
      - ``REV``
      - RO
-     - 1
-     - 3:0 metal revision, 1 for revision B
+     - 0x10
+     - 7:4 base revision, 3:0 metal fix code (see Revisions)
    * - 0x11
      - ``OUT_CTRL``
      - RW
@@ -608,7 +610,9 @@ register in the core clock domain.
 * ``OVFL``: the input buffer overflowed.
 * ``DROP``: a frame was dropped because it started too early.
 * ``SIZE``: a line or frame exceeded the limits.
-* ``FRAME``: the last pixel of a frame left the chip.
+* ``FRAME``: the last pixel of a frame is on the video outputs. The bit is
+  set one core cycle after the outputs change, before the encoder captures
+  the pixel.
 * ``BIST``: a memory BIST run finished.
 
 ``BIST_CTRL.DONE`` and ``PASS`` are cleared when a run starts. ``PASS`` is set
@@ -623,8 +627,10 @@ Requests that meet
 ~~~~~~~~~~~~~~~~~~
 
 * A write to ``RANGE``, ``SPATIAL``, ``RANGE_SHIFT``, ``GAIN``, ``CORE`` or
-  ``CLIP`` during active video takes effect within a few pixels. A pixel
-  computed across the write may use old and new values, so the order is free.
+  ``CLIP`` during active video takes effect within a few pixels. Every pixel
+  that leaves 40 core cycles or more after bit 23 of the write uses the new
+  values. A pixel that leaves earlier may use the old values, the new ones
+  or a mix of both, so the order is free.
   A write made after the last pixel of an output frame (``STATUS.FRAME``)
   and before the next frame's first line takes effect from that frame's
   first pixel. The last four rows of a frame are computed after
@@ -649,11 +655,12 @@ Requests that meet
   SPI port and the registers are not reset by it.
 * A ``POLARITY`` write during active video takes effect at an output
   register load within a few pixels, and each pixel leaves whole in one
-  polarity or the other. The first pixel in the new polarity is not
-  specified, so a check must allow a few pixels on either side of the
-  write. A write made after ``STATUS.FRAME`` and before the next frame's
-  first line applies from that frame's first pixel, so the frame is never
-  split between the two polarities.
+  polarity or the other. Every pixel that leaves 12 core cycles or more
+  after bit 23 of the write is in the new polarity, and a pixel that leaves
+  between bit 23 and then may be in either. A write made after
+  ``STATUS.FRAME`` and before the next frame's first line applies from that
+  frame's first pixel, so the frame is never split between the two
+  polarities.
 
 Write window between frames
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -736,7 +743,7 @@ mixed odd and even parity of *Reliability and Diagnostics of Computer
 Systems: Written Exam Questions*, section 7.11, and the parity code of
 *Design of Combinational and Sequential Self-Checking Networks from VHDL
 Descriptions*, section 3.3.1. A word of all zeros or all ones is therefore
-not a code word.
+not a code word. Row ``y`` of a frame is written to line buffer ``y`` mod 8.
 
 Each pixel is checked by a parity tree split into two halves whose outputs
 are complementary for a code word, and the two pixels' pairs are merged by a
@@ -769,8 +776,9 @@ Only words written in the current frame are checked. Words of rows outside
 the frame are never used, because border rows are replicated from row 0 and
 row ``H - 1``.
 
-While ``PAR_INJECT`` is enabled, both parity bits of every word written to
-the chosen buffer are inverted, so that the check can be tested.
+While ``PAR_INJECT`` is enabled, both parity bits of every word that the
+video path writes to the chosen buffer are inverted, so that the check can
+be tested. BIST's writes are not changed.
 
 Memory BIST
 -----------
@@ -785,8 +793,9 @@ cycles, 0.44 ms at the first grade and 0.39 ms at grade 135.
 
 The video pipeline is held in reset from ``START`` until two cycles after the
 last SRAM's BIST enable falls, the way a core reset holds it. The frame in
-progress is lost, and video resumes at the next frame start. Only one SRAM
-is active at a time, so BIST draws far less power than the video peak load.
+progress is lost, and video resumes at the next frame start, by the same
+rule as after a reset (see Resets). Only one SRAM is active at a time, so
+BIST draws far less power than the video peak load.
 
 Scan test
 ---------
@@ -837,11 +846,17 @@ Resets
   it had before.
 * After ``rst_n``, the core reset or the input reset, the input accepts
   video from the first frame start it sees once the reset has ended.
-  ``vin_fval`` must be seen low after the end of the reset, so a frame that
-  was already running is dropped.
+  ``vin_fval`` must be seen low after the end of the reset. A frame whose
+  ``vin_fval`` rises 5 or more ``vin_pclk`` cycles after the end is taken,
+  and the rest of a frame that was already running is dropped. One that
+  starts in between may be taken or dropped. A dropped frame sets no status
+  bit.
 * The input reset in the middle of a frame ends that frame in the core as if
   ``vin_fval`` had fallen. The cut line is completed, and the last four rows
-  are computed and sent.
+  are computed and sent. A first line cut by the input reset sets ``W`` to
+  the pixels of it that reached the core before the reset, even below the
+  minimum width, and the frame leaves as that one line. A frame cut before
+  its first pixel sends nothing.
 * The core reset and BIST clear the output registers at their next load, one
   core cycle after a rising edge of ``vout_clk``, so the encoder never sees a
   shortened ``vout_clk`` pulse or an output change inside its setup time. The
