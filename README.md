@@ -137,6 +137,14 @@ measures for revision C and its review are in `doc/plan.rst` (Revision C,
 Measures) and `doc/design_review.rst` (RC-1 to RC-12); its candidate target
 of 34.4 and 46.8 mW is an estimate to be set in the next step.
 
+The specification gives in numbers what it had left to the reader: when a
+frame is taken after a reset, when `STATUS.FRAME` is set, how soon a
+register or `POLARITY` write applies, when `vout_clk` starts, which line an
+overflow or an input reset ends with, and that a frame after one that broke
+the line spacing can be dropped with `STATUS.DROP` (`doc/interface.rst`;
+SP-1 to SP-11 in `doc/design_review.rst`; runs spec-probe-a and
+spec-probe-b in `runs/2026-12-27-spec-probes.rst`).
+
 Open and listed:
 
 * The bench's time at grade 135 was 31.6, 35.0 and 43.0 s in three
@@ -155,6 +163,11 @@ Open and listed:
   modes; revision C's figure of merit is to be taken with delays.
 * The `REV` switch trials were not simulated at gate level, and the DRC of
   one trial stopped before its last deck.
+* The new bounds in the specification (5 pixel clocks after a reset, 40
+  and 12 core cycles after a write, 3 to 5 core cycles for `vout_clk`) were
+  measured only in probe benches on the RTL, which are not in the
+  repository. The committed bench does not check these bounds; its
+  `POLARITY` check allows four pixels after the write.
 * The at-speed patterns target transition faults, not paths. No register
   identifies the speed grade. Equivalence compares scan test only with
   `scan_en` at 0.
