@@ -1068,8 +1068,9 @@ are changes to the documents alone, and their state refers to
      - A ``REV`` bit can be switched once; a later second change of it would
        lack layers.
      - medium
-     - Later revisions switch one bit each: ``REV`` reads 3, 7 and 15 for C,
-       D and E.
+     - Later metal fixes switch one bit each: ``REV`` reads 3, 7 and 15 for
+       revision B's first three. Revision C added the base revision field
+       and starts at 0x10 (``interface.rst``, Revisions).
      - none (text)
      - closed (plan)
    * - RB-3
