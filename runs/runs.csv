@@ -193,3 +193,4 @@ tb-time-idle-3,68448b3,bench,,,,,,,,,"make bench-time at grade 135, idle (load 2
 eq-final-1,68448b3,equivalence,,,,,,,,,"make eq-final on head-build-1's routed netlist: final_func and final_test equivalent to the RTL (scan_en held at 0, test pins held both ways)"
 spec-probe-a,847cdfd,probe,,,,,,,,,"RTL in Verilator at both grades, bench copy with four added tests (not committed), 46 runs: second frame after a broken line spacing dropped at 150 us (kept from 176.20 / 153.42 us), latency 91.75 cycles at a 10 MHz pixel clock, input reset in the first line gives one line of the pixels received, overflow ends with the line in which the buffer filled"
 spec-probe-b,847cdfd,probe,,,,,,,,,"RTL in Verilator at both grades, own bench around nacre_top (not committed), 40 runs: vout_clk first rises 3.00 to 4.00 cycles after rst_n, frames kept from 2.05 to 2.55 pixel clocks after a reset ends, STATUS.FRAME one cycle after the outputs change, last old pixel 28.73 cycles after bit 23 (settings) and 6.97 (POLARITY)"
+ci-18,6177087,CI,,,,,,,,,".ci/run on a fresh clone with an empty HOME: 8 of 8 steps passed in 876 s (tests, cases, bench 327 s, bench135 343 s, place, eq, early, floorplan)"
